@@ -1,0 +1,353 @@
+Dubhe-VMA interface
+===================
+
+Ports
+-----
+
+All signed fields are two's complement. Every output is driven by a register
+next to its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - dir
+     - clock
+     - edge
+     - description
+   * - ``clk``
+     - 1
+     - in
+     -
+     - north
+     - core clock, 80 MHz
+   * - ``rst_n``
+     - 1
+     - in
+     - async
+     - north
+     - core reset, active low
+   * - ``test_mode``
+     - 1
+     - in
+     - static
+     - north
+     - reset synchronizer bypass
+   * - ``scan_en``
+     - 1
+     - in
+     - static
+     - north
+     - scan shift enable, clock-gate test enable
+   * - ``scan_in``
+     - 17
+     - in
+     -
+     - north
+     - scan chain inputs, 0 to 15 core, 16 APB
+   * - ``scan_out``
+     - 17
+     - out
+     -
+     - north
+     - scan chain outputs (0 in the RTL)
+   * - ``in_valid``
+     - 1
+     - in
+     - clk
+     - west
+     - symbol valid, at least 7 cycles apart
+   * - ``in_i``, ``in_q``
+     - 12
+     - in
+     - clk
+     - west
+     - symbol, signed, nominal 128 LSB per level
+   * - ``sym_valid``
+     - 1
+     - out
+     - clk
+     - east
+     - symbol record valid, 13 cycles after the symbol's ``in_valid``
+   * - ``sym_soft``
+     - 14
+     - out
+     - clk
+     - east
+     - soft symbol r, signed, 256 LSB per level, pilot removed
+   * - ``sym_quad``
+     - 12
+     - out
+     - clk
+     - east
+     - quadrature error ``e_q``, signed
+   * - ``sym_error``
+     - 12
+     - out
+     - clk
+     - east
+     - in-phase error ``e_i``, signed
+   * - ``sym_level``
+     - 4
+     - out
+     - clk
+     - east
+     - decision d, signed odd -7 to 7
+   * - ``sym_known``
+     - 1
+     - out
+     - clk
+     - east
+     - d is a known symbol
+   * - ``sym_segment_sync``
+     - 1
+     - out
+     - clk
+     - east
+     - symbol at segment position 0 to 3 while locked
+   * - ``sym_field_sync``
+     - 1
+     - out
+     - clk
+     - east
+     - symbol in a detected field-sync segment, from position 67
+   * - ``sym_locked``
+     - 1
+     - out
+     - clk
+     - east
+     - segment sync locked
+   * - ``fit_valid``
+     - 1
+     - out
+     - clk
+     - east
+     - fit record valid, 23 cycles after the block's last ``in_valid``
+   * - ``fit_block``
+     - 16
+     - out
+     - clk
+     - east
+     - block number k modulo 2^16
+   * - ``fit_gain``
+     - 16
+     - out
+     - clk
+     - east
+     - a, signed, LSB 2^-14
+   * - ``fit_compression``
+     - 16
+     - out
+     - clk
+     - east
+     - c, signed, LSB 2^-22
+   * - ``fit_phase``
+     - 16
+     - out
+     - clk
+     - east
+     - phi, signed, LSB 2^-15
+   * - ``fit_conditioned``
+     - 1
+     - out
+     - clk
+     - east
+     - the block was ill-conditioned
+   * - ``fit_slot``
+     - 1
+     - out
+     - clk
+     - east
+     - snapshot slot of the block's taps
+   * - ``pclk``
+     - 1
+     - in
+     -
+     - south
+     - APB clock, 50 MHz
+   * - ``presetn``
+     - 1
+     - in
+     - async
+     - south
+     - APB reset, active low
+   * - ``psel``, ``penable``, ``pwrite``
+     - 1
+     - in
+     - pclk
+     - south
+     - APB4
+   * - ``paddr``
+     - 14
+     - in
+     - pclk
+     - south
+     - byte address; bits 1:0 are ignored
+   * - ``pwdata``
+     - 32
+     - in
+     - pclk
+     - south
+     - write data
+   * - ``pstrb``
+     - 4
+     - in
+     - pclk
+     - south
+     - byte strobes for register writes
+   * - ``pprot``
+     - 3
+     - in
+     - pclk
+     - south
+     - ignored
+   * - ``prdata``
+     - 32
+     - out
+     - pclk
+     - south
+     - read data, 0 on writes and errors
+   * - ``pready``
+     - 1
+     - out
+     - pclk
+     - south
+     - transfer complete
+   * - ``pslverr``
+     - 1
+     - out
+     - pclk
+     - south
+     - transfer error
+
+Outputs hold their last value while their valid is low, and are 0 after
+reset.
+
+Address map
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - contents
+     - access
+   * - 0x0000 to 0x0034
+     - registers
+     - see below
+   * - 0x1000 to 0x1FFC
+     - soft-symbol words 0 to 1023 (soft 0 then soft 1)
+     - read
+   * - 0x2000 to 0x2FFC
+     - residual word w = ``{8'b0, res[3w+2], res[3w+1], res[3w]}``
+     - read
+   * - 0x3000 to 0x37FC
+     - tap snapshot words, slot 0 then slot 1
+     - read
+
+A write to a memory window, and any access to an address not listed,
+completes with PSLVERR and changes nothing. A write to a read-only register
+completes with OKAY and changes nothing.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - access
+     - reset
+     - description
+   * - 0x00
+     - ID
+     - 31:0
+     - RO
+     - 0x564D4101
+     - block identification
+   * - 0x04
+     - CONTROL
+     - 0 ADAPT, 1 NCO_LOOP, 2 SNAP_HOLD
+     - RW
+     - 0x3
+     - LMS enable, NCO loop enable, snapshot hold
+   * - 0x08
+     - MU
+     - 3:0 MU_FFE, 11:8 MU_DFE
+     - RW
+     - see the model
+     - LMS step shifts
+   * - 0x0C
+     - NCO_GAIN
+     - 3:0 NCO_KP, 11:8 NCO_KI
+     - RW
+     - see the model
+     - loop gain shifts
+   * - 0x10
+     - CAPTURE
+     - 0 START
+     - W1, reads 0
+     - 0
+     - arm a capture window
+   * - 0x14
+     - STATUS
+     - 0 SEG_LOCK, 1 CAPTURE_BUSY, 2 CAPTURE_DONE, 4 SNAP0_COMPLETE,
+       5 SNAP1_COMPLETE, 6 SNAP_HELD_SLOT, 7 SNAP_LAST_SLOT
+     - RO
+     - 0
+     - status
+   * - 0x18
+     - CAPTURE_BLOCK
+     - 15:0
+     - RO
+     - 0
+     - first block k0 of the last armed window
+   * - 0x1C
+     - SNAP_BLOCK0
+     - 15:0
+     - RO
+     - 0
+     - block number held in snapshot slot 0
+   * - 0x20
+     - SNAP_BLOCK1
+     - 15:0
+     - RO
+     - 0
+     - block number held in snapshot slot 1
+   * - 0x24
+     - NCO_FREQ
+     - 23:0, sign-extended
+     - RO
+     - 0
+     - NCO frequency word
+   * - 0x28
+     - PILOT
+     - 19:0, sign-extended
+     - RO
+     - 81920
+     - pilot estimate p
+   * - 0x2C
+     - SYMBOL_COUNT
+     - 31:0
+     - RO
+     - 0
+     - symbols since the core reset
+   * - 0x30
+     - DFE_TAPS
+     - 7:0
+     - RO
+     - ``DFE_TAPS``
+     - number of feedback taps
+   * - 0x34
+     - FIT_COUNT
+     - 15:0
+     - RO
+     - 0
+     - fit records sent since the core reset
+
+Register writes honour ``pstrb`` byte by byte. A write takes effect in the
+core in the cycle the core accepts the request; a read returns the value in
+that cycle.

@@ -1,0 +1,685 @@
+Dubhe-VMA specification
+=======================
+
+Dubhe-VMA measures the modulation quality of an 8-VSB transmitter. It takes
+complex symbols from the timing-recovery block on its west edge, removes the
+residual carrier with a pilot-locked NCO and a CORDIC derotator, equalizes
+the transmitter's filter response and short echoes with an LMS-adapted
+decision-feedback equalizer, slices the symbols to the eight levels and splits
+the in-phase error of each 256-symbol block into linear gain, third-order
+compression and phase. Symbol and fit records leave on the east edge. Soft
+symbols, residuals and tap snapshots are captured in SRAM and read over APB4.
+
+The block is one level, ``dubhe_vma``, on sky130hd with eight OpenRAM 1RW+1R
+macros. The core clock ``clk`` runs at 80 MHz (12.5 ns) at ss, 1.60 V, 100 C,
+and the APB clock ``pclk`` at 50 MHz, asynchronous to it.
+
+This document is the reference for the RTL, the reference model and the
+testbench. Every arithmetic step is defined exactly, so that the model and
+the RTL agree bit for bit. The ports and registers are specified in the
+interface document (doc/interface.rst).
+
+Conventions
+-----------
+
+* ``sat_N(v)`` clamps the integer ``v`` to the signed N-bit range
+  [-2^(N-1), 2^(N-1)-1].
+* ``v >>> k`` is an arithmetic right shift (floor division by 2^k).
+* ``trunc(a / b)`` is integer division rounded toward zero.
+* Symbols are numbered n = 0, 1, 2, ... from the end of the core reset, in
+  arrival order. Block k holds symbols 256k to 256k+255. A block boundary
+  follows the last symbol of a block.
+* Cycle numbers count core cycles from the arrival cycle of a symbol, which is
+  cycle 0: ``in_valid`` is high in cycle 0 and is sampled at its end. A value
+  "registered in cycle c" is loaded at the end of cycle c and visible from
+  cycle c+1.
+
+Units
+-----
+
+Every unit is in the ``clk`` domain except the APB bridge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - input stage
+     - ``vma_input_stage``
+     - west-edge registers, symbol counter, ignores valids while the core is in reset
+   * - NCO
+     - ``vma_nco``
+     - pilot phase detector, PI loop filter, 24-bit phase accumulator
+   * - derotator
+     - ``vma_derotator``
+     - CORDIC, quadrant step and 15 micro-rotations in 6 stages, x and y in carry-save form
+   * - equalizer
+     - ``vma_equalizer``, ``vma_ffe_lane``, ``vma_dfe_lane``
+     - 28 complex feedforward taps in 4 lanes, ``DFE_TAPS`` feedback taps in ``DFE_TAPS/7`` lanes, delayed LMS, tap snapshot drain
+   * - slicer
+     - ``vma_slicer``, ``vma_sync_tracker``
+     - pilot removal, 8-level slicer, segment and field sync tracking, known-symbol substitution, errors
+   * - fit engine
+     - ``vma_fit_engine``, ``vma_fit_divider``, ``vma_residual``
+     - block sums, 2x2 least-squares solve, conditioning rule, residual former
+   * - capture unit
+     - ``vma_capture``
+     - window control, soft-symbol packing, residual and snapshot writes, memory reads for APB
+   * - register file
+     - ``vma_regfile``
+     - control and status registers in the core domain, core side of the handshake
+   * - APB bridge
+     - ``vma_apb_bridge``
+     - APB4 slave in the ``pclk`` domain, four-phase handshake to the core
+   * - output stage
+     - ``vma_output_stage``
+     - east-edge symbol and fit record registers
+
+Wrappers hold every kit cell and macro: ``vma_clock_gate``
+(``sky130_fd_sc_hd__sdlclkp``), ``vma_sync`` (two-flop synchronizer),
+``vma_reset_sync`` (reset synchronizer with test bypass) and the SRAM wrappers
+``vma_sram_32x512``, ``vma_sram_8x1024`` and ``vma_sram_32x256``.
+
+Data flow and latency
+---------------------
+
+.. list-table:: Pipeline, cycle by cycle
+   :header-rows: 1
+
+   * - cycle
+     - step
+     - registered result
+   * - 0
+     - input register
+     - ``in_i``, ``in_q``, symbol number
+   * - 1 to 6
+     - derotator: quadrant step and 3 micro-rotations per cycle, carry-save resolved in cycle 6
+     - sample x (14-bit complex), visible in cycle 7
+   * - 7, 8
+     - newest feedforward products (taps 0, 7, 14, 21), 2-stage multipliers
+     - products
+   * - 9
+     - 4:2 merge of the newest products with the compressed lane totals
+     - carry-save sum
+   * - 10
+     - carry-propagate add, shift and saturation
+     - equalizer output y (14-bit complex)
+   * - 11
+     - pilot removal, slice, errors
+     - decision d, errors, soft symbol, flags
+   * - 12
+     - symbol record register (east edge)
+     - ``sym_*``, visible in cycle 13
+   * - 12
+     - block sums (last symbol of a block)
+     - S2 to Q1
+   * - 13 to 16
+     - six products on two shared 2-stage multipliers
+     - D and the numerators
+   * - 17 to 20
+     - three dividers, 4 quotient bits a cycle
+     - quotients
+   * - 21
+     - conditioning select, saturation
+     - a, c, phi
+   * - 22
+     - fit record register (east edge)
+     - ``fit_*``, visible in cycle 23
+
+The symbol record of symbol n appears 13 cycles after its arrival, and the fit
+record of block k 23 cycles after the arrival of symbol 256k+255. Both figures
+are fixed, whatever the data and the input spacing. The limit is 25 cycles.
+
+The NCO
+-------
+
+The NCO holds a 24-bit phase ``theta`` (full circle 2^24) and a 24-bit signed
+frequency ``freq``, both 0 after reset. Symbol n is derotated by the phase
+``theta_n``. The phase detector value of symbol n is the derotated quadrature
+``u_n = x_q`` of that symbol. After symbol n has been derotated the state
+advances with the detector value of the symbol before it, so the loop delay
+is two symbols and the update never waits for the derotator:
+
+::
+
+    freq_{n+1}  = sat_24(freq_n + (u_{n-1} >>> NCO_KI))
+    theta_{n+1} = (theta_n + freq_{n+1} + ((u_{n-1} * 256) >>> NCO_KP)) mod 2^24
+
+``u_{-1}`` is 0. With the loop disabled (``CONTROL.NCO_LOOP`` = 0), ``u`` is
+taken as 0, so the phase advances by the held frequency. ``NCO_KP`` and
+``NCO_KI`` are 4-bit shifts from the NCO_GAIN register.
+
+The derotator
+-------------
+
+The derotator rotates ``(in_i + j in_q)`` by ``-phi``, where ``phi =
+theta[23:8]`` (full circle 2^16), in CORDIC rotation mode. Its gain is
+K = 1.64676, which the feedforward taps absorb.
+
+Quadrant step (cycle 1). With ``q = phi[15:14]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - x
+     - y
+   * - 0
+     - ``in_i``
+     - ``in_q``
+   * - 1
+     - ``in_q``
+     - ``-in_i``
+   * - 2
+     - ``-in_i``
+     - ``-in_q``
+   * - 3
+     - ``-in_q``
+     - ``in_i``
+
+The residual angle is ``z_0 = phi[13:0]`` as a signed 16-bit number.
+
+Micro-rotations i = 0 to 14, three a cycle in cycles 1 to 5 (rotations 0 to 2
+in cycle 1 together with the quadrant step). The direction is ``s_i = +1`` if
+``z_i >= 0``, else ``-1``, and ``z_{i+1} = z_i - s_i * A_i`` in plain binary,
+with
+
+::
+
+    A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1
+
+(``A_i = round(atan(2^-i) / 2 pi * 2^16)``). Since the directions follow from
+the angle alone, x and y stay in carry-save form: each is a pair of 21-bit
+words (sum word S and carry word C, value S + C modulo 2^21). Initially
+``S = x << 4`` (sign-extended to 21 bits) and ``C = 0``, likewise for y.
+One micro-rotation computes ``x' = x + s_i (y >>> i)`` and
+``y' = y - s_i (x >>> i)``, where the shift applies to each word of the pair
+separately (``S >>> i`` and ``C >>> i`` as 21-bit signed numbers). With the
+3:2 compressor
+
+::
+
+    csa(a, b, c, cin) = (a ^ b ^ c,  ((maj(a, b, c) << 1) | cin) mod 2^21)
+
+an addition of a shifted pair (P, Q) to the pair (S, C) is
+``csa(csa(S, C, P, 0), Q, 0)`` and a subtraction is
+``csa(csa(S, C, ~P, 1), ~Q, 1)``, where ``~`` inverts all 21 bits and the
+carry-in enters the free least significant bit of the carry word. That is,
+with ``(S1, C1) = csa(S, C, P', c)``, the result is ``csa(S1, C1, Q', c)``.
+All words are 21 bits and wrap.
+
+Cycle 6 resolves both pairs: ``x_out = sat_14(((S + C) mod 2^21, as signed)
+>>> 4)``, likewise y. The sample is ``x = x_out + j y_out``.
+
+At this width the rotated value differs from an exact rotation by at most 2.3
+LSB of the 14-bit sample over 100,000 random inputs and angles. At 20 bits,
+words wrap and the error reaches thousands of LSB.
+
+Equalizer
+---------
+
+Output
+~~~~~~
+
+For symbol n the equalizer forms the exact sum
+
+::
+
+    acc_i = sum_{k=0}^{27} (c_i[k] x_i[n-k] - c_q[k] x_q[n-k])
+            + 256 * sum_{k=1}^{DFE_TAPS} b[k] d[n-k]
+    acc_q = sum_{k=0}^{27} (c_i[k] x_q[n-k] + c_q[k] x_i[n-k])
+
+    y_i = sat_14(acc_i >>> 14),   y_q = sat_14(acc_q >>> 14)
+
+``x`` is the 14-bit sample, ``d`` the decision level (an odd number from -7
+to 7), ``c[k]`` the 16-bit feedforward coefficient of tap k (LSB 2^-14, range
++-2) and ``b[k]`` the 16-bit feedback coefficient (LSB 2^-6 of a y LSB).
+Samples and decisions before symbol 0 are 0. The output unit is 256 LSB per
+symbol level.
+
+The feedback taps are real. Because every tap adapts from the in-phase error
+alone (see LMS below), the quadrature part of a feedback tap would have no
+gradient, so it is not built.
+
+Tap registers and reset values
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - taps
+     - register
+     - coefficient used
+     - reset value
+   * - feedforward k = 0 to 27, in-phase and quadrature
+     - 24-bit signed ``w``
+     - ``c = w[23:8]``
+     - tap 4 in-phase: 5,242,880 (1.25); all others 0
+   * - feedback k = 1 to ``DFE_TAPS``
+     - 22-bit signed ``v``
+     - ``b = v[21:6]``
+     - 0
+
+Tap 4 is the main tap. The reset gain 1.25 maps the nominal input scale (128
+LSB per level, times K) close to the output scale.
+
+Lane schedule
+~~~~~~~~~~~~~
+
+A lane slot is seven cycles. Lane slot s runs in cycles 7 to 13 after the
+arrival of symbol s, so slots never overlap (valids are at least seven cycles
+apart) and the lanes stand idle between slots when the input is slower.
+Feedforward lane L (L = 0 to 3) holds taps 7L to 7L+6; feedback lane L (L = 0
+to ``DFE_TAPS/7 - 1``) holds taps 7L+1 to 7L+7. Each lane visits one tap per
+cycle, with one multiplier (feedforward: one complex product) or one
+shift-and-add term (feedback) per lane per cycle.
+
+.. list-table:: Visits in slot s
+   :header-rows: 1
+
+   * - lane
+     - cycle j of the slot (0 to 6)
+     - tap
+     - product data
+     - contributes to
+   * - feedforward L
+     - 0
+     - 7L
+     - x[s-7L]
+     - y of symbol s
+   * - feedforward L
+     - j = 1 to 6
+     - 7L+j
+     - x[s+1-7L-j]
+     - y of symbol s+1
+   * - feedback L
+     - j = 0 to 6
+     - 7L+7-j
+     - d[s+1-(7L+7-j)]
+     - y of symbol s+1
+
+So the feedback sum and the 24 older feedforward products of symbol s+1 are
+complete at the end of slot s, and the four newest products of symbol s+1
+are made in cycle 0 of slot s+1. Feedback lane 0 visits tap 1 in cycle 6 of
+slot s (cycle 13 after the arrival of s) with decision d[s], which is
+registered in cycle 11. One register may stand between the decision register
+and that product.
+
+A product uses the tap value as it stands at the start of the visit, before
+that visit's update.
+
+LMS
+~~~
+
+Every visit in slot s also updates its tap with the error and data of symbol
+s-2 (delayed LMS, delay two slots). ``e = e_i[s-2]``, the 12-bit in-phase
+error of the slicer, is registered and broadcast to every lane:
+
+::
+
+    feedforward k:  w_i[k] = sat_24(w_i[k] - ((e * x_i[s-2-k]) >>> MU_FFE))
+                    w_q[k] = sat_24(w_q[k] + ((e * x_q[s-2-k]) >>> MU_FFE))
+    feedback k:     v[k]   = sat_22(v[k] - ((e * d[s-2-k] * 4096) >>> MU_DFE))
+
+Data before symbol 0 are 0, and ``e_i`` of symbols before 0 is 0. No update
+takes place in a slot when ``CONTROL.ADAPT`` is 0 or a snapshot drain holds
+adaptation. The sample line therefore holds 30 samples and the decision line
+``DFE_TAPS+2`` decisions, in segments of 9 entries, one per lane.
+
+The quadrature output is not referenced: in 8-VSB it carries the Hilbert
+transform of the data, which needs future symbols. Using it as an error would
+pull the main tap toward half its value, so ``e_q`` serves only the phase
+sum of the fit.
+
+Tap snapshot drain
+~~~~~~~~~~~~~~~~~~
+
+At each block boundary the taps are copied to the tap snapshot SRAM. The
+drain starts in the slot after the block's last symbol (s_end = 256k+255) and
+takes one slot per lane, feedforward lanes 0 to 3 first, then feedback lanes
+0 upward: ``4 + DFE_TAPS/7`` slots (22 at 126 taps), one word per cycle.
+Adaptation is held in slots s_end+1 to s_end+4+DFE_TAPS/7, so the snapshot
+holds the taps as they stood after slot s_end. Products go on as usual.
+
+.. list-table:: Snapshot word (word address = slot * 256 + index)
+   :header-rows: 1
+
+   * - index
+     - bits 31:16
+     - bits 15:0
+   * - k, feedforward tap k = 0 to 27
+     - ``c_q[k]``
+     - ``c_i[k]``
+   * - 27 + k, feedback tap k = 1 to ``DFE_TAPS``
+     - 0
+     - ``b[k]``
+
+Words above ``27 + DFE_TAPS`` are never written.
+
+Slicer
+------
+
+The slicer works on ``y_i`` and ``y_q`` in cycle 11.
+
+Pilot removal. The pilot estimate ``p`` is 20 bits signed, LSB 2^-8 of a y
+LSB, reset to 81,920 (1.25 levels). The soft symbol is
+``r = sat_14(y_i - (p >>> 8))``. After each symbol,
+``p = sat_20(p + e_i)``, using the symbol's saturated in-phase error.
+
+Decision. The 8-level decision is
+``d = min(7, max(-7, 2 * (r >>> 9) + 1))``. The 2-level decision is +5 if
+``r >= 0``, else -5. Which applies, and whether a known value replaces it,
+follows from the sync tracker (below).
+
+Errors. ``e_i = sat_12(r - 256 d)`` and ``e_q = sat_12(y_q)``.
+
+Sync tracking
+~~~~~~~~~~~~~
+
+A data segment has 832 symbols, the first four of which are the segment sync
+(+5, -5, -5, +5). The tracker keeps a segment position ``pos`` (0 to 831) and
+a confidence ``conf`` (0 to 3), both 0 after reset. It matches the raw 8-level
+decisions of the last four symbols against the sync pattern.
+
+* If ``pos`` = 3 (the symbol ends a predicted sync): ``conf`` rises by one on
+  a match (to at most 3) and falls by one on a miss (to at least 0).
+* Else, if ``conf`` = 0 and the last four raw decisions match: ``pos`` is set
+  to 3 and ``conf`` to 1.
+* ``pos`` then advances by one per symbol, modulo 832.
+
+The tracker is locked while ``conf >= 2``. The flags of a symbol follow from
+the state before that symbol.
+
+A field-sync segment follows the segment sync with PN511 (positions 4 to
+514), three PN63 (515 to 577, 578 to 640, 641 to 703; the middle one is
+inverted on alternate fields), 24 mode symbols (704 to 727), 92 reserved
+symbols (728 to 819) and 12 precode symbols (820 to 831). A bit value 1 is
++5 and 0 is -5.
+
+* PN511: a 9-bit shift register ``g`` preloaded with 9'b010000000 gives
+  ``g[8]``, then shifts ``g = {g[7:0], g[8]^g[6]^g[5]^g[3]^g[2]^g[0]}``.
+* PN63: a 6-bit register preloaded with 6'b100111 gives ``g[5]``, then
+  shifts ``g = {g[4:0], g[5]^g[0]}``.
+* Mode symbols: the 24 bits of 24'h0F5A5A, most significant first.
+
+While locked, the tracker counts, over positions 4 to 66, the raw decisions
+whose sign matches PN511. At the end of position 66, 56 or more matches mark
+the segment as a field-sync segment from position 67 on. The field-sync flag
+clears at the next segment start.
+
+Decisions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - symbol
+     - decision
+     - known flag
+   * - positions 0 to 3, locked
+     - the sync pattern
+     - 1
+   * - field-sync segment, positions 67 to 514, 515 to 577, 641 to 703, 704 to 727
+     - PN511, first PN63, third PN63, mode symbols
+     - 1
+   * - field-sync segment, positions 578 to 640 (middle PN63) and 728 to 819 (reserved)
+     - 2-level decision
+     - 0
+   * - all other symbols, and everything while unlocked
+     - 8-level decision
+     - 0
+
+The middle PN63 is sliced rather than substituted, because its polarity
+alternates by field and the tracker does not count fields. The reserved
+symbols are sliced because the standard only suggests their sequence, so a
+legal transmitter may send another fill. Substituting an assumed fill would
+turn each differing symbol into an error of 10 levels.
+
+The fit engine
+--------------
+
+Block sums
+~~~~~~~~~~
+
+Over the 256 symbols of block k, with decision d and errors ``e_i``, ``e_q``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sum
+     - term
+     - width (bits)
+   * - S2
+     - d^2
+     - 14 unsigned
+   * - S4
+     - d^4
+     - 20 unsigned
+   * - S6
+     - d^6
+     - 25 unsigned
+   * - P1
+     - e_i d
+     - 23 signed
+   * - P3
+     - e_i d^3
+     - 29 signed
+   * - Q1
+     - e_q d
+     - 23 signed
+
+The powers of d come from a table of the four magnitudes. The last symbol's
+terms are added in cycle 12.
+
+Solve
+~~~~~
+
+::
+
+    D  = S2 S6 - S4^2            (D >= 0)
+    Na = S6 P1 - S4 P3
+    Nc = S2 P3 - S4 P1
+
+The block is ill-conditioned when ``64 D < S2 S6``; its record sets
+``fit_conditioned``. Then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - well conditioned
+     - ill-conditioned
+     - LSB
+   * - gain a
+     - ``sat_16(trunc(Na * 64 / D))``
+     - ``sat_16(trunc(P1 * 64 / S2))``
+     - 2^-14
+   * - compression c
+     - ``sat_16(trunc(Nc * 16384 / D))``
+     - 0
+     - 2^-22 per level^3
+   * - phase phi
+     - ``sat_16(trunc(Q1 * 128 / S2))``
+     - the same
+     - 2^-15
+
+The model is ``e_i = 256 (a d + c d^3)`` in y LSB, and
+``e_q = 256 phi d``, so a is the relative gain error, c the third-order term
+and phi the sine of the phase error. S2 is at least 256, since every
+decision is odd. D = 0 occurs exactly when all decisions of a block have one
+magnitude (for example a block inside a field-sync segment), and is always
+flagged.
+
+Schedule: cycle 13 issues S2 S6 and S4 S4; cycle 14 S6 P1 and S4 P3; cycle
+15 S2 P3 and S4 P1. Multiplier 1 takes the operands (S2, S6), (S6, P1) and
+(S2, P3); multiplier 2 always has S4 as one operand. D is formed and
+normalized in cycle 15, the numerators in cycles 16 and the conditioning flag
+in cycle 16. The three dividers run in cycles 17 to 20 and cycle 21 selects
+and saturates. Division is exact: a quotient that does not fit in 16 bits
+saturates.
+
+Block buffers and residuals
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each symbol's ``{4'b0, d[3:0], e_i[11:0], e_q[11:0]}`` is written in cycle 12
+to block buffer (k mod 2) at address (n mod 256). Once the fit of block k is
+ready, the residual former reads the 256 words of that buffer, one read every
+two cycles, and forms for each symbol
+
+::
+
+    R   = e_i * 2^14 - a * d * 256 - c * d^3
+    res = sat_8(R >>> 16)            (LSB 2^-6 of a level)
+
+with block k's fit (c is 0 for an ill-conditioned block). The pass takes
+about 520 cycles, well inside the next block, and block k+2 overwrites the
+buffer only afterwards.
+
+Capture unit
+------------
+
+A capture is armed by writing 1 to ``CAPTURE.START``. The window starts at
+the first block boundary after the arm takes effect in the core and covers
+12 blocks (3,072 symbols): block ``k0`` to ``k0+11``, where ``k0`` is shown in
+``CAPTURE_BLOCK``. Window symbol ``r`` (0 to 3071) is symbol ``256 k0 + r``.
+
+* Soft symbols: ``soft = sat_10(r_soft >>> 3)`` (LSB 1/32 of a level) of
+  window symbols 3w, 3w+1 and 3w+2 are packed into word w as bits 9:0, 19:10
+  and 29:20, with bits 31:30 zero. Words 0 to 511 go to soft 0 and 512 to
+  1023 to soft 1, at address w mod 512. The word is written after its third
+  symbol.
+* Residuals: the residual of window symbol r goes to residual bank (r mod 3)
+  at address (r div 3).
+* The window ends when the residuals of block k0+11 are written, one block
+  after its last soft symbol. ``STATUS.CAPTURE_BUSY`` is set from the arm to
+  the end, and ``STATUS.CAPTURE_DONE`` from the end until the next arm.
+
+A write of ``CAPTURE.START`` while a capture is busy is ignored.
+
+Snapshot slots. The snapshot SRAM holds two slots of 256 words. Without a
+hold, the boundary snapshots alternate between the slots, starting with slot
+0 after reset. Setting ``CONTROL.SNAP_HOLD`` locks the slot whose drain
+completed last (shown in ``STATUS.SNAP_HELD_SLOT``); while the hold is set,
+every snapshot goes to the other slot. A slot's complete bit
+(``STATUS.SNAP0_COMPLETE``, ``SNAP1_COMPLETE``) clears when a drain into it
+starts and sets when the drain ends, and ``SNAP_BLOCK0`` and ``SNAP_BLOCK1``
+give the block number of each slot. The fit record of block k names the slot
+of its snapshot in ``fit_slot``.
+
+Memories
+--------
+
+Port 0 (1RW) only writes and port 1 (1R) only reads, in every macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - contents
+     - written by
+     - read by
+   * - ``u_soft0``, ``u_soft1``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - soft symbols, 3 per word
+     - capture unit
+     - APB
+   * - ``u_res0`` to ``u_res2``
+     - sky130_sram_1kbyte_1rw1r_8x1024_8
+     - residual of window symbol r in bank r mod 3, address r div 3
+     - residual former
+     - APB
+   * - ``u_snap``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - two tap snapshots
+     - snapshot drain
+     - APB
+   * - ``u_buf0``, ``u_buf1``
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - decisions and errors of one block
+     - fit engine
+     - residual former
+
+Each port's clock is gated, one pulse per access. Read data leave the macro
+after the falling edge of that pulse and are captured by the wrapper's read
+register at the second rising edge after the access edge (a two-cycle path),
+so the macro's slow-corner access time, which the typical-only model does not
+give, has 21.9 ns rather than 6.25 ns. No port of a wrapper accepts reads in
+two consecutive cycles; an assertion in the wrapper checks this.
+
+A read that meets a write to the same word returns either the old or the new
+word; the order is free. Address and data registers of the SRAM ports have no
+reset, only their enables.
+
+Clocks, resets, modes and test
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - func
+     - shift
+     - setup, hold uncertainty
+   * - core
+     - ``clk``
+     - 12.5 ns
+     - 50 ns
+     - 0.375 ns, 0.05 ns
+   * - APB
+     - ``pclk``
+     - 20 ns
+     - 50 ns
+     - 0.6 ns, 0.05 ns
+
+Resets. ``rst_n`` (core) and ``presetn`` (APB) assert asynchronously and
+release through a two-flop synchronizer in their own domain. Each must be
+held for at least 8 ``pclk`` cycles (160 ns), which covers the other side's
+synchronizer, the handshake returning to idle and the core's longest answer.
+
+* ``rst_n`` alone resets the whole core: taps, NCO, trackers, fit engine,
+  capture, registers (to their reset values) and symbol numbering. Input
+  valids are ignored and no record is sent while it or its synchronizer is
+  active. The APB bridge completes a transfer that meets the core reset with
+  PSLVERR.
+* ``presetn`` alone resets the bridge. The core keeps processing symbols. A
+  request that the core has already synchronized completes in the core (a
+  write takes effect), but the bridge, in reset, does not answer it; after
+  the reset the bridge waits for the acknowledge to fall before it takes a
+  new transfer.
+
+Modes. In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift`` both are
+1 and both clocks run at 20 MHz. Every flip-flop becomes a scan flip-flop in
+the flow: 16 chains in the ``clk`` domain and 1 in the ``pclk`` domain, on
+``scan_in[16:0]`` and ``scan_out[16:0]``, none crossing a domain or ending on
+a synchronizer's first stage. In the RTL the scan outputs are tied low. Clock
+gates are ``sky130_fd_sc_hd__sdlclkp`` with the test enable on ``scan_en``.
+With ``test_mode`` = 1 the reset synchronizers pass the reset pin through.
+
+APB handshake
+-------------
+
+The bridge registers every APB input next to its pin. In the setup phase it
+loads the held address, direction, strobes and write data (registers with no
+reset) and raises ``req``. The core synchronizes ``req``, performs the access,
+loads the held read data and error bit (no reset) and raises ``ack``. The
+bridge synchronizes ``ack``, completes the transfer with ``pready`` and drops
+``req``; the core drops ``ack`` once it sees ``req`` low, and the bridge
+returns to idle once it sees ``ack`` low. Only ``req``, ``ack`` and the state
+bits are reset. Crossing paths and the asynchronous reset inputs are bounded
+at 12.5 ns.
+
+Pins and floorplan
+------------------
+
+The outline is a 2:1 rectangle, long side east-west, at 46% starting
+utilization (standard cells after scan replacement plus macros, over the
+core, taps and fill excluded). The data flow runs west to east through a
+logic band in the middle, with four macros in a row along the north edge
+(tap snapshot, block buffer A, block buffer B, soft 0; mirrored, read port
+south) and four along the south edge (residuals 0 to 2, soft 1; read port
+north). West: ``in_*``. East: ``sym_*`` and ``fit_*``. South, west of residual
+0: APB. North: ``clk``, resets, test and scan, with ``clk`` over the gap
+between the block buffers. Routing uses met1 to met4; every fourth met4 track
+is reserved for chip routes.
