@@ -1,0 +1,3 @@
+from .dubhe import Dubhe
+
+__all__ = ["Dubhe"]

@@ -1,0 +1,432 @@
+module vma_equalizer #(
+  parameter int DFE_TAPS = 126
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        x_valid,
+  input  logic [13:0] x_i,
+  input  logic [13:0] x_q,
+  input  logic        x_last,
+  input  logic        dec_valid,
+  input  logic [3:0]  dec_level,
+  input  logic [11:0] err_i,
+  input  logic        adapt,
+  input  logic [3:0]  mu_ffe,
+  input  logic [3:0]  mu_dfe,
+  output logic        y_valid,
+  output logic [13:0] y_i,
+  output logic [13:0] y_q,
+  output logic        y_last,
+  output logic        snap_we,
+  output logic [7:0]  snap_index,
+  output logic [31:0] snap_wdata,
+  output logic        snap_start,
+  output logic        snap_busy
+);
+
+  localparam int FFE_LANES = 4;
+  localparam int DFE_LANES = DFE_TAPS / 7;
+  localparam int LANES = FFE_LANES + DFE_LANES;
+  localparam int FEEDBACK_ROWS = 6;
+  localparam longint PRODUCT_OFFSET = 64'd357892096;
+  localparam logic [35:0] OFFSET_I = 36'(-(56 * PRODUCT_OFFSET + 64'(DFE_LANES) * 7 * (2 ** 18 + 2 ** 15) * 256));
+  localparam logic [35:0] OFFSET_Q = 36'(-(56 * PRODUCT_OFFSET));
+
+  logic [6:0]  visit;
+  logic [6:1]  slot_cycle;
+  logic [6:0]  visit_lms;
+  logic [6:0]  write_lms;
+  logic [6:0]  write_shift;
+  logic        slot_last;
+  logic        total_valid;
+  logic        merge_valid;
+
+  logic signed [11:0] error_recent;
+  logic signed [11:0] error_older;
+  logic        between_slots;
+  logic signed [11:0] error_slot;
+  logic [3:0]  ffe_step_slot;
+  logic        update;
+  logic [3:0][23:0] gradient;
+  logic [3:0][23:0] gradient_next;
+  logic        exact;
+  logic        exact_next;
+  logic signed [11:0] ffe_error;
+  logic [3:0]  ffe_step;
+  logic [3:0]  ffe_step_shift;
+  logic [6:0]  dfe_write;
+  logic [6:0]  ffe_write;
+
+  logic        draining;
+  logic        draining_next;
+  logic [4:0]  drain_lane;
+  logic [7:0]  drain_base;
+  logic        drain_final;
+  logic        snap_final;
+  logic [LANES-1:0] drain_select;
+  logic [31:0] drain_word;
+  logic [2:0]  visit_number;
+
+  logic [13:0] ffe_head_i [FFE_LANES+1];
+  logic [13:0] ffe_head_q [FFE_LANES+1];
+  logic [FFE_LANES-1:0][2:0][30:0] newest_i;
+  logic [FFE_LANES-1:0][2:0][30:0] newest_q;
+  logic [FFE_LANES-1:0][1:0][32:0] older_i;
+  logic [FFE_LANES-1:0][1:0][32:0] older_q;
+  logic [3*FFE_LANES-1:0][35:0] newest_i_rows;
+  logic [3*FFE_LANES-1:0][35:0] newest_q_rows;
+  logic [2*FFE_LANES:0][35:0] total_q_rows;
+  logic [FFE_LANES-1:0][31:0] ffe_coefficient;
+
+  logic [3:0]  dfe_head [DFE_LANES+1];
+  logic [DFE_LANES-1:0][1:0][21:0] feedback_total;
+  logic [DFE_LANES-1:0][15:0] dfe_coefficient;
+
+  logic [2*DFE_LANES-1:0][27:0] feedback_total_rows;
+  logic [FEEDBACK_ROWS-1:0][27:0] feedback_reduced;
+  logic [FEEDBACK_ROWS-1:0][27:0] feedback_rows;
+  logic [FEEDBACK_ROWS+2*FFE_LANES:0][35:0] total_i_rows;
+  logic [1:0][35:0] total_i_reduced;
+  logic [1:0][35:0] total_q_reduced;
+  logic [1:0][35:0] newest_i_reduced;
+  logic [1:0][35:0] newest_q_reduced;
+  logic [1:0][35:0] total_i;
+  logic [1:0][35:0] total_q;
+  logic [1:0][35:0] newest_i_sum;
+  logic [1:0][35:0] newest_q_sum;
+  logic [1:0][35:0] merged_i;
+  logic [1:0][35:0] merged_q;
+  logic [1:0][35:0] merge_i;
+  logic [1:0][35:0] merge_q;
+  logic signed [35:0] acc_i;
+  logic signed [35:0] acc_q;
+  logic signed [21:0] scaled_i;
+  logic signed [21:0] scaled_q;
+
+  // slot sequence: visit j in cycle 7+j after the arrival of the symbol
+  assign visit = {slot_cycle, x_valid};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_cycle <= '0;
+      visit_lms <= '0;
+      slot_last <= 1'b0;
+    end else begin
+      slot_cycle <= visit[5:0];
+      visit_lms <= visit;
+      if (x_valid) begin
+        slot_last <= x_last;
+      end
+    end
+  end
+
+  // the lanes rely on these two spacings
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(x_valid && |slot_cycle)) else $error("x_valid within seven cycles of the previous one");
+      assert (!dec_valid || visit[5]) else $error("decision outside cycle 12 of its symbol");
+    end
+  end
+
+  // lms error of symbol s-2 for slot s
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_recent <= '0;
+      error_older <= '0;
+    end else if (dec_valid) begin
+      error_recent <= err_i;
+      error_older <= error_recent;
+    end
+  end
+
+  // feedback gradients (e * m * 4096) >>> mu for m = 1, 3, 5, 7, clamped to 24 bits;
+  // the clamp changes no result, since the 22-bit tap saturates beyond 2^23 anyway
+  for (genvar m = 0; m < 4; m++) begin : g_gradient
+    logic signed [14:0] multiple;
+    logic signed [26:0] scaled;
+    assign multiple = 15'(error_older) * 15'(2 * m + 1);
+    assign scaled = (27'(multiple) <<< 12) >>> mu_dfe;
+    assign gradient_next[m] = scaled > 27'sd8388607 ? 24'h7FFFFF : scaled < -27'sd8388608 ? 24'h800000 : scaled[23:0];
+  end
+
+  always_comb begin
+    exact_next = 1'b1;
+    for (int b = 0; b < 3; b++) begin
+      if (mu_dfe > 4'(12 + b) && error_older[b]) begin
+        exact_next = 1'b0;
+      end
+    end
+  end
+
+  // slot constants: taken in the cycle before the slot and held through visit 6,
+  // because the feedback lanes update their taps in the visit cycle itself
+  assign between_slots = ~|visit[5:0];
+  assign draining_next = visit[6] ? slot_last || (draining && !drain_final) : draining;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_slot <= '0;
+      ffe_step_slot <= '0;
+      update <= 1'b0;
+      gradient <= '0;
+      exact <= 1'b1;
+    end else if (between_slots) begin
+      error_slot <= error_older;
+      ffe_step_slot <= mu_ffe;
+      update <= adapt && !draining_next;
+      gradient <= gradient_next;
+      exact <= exact_next;
+    end
+  end
+
+  // feedforward lms runs three cycles behind its visit
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ffe_error <= '0;
+      ffe_step <= '0;
+      ffe_step_shift <= '0;
+      write_lms <= '0;
+      write_shift <= '0;
+      ffe_write <= '0;
+    end else begin
+      if (x_valid) begin
+        ffe_error <= error_slot;
+        ffe_step <= ffe_step_slot;
+      end
+      ffe_step_shift <= ffe_step;
+      write_lms <= visit & {7{update}};
+      write_shift <= write_lms;
+      ffe_write <= write_shift;
+    end
+  end
+
+  assign dfe_write = visit & {7{update}};
+
+  // feedforward lanes, sample line from lane 0
+  assign ffe_head_i[0] = x_i;
+  assign ffe_head_q[0] = x_q;
+
+  for (genvar l = 0; l < FFE_LANES; l++) begin : g_ffe
+    vma_ffe_lane #(.LANE(l)) u_lane (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .visit       (visit),
+      .visit_lms   (visit_lms),
+      .fetch       (write_shift),
+      .write       (ffe_write),
+      .head_i      (ffe_head_i[l]),
+      .head_q      (ffe_head_q[l]),
+      .error       (ffe_error),
+      .step        (ffe_step_shift),
+      .tail_i      (ffe_head_i[l+1]),
+      .tail_q      (ffe_head_q[l+1]),
+      .newest_i    (newest_i[l]),
+      .newest_q    (newest_q[l]),
+      .total_i     (older_i[l]),
+      .total_q     (older_q[l]),
+      .coefficient (ffe_coefficient[l])
+    );
+  end
+
+  // feedback lanes, decision line from lane 0 beside the slicer
+  assign dfe_head[0] = dec_level;
+
+  for (genvar l = 0; l < DFE_LANES; l++) begin : g_dfe
+    vma_dfe_lane u_lane (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .scan_en        (scan_en),
+      .visit          (visit),
+      .write          (dfe_write),
+      .decision_valid (dec_valid),
+      .head           (dfe_head[l]),
+      .gradient       (gradient),
+      .exact          (exact),
+      .tail           (dfe_head[l+1]),
+      .total          (feedback_total[l]),
+      .coefficient    (dfe_coefficient[l])
+    );
+  end
+
+  // feedback totals, first half in cycle 7
+  for (genvar r = 0; r < 2 * DFE_LANES; r++) begin : g_feedback_total
+    assign feedback_total_rows[r] = {6'd0, feedback_total[r/2][r%2]};
+  end
+
+  vma_eq_compressor #(.ROWS(2*DFE_LANES), .OUT_ROWS(FEEDBACK_ROWS), .WIDTH(28)) u_feedback (
+    .rows    (feedback_total_rows),
+    .reduced (feedback_reduced)
+  );
+
+  always_ff @(posedge clk) begin
+    if (x_valid) begin
+      feedback_rows <= feedback_reduced;
+    end
+  end
+
+  // lane totals and newest products, cycle 8
+  for (genvar r = 0; r < FEEDBACK_ROWS; r++) begin : g_feedback_row
+    assign total_i_rows[r] = {feedback_rows[r], 8'd0};
+  end
+
+  for (genvar l = 0; l < FFE_LANES; l++) begin : g_older_row
+    assign total_i_rows[FEEDBACK_ROWS+2*l] = 36'(older_i[l][0]);
+    assign total_i_rows[FEEDBACK_ROWS+2*l+1] = 36'(older_i[l][1]);
+    assign total_q_rows[2*l] = 36'(older_q[l][0]);
+    assign total_q_rows[2*l+1] = 36'(older_q[l][1]);
+    for (genvar r = 0; r < 3; r++) begin : g_newest_row
+      assign newest_i_rows[3*l+r] = 36'(newest_i[l][r]);
+      assign newest_q_rows[3*l+r] = 36'(newest_q[l][r]);
+    end
+  end
+
+  // lane totals and products carry fixed offsets that keep them positive; removed here
+  assign total_i_rows[FEEDBACK_ROWS+2*FFE_LANES] = OFFSET_I;
+  assign total_q_rows[2*FFE_LANES] = OFFSET_Q;
+
+  vma_eq_compressor #(.ROWS(FEEDBACK_ROWS+2*FFE_LANES+1), .OUT_ROWS(2), .WIDTH(36)) u_total_i (
+    .rows    (total_i_rows),
+    .reduced (total_i_reduced)
+  );
+
+  vma_eq_compressor #(.ROWS(2*FFE_LANES+1), .OUT_ROWS(2), .WIDTH(36)) u_total_q (
+    .rows    (total_q_rows),
+    .reduced (total_q_reduced)
+  );
+
+  vma_eq_compressor #(.ROWS(3*FFE_LANES), .OUT_ROWS(2), .WIDTH(36)) u_newest_i (
+    .rows    (newest_i_rows),
+    .reduced (newest_i_reduced)
+  );
+
+  vma_eq_compressor #(.ROWS(3*FFE_LANES), .OUT_ROWS(2), .WIDTH(36)) u_newest_q (
+    .rows    (newest_q_rows),
+    .reduced (newest_q_reduced)
+  );
+
+  always_ff @(posedge clk) begin
+    if (visit_lms[0]) begin
+      total_i <= total_i_reduced;
+      total_q <= total_q_reduced;
+      newest_i_sum <= newest_i_reduced;
+      newest_q_sum <= newest_q_reduced;
+    end
+  end
+
+  // 4:2 merge, cycle 9
+  vma_eq_compressor #(.ROWS(4), .OUT_ROWS(2), .WIDTH(36)) u_merge_i (
+    .rows    ({total_i, newest_i_sum}),
+    .reduced (merged_i)
+  );
+
+  vma_eq_compressor #(.ROWS(4), .OUT_ROWS(2), .WIDTH(36)) u_merge_q (
+    .rows    ({total_q, newest_q_sum}),
+    .reduced (merged_q)
+  );
+
+  always_ff @(posedge clk) begin
+    if (total_valid) begin
+      merge_i <= merged_i;
+      merge_q <= merged_q;
+    end
+  end
+
+  // carry-propagate add, shift and saturation, cycle 10
+  assign acc_i = merge_i[0] + merge_i[1];
+  assign acc_q = merge_q[0] + merge_q[1];
+  assign scaled_i = acc_i[35:14];
+  assign scaled_q = acc_q[35:14];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      total_valid <= 1'b0;
+      merge_valid <= 1'b0;
+    end else begin
+      total_valid <= visit_lms[0];
+      merge_valid <= total_valid;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      y_valid <= 1'b0;
+      y_i <= '0;
+      y_q <= '0;
+      y_last <= 1'b0;
+    end else begin
+      y_valid <= merge_valid;
+      if (merge_valid) begin
+        y_i <= scaled_i > 22'sd8191 ? 14'h1FFF : scaled_i < -22'sd8192 ? 14'h2000 : scaled_i[13:0];
+        y_q <= scaled_q > 22'sd8191 ? 14'h1FFF : scaled_q < -22'sd8192 ? 14'h2000 : scaled_q[13:0];
+        y_last <= slot_last;
+      end
+    end
+  end
+
+  // snapshot drain: one lane per slot after the block's last slot, adaptation held meanwhile
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      draining <= 1'b0;
+      drain_lane <= '0;
+      drain_base <= '0;
+    end else if (visit[6]) begin
+      draining <= draining_next;
+      if (slot_last) begin
+        drain_lane <= '0;
+        drain_base <= '0;
+      end else if (draining) begin
+        drain_lane <= drain_lane + 5'd1;
+        drain_base <= drain_base + 8'd7;
+      end
+    end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_select
+    assign drain_select[l] = draining && drain_lane == 5'(l);
+  end
+
+  always_comb begin
+    drain_word = '0;
+    for (int l = 0; l < FFE_LANES; l++) begin
+      drain_word |= {32{drain_select[l]}} & ffe_coefficient[l];
+    end
+    for (int l = 0; l < DFE_LANES; l++) begin
+      drain_word |= {32{drain_select[FFE_LANES+l]}} & {16'd0, dfe_coefficient[l]};
+    end
+  end
+
+  always_comb begin
+    visit_number = '0;
+    for (int j = 0; j < 7; j++) begin
+      if (visit[j]) begin
+        visit_number = 3'(j);
+      end
+    end
+  end
+
+  assign drain_final = drain_lane == 5'(LANES - 1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snap_we <= 1'b0;
+      snap_final <= 1'b0;
+      snap_start <= 1'b0;
+      snap_busy <= 1'b0;
+    end else begin
+      snap_we <= draining && |visit;
+      snap_final <= draining && drain_final && visit[6];
+      snap_start <= visit[6] && slot_last;
+      snap_busy <= (visit[6] && slot_last) || (snap_busy && !snap_final);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (draining && |visit) begin
+      snap_index <= drain_lane < 5'(FFE_LANES) ? drain_base + 8'(visit_number) : drain_base + 8'd6 - 8'(visit_number);
+      snap_wdata <= drain_word;
+    end
+  end
+
+endmodule
