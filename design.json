@@ -41,7 +41,7 @@
     "files": ["tb/dubhe_vma_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 30,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+case=workload",

@@ -278,13 +278,13 @@ Registers
      - MU
      - 3:0 MU_FFE, 11:8 MU_DFE
      - RW
-     - see the model
+     - 0x0E06
      - LMS step shifts
    * - 0x0C
      - NCO_GAIN
      - 3:0 NCO_KP, 11:8 NCO_KI
      - RW
-     - see the model
+     - 0x0302
      - loop gain shifts
    * - 0x10
      - CAPTURE
@@ -350,4 +350,49 @@ Registers
 
 Register writes honour ``pstrb`` byte by byte. A write takes effect in the
 core in the cycle the core accepts the request; a read returns the value in
-that cycle.
+that cycle. ``STATUS.SEG_LOCK`` is the locked flag of the last symbol record.
+``SNAP_HELD_SLOT`` follows ``SNAP_LAST_SLOT`` while the hold is clear and
+freezes while it is set. ``SNAP_BLOCK0`` and ``SNAP_BLOCK1`` load when a drain
+into the slot starts, together with the clearing of its complete bit.
+
+Transfers
+---------
+
+``pready`` and ``pslverr`` are one-cycle pulses at the end of a transfer.
+``prdata`` loads at every completion (0 on writes and errors) and then holds.
+A transfer takes about 11 ``pclk`` cycles: the input registers, two
+synchronizer crossings and the core's access, and for a memory read the
+two-cycle SRAM read.
+
+Capture arming. The arm takes effect in the core cycle in which the core
+accepts the write of ``CAPTURE.START`` (strobe 0 set). ``CAPTURE_BLOCK`` loads
+then with ``k0``, the number of the first block that starts after that cycle.
+An arm while a capture is busy changes nothing. The window's residuals are
+written during the block after ``k0+11``; ``CAPTURE_DONE`` sets about 520
+cycles after the fit record of block ``k0+11``.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - APB read of a soft, residual or snapshot word in the cycle it is written
+     - either the old or the new word; the order is free
+   * - APB read of a snapshot slot whose drain is running
+     - words already drained are new, the others old; the complete bit of the
+       slot is clear until the drain ends
+   * - setting ``SNAP_HOLD`` while a drain runs
+     - the running drain completes; the held slot is the one completed last
+   * - a transfer meeting ``rst_n`` (core reset)
+     - completes with PSLVERR; the core's registers take their reset values
+   * - a write meeting ``presetn`` after the core has synchronized its request
+     - the write takes effect in the core; the bridge does not complete it
+   * - a write meeting ``presetn`` before the core has synchronized its request
+     - no effect
+   * - an access in the first ``pclk`` cycle after ``presetn`` ends
+     - held until the bridge has seen the acknowledge low, then served
+   * - an access within about 3 ``pclk`` cycles after ``rst_n`` ends
+     - may complete with PSLVERR, since the bridge still sees the core in reset

@@ -146,9 +146,17 @@ is two symbols and the update never waits for the derotator:
     freq_{n+1}  = sat_24(freq_n + (u_{n-1} >>> NCO_KI))
     theta_{n+1} = (theta_n + freq_{n+1} + ((u_{n-1} * 256) >>> NCO_KP)) mod 2^24
 
-``u_{-1}`` is 0. With the loop disabled (``CONTROL.NCO_LOOP`` = 0), ``u`` is
+``u_{-1}`` is 0. The NCO takes the loop enable and gains in cycle 1 of
+symbol n for the update that follows symbol n; ``freq`` loads at the end of
+cycle 2 and ``theta`` at the end of cycle 3. With the loop disabled (``CONTROL.NCO_LOOP`` = 0), ``u`` is
 taken as 0, so the phase advances by the held frequency. ``NCO_KP`` and
-``NCO_KI`` are 4-bit shifts from the NCO_GAIN register.
+``NCO_KI`` are 4-bit shifts from the NCO_GAIN register, reset to 2 and 3.
+With these gains the model locks to a carrier offset of up to 2 kHz within
+about 1,600 symbols (90th percentile over random start phases) and the
+phase jitters by about 4.9 degrees rms in steady state. Software can narrow
+the loop after lock (KP 4, KI 5 gave 1.3 degrees rms). The integral term
+rounds down, which offsets the steady-state phase by about
+(2^KI - 1)/2 LSB of u; at KI above 5 this exceeds 6 degrees.
 
 The derotator
 -------------
@@ -189,7 +197,11 @@ with
 
     A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1
 
-(``A_i = round(atan(2^-i) / 2 pi * 2^16)``). Since the directions follow from
+(``A_i = round(atan(2^-i) / 2 pi * 2^16)``). Redundant x and y make each
+micro-rotation a constant-time carry-save step, and the usual difficulty of
+redundant CORDIC, finding the sign of a redundant word, does not arise here
+because only the plain-binary angle is tested (Clarke, The Implementation and
+Applications of Multiple-Valued Logic, section 3.5.5). Since the directions follow from
 the angle alone, x and y stay in carry-save form: each is a pair of 21-bit
 words (sum word S and carry word C, value S + C modulo 2^21). Initially
 ``S = x << 4`` (sign-extended to 21 bits) and ``C = 0``, likewise for y.
@@ -212,7 +224,7 @@ All words are 21 bits and wrap.
 Cycle 6 resolves both pairs: ``x_out = sat_14(((S + C) mod 2^21, as signed)
 >>> 4)``, likewise y. The sample is ``x = x_out + j y_out``.
 
-At this width the rotated value differs from an exact rotation by at most 2.3
+At this width the rotated value differs from an exact rotation by at most 2.35
 LSB of the 14-bit sample over 100,000 random inputs and angles. At 20 bits,
 words wrap and the error reaches thousands of LSB.
 
@@ -261,7 +273,7 @@ Tap registers and reset values
      - ``b = v[21:6]``
      - 0
 
-Tap 4 is the main tap. The reset gain 1.25 maps the nominal input scale (128
+Tap 4 is the main tap. ``MU_FFE`` and ``MU_DFE`` reset to 6 and 14. The reset gain 1.25 maps the nominal input scale (128
 LSB per level, times K) close to the output scale.
 
 Lane schedule

@@ -59,7 +59,7 @@ class Registers:
 
 class Dubhe:
 
-    def __init__(self, dfe_taps=126):
+    def __init__(self, dfe_taps=84):
         self.dfe_taps = dfe_taps
         self.soft_memory = [None] * SOFT_WORDS
         self.residual_memory = [[None] * RESIDUAL_WORDS for _ in range(3)]

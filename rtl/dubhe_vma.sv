@@ -1,5 +1,5 @@
 module dubhe_vma #(
-  parameter int DFE_TAPS = 126
+  parameter int DFE_TAPS = 84
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -124,7 +124,7 @@ module vma_residual (
     endcase
   end
 
-  assign model = {{1{gain_scaled[18]}}, gain_scaled, 8'd0} + cube_row[0] + cube_row[1] + cube_row[2];
+  assign model = {gain_scaled[18], gain_scaled, 8'd0} + cube_row[0] + cube_row[1] + cube_row[2];
 
   always_ff @(posedge clk) begin
     if (read_valid) begin
