@@ -29,9 +29,10 @@ module vma_equalizer #(
   localparam int DFE_LANES = DFE_TAPS / 7;
   localparam int LANES = FFE_LANES + DFE_LANES;
   localparam int FEEDBACK_ROWS = 6;
-  localparam longint PRODUCT_OFFSET = 64'd357892096;
-  localparam logic [35:0] OFFSET_I = 36'(-(56 * PRODUCT_OFFSET + 64'(DFE_LANES) * 7 * (2 ** 18 + 2 ** 15) * 256));
-  localparam logic [35:0] OFFSET_Q = 36'(-(56 * PRODUCT_OFFSET));
+  localparam longint ROW_OFFSETS = (4 ** 7 - 1) / 3 * 2 ** 16;
+  localparam longint TERM_OFFSETS = 7 * (2 ** 18 + 2 ** 15) * 256;
+  localparam logic [35:0] OFFSET_I = 36'(-(56 * ROW_OFFSETS + DFE_LANES * TERM_OFFSETS));
+  localparam logic [35:0] OFFSET_Q = 36'(-(56 * ROW_OFFSETS));
 
   logic [6:0]  visit;
   logic [6:1]  slot_cycle;

@@ -22,7 +22,8 @@ module vma_ffe_lane #(
 );
 
   localparam logic signed [23:0] MAIN_TAP_RESET = 24'sd5242880;
-  localparam logic [32:0] EMPTY_TOTAL = 33'(6 * 2 * 64'd357892096);
+  localparam longint ROW_OFFSETS = (4 ** 7 - 1) / 3 * 2 ** 16;
+  localparam logic [32:0] EMPTY_TOTAL = 33'(12 * ROW_OFFSETS);
 
   logic signed [13:0] segment_i [9];
   logic signed [13:0] segment_q [9];
