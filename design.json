@@ -52,7 +52,8 @@
       "+case=apb",
       "+case=reset",
       "+case=reset +pclk_phase_ns=11.1",
-      "+case=reset_other +pclk_phase_ns=7.7"
+      "+case=reset_other +pclk_phase_ns=7.7",
+      "+case=saturation"
     ]
   },
   "spec": "doc/plan.rst",

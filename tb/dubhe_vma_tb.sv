@@ -24,6 +24,7 @@ module dubhe_vma_tb;
   localparam logic [7:0] OP_PCLK = 8'h06;
   localparam logic [7:0] OP_DELAY = 8'h07;
   localparam logic [7:0] OP_WAIT_CORE_READY = 8'h08;
+  localparam logic [7:0] OP_TEST_MODE = 8'h09;
   localparam logic [7:0] OP_WRITE = 8'h10;
   localparam logic [7:0] OP_READ = 8'h11;
   localparam logic [7:0] OP_WRITE_BACKGROUND = 8'h12;
@@ -42,6 +43,7 @@ module dubhe_vma_tb;
   localparam int FLAG_ALT_BYTES = 3;
   localparam int FLAG_MAY_ABORT = 4;
   localparam int FLAG_ALT_AFTER_ERROR = 5;
+  localparam int FLAG_CHAIN = 6;
 
   // header flags
   localparam int HEADER_WORKLOAD = 0;
@@ -366,6 +368,7 @@ module dubhe_vma_tb;
   // apb master
   int apb_resets = 0;
   int apb_busy = 0;
+  bit chain_open = 1'b0;
   logic last_background_error = 1'b0;
   int old_words = 0;
   int new_words = 0;
@@ -376,9 +379,10 @@ module dubhe_vma_tb;
     penable = 1'b0;
   end
 
+  // a chained transfer keeps psel high and starts the next setup phase in the cycle after pready
   task automatic apb_transfer(input logic write, input logic [13:0] address, input logic [31:0] data,
-                              input logic [3:0] strobe, output logic [31:0] read_data, output logic error,
-                              output bit aborted);
+                              input logic [3:0] strobe, input bit chain, output logic [31:0] read_data,
+                              output logic error, output bit aborted);
     int resets_before;
     int waited;
     resets_before = apb_resets;
@@ -386,9 +390,14 @@ module dubhe_vma_tb;
     read_data = '0;
     error = 1'b0;
 
-    @(posedge pclk);
-    #(DRIVE_DELAY_NS);
+    if (!chain_open) begin
+      @(posedge pclk);
+      #(DRIVE_DELAY_NS);
+    end
+    chain_open = 1'b0;
     if (apb_resets != resets_before || !presetn) begin
+      psel = 1'b0;
+      penable = 1'b0;
       aborted = 1'b1;
       return;
     end
@@ -430,7 +439,9 @@ module dubhe_vma_tb;
 
     @(posedge pclk);
     #(DRIVE_DELAY_NS);
-    if (apb_resets == resets_before) begin
+    if (apb_resets == resets_before && chain) begin
+      chain_open = 1'b1;
+    end else if (apb_resets == resets_before) begin
       psel = 1'b0;
       penable = 1'b0;
       pwrite = 1'b0;
@@ -486,7 +497,8 @@ module dubhe_vma_tb;
       what = $sformatf("read 0x%04h", address);
     end
 
-    apb_transfer(write, address, expected, alternative[3:0], read_data, error, aborted);
+    apb_transfer(write, address, expected, alternative[3:0], flags[FLAG_CHAIN] && !background, read_data, error,
+                 aborted);
     if (verbose) begin
       string outcome;
       outcome = "OKAY";
@@ -540,6 +552,36 @@ module dubhe_vma_tb;
       end
     end
   endtask
+
+  // apb outputs
+  // pready and pslverr pulse only in an access phase, and prdata holds from one completion to the next; nothing is
+  // judged before the first presetn, since the bridge starts in an unknown state
+  logic [31:0] held_prdata = '0;
+  int completions = 0;
+
+  always @(negedge pclk) begin
+    if (apb_resets == 0) begin
+    end else if (!presetn) begin
+      if (pready || pslverr || prdata != 0) begin
+        fail($sformatf("apb outputs during presetn: pready=%b pslverr=%b prdata=0x%08h", pready, pslverr, prdata));
+      end
+      held_prdata = '0;
+    end else begin
+      if (pready && !(psel && penable)) begin
+        fail($sformatf("pready outside an access phase (psel=%b penable=%b)", psel, penable));
+      end
+      if (pslverr && !pready) begin
+        fail("pslverr without pready");
+      end
+      if (pready) begin
+        completions++;
+        held_prdata = prdata;
+      end else if (prdata != held_prdata) begin
+        fail($sformatf("prdata moved to 0x%08h without pready, held 0x%08h", prdata, held_prdata));
+        held_prdata = prdata;
+      end
+    end
+  end
 
   // resets
   // the bench samples on falling edges, so a reset edge keeps clear of both edges of both clocks
@@ -633,6 +675,9 @@ module dubhe_vma_tb;
         OP_WAIT_CORE_READY: begin
           wait (rst_n);
           @(posedge clk);
+        end
+        OP_TEST_MODE: begin
+          test_mode = argument[0];
         end
         OP_WRITE, OP_READ: begin
           wait (apb_busy == 0);
@@ -767,7 +812,8 @@ module dubhe_vma_tb;
     if (old_words + new_words > 0) begin
       $display("reads that met a write: %0d returned the old word, %0d the new", old_words, new_words);
     end
-    $display("%0d symbol records and %0d fit records compared", records_seen, fits_seen);
+    $display("%0d symbol records and %0d fit records compared, %0d apb transfers completed", records_seen, fits_seen,
+             completions);
 
     if (workload && records_seen > 1) begin
       $display("FIGURE cycles_per_symbol %.3f", real'(last_record_cycle - first_record_cycle) / real'(records_seen - 1));

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import pathlib
 import random
 import sys
@@ -27,6 +28,7 @@ OP_IDLE = 0x05
 OP_PCLK = 0x06
 OP_DELAY = 0x07
 OP_WAIT_CORE_READY = 0x08
+OP_TEST_MODE = 0x09
 OP_WRITE = 0x10
 OP_READ = 0x11
 OP_WRITE_BACKGROUND = 0x12
@@ -45,6 +47,7 @@ ALT_WORD = 1 << 2
 ALT_BYTES = 1 << 3
 MAY_ABORT = 1 << 4
 ALT_AFTER_ERROR = 1 << 5
+CHAIN = 1 << 6
 
 # reset flags
 CORE = 1
@@ -66,6 +69,7 @@ SYMBOL_COUNT = 0x2C
 DFE_TAPS_REGISTER = 0x30
 FIT_COUNT = 0x34
 REGISTERS = tuple(range(0x00, 0x38, 4))
+SNAP_STATUS = 0xF0
 WRITABLE = (CONTROL, MU, NCO_GAIN)
 READ_ONLY = tuple(address for address in REGISTERS if address not in WRITABLE + (CAPTURE,))
 SOFT_BASE = 0x1000
@@ -73,8 +77,11 @@ RESIDUAL_BASE = 0x2000
 SNAP_BASE = 0x3000
 
 MINIMUM_RESET_PS = 160_000
+MIDDLE_OF_DRAIN = 7
 QUIET_CYCLES = 1000
 SYMBOL_CYCLES = 7
+SAMPLE_HIGH = 2047
+SAMPLE_LOW = -2048
 
 
 def entry(op, flags=0, address=0, a=0, b=0, c=0):
@@ -143,6 +150,15 @@ class Case:
             self.script.append(entry(OP_SEND, a=len(samples)))
             self.advance()
 
+    # each sample is chosen from the model's state just before that symbol arrives
+    def send_driven(self, count, choose):
+        assert not self.background
+        self.advance()
+        for _ in range(count):
+            self.add_symbols([choose(self.model)], SYMBOL_CYCLES)
+            self.advance()
+        self.script.append(entry(OP_SEND, a=count))
+
     def wait_sent(self, index):
         assert self.background and index <= len(self.symbols)
         self.script.append(entry(OP_WAIT_SENT, a=index))
@@ -170,11 +186,17 @@ class Case:
     def mark(self, end):
         self.script.append(entry(OP_MARK, a=int(end)))
 
+    def test_mode(self, value):
+        self.script.append(entry(OP_TEST_MODE, a=int(value)))
+
     # bus
-    def write(self, address, data, strobe=0xF, flags=None, background=False, apply=True):
+    def write(self, address, data, strobe=0xF, flags=None, background=False, apply=True, chain=False):
         error = self.expected_write_error(address)
         if flags is None:
             flags = ERROR if error else 0
+        if chain:
+            assert not background
+            flags |= CHAIN
         op = OP_WRITE_BACKGROUND if background else OP_WRITE
         self.script.append(entry(op, flags, address, data, strobe, 0))
         if apply and not error:
@@ -189,12 +211,15 @@ class Case:
             raise ValueError(f"{self.name}: 0x{address:04x} is read before the model has written it")
         return value & 0xFFFFFFFF, error
 
-    def read(self, address, value=None, alternative=0, flags=0, mask=0xFFFFFFFF, background=False):
+    def read(self, address, value=None, alternative=0, flags=0, mask=0xFFFFFFFF, background=False, chain=False):
         if value is None:
             value, error = self.expect(address)
             if error:
                 flags |= ERROR
                 value = 0
+        if chain:
+            assert not background
+            flags |= CHAIN
         op = OP_READ_BACKGROUND if background else OP_READ
         self.script.append(entry(op, flags, address, value, alternative, mask))
 
@@ -308,6 +333,11 @@ def workload(case):
     case.wait_sent(arm + 400)
     case.read(CONTROL)
     case.read(MU)
+
+    # a slot's complete bit stays clear while its drain runs
+    for block in (11, 12):
+        case.wait_sent(BLOCK * block + 8)
+        case.read(STATUS, mask=SNAP_STATUS)
     case.join()
     case.mark(True)
     case.quiet()
@@ -447,6 +477,16 @@ def registers(case):
         case.read(address)
     case.read_registers()
 
+    # back-to-back transfers, with psel held from one access phase into the next setup phase
+    case.write(MU, 0x0A05, chain=True)
+    case.read(MU, chain=True)
+    case.write(NCO_GAIN, 0x0403, strobe=0x1, chain=True)
+    case.read(0x0038, chain=True)
+    case.write(SOFT_BASE, case.rng.getrandbits(32), chain=True)
+    case.read(NCO_GAIN, chain=True)
+    case.write(CONTROL, 0x2, chain=True)
+    case.read(CONTROL)
+
     case.write(CONTROL, 0x3)
     case.write(MU, 0x0E06)
     case.write(NCO_GAIN, 0x0302)
@@ -471,8 +511,8 @@ def apb(case):
     case.quiet()
     case.read_registers()
     for word in range(0, 1024, 37):
-        case.read(SOFT_BASE + 4 * word)
-        case.read(RESIDUAL_BASE + 4 * word)
+        case.read(SOFT_BASE + 4 * word, chain=True)
+        case.read(RESIDUAL_BASE + 4 * word, chain=word + 37 < 1024)
 
     # hold the slot that completed last
     case.write(CONTROL, 0x7)
@@ -506,6 +546,7 @@ def apb(case):
         for lane in range(0, 4 + DFE_TAPS // 7, 2):
             index = 7 * lane + 3 if lane < 4 else 27 + 7 * (lane - 4) + 4
             plan.append((s_end + 1 + lane, (s_end, index), ALT_WORD))
+        plan.append((s_end + 2, (s_end, None), 0))
 
     meetings = []
     drains = {}
@@ -523,12 +564,16 @@ def apb(case):
             assert case.fit_log[-1]["block"] == s_end // BLOCK
             slot = case.fit_log[-1]["slot"]
             before = [case.model.read(SNAP_BASE + 4 * (256 * slot + k))[0] for k in range(SNAP_USED)]
+            case.advance(s_end + 1 + MIDDLE_OF_DRAIN)
+            status = case.expect(STATUS)[0]
             case.advance(s_end + 1 + 4 + DFE_TAPS // 7)
             after = [case.model.read(SNAP_BASE + 4 * (256 * slot + k))[0] for k in range(SNAP_USED)]
-            drains[s_end] = slot, before, after
-        slot, before, after = drains[s_end]
+            drains[s_end] = slot, before, after, status
+        slot, before, after, status = drains[s_end]
         case.wait_sent(wait)
-        if before[index] is not None:
+        if index is None:
+            case.read(STATUS, status, mask=SNAP_STATUS)
+        elif before[index] is not None:
             case.read(SNAP_BASE + 4 * (256 * slot + index), after[index], before[index], ALT_WORD)
     case.quiet()
 
@@ -547,6 +592,79 @@ def apb(case):
                for index in range(SNAP_USED))
     case.write(CONTROL, 0x3)
     case.read(STATUS)
+
+
+def carrier_chase(sign):
+    # the corner sample whose derotated quadrature is largest (sign 1) or smallest (sign -1) at the next phase
+    def choose(model):
+        angle = 2.0 * math.pi * model.frontend.phi / 65536
+        sine = sign * math.sin(angle)
+        cosine = sign * math.cos(angle)
+        return (SAMPLE_LOW if sine > 0 else SAMPLE_HIGH, SAMPLE_HIGH if cosine > 0 else SAMPLE_LOW)
+    return choose
+
+
+def soft_fields(word):
+    return [word >> shift & 0x3FF for shift in (0, 10, 20)]
+
+
+def saturation(case):
+    initial_reset(case)
+
+    # full-scale samples through the reset taps, with the loops open, drive the pilot estimate to both limits, and
+    # the soft symbols that follow clip
+    case.write(CONTROL, 0x0)
+    case.write(CAPTURE, 1)
+    pilots = []
+    for value, count in ((SAMPLE_LOW, 600), (SAMPLE_HIGH, 800), (SAMPLE_LOW, 120)):
+        case.send([(value, 0)] * count)
+        case.idle(2 * SYMBOL_CYCLES + 13)
+        case.read(PILOT)
+        pilots.append(case.model.slicer.pilot)
+    assert pilots[0] == -(1 << 19) and pilots[1] == (1 << 19) - 1, pilots
+    clipped = set()
+    for word in list(range(198, 206)) + list(range(466, 474)):
+        case.read(SOFT_BASE + 4 * word)
+        clipped.update(soft_fields(case.expect(SOFT_BASE + 4 * word)[0]))
+    assert {0x1FF, 0x200} <= clipped
+
+    # samples that hold the detector at one sign drive the NCO frequency to its limit, with the loop's integral
+    # shift at 0; the core reset between the two directions bypasses its synchronizer, so a symbol sampled in the
+    # second cycle after rst_n rises counts
+    case.write(CONTROL, 0x2)
+    case.write(NCO_GAIN, 0x000F)
+    case.send_driven(2200, carrier_chase(1))
+    case.idle(2 * SYMBOL_CYCLES + 13)
+    case.read(NCO_FREQ)
+    frequencies = [case.model.frontend.freq]
+    case.test_mode(True)
+    case.assert_reset(CORE)
+    case.wait_resets()
+    case.send([(SAMPLE_HIGH, SAMPLE_LOW)])
+    case.read(ID, flags=EITHER)
+    case.write(CONTROL, 0x2)
+    case.write(NCO_GAIN, 0x000F)
+    case.send_driven(2200, carrier_chase(-1))
+    case.idle(2 * SYMBOL_CYCLES + 13)
+    case.read(NCO_FREQ)
+    frequencies.append(case.model.frontend.freq)
+    assert frequencies == [(1 << 23) - 1, -(1 << 23)], frequencies
+    case.test_mode(False)
+
+    # LMS shifts of 0 saturate the taps within a few symbols, and the reset shifts then move them off the limits in
+    # small steps
+    case.assert_reset(CORE)
+    case.wait_resets()
+    case.idle(8)
+    samples, _ = stream(case.rng, ["data"] * 3, 500, transmitter_channel())
+    case.send(samples[:900])
+    case.write(MU, 0x0000)
+    case.send(samples[900:940])
+    case.write(MU, 0x0E06)
+    case.send(samples[940:1700])
+    case.quiet()
+    case.read_registers()
+    case.read_snapshots()
 
 
 def random_registers(case):
@@ -649,7 +767,9 @@ def reset(case):
             for cycles in range(12):
                 transfer_resets(case, which, write, cycles)
 
-    # minimum-length resets from a random start, alone and together, each followed at once by an access
+    # minimum-length resets from a random start, alone and together, each followed at once by an access; a core
+    # reset is also followed by a symbol sampled in the second cycle after rst_n rises, which the synchronizer
+    # still holds in reset
     for which in (CORE, APB, CORE | APB):
         random_registers(case)
         case.send(take(rng.randint(150, 400)), background=True)
@@ -659,8 +779,11 @@ def reset(case):
         case.delay(rng.randrange(100, 12400))
         case.assert_reset(which)
         case.wait_resets()
+        if which & CORE:
+            case.send(take(1), background=True, ignored=True)
         case.read(ID, flags=EITHER if which & CORE else 0)
         if which & CORE:
+            case.join()
             case.wait_core_ready()
         case.send(take(200))
         case.quiet()
@@ -675,6 +798,7 @@ CASE_LIST = {
     "apb": (apb, 5, 6000, False),
     "reset": (reset, 6, 4000, False),
     "reset_other": (reset, 7, 4000, False),
+    "saturation": (saturation, 8, 3000, False),
 }
 
 
