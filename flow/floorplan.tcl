@@ -1,0 +1,302 @@
+source flow/setup.tcl
+read_db $build/scan.odb
+source flow/parasitics.tcl
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+
+# areas after scan replacement
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# outline
+# a 2:1 die whose core, inset by the margin on every side, holds cells and macros at 46%
+set utilization 0.46
+set margin 10.88
+set core_target [expr {($cell_area + $macro_area) / $utilization}]
+set die_width [expr {3 * $margin + sqrt($margin * $margin + 2 * $core_target)}]
+set die_width [expr {0.92 * ceil($die_width / 0.92)}]
+set die_height [expr {$die_width / 2}]
+initialize_floorplan -site unithd \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+
+set core [$block getCoreArea]
+set core_west [expr {[$core xMin] / double($dbu)}]
+set core_south [expr {[$core yMin] / double($dbu)}]
+set core_east [expr {[$core xMax] / double($dbu)}]
+set core_north [expr {[$core yMax] / double($dbu)}]
+set core_area [expr {($core_east - $core_west) * ($core_north - $core_south)}]
+puts [format "outline: die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height \
+  [expr {$core_east - $core_west}] [expr {$core_north - $core_south}]]
+puts [format "area: cells %.0f um2, macros %.0f um2, utilization %.2f%%" $cell_area $macro_area \
+  [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+
+# tracks
+make_tracks li1 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.17 -y_pitch 0.34
+make_tracks met1 -x_offset 0.17 -x_pitch 0.34 -y_offset 0.17 -y_pitch 0.34
+make_tracks met2 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.23 -y_pitch 0.46
+make_tracks met3 -x_offset 0.34 -x_pitch 0.68 -y_offset 0.34 -y_pitch 0.68
+make_tracks met4 -x_offset 0.46 -x_pitch 0.92 -y_offset 0.46 -y_pitch 0.92
+
+# reserved met4 tracks
+# every fourth met4 track from the first belongs to the chip
+set met4 [$tech findLayer met4]
+set track_width [expr {[$met4 getWidth] / double($dbu)}]
+set track_spacing [expr {[$met4 getSpacing] / double($dbu)}]
+set reserved_pitch [expr {4 * 0.92}]
+set reserved {}
+for {set x 0.46} {$x < $die_width} {set x [expr {$x + $reserved_pitch}]} {
+  lappend reserved $x
+}
+
+# macro pins on met4 that carry a signal, as x spans from the macro's origin; unread outputs are left out
+proc used_met4_pins {inst} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "met4"} {
+          lappend pins [list [[$iterm getMTerm] getName] [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# pins on or within spacing of a reserved track
+proc reserved_hits {pins x} {
+  upvar reserved reserved track_width track_width track_spacing track_spacing reserved_pitch reserved_pitch
+  set reach [expr {$track_width / 2 + $track_spacing - 0.001}]
+  set hits {}
+  foreach pin $pins {
+    lassign $pin name west east
+    set west [expr {$west + $x}]
+    set east [expr {$east + $x}]
+    set index [expr {int(floor(($west - 0.46 - $reach) / $reserved_pitch))}]
+    foreach track [list [expr {0.46 + $index * $reserved_pitch}] [expr {0.46 + ($index + 1) * $reserved_pitch}] \
+                        [expr {0.46 + ($index + 2) * $reserved_pitch}]] {
+      if {$west < $track + $reach && $east > $track - $reach} {
+        lappend hits $name
+        break
+      }
+    }
+  }
+  return $hits
+}
+
+# macro rows
+# both rows end 120 um inside the east core edge and run west with 60 um gaps, 120 um between the block
+# buffers for the clock; the north row is mirrored so that every read port faces the logic band
+set rows {
+  north MX {u_soft0 60 u_buf1 120 u_buf0 60 u_snap}
+  south R0 {u_soft1 60 u_res2 60 u_res1 60 u_res0}
+}
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp {(?:^|[./])(u_\w+)\.u_macro$} [$inst getName] -> wrapper]} {
+    dict set macros $wrapper $inst
+  }
+}
+set row_height 2.72
+set report [open $build/reports/macros.txt w]
+foreach {row orientation order} $rows {
+  set east [expr {$core_east - 120.0}]
+  foreach {wrapper gap} [concat $order 0] {
+    set inst [dict get $macros $wrapper]
+    set master [$inst getMaster]
+    set width [expr {[$master getWidth] / double($dbu)}]
+    set height [expr {[$master getHeight] / double($dbu)}]
+    set nominal [expr {$east - $width}]
+    if {$row eq "north"} {
+      set y [expr {$core_south + $row_height * floor(($core_north - 60.0 - $height - $core_south) / $row_height)}]
+    } else {
+      set y [expr {$core_south + $row_height * ceil(60.0 / $row_height)}]
+    }
+
+    # x within one reserved pitch of the nominal place, with the fewest used met4 pins near a reserved track
+    set pins [used_met4_pins $inst]
+    set best {}
+    for {set step 0} {$step < 736} {incr step} {
+      set x [expr {round(($nominal - $reserved_pitch / 2 + $step * 0.005) * 200) / 200.0}]
+      set count [llength [reserved_hits $pins $x]]
+      if {$best eq {} || $count < [lindex $best 1] ||
+          ($count == [lindex $best 1] && abs($x - $nominal) < abs([lindex $best 0] - $nominal))} {
+        set best [list $x $count]
+      }
+    }
+    lassign $best x count
+    $inst setOrient $orientation
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    puts $report [format "%s %s %s %.3f %.3f %d of %d: %s" $wrapper [$master getName] $orientation $x $y \
+      $count [llength $pins] [join [reserved_hits $pins $x]]]
+    set east [expr {$x - $gap}]
+  }
+}
+close $report
+puts [exec cat $build/reports/macros.txt]
+
+# rows and taps
+# rows stop 5.44 um short of each macro so that its edge pins keep a free lane
+cut_rows -halo_width_x 5.44 -halo_width_y 5.44
+tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
+
+# power grid
+# the grid goes in ahead of the reserved track blockage, which pdngen would take as a keep-out for every strap;
+# met1 rails and met4 straps midway between reserved tracks; the straps are the block's supply pins
+add_global_connection -net VPWR -pin_pattern {^(VPWR|VPB|vccd1)$} -power
+add_global_connection -net VGND -pin_pattern {^(VGND|VNB|vssd1)$} -ground
+global_connect
+set_voltage_domain -power VPWR -ground VGND
+define_pdn_grid -name core -starts_with POWER -pins met4
+add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
+set strap_pitch [expr {8 * $reserved_pitch}]
+set first_strap [expr {0.46 + $reserved_pitch * ceil(($core_west + 2.0 - 0.46) / $reserved_pitch) + $reserved_pitch / 2}]
+add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch $strap_pitch -spacing [expr {$strap_pitch / 2 - 1.6}] \
+  -offset [expr {$first_strap - 0.8 - $core_west}] -extend_to_boundary
+add_pdn_connect -grid core -layers {met1 met4}
+pdngen
+
+# sram ring joints
+# the rings are sealed to the grid from above in the kit's LEF, and met5 is the chip's, so each horizontal
+# met3 segment of a ring leaves both side edges on met3, through corridors opened in the run-time LEF,
+# and drops onto the nearest strap of its net with a via array
+set met3 [$tech findLayer met3]
+set params [odb::dbViaParams]
+$params setBottomLayer $met3
+$params setCutLayer [$tech findLayer via3]
+$params setTopLayer $met4
+$params setXCutSize 200
+$params setYCutSize 200
+$params setXCutSpacing 200
+$params setYCutSpacing 200
+$params setXBottomEnclosure 90
+$params setYBottomEnclosure 60
+$params setXTopEnclosure 65
+$params setYTopEnclosure 65
+$params setNumCutRows 4
+$params setNumCutCols 4
+set joint_via [odb::dbVia_create $block sram_ring_via3]
+$joint_via setViaGenerateRule [$tech findViaGenerateRule M3M4_PR]
+$joint_via setViaParams $params
+
+set straps {}
+foreach net_name {VPWR VGND} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $met4} {
+        dict lappend straps $net_name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+set joints 0
+foreach inst [dict values $macros] {
+  set outline [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape [$iterm getGeometries] {
+      lassign $shape layer ring
+      if {$layer ne $met3 || [$ring dx] < [$ring dy]} {
+        continue
+      }
+      foreach side {west east} {
+        set best {}
+        foreach strap [dict get $straps [$net getName]] {
+          lassign $strap x1 y1 x2 y2
+          if {$y1 > [$ring yMin] || $y2 < [$ring yMax]} {
+            continue
+          }
+          if {$side eq "west" && $x2 < [$outline xMin] && [$outline xMin] - $x2 < 40 * $dbu &&
+              ($best eq {} || $x2 > [lindex $best 2])} {
+            set best $strap
+          }
+          if {$side eq "east" && $x1 > [$outline xMax] && $x1 - [$outline xMax] < 40 * $dbu &&
+              ($best eq {} || $x1 < [lindex $best 0])} {
+            set best $strap
+          }
+        }
+        if {$best eq {}} {
+          error "no [$net getName] strap beside [$inst getName] to the $side"
+        }
+        lassign $best x1 y1 x2 y2
+        if {$side eq "west"} {
+          odb::dbSBox_create $swire $met3 $x1 [$ring yMin] [expr {[$ring xMin] + $dbu}] [$ring yMax] STRIPE
+        } else {
+          odb::dbSBox_create $swire $met3 [expr {[$ring xMax] - $dbu}] [$ring yMin] $x2 [$ring yMax] STRIPE
+        }
+        odb::dbSBox_create $swire $joint_via [expr {($x1 + $x2) / 2}] [expr {([$ring yMin] + [$ring yMax]) / 2}] STRIPE
+        incr joints
+      }
+    }
+  }
+}
+puts "sram ring joints: $joints"
+
+
+# reserved track blockage
+# each reserved track is blocked over the whole die height, except at a macro pin that lies on it or within
+# spacing, which is reached from met3 through a via inside its own shape
+set pin_windows {}
+foreach inst [dict values $macros] {
+  foreach iterm [$inst getITerms] {
+    foreach shape [$iterm getGeometries] {
+      lassign $shape layer box
+      if {$layer eq $met4} {
+        lappend pin_windows [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu) - $track_spacing}] \
+          [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu) + $track_spacing}]]
+      }
+    }
+  }
+}
+set reach [expr {$track_width / 2 + $track_spacing - 0.001}]
+set blockages 0
+foreach track $reserved {
+  set cuts {}
+  foreach window $pin_windows {
+    lassign $window west south east north
+    if {$west < $track + $reach && $east > $track - $reach} {
+      lappend cuts [list $south $north]
+    }
+  }
+  set from 0.0
+  foreach cut [lsort -real -index 0 $cuts] {
+    lassign $cut south north
+    if {$south > $from} {
+      odb::dbObstruction_create $block $met4 [expr {round(($track - $track_width / 2) * $dbu)}] [expr {round($from * $dbu)}] \
+        [expr {round(($track + $track_width / 2) * $dbu)}] [expr {round($south * $dbu)}]
+      incr blockages
+    }
+    set from [expr {max($from, $north)}]
+  }
+  odb::dbObstruction_create $block $met4 [expr {round(($track - $track_width / 2) * $dbu)}] [expr {round($from * $dbu)}] \
+    [expr {round(($track + $track_width / 2) * $dbu)}] [expr {round($die_height * $dbu)}]
+  incr blockages
+}
+puts "reserved tracks: [llength $reserved], blockages: $blockages"
+
+source flow/pins.tcl
+
+write_db $build/floorplan.odb
+write_def $build/floorplan.def

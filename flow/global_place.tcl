@@ -1,0 +1,26 @@
+source flow/setup.tcl
+read_db $build/floorplan.odb
+source flow/parasitics.tcl
+read_sdc $::env(SDC)
+set_routing_layers -signal met1-met4 -clock met3-met4
+set block [ord::get_db_block]
+
+source flow/padding.tcl
+source flow/dont_use.tcl
+
+# global placement
+# a rough first pass without pins gives the pin placer the cells' positions
+set density 0.55
+global_placement -skip_io -density $density -overflow 0.3
+source flow/pins.tcl
+# timing-driven mode is left off: its buffering passes took over 20 minutes each at 90,000 cells, and
+# repair after placement does that work once
+global_placement -density $density
+
+# legal positions, so that the floorplan check and the early sign-off see padding and keep-outs
+detailed_placement
+check_placement
+
+write_db $build/global_place.odb
+write_def $build/global_place.def
+

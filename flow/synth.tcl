@@ -1,0 +1,64 @@
+yosys -import
+
+set top $::env(TOP)
+set build $::env(BUILD)
+set slow_lib $::env(LIB_SLOW)
+set period_ps [expr {int($::env(CLOCK_PERIOD_NS) * 1000)}]
+
+# cells kept out of the netlist
+set dont_use {
+  sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_* sky130_fd_sc_hd__sedf*
+  sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkdly*
+  sky130_fd_sc_hd__*_0 sky130_fd_sc_hd__dfbbn_* sky130_fd_sc_hd__dfrtn_* sky130_fd_sc_hd__dfsbp_*
+  sky130_fd_sc_hd__dfxbp_* sky130_fd_sc_hd__dfrbp_* sky130_fd_sc_hd__dfbbp_*
+}
+set dont_use_args {}
+foreach pattern $dont_use {
+  lappend dont_use_args -dont_use $pattern
+}
+
+# kit cells and macros
+read_liberty -lib $slow_lib
+foreach lib $::env(MACRO_LIBS) {
+  read_liberty -lib $lib
+}
+
+# design
+read_slang --top $top -G DFE_TAPS=$::env(DFE_TAPS) {*}$::env(RTL_FILES)
+hierarchy -check -top $top
+
+# generic synthesis
+# multipliers become Booth trees and carry-propagate adders Kogge-Stone prefix adders; the default
+# $lcu and $mul maps are ripple chains, which miss 12.5 ns at ss
+synth -top $top -flatten -booth -noabc -extra-map +/choices/kogge-stone.v
+chformal -remove
+delete t:\$print
+
+# register names
+yosys rename -wire -suffix _reg t:\$_*DFF* t:\$_DLATCH*
+opt -purge
+
+# flip-flops
+dfflibmap -liberty $slow_lib {*}$dont_use_args
+opt
+
+# gates, mapped against the clock period at the slow corner
+# the stock script with a delay target kept the design near 100,000 cells, where a map-and-buffer script
+# gave 130,000
+setundef -zero
+set constraints [open $build/abc.constr w]
+puts $constraints "set_driving_cell sky130_fd_sc_hd__buf_2"
+puts $constraints "set_load 0.01"
+close $constraints
+abc -liberty $slow_lib {*}$dont_use_args -constr $build/abc.constr -D $period_ps
+
+# netlist clean-up
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__conb_1 LO
+insbuf -buf sky130_fd_sc_hd__buf_2 A X
+check -assert -mapped
+
+tee -o $build/reports/synth_stat.txt stat -liberty $slow_lib
+write_verilog -noattr -noexpr -nohex -nodec $build/synth.v
