@@ -28,8 +28,9 @@ First review
      - serious
      - A block with 64 D < S2 S6 sets ``fit_conditioned``, c = 0 and
        a = P1/S2. All quotients saturate. Its residuals use the same fit.
-     - bench run ``test=fieldsync``; RTL assertion that no unflagged division
-       has D = 0
+     - bench run ``case=fit`` (field sync, a block at +-5, a block at +-5 with
+       one +-1), passing; RTL assertion that no unflagged division has D = 0,
+       seen to fire when the flag was forced to 0 in a unit bench
    * - R2
      - With lane L holding taps 7L to 7L+6, computing taps 0 to 3 in one cycle
        puts four products on one multiplier, and taps 7, 14 and 21 need
@@ -38,16 +39,17 @@ First review
      - Cycle 0 of a slot computes taps 0, 7, 14 and 21 from the entry just
        shifted into each segment; the other six taps of each lane run in
        cycles 1 to 6 of the previous slot.
-     - bench runs ``test=workload`` and ``test=echoes`` (non-zero taps 7, 14,
-       21 at exactly 7-cycle spacing)
+     - bench runs ``case=workload`` and ``case=echo`` (echoes at taps 1, 7, 14,
+       21, 27 and the last feedback tap, 7-cycle spacing), passing
    * - R3
      - The delayed update of tap 27 with the error of symbol m in slot m+2
        needs sample m-27, which a 28-entry line has already dropped; the last
        feedback tap likewise.
      - serious
      - Segments are 9 entries deep: 30 samples and ``DFE_TAPS``\ +2 decisions.
-     - bench run ``test=echoes`` with tap snapshots compared with the model;
-       the equalizer unit bench at ``DFE_TAPS`` 84, 126 and 140
+     - bench run ``case=echo`` with every snapshot word compared with the
+       model, passing at 84 taps; an equalizer unit bench at 84, 126 and 140
+       taps passed during development but is not kept in the repository
    * - R4
      - Tap 1 of symbol n is visited 14 cycles after sample n-1 arrives while
        decision n-1 is registered at cycle 12, so one cycle is spare, not
@@ -58,8 +60,8 @@ First review
        register stands between the decision register and lane 0's tap-1
        product, lane 0 is placed beside the slicer, and feedback lane L holds
        taps 7L+1 to 7L+7.
-     - bench runs ``test=workload`` and ``test=spacing`` (same records at 7 and
-       at 7 to 20 cycle spacing); echoes at tap 1 and the last tap
+     - bench runs ``case=spacing`` at 7 to 20 cycles and ``case=spacing
+       +gap=7`` against the same records, and ``case=echo``, passing
    * - R5
      - ``presetn`` falling between the core's request synchronizer and its
        capture edge clears the held address and data, and the core writes a
@@ -70,7 +72,8 @@ First review
      - Held address, write data and read data have no reset. Only request,
        acknowledge and state bits are reset. A synchronized request
        completes. Each reset lasts at least 8 ``pclk`` cycles.
-     - bench run ``test=resets``
+     - bench runs ``case=reset`` (two ``pclk`` phases) and
+       ``case=reset_other``, passing
    * - R6
      - Reserved met4 tracks repeat every 3.68 um and the used macro met4 pins
        sit about 6.12 um apart, so at any x offset some pins of each macro
@@ -89,8 +92,8 @@ First review
      - The CORDIC keeps x and y in carry-save form over 6 stages; lane totals
        are compressed during the two multiplier cycles, leaving a 4:2 merge
        and one carry-propagate add.
-     - placed timing at ss, derotator and lane-total endpoints reported in
-       the runs
+     - first placement record: derotator +0.73 / -0.23 ns, lane totals
+       +4.07 ns, merge +1.21 ns; the design misses by 4.18 ns elsewhere
    * - R8
      - From a north clock pin near the west end, a south-west register file
        lies about 3.5 mm away: 3.4 to 3.7 ns of insertion delay against 3.5.
@@ -106,14 +109,14 @@ First review
        at cycle 23.
      - minor
      - The latency table and the solve schedule are corrected.
-     - ``FIGURE fit_latency_cycles`` in ``test=workload``, asserted constant
-       over blocks with very different D (``test=fieldsync``)
+     - ``FIGURE fit_latency_cycles`` 23 in ``case=workload``, asserted
+       constant in every run including ``case=fit``
    * - R10
      - The utilization figure leaves out taps, which the sign-off figure
        counts; the two differ by about one point.
      - minor
      - The definition is stated and both figures are reported.
-     - floorplan check prints both
+     - floorplan check prints both (46.03% and 47.14% at the floorplan)
 
 Second review
 -------------
@@ -136,8 +139,8 @@ Second review
      - serious
      - Every tap adapts from the in-phase error alone; the quadrature error
        feeds only the phase sum. Feedback taps are therefore real.
-     - stimulus with true VSB quadrature in every bench run; main tap of
-       each snapshot compared with the model
+     - stimulus with the quadrature formed by a Hilbert filter in every bench
+       run; every snapshot word compared with the model, passing
    * - S2
      - SRAM read data launch after the falling edge and were captured 6.25 ns
        later. With a typical access time only derated by 10%, a macro that is
@@ -147,8 +150,9 @@ Second review
        captured one cycle later under a two-cycle path, and an assertion
        forbids reads in consecutive cycles. The SRAM access is derated by the
        cells' typical-to-slow ratio in the constraints.
-     - wrapper assertion in every bench run; slow-corner timing of the SRAM
-       read paths
+     - wrapper assertion in every bench run, passing; the constraints'
+       two-cycle path and 2.6 late derate; slow-corner SRAM path slack not
+       yet read
    * - S3
      - The 92 reserved field-sync symbols were treated as known, but the
        standard only suggests their sequence. A transmitter whose fill
@@ -159,7 +163,7 @@ Second review
      - Only the sequences that the standard fixes are substituted; the
        reserved symbols and the middle PN63 are sliced to the nearer of +5
        and -5.
-     - ``test=fieldsync`` with a reserved fill unlike any assumed one
+     - ``case=fit`` with a random reserved fill, passing
    * - S4
      - A tap snapshot could be overwritten while software read it: a slot is
        rewritten 47.6 us after its boundary, while reading 154 words over APB
@@ -168,4 +172,5 @@ Second review
      - ``CONTROL.SNAP_HOLD`` locks the last completed slot, every snapshot
        then goes to the other slot, which the fit record names, and each slot
        has a complete bit and a block number.
-     - ``test=apb`` (hold, complete bits, slot named by ``fit_slot``)
+     - ``case=apb`` (hold, complete bits read during drains, slot named by
+       ``fit_slot``), passing

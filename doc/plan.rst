@@ -115,8 +115,8 @@ Data flow and latency
      - block sums (last symbol of a block)
      - S2 to Q1
    * - 13 to 16
-     - six products on two shared 2-stage multipliers
-     - D and the numerators
+     - six products on two shared 2-stage multipliers, D normalized
+     - D, the numerators and the conditioning flag
    * - 17 to 20
      - three dividers, 4 quotient bits a cycle
      - quotients
@@ -334,7 +334,10 @@ error of the slicer, is registered and broadcast to every lane:
                     w_q[k] = sat_24(w_q[k] + ((e * x_q[s-2-k]) >>> MU_FFE))
     feedback k:     v[k]   = sat_22(v[k] - ((e * d[s-2-k] * 4096) >>> MU_DFE))
 
-Data before symbol 0 are 0, and ``e_i`` of symbols before 0 is 0. No update
+Data before symbol 0 are 0, and ``e_i`` of symbols before 0 is 0. ``ADAPT``,
+``MU_FFE`` and ``MU_DFE`` for slot s are taken in cycle 6 after the arrival of
+symbol s, the cycle before the slot, because a feedback lane writes its tap
+in the visit cycle itself. No update
 takes place in a slot when ``CONTROL.ADAPT`` is 0 or a snapshot drain holds
 adaptation. The sample line therefore holds 30 samples and the decision line
 ``DFE_TAPS+2`` decisions, in segments of 9 entries, one per lane.
@@ -367,7 +370,10 @@ holds the taps as they stood after slot s_end. Products go on as usual.
      - 0
      - ``b[k]``
 
-Words above ``27 + DFE_TAPS`` are never written.
+Words above ``27 + DFE_TAPS`` are never written. A feedback lane writes its
+words in visit order, tap 7L+7 first. The drain's start is signalled in cycle
+14 after the arrival of symbol s_end, before that block's fit record, and
+the capture unit chooses the slot then.
 
 Slicer
 ------
@@ -400,7 +406,10 @@ decisions of the last four symbols against the sync pattern.
   to 3 and ``conf`` to 1.
 * ``pos`` then advances by one per symbol, modulo 832.
 
-The tracker is locked while ``conf >= 2``. The flags of a symbol follow from
+A match means that the four raw decisions equal the pattern exactly, not
+only in sign. The tracker is locked while ``conf >= 2``. It updates in cycle
+12 from the raw decisions registered in cycle 11, and the PN511 count
+restarts at position 4. The flags of a symbol follow from
 the state before that symbol.
 
 A field-sync segment follows the segment sync with PN511 (positions 4 to
@@ -523,10 +532,14 @@ magnitude (for example a block inside a field-sync segment), and is always
 flagged.
 
 Schedule: cycle 13 issues S2 S6 and S4 S4; cycle 14 S6 P1 and S4 P3; cycle
-15 S2 P3 and S4 P1. Multiplier 1 takes the operands (S2, S6), (S6, P1) and
-(S2, P3); multiplier 2 always has S4 as one operand. D is formed and
-normalized in cycle 15, the numerators in cycles 16 and the conditioning flag
-in cycle 16. The three dividers run in cycles 17 to 20 and cycle 21 selects
+15 S2 P3 and S4 P1. The multipliers' second stage also forms the
+differences, so D is registered in cycle 14 and normalized in cycle 15, Na
+is registered in cycle 15, and Nc, its magnitude and the conditioning flag
+follow in cycle 16. The dividers are radix-2 SRT on the normalized divisor,
+four digits a cycle; a quotient of 2^16 or more is detected in cycle 16 on
+the operands before normalization. Multiplier 1 takes the operands (S2, S6),
+(S6, P1) and (S2, P3); multiplier 2 always has S4 as one operand. The three
+dividers run in cycles 17 to 20 and cycle 21 selects
 and saturates. Division is exact: a quotient that does not fit in 16 bits
 saturates.
 
@@ -535,7 +548,7 @@ Block buffers and residuals
 
 Each symbol's ``{4'b0, d[3:0], e_i[11:0], e_q[11:0]}`` is written in cycle 12
 to block buffer (k mod 2) at address (n mod 256). Once the fit of block k is
-ready, the residual former reads the 256 words of that buffer, one read every
+ready (cycle 22), the residual former reads the 256 words of that buffer, one read every
 two cycles, and forms for each symbol
 
 ::
@@ -685,13 +698,59 @@ at 12.5 ns.
 Pins and floorplan
 ------------------
 
-The outline is a 2:1 rectangle, long side east-west, at 46% starting
-utilization (standard cells after scan replacement plus macros, over the
-core, taps and fill excluded). The data flow runs west to east through a
-logic band in the middle, with four macros in a row along the north edge
-(tap snapshot, block buffer A, block buffer B, soft 0; mirrored, read port
-south) and four along the south edge (residuals 0 to 2, soft 1; read port
-north). West: ``in_*``. East: ``sym_*`` and ``fit_*``. South, west of residual
-0: APB. North: ``clk``, resets, test and scan, with ``clk`` over the gap
-between the block buffers. Routing uses met1 to met4; every fourth met4 track
-is reserved for chip routes.
+The outline is a 2:1 rectangle, long side east-west. The core holds the
+standard cells after scan replacement and the macros at 46% (taps and fill
+excluded), inside a 10.88 um margin, so with core area A the die width is
+3m + sqrt(m^2 + 2A), rounded up to 0.92 um. On the netlist with 84 feedback
+taps (808,709 um2 of cells and 1,844,860 um2 of macros) this gives a die of
+3429.76 x 1714.88 um and a core of 3407.68 x 1691.84 um. With taps the
+starting utilization is 47.14%. The outline is fixed at RTL freeze.
+
+The data flow runs west to east through a logic band in the middle. Four
+macros stand in a row along the north edge (tap snapshot, block buffer A,
+block buffer B, soft 0; mirrored, read port south) and four along the south
+edge (residuals 0 to 2, soft 1; read port north), each row at least 60 um
+inside the core edge. Both rows end 120 um inside the east core edge and
+pack westward with 60 um gaps, 120 um between the block buffers for the
+clock pin. Each macro's x is the 5 nm step within 1.84 um of its nominal
+place that puts the fewest used met4 pins within spacing of a reserved track.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - edge
+     - layers
+   * - ``in_*``
+     - west
+     - met2, met3
+   * - ``sym_*``, ``fit_*``
+     - east
+     - met2, met3
+   * - APB, ``pclk``, ``presetn``
+     - south, west of residual 0
+     - met2, met3
+   * - ``clk``
+     - north, over the gap between the block buffers
+     - met4
+   * - ``rst_n``, ``test_mode``, ``scan_*``
+     - north
+     - met2, met3
+
+Routing uses met1 to met4. Every fourth met4 track from x = 0.46 um is
+reserved for chip routes and blocked 0.3 um wide over the die height, except
+at the macros' own met4 pin shapes, which keep an opening and are reached
+from met3 inside the shape. The supply grid is met1 rails with vertical met4
+straps, 1.6 um wide at a 29.44 um pitch for each net, centred between
+reserved tracks. The SRAM rings join the straps on met3 at the macro edges.
+Every combinational cell with five or more inputs has one site of padding on
+each side.
+
+Size
+----
+
+The plan expected about 40,000 placed cells. The first synthesis gives
+91,008 cells at 84 feedback taps, 99,411 at 126 and 102,339 at 140, so
+``DFE_TAPS`` is 84, the value nearest the plan, and the function is kept.
+The feedforward lanes (six real multipliers each) and the fit engine's
+multipliers and exact dividers account for most of the difference.

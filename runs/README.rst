@@ -1,0 +1,33 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - worst hold (ns)
+     - overflow
+     - DRC
+     - area
+   * - `first synthesis <2026-12-22-first-synthesis.rst>`_
+     - b40393d
+     - synthesis at 84, 126 and 140 taps
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 739,688 um2 of cells at 84 taps
+   * - `first placement <2026-12-22-first-placement.rst>`_
+     - 2472b1d RTL, flow of the commit that adds it
+     - detailed placement and repair
+     - -4.177
+     - -9,158.7
+     - +0.05 (ideal clocks)
+     - not run
+     - not run
+     - die 5.882 mm2, 47.93% utilization
