@@ -150,9 +150,9 @@ Second review
        captured one cycle later under a two-cycle path, and an assertion
        forbids reads in consecutive cycles. The SRAM access is derated by the
        cells' typical-to-slow ratio in the constraints.
-     - wrapper assertion in every bench run, passing; the constraints'
-       two-cycle path and 2.6 late derate; slow-corner SRAM path slack not
-       yet read
+     - wrapper assertion in every bench run, passing; at the first placement
+       (ss, late derate 2.6 on the macros) the worst read path arrives at
+       10.23 ns against 24.14 ns required, +13.91 ns
    * - S3
      - The 92 reserved field-sync symbols were treated as known, but the
        standard only suggests their sequence. A transmitter whose fill

@@ -70,10 +70,20 @@ register and runs through the gradient select (``mux4``, 1.3 ns) before the
 adder. The feedforward tap updates fail the same way. Hold is +0.05 ns with
 ideal clocks and is not yet meaningful.
 
-Fix for the next run: give the carry-in to a two-operand adder in the RTL,
-or run Yosys's carry-save tree pass (``synth -arith_tree``) ahead of mapping;
-a trial synthesis with the pass gave 91,075 cells, and its timing is not
-yet measured. Then repeat placement and read the paths again.
+Trial with the carry-save tree pass. The same RTL was synthesized with
+``synth -arith_tree`` (91,075 cells) and placed with the same scripts::
+
+   tns max -9746.833
+   wns max -4.858
+   u_fit_engine.u_residual.model_held[26]_reg/D   11.87   16.73   -4.86 (VIOLATED)
+
+The tap updates no longer lead, but the pass leaves its final adders as
+ripple chains (four ``maj3`` cells in a row on the residual former's model
+term), and the total got worse, so the flow keeps the plain synthesis. The
+fix for the next run is in the RTL: fold each carry-in into a two-operand
+add, split the residual former's ``a d + c d^3`` across two cycles (it has
+two cycles per residual), and register the gradient select of the feedback
+lanes ahead of the update adder. Then repeat placement and read the paths.
 
 Not run: global routing (no overflow figure; a trial global route was
 stopped after 12 minutes still removing overflow), clock tree, scan

@@ -31,3 +31,12 @@ Runs
      - not run
      - not run
      - die 5.882 mm2, 47.93% utilization
+   * - `synthesis with -arith_tree <2026-12-22-first-placement.rst>`_ (trial)
+     - 3ab6a90, synthesis script changed in the build folder only
+     - detailed placement and repair
+     - -4.858
+     - -9,746.8
+     - not read
+     - not run
+     - not run
+     - 91,075 synthesized cells
