@@ -79,8 +79,20 @@ Trial with the carry-save tree pass. The same RTL was synthesized with
 
 The tap updates no longer lead, but the pass leaves its final adders as
 ripple chains (four ``maj3`` cells in a row on the residual former's model
-term), and the total got worse, so the flow keeps the plain synthesis. The
-fix for the next run is in the RTL: fold each carry-in into a two-operand
+term), and the total got worse, so the flow keeps the plain synthesis.
+
+A second trial ran the same passes by hand with a prefix final adder
+(``arith_tree -final prefix``; 91,189 cells)::
+
+   tns max -9123.979
+   wns max -4.494
+   u_fit_engine.u_residual.model_held[26]_reg/D   11.65   16.14   -4.49 (VIOLATED)
+   u_fit_engine.q1[22]_reg/D                      11.64   16.11   -4.47 (VIOLATED)
+   u_fit_engine.p1[22]_reg/D                      11.65   16.01   -4.37 (VIOLATED)
+
+The feedback tap updates leave the list of worst paths, and the fit
+engine's block sums and residual former now lead; TNS is about the same as
+the baseline and WNS 0.3 ns worse. The fix for the next run is in the RTL: fold each carry-in into a two-operand
 add, split the residual former's ``a d + c d^3`` across two cycles (it has
 two cycles per residual), and register the gradient select of the feedback
 lanes ahead of the update adder. Then repeat placement and read the paths.

@@ -40,3 +40,12 @@ Runs
      - not run
      - not run
      - 91,075 synthesized cells
+   * - `carry-save trees with prefix adders <2026-12-22-first-placement.rst>`_ (trial)
+     - b913bd3, synthesis script changed in the build folder only
+     - detailed placement and repair
+     - -4.494
+     - -9,124.0
+     - not read
+     - not run
+     - not run
+     - 91,189 synthesized cells
