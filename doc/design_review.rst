@@ -99,8 +99,9 @@ First review
        lies about 3.5 mm away: 3.4 to 3.7 ns of insertion delay against 3.5.
      - serious
      - The clock pin sits over the gap between the block buffers near the
-       centre, the root at the centre of the band, and the register file in
-       the band; the longest path is about 2.6 mm.
+       centre, a root buffer beside it drives the wire to the tree's root at
+       the centre of the band, and the register file is in the band; the
+       longest path is about 2.6 mm.
      - clock-tree run with the project's insertion and skew script (not yet
        run)
    * - R9

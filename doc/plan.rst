@@ -100,10 +100,12 @@ Data flow and latency
      - newest feedforward products (taps 0, 7, 14, 21), 2-stage multipliers
      - products
    * - 9
-     - 4:2 merge of the newest products with the compressed lane totals
-     - carry-save sum
+     - 4:2 merge of the newest products with the compressed lane totals; the
+       14 bits below the output LSB are added and only their carry is kept
+     - upper 22 bits of the carry-save sum, low carry
    * - 10
-     - carry-propagate add, shift and saturation
+     - 22-bit carry-propagate add of the upper bits with the low carry,
+       saturation
      - equalizer output y (14-bit complex)
    * - 11
      - pilot removal, slice, errors
@@ -112,16 +114,22 @@ Data flow and latency
      - symbol record register (east edge)
      - ``sym_*``, visible in cycle 13
    * - 12
-     - block sums (last symbol of a block)
-     - S2 to Q1
+     - block sums S2, S4, S6 (last symbol of a block), error terms
+     - S2, S4, S6, ``e_i d``, ``e_q d``
+   * - 13
+     - P1, P3 and Q1 take the last symbol's terms
+     - P1, P3, Q1
    * - 13 to 16
-     - six products on two shared 2-stage multipliers, D normalized
-     - D, the numerators and the conditioning flag
+     - six products on two shared 2-stage multipliers, D normalized,
+       conditioning flag, Na and Nc loaded into the dividers in carry-save
+       form
+     - D, the conditioning flag, divider residuals
    * - 17 to 20
-     - three dividers, 4 quotient bits a cycle
-     - quotients
+     - three SRT dividers, 4 quotient digits a cycle; signs and overflow
+       flags of the dividends
+     - quotient digits, remainders
    * - 21
-     - conditioning select, saturation
+     - rounding toward zero, conditioning select, saturation
      - a, c, phi
    * - 22
      - fit record register (east edge)
@@ -147,10 +155,13 @@ is two symbols and the update never waits for the derotator:
     theta_{n+1} = (theta_n + freq_{n+1} + ((u_{n-1} * 256) >>> NCO_KP)) mod 2^24
 
 ``u_{-1}`` is 0. The NCO takes the loop enable and gains in cycle 1 of
-symbol n for the update that follows symbol n; ``freq`` loads at the end of
-cycle 2 and ``theta`` at the end of cycle 3. With the loop disabled (``CONTROL.NCO_LOOP`` = 0), ``u`` is
-taken as 0, so the phase advances by the held frequency. ``NCO_KP`` and
-``NCO_KI`` are 4-bit shifts from the NCO_GAIN register, reset to 2 and 3.
+symbol n for the update that follows symbol n. In cycle 2 ``freq`` loads and
+``theta`` plus the proportional term is registered; cycle 3 adds the new
+``freq`` to that sum, and ``theta`` loads at its end. The split sum needs
+symbols at least two cycles apart, and they are at least seven apart. With
+the loop disabled (``CONTROL.NCO_LOOP`` = 0), ``u`` is taken as 0, so the
+phase advances by the held frequency. ``NCO_KP`` and ``NCO_KI`` are 4-bit
+shifts from the NCO_GAIN register, reset to 2 and 3.
 With these gains the model locks to a carrier offset of up to 2 kHz within
 about 1,600 symbols (90th percentile over random start phases) and the
 phase jitters by about 4.9 degrees rms in steady state. Software can narrow
@@ -250,6 +261,11 @@ to 7), ``c[k]`` the 16-bit feedforward coefficient of tap k (LSB 2^-14, range
 Samples and decisions before symbol 0 are 0. The output unit is 256 LSB per
 symbol level.
 
+The sum stays in carry-save form until the output. In cycle 9, after the 4:2
+merge, the two words are added below bit 14 and only the carry out of bit 13
+is kept. In cycle 10 their upper 22 bits are added with that carry, which
+gives ``acc >>> 14`` in 22 bits, and the result is saturated to 14 bits.
+
 The feedback taps are real. Because every tap adapts from the in-phase error
 alone (see LMS below), the quadrature part of a feedback tap would have no
 gradient, so it is not built.
@@ -313,10 +329,14 @@ shift-and-add term (feedback) per lane per cycle.
 
 So the feedback sum and the 24 older feedforward products of symbol s+1 are
 complete at the end of slot s, and the four newest products of symbol s+1
-are made in cycle 0 of slot s+1. Feedback lane 0 visits tap 1 in cycle 6 of
-slot s (cycle 13 after the arrival of s) with decision d[s], which is
-registered in cycle 11. One register may stand between the decision register
-and that product.
+are made in cycle 0 of slot s+1. The data of visit 0 in feedforward lanes 1
+to 3 is the entry that the lane before passes on at the end of that visit,
+so these lanes load it into their operand register a cycle early. In lane 0
+it is the sample itself, visible only from cycle 7, which goes to the
+multiplier straight from the derotator's output register. Feedback lane 0
+visits tap 1 in cycle 6 of slot s (cycle 13 after the arrival of s) with
+decision d[s], which is registered in cycle 11. One register may stand
+between the decision register and that product.
 
 A product uses the tap value as it stands at the start of the visit, before
 that visit's update.
@@ -341,6 +361,26 @@ in the visit cycle itself. No update
 takes place in a slot when ``CONTROL.ADAPT`` is 0 or a snapshot drain holds
 adaptation. The sample line therefore holds 30 samples and the decision line
 ``DFE_TAPS+2`` decisions, in segments of 9 entries, one per lane.
+
+A feedforward update runs four cycles behind its visit: the gradient rows of
+``e * x`` are formed in visit+1, added in visit+2 and shifted by ``MU_FFE``
+in visit+3, when the old tap value is also fetched; visit+4 adds and
+saturates, and the tap is written at its end. ``e`` is held and ``MU_FFE``
+is carried along with each update, so the values taken in cycle 6 apply to
+every visit of the slot. The tap is next read for the product of the
+following slot, in visit+6 at the earliest, so it is always in place.
+
+A feedback update is formed in the cycle before its visit. The slot's four
+gradients ``(e * m * 4096) >>> MU_DFE`` for m = 1, 3, 5, 7, clamped to 23
+bits, stand ready; the decision of the visit selects one by its magnitude
+and inverts it for a positive decision (in the cycle before visit 0 the
+gradients are taken as they are being loaded for the slot). The clamp
+changes no result, since a term beyond 22 bits saturates the 22-bit tap in
+any case. The floor shift of a negative decision needs a carry of 1 when the
+shift drops nonzero bits, and a positive decision needs 1 for the
+inversion; this carry rides below the LSB, so the visit makes one
+two-operand add, saturated from the top bits of the sum, and writes the tap
+at its end.
 
 The quadrature output is not referenced: in 8-VSB it carries the Hilbert
 transform of the data, which needs future symbols. Using it as an error would
@@ -391,6 +431,19 @@ Decision. The 8-level decision is
 follows from the sync tracker (below).
 
 Errors. ``e_i = sat_12(r - 256 d)`` and ``e_q = sat_12(y_q)``.
+
+Timing. The pilot offsets ``-(p >>> 8) - 256 c`` for c = 0, 5, -5, 7 and -7
+are registered in the cycle after each pilot update, long before the next
+symbol reaches the slicer. The difference ``y_i - (p >>> 8)`` and the error
+before saturation are then each one addition of ``y_i`` and an offset, and
+all of these share the low byte. In cycle 11 the low bytes are added once;
+the bits above them, and from them ``r``, the decision and the upper part
+of the error, are formed for both values of the carry out of the low byte,
+which selects at the end. The decision and the error are taken on the
+difference before ``sat_14``, which moves neither. For an 8-level decision
+that the ``min`` and ``max`` leave unchanged, ``r - 256 d`` lies in
+[-256, 255], so its upper part is 0 or -1 and follows from bit 8 of ``r``;
+a limited, 2-level or known decision takes the offset of its value.
 
 Sync tracking
 ~~~~~~~~~~~~~
@@ -489,8 +542,11 @@ Over the 256 symbols of block k, with decision d and errors ``e_i``, ``e_q``:
      - e_q d
      - 23 signed
 
-The powers of d come from a table of the four magnitudes. The last symbol's
-terms are added in cycle 12.
+The powers of d come from a table of the four magnitudes. S2, S4 and S6 add
+each symbol's terms in cycle 12, when ``e_i d`` and ``e_q d`` are formed and
+registered; P1 and Q1 add these in cycle 13, and P3 adds ``(e_i d) d^2``.
+The sums of a block are therefore complete in cycle 14, when the solve first
+needs P1 and P3.
 
 Solve
 ~~~~~
@@ -531,17 +587,89 @@ decision is odd. D = 0 occurs exactly when all decisions of a block have one
 magnitude (for example a block inside a field-sync segment), and is always
 flagged.
 
-Schedule: cycle 13 issues S2 S6 and S4 S4; cycle 14 S6 P1 and S4 P3; cycle
-15 S2 P3 and S4 P1. The multipliers' second stage also forms the
-differences, so D is registered in cycle 14 and normalized in cycle 15, Na
-is registered in cycle 15, and Nc, its magnitude and the conditioning flag
-follow in cycle 16. The dividers are radix-2 SRT on the normalized divisor,
-four digits a cycle; a quotient of 2^16 or more is detected in cycle 16 on
-the operands before normalization. Multiplier 1 takes the operands (S2, S6),
-(S6, P1) and (S2, P3); multiplier 2 always has S4 as one operand. The three
-dividers run in cycles 17 to 20 and cycle 21 selects
-and saturates. Division is exact: a quotient that does not fit in 16 bits
-saturates.
+Schedule. Multiplier 1 takes the operands (S2, S6), (S6, P1) and (S2, P3);
+multiplier 2 always has S4 as one operand. Cycle 13 issues S2 S6 and S4 S4,
+cycle 14 S6 P1 and S4 P3, cycle 15 S2 P3 and S4 P1, and the second stage of
+the multipliers forms the difference of each pair in carry-save form. With
+s the left shift that sets bit 38 of the 39-bit D, and s2 the one that sets
+bit 13 of S2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - 14
+     - D is registered; S2 S6 is kept in carry-save form.
+   * - 15
+     - D is normalized to ``D * 2^s``. The conditioning flag is registered,
+       set when ``S2 S6 - 64 D - 1`` is not negative. Na is held in
+       carry-save form.
+   * - 16
+     - Nc is taken in carry-save form. Na and Nc, each word shifted by s,
+       load their dividers as signed carry-save residuals, with no
+       carry-propagate add; P1 and Q1 load theirs shifted by s2. The
+       divisors and the flags of the phase and ill-conditioned gain
+       quotients are registered.
+   * - 16 to 20
+     - The values, signs and magnitudes of Na and Nc are resolved, two cycles
+       for each magnitude; the magnitudes serve only the overflow flags, and
+       the flags and signs are needed only in cycle 21.
+   * - 17 to 20
+     - The three dividers run radix-2 SRT, four digits a cycle, and convert
+       each cycle's digits into q, q - 1 and q + 1 in the following cycle.
+   * - 21
+     - The last digits are converted, each quotient is rounded toward zero,
+       saturated, and the conditioning select applies.
+
+Each divider divides a dividend X by a divisor whose top bit is set. The
+residual starts as ``X >>> 16`` and the low 16 bits of X enter one per step
+(they are zero except for the phase), so after 16 steps
+``X = q * divisor + r`` with ``-divisor <= r < divisor``. Bits lost at the
+top of a shifted dividend matter only when the quotient saturates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - divider
+     - divisor bits
+     - X
+     - divisor
+     - X / divisor
+   * - gain, well conditioned
+     - 44
+     - ``Na * 2^(s+11)``
+     - ``D * 2^(s+5)``
+     - ``Na * 64 / D``
+   * - gain, ill-conditioned
+     - 44
+     - ``P1 * 2^(s2+36)``
+     - ``S2 * 2^(s2+30)``
+     - ``P1 * 64 / S2``
+   * - compression
+     - 39
+     - ``Nc * 2^(s+14)``
+     - ``D * 2^s``
+     - ``Nc * 16384 / D``
+   * - phase
+     - 14
+     - ``Q1 * 2^(s2+7)``
+     - ``S2 * 2^s2``
+     - ``Q1 * 128 / S2``
+
+D is below 2^34 for every mix of levels in a 256-symbol block (the largest,
+11,801,304,000, comes from 65, 66 and 125 decisions of magnitude 3, 5 and
+7), so s is at least 5 and the low bits that ``X >>> 16`` drops are zero. An
+assertion checks the bound for every well-conditioned block.
+
+Cycle 21 rounds toward zero from the final remainder. For a non-negative
+dividend the result is q - 1 if r < 0, else q. For a negative dividend it
+is q - 1 if r = -divisor, q if -divisor < r <= 0, and q + 1 if r > 0. A
+quotient of magnitude 2^15 or more takes the limit of its sign, which is
+the value ``sat_16`` gives; it is flagged on the operands before
+normalization, by ``|Na| >= 512 D``, ``|Nc| >= 2 D``, ``|P1| >= 512 S2`` and
+``|Q1| >= 256 S2``. Division is exact, and every other quotient fits in 16
+bits.
 
 Block buffers and residuals
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -556,9 +684,11 @@ two cycles, and forms for each symbol
     R   = e_i * 2^14 - a * d * 256 - c * d^3
     res = sat_8(R >>> 16)            (LSB 2^-6 of a level)
 
-with block k's fit (c is 0 for an ill-conditioned block). The pass takes
-about 520 cycles, well inside the next block, and block k+2 overwrites the
-buffer only afterwards.
+with block k's fit (c is 0 for an ill-conditioned block). In cycle 22 the
+residual former loads a table of ``256 a m + c m^3`` for m = 1, 3, 5, 7, and
+each residual takes the entry of ``|d|``, added for a negative decision and
+subtracted for a positive one. The pass takes about 520 cycles, well inside
+the next block, and block k+2 overwrites the buffer only afterwards.
 
 Capture unit
 ------------
@@ -682,6 +812,18 @@ a synchronizer's first stage. In the RTL the scan outputs are tied low. Clock
 gates are ``sky130_fd_sc_hd__sdlclkp`` with the test enable on ``scan_en``.
 With ``test_mode`` = 1 the reset synchronizers pass the reset pin through.
 
+Clock trees. A ``clkbuf_16`` beside each clock pin drives the wire to its
+tree. Every clock gate is sized to ``sdlclkp_4``, and a gate with more than
+12 sinks is cloned: its sinks are split along the longer side of their
+spread into groups of at most 12, with one copy at the centre of each group.
+The gates thus sit at the leaves, and no gate drives a subtree of its own.
+Each tree is built from its root buffer with ``clkbuf_4``, ``clkbuf_8`` and
+``clkbuf_16``, in leaf clusters of at most 24 sinks within 80 um; the SRAM
+clock pins are plain leaf sinks. A balancing step then moves the sinks that
+arrive early, net by net, behind an added ``clkbuf_4``, in up to six passes,
+until every sink lies within 0.45 ns of the latest one. The latest sinks set
+the target, so balancing does not add insertion delay.
+
 APB handshake
 -------------
 
@@ -754,3 +896,12 @@ The plan expected about 40,000 placed cells. The first synthesis gives
 ``DFE_TAPS`` is 84, the value nearest the plan, and the function is kept.
 The feedforward lanes (six real multipliers each) and the fit engine's
 multipliers and exact dividers account for most of the difference.
+
+Synthesis maps multipliers to Booth trees, sums of several operands to
+carry-save trees with a prefix final adder and other carry-propagate adders
+to Kogge-Stone prefix adders, since the default maps are ripple chains that
+miss 12.5 ns at ss. abc maps the gates against the slow-corner library with
+a delay target of the clock period less 2.5 ns, which leaves room for
+clock-to-q, setup, uncertainty and derate. The target must be one that abc
+can reach: when it misses, abc relaxes every path up to its worst one, and
+the adders lose their speed.

@@ -29,9 +29,28 @@ read_slang --top $top -G DFE_TAPS=$::env(DFE_TAPS) {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
 # generic synthesis
-# multipliers become Booth trees and carry-propagate adders Kogge-Stone prefix adders; the default
-# $lcu and $mul maps are ripple chains, which miss 12.5 ns at ss
-synth -top $top -flatten -booth -noabc -extra-map +/choices/kogge-stone.v
+# multipliers become Booth trees, multi-operand sums carry-save trees with a prefix final adder, and
+# carry-propagate adders Kogge-Stone prefix adders; the default $macc, $lcu and $mul maps are ripple
+# chains, which miss 12.5 ns at ss
+synth -top $top -flatten -run begin:coarse
+yosys proc
+flatten
+opt_expr
+opt_clean
+opt -nodffe -nosdff
+fsm
+opt
+wreduce
+peepopt
+opt_clean
+booth
+alumacc
+arith_tree -final prefix
+share
+opt
+memory -nomap
+opt_clean
+synth -top $top -flatten -noabc -extra-map +/choices/kogge-stone.v -run fine:
 chformal -remove
 delete t:\$print
 
@@ -51,7 +70,10 @@ set constraints [open $build/abc.constr w]
 puts $constraints "set_driving_cell sky130_fd_sc_hd__buf_2"
 puts $constraints "set_load 0.01"
 close $constraints
-abc -liberty $slow_lib {*}$dont_use_args -constr $build/abc.constr -D $period_ps
+# the target is the period less clock-to-q, setup, uncertainty and derate; abc relaxes every path up to
+# its worst one when the target is missed, so a target that it can reach keeps the adders fast
+set target_ps [expr {$period_ps - 2500}]
+abc -liberty $slow_lib {*}$dont_use_args -constr $build/abc.constr -D $target_ps
 
 # netlist clean-up
 splitnets

@@ -6,7 +6,7 @@ module vma_dfe_lane (
   input  logic [6:0]        write,
   input  logic              decision_valid,
   input  logic [3:0]        head,
-  input  logic [3:0][23:0]  gradient,
+  input  logic [3:0][22:0]  gradient,
   input  logic              exact,
   output logic [3:0]        tail,
   output logic [1:0][21:0]  total,
@@ -44,15 +44,17 @@ module vma_dfe_lane (
   logic [21:0]        next_carry;
 
   logic [3:0]         lms_next;
-  logic [3:0]         lms_decision;
   logic               lms_zero;
   logic               lms_negative;
   logic [1:0]         lms_magnitude;
-  logic [23:0]        selected;
-  logic [24:0]        operand;
+  logic [22:0]        selected;
+  logic [23:0]        addend_next;
+  logic               carry_next;
+  logic [23:0]        addend;
   logic               carry_in;
-  logic signed [24:0] updated;
-  logic signed [21:0] new_value;
+  logic [24:0]        updated;
+  logic [23:0]        updated_value;
+  logic [21:0]        new_value;
 
   // decision segment, passed on as each decision arrives
   vma_clock_gate u_segment_gate (
@@ -114,7 +116,6 @@ module vma_dfe_lane (
   always_ff @(posedge clk) begin
     current <= current_next;
     product_decision <= product_next;
-    lms_decision <= lms_next;
   end
 
   assign coefficient = current[21:6];
@@ -154,22 +155,30 @@ module vma_dfe_lane (
     end
   end
 
-  // v - ((e * d * 4096) >>> mu) from the slot's gradients for |d| = 1, 3, 5, 7;
-  // a negative d rounds the other way, hence the carry-in from the exact flag
-  assign lms_zero = ~lms_decision[0];
-  assign lms_negative = lms_decision[3];
-  assign lms_magnitude = lms_decision[2:1] ^ {2{lms_decision[3]}};
+  // v - ((e * d * 4096) >>> mu) from the slot's gradients for |d| = 1, 3, 5, 7, formed a cycle
+  // ahead; a negative d rounds the other way, hence the carry-in from the exact flag;
+  // the carry-in rides below the addend lsb against a constant one, so the update is one plain sum
+  assign lms_zero = ~lms_next[0];
+  assign lms_negative = lms_next[3];
+  assign lms_magnitude = lms_next[2:1] ^ {2{lms_next[3]}};
   assign selected = gradient[lms_magnitude];
-  assign operand = lms_zero ? 25'd0 : 25'(signed'(selected ^ {24{~lms_negative}}));
-  assign carry_in = ~lms_zero && (~lms_negative || ~exact);
-  assign updated = 25'(current) + signed'(operand) + 25'(carry_in);
+  assign addend_next = lms_zero ? 24'd0 : 24'(signed'(selected ^ {23{~lms_negative}}));
+  assign carry_next = ~lms_zero && (~lms_negative || ~exact);
+
+  always_ff @(posedge clk) begin
+    addend <= addend_next;
+    carry_in <= carry_next;
+  end
+
+  // the gradient is clamped to 23 bits, so the sum fits 24 bits and saturates from its top three
+  assign updated = {{2{current[21]}}, current, 1'b1} + {addend, carry_in};
+  assign updated_value = updated[24:1];
 
   always_comb begin
-    new_value = updated[21:0];
-    if (updated > 25'sd2097151) begin
-      new_value = 22'sh1FFFFF;
-    end else if (updated < -25'sd2097152) begin
-      new_value = 22'sh200000;
+    if (updated_value[23:21] == 3'b000 || updated_value[23:21] == 3'b111) begin
+      new_value = updated_value[21:0];
+    end else begin
+      new_value = {updated_value[23], {21{~updated_value[23]}}};
     end
   end
 

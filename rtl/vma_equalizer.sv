@@ -38,6 +38,7 @@ module vma_equalizer #(
   logic [6:1]  slot_cycle;
   logic [6:0]  visit_lms;
   logic [6:0]  write_lms;
+  logic [6:0]  write_sum;
   logic [6:0]  write_shift;
   logic        slot_last;
   logic        total_valid;
@@ -49,12 +50,16 @@ module vma_equalizer #(
   logic signed [11:0] error_slot;
   logic [3:0]  ffe_step_slot;
   logic        update;
-  logic [3:0][23:0] gradient;
-  logic [3:0][23:0] gradient_next;
+  logic [3:0][14:0] multiple;
+  logic [3:0][22:0] gradient;
+  logic [3:0][22:0] gradient_next;
+  logic [3:0][22:0] gradient_ahead;
   logic        exact;
   logic        exact_next;
+  logic        exact_ahead;
   logic signed [11:0] ffe_error;
   logic [3:0]  ffe_step;
+  logic [3:0]  ffe_step_held;
   logic [3:0]  ffe_step_shift;
   logic [6:0]  dfe_write;
   logic [6:0]  ffe_write;
@@ -98,12 +103,18 @@ module vma_equalizer #(
   logic [1:0][35:0] newest_q_sum;
   logic [1:0][35:0] merged_i;
   logic [1:0][35:0] merged_q;
-  logic [1:0][35:0] merge_i;
-  logic [1:0][35:0] merge_q;
-  logic signed [35:0] acc_i;
-  logic signed [35:0] acc_q;
-  logic signed [21:0] scaled_i;
-  logic signed [21:0] scaled_q;
+  logic [14:0] fraction_i;
+  logic [14:0] fraction_q;
+  logic [1:0][21:0] merge_i;
+  logic [1:0][21:0] merge_q;
+  logic        merge_carry_i;
+  logic        merge_carry_q;
+  logic [22:0] acc_i;
+  logic [22:0] acc_q;
+  logic [21:0] scaled_i;
+  logic [21:0] scaled_q;
+  logic [13:0] output_i;
+  logic [13:0] output_q;
 
   // slot sequence: visit j in cycle 7+j after the arrival of the symbol
   assign visit = {slot_cycle, x_valid};
@@ -141,14 +152,29 @@ module vma_equalizer #(
     end
   end
 
-  // feedback gradients (e * m * 4096) >>> mu for m = 1, 3, 5, 7, clamped to 24 bits;
-  // the clamp changes no result, since the 22-bit tap saturates beyond 2^23 anyway
+  // odd multiples of the older error, taken with it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      multiple <= '0;
+    end else if (dec_valid) begin
+      for (int m = 0; m < 4; m++) begin
+        multiple[m] <= 15'(error_recent) * 15'(2 * m + 1);
+      end
+    end
+  end
+
+  // feedback gradients (e * m * 4096) >>> mu for m = 1, 3, 5, 7, clamped to 23 bits;
+  // the clamp changes no result, since the 22-bit tap saturates beyond 2^22 anyway
   for (genvar m = 0; m < 4; m++) begin : g_gradient
-    logic signed [14:0] multiple;
     logic signed [26:0] scaled;
-    assign multiple = 15'(error_older) * 15'(2 * m + 1);
-    assign scaled = (27'(multiple) <<< 12) >>> mu_dfe;
-    assign gradient_next[m] = scaled > 27'sd8388607 ? 24'h7FFFFF : scaled < -27'sd8388608 ? 24'h800000 : scaled[23:0];
+    assign scaled = (27'(signed'(multiple[m])) <<< 12) >>> mu_dfe;
+    always_comb begin
+      if (scaled[26:22] == 5'b00000 || scaled[26:22] == 5'b11111) begin
+        gradient_next[m] = scaled[22:0];
+      end else begin
+        gradient_next[m] = {scaled[26], {22{~scaled[26]}}};
+      end
+    end
   end
 
   always_comb begin
@@ -181,13 +207,19 @@ module vma_equalizer #(
     end
   end
 
-  // feedforward lms runs three cycles behind its visit
+  // the feedback lanes form each update a cycle ahead, from the slot constants as they will stand
+  assign gradient_ahead = between_slots ? gradient_next : gradient;
+  assign exact_ahead = between_slots ? exact_next : exact;
+
+  // feedforward lms runs four cycles behind its visit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ffe_error <= '0;
       ffe_step <= '0;
+      ffe_step_held <= '0;
       ffe_step_shift <= '0;
       write_lms <= '0;
+      write_sum <= '0;
       write_shift <= '0;
       ffe_write <= '0;
     end else begin
@@ -195,9 +227,11 @@ module vma_equalizer #(
         ffe_error <= error_slot;
         ffe_step <= ffe_step_slot;
       end
-      ffe_step_shift <= ffe_step;
+      ffe_step_held <= ffe_step;
+      ffe_step_shift <= ffe_step_held;
       write_lms <= visit & {7{update}};
-      write_shift <= write_lms;
+      write_sum <= write_lms;
+      write_shift <= write_sum;
       ffe_write <= write_shift;
     end
   end
@@ -243,8 +277,8 @@ module vma_equalizer #(
       .write          (dfe_write),
       .decision_valid (dec_valid),
       .head           (dfe_head[l]),
-      .gradient       (gradient),
-      .exact          (exact),
+      .gradient       (gradient_ahead),
+      .exact          (exact_ahead),
       .tail           (dfe_head[l+1]),
       .total          (feedback_total[l]),
       .coefficient    (dfe_coefficient[l])
@@ -327,18 +361,39 @@ module vma_equalizer #(
     .reduced (merged_q)
   );
 
+  // the bits below the output lsb add up here already, leaving only their carry
+  assign fraction_i = {1'b0, merged_i[0][13:0]} + {1'b0, merged_i[1][13:0]};
+  assign fraction_q = {1'b0, merged_q[0][13:0]} + {1'b0, merged_q[1][13:0]};
+
   always_ff @(posedge clk) begin
     if (total_valid) begin
-      merge_i <= merged_i;
-      merge_q <= merged_q;
+      merge_i[0] <= merged_i[0][35:14];
+      merge_i[1] <= merged_i[1][35:14];
+      merge_q[0] <= merged_q[0][35:14];
+      merge_q[1] <= merged_q[1][35:14];
+      merge_carry_i <= fraction_i[14];
+      merge_carry_q <= fraction_q[14];
     end
   end
 
-  // carry-propagate add, shift and saturation, cycle 10
-  assign acc_i = merge_i[0] + merge_i[1];
-  assign acc_q = merge_q[0] + merge_q[1];
-  assign scaled_i = acc_i[35:14];
-  assign scaled_q = acc_q[35:14];
+  // carry-propagate add and saturation, cycle 10
+  assign acc_i = {merge_i[0], 1'b1} + {merge_i[1], merge_carry_i};
+  assign acc_q = {merge_q[0], 1'b1} + {merge_q[1], merge_carry_q};
+  assign scaled_i = acc_i[22:1];
+  assign scaled_q = acc_q[22:1];
+
+  always_comb begin
+    if (scaled_i[21:13] == '0 || scaled_i[21:13] == '1) begin
+      output_i = scaled_i[13:0];
+    end else begin
+      output_i = {scaled_i[21], {13{~scaled_i[21]}}};
+    end
+    if (scaled_q[21:13] == '0 || scaled_q[21:13] == '1) begin
+      output_q = scaled_q[13:0];
+    end else begin
+      output_q = {scaled_q[21], {13{~scaled_q[21]}}};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -359,8 +414,8 @@ module vma_equalizer #(
     end else begin
       y_valid <= merge_valid;
       if (merge_valid) begin
-        y_i <= scaled_i > 22'sd8191 ? 14'h1FFF : scaled_i < -22'sd8192 ? 14'h2000 : scaled_i[13:0];
-        y_q <= scaled_q > 22'sd8191 ? 14'h1FFF : scaled_q < -22'sd8192 ? 14'h2000 : scaled_q[13:0];
+        y_i <= output_i;
+        y_q <= output_q;
         y_last <= slot_last;
       end
     end

@@ -31,7 +31,6 @@ module vma_ffe_lane #(
   logic signed [23:0] tap_q [7];
 
   logic [6:0]         preload;
-  logic               first;
   logic signed [15:0] preload_i;
   logic signed [15:0] preload_q;
   logic signed [15:0] coefficient_i;
@@ -65,16 +64,18 @@ module vma_ffe_lane #(
   logic [1:0][25:0]   gradient_q_rows;
   logic signed [25:0] gradient_i;
   logic signed [25:0] gradient_q;
+  logic signed [25:0] gradient_sum_i;
+  logic signed [25:0] gradient_sum_q;
   logic signed [25:0] term_i;
   logic signed [25:0] term_q;
   logic signed [23:0] fetched_i;
   logic signed [23:0] fetched_q;
   logic signed [23:0] old_i;
   logic signed [23:0] old_q;
-  logic signed [26:0] updated_i;
-  logic signed [26:0] updated_q;
-  logic signed [23:0] new_i;
-  logic signed [23:0] new_q;
+  logic [26:0]        updated_i;
+  logic [26:0]        updated_q;
+  logic [23:0]        new_i;
+  logic [23:0]        new_q;
 
   // sample segment, passed on once per slot
   vma_clock_gate u_segment_gate (
@@ -135,23 +136,29 @@ module vma_ffe_lane #(
   end
 
   always_ff @(posedge clk) begin
-    if (|visit[5:0]) begin
-      operand_i <= next_i;
-      operand_q <= next_q;
-    end
+    operand_i <= next_i;
+    operand_q <= next_q;
   end
 
-  // first visit of a slot, known a cycle ahead so that x_valid stays off this path
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      first <= 1'b1;
-    end else begin
-      first <= ~|visit[5:0];
-    end
-  end
+  // the head of lane 0 is the sample itself, which lands only at the start of the first visit;
+  // the other lanes take their head, an entry of the lane before, a cycle early
+  if (LANE == 0) begin : g_sample
+    logic continuing;
 
-  assign data_i = first ? head_i : operand_i;
-  assign data_q = first ? head_q : operand_q;
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        continuing <= 1'b0;
+      end else begin
+        continuing <= |visit[5:0];
+      end
+    end
+
+    assign data_i = continuing ? operand_i : head_i;
+    assign data_q = continuing ? operand_q : head_q;
+  end else begin : g_entry
+    assign data_i = operand_i;
+    assign data_q = operand_q;
+  end
 
   // complex product, first stage
   vma_eq_booth #(.MULTIPLICAND_WIDTH(16), .MULTIPLIER_WIDTH(14), .WIDTH(31), .OFFSET(1'b1)) u_booth_ii (
@@ -279,8 +286,13 @@ module vma_ffe_lane #(
     gradient_q_rows <= lms_q_reduced;
   end
 
-  assign gradient_i = gradient_i_rows[0] + gradient_i_rows[1];
-  assign gradient_q = gradient_q_rows[0] + gradient_q_rows[1];
+  assign gradient_sum_i = gradient_i_rows[0] + gradient_i_rows[1];
+  assign gradient_sum_q = gradient_q_rows[0] + gradient_q_rows[1];
+
+  always_ff @(posedge clk) begin
+    gradient_i <= gradient_sum_i;
+    gradient_q <= gradient_sum_q;
+  end
 
   always_ff @(posedge clk) begin
     term_i <= gradient_i >>> step;
@@ -307,17 +319,15 @@ module vma_ffe_lane #(
   assign updated_q = 27'(old_q) + 27'(term_q);
 
   always_comb begin
-    new_i = updated_i[23:0];
-    if (updated_i > 27'sd8388607) begin
-      new_i = 24'sh7FFFFF;
-    end else if (updated_i < -27'sd8388608) begin
-      new_i = 24'sh800000;
+    if (updated_i[26:23] == 4'b0000 || updated_i[26:23] == 4'b1111) begin
+      new_i = updated_i[23:0];
+    end else begin
+      new_i = {updated_i[26], {23{~updated_i[26]}}};
     end
-    new_q = updated_q[23:0];
-    if (updated_q > 27'sd8388607) begin
-      new_q = 24'sh7FFFFF;
-    end else if (updated_q < -27'sd8388608) begin
-      new_q = 24'sh800000;
+    if (updated_q[26:23] == 4'b0000 || updated_q[26:23] == 4'b1111) begin
+      new_q = updated_q[23:0];
+    end else begin
+      new_q = {updated_q[26], {23{~updated_q[26]}}};
     end
   end
 

@@ -31,7 +31,12 @@ module vma_fit_engine (
   logic [15:0] q1_row [0:2];
   logic [15:0] p1_term;
   logic [15:0] q1_term;
-  logic [28:0] p1_term_wide;
+  logic [15:0] p1_held;
+  logic [15:0] q1_held;
+  logic [2:0] magnitude_held;
+  logic terms_valid;
+  logic terms_clear;
+  logic [28:0] p1_held_wide;
   logic [28:0] p3_row [0:2];
   logic sums_clear;
   logic [13:0] s2;
@@ -61,40 +66,49 @@ module vma_fit_engine (
   logic [49:0] combine_rows [0:2];
   logic [49:0] total_sum;
   logic [49:0] total_carry;
-  logic [38:0] first_sum;
-  logic [38:0] first_carry;
   logic [49:0] difference;
-  logic [48:0] reverse;
-  logic [48:0] difference_magnitude;
-  logic difference_negative;
-  logic [38:0] first_product;
+  logic [49:0] first_sum;
+  logic [49:0] first_carry;
+  logic [49:0] s2s6_sum;
+  logic [49:0] s2s6_carry;
+  logic [49:0] condition_margin;
 
   logic [38:0] determinant;
-  logic [38:0] s2s6;
   logic [38:0] det_normalized;
   logic [5:0] det_shift;
   logic [38:0] normalize_value;
   logic [5:0] normalize_shift;
-  logic [48:0] na_magnitude;
-  logic na_negative;
+  logic [49:0] na_sum;
+  logic [49:0] na_carry;
+  logic [49:0] na_value;
+  logic [43:0] nc_sum;
+  logic [43:0] nc_carry;
+  logic [43:0] nc_value;
 
   logic conditioned;
-  logic conditioned_held;
   logic [22:0] p1_magnitude;
   logic [22:0] q1_magnitude;
+  logic [25:0] na_low;
+  logic [23:0] na_high;
+  logic [48:0] na_magnitude;
+  logic [22:0] nc_low;
+  logic [20:0] nc_high;
+  logic [42:0] nc_magnitude;
+  logic ill_overflow;
   logic [13:0] s2_normalized;
   logic [3:0] s2_shift;
-  logic [48:0] gain_numerator;
-  logic [5:0] gain_shift;
-  logic [54:0] gain_dividend;
+  logic [51:0] gain_sum;
+  logic [51:0] gain_carry;
+  logic [46:0] ill_dividend;
   logic gain_overflow;
   logic gain_negative;
-  logic [38:0] gain_divisor;
-  logic [43:0] nc_magnitude;
-  logic [54:0] compression_dividend;
+  logic [43:0] gain_divisor;
+  logic [43:0] compression_sum;
+  logic [43:0] compression_carry;
   logic compression_overflow;
-  logic [29:0] phase_dividend;
+  logic [32:0] phase_dividend;
   logic phase_overflow;
+  logic phase_negative;
   logic [13:0] phase_divisor;
   logic divider_start;
   logic divider_run;
@@ -171,43 +185,66 @@ module vma_fit_engine (
   assign p1_term = p1_row[0] + p1_row[1] + p1_row[2] + (negative ? 16'(magnitude) : 16'd0);
   assign q1_term = q1_row[0] + q1_row[1] + q1_row[2] + (negative ? 16'(magnitude) : 16'd0);
 
+  // terms of e, held for one cycle
+  always_ff @(posedge clk) begin
+    if (dec_valid) begin
+      p1_held <= p1_term;
+      q1_held <= q1_term;
+      magnitude_held <= magnitude;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      terms_valid <= 1'b0;
+      terms_clear <= 1'b1;
+    end else begin
+      terms_valid <= dec_valid;
+      if (dec_valid) begin
+        terms_clear <= sums_clear;
+      end
+    end
+  end
+
   // e d^3 as (e d) d^2, with d^2 = 9, 25, 49 as 8 + 1, 16 + 8 + 1, 32 + 16 + 1
-  assign p1_term_wide = {{13{p1_term[15]}}, p1_term};
+  assign p1_held_wide = {{13{p1_held[15]}}, p1_held};
 
   always_comb begin
     for (int r = 0; r < 3; r++) begin
       p3_row[r] = '0;
     end
-    case (magnitude)
+    case (magnitude_held)
       3'd1: begin
-        p3_row[0] = p1_term_wide;
+        p3_row[0] = p1_held_wide;
       end
       3'd3: begin
-        p3_row[0] = p1_term_wide << 3;
-        p3_row[1] = p1_term_wide;
+        p3_row[0] = p1_held_wide << 3;
+        p3_row[1] = p1_held_wide;
       end
       3'd5: begin
-        p3_row[0] = p1_term_wide << 4;
-        p3_row[1] = p1_term_wide << 3;
-        p3_row[2] = p1_term_wide;
+        p3_row[0] = p1_held_wide << 4;
+        p3_row[1] = p1_held_wide << 3;
+        p3_row[2] = p1_held_wide;
       end
       default: begin
-        p3_row[0] = p1_term_wide << 5;
-        p3_row[1] = p1_term_wide << 4;
-        p3_row[2] = p1_term_wide;
+        p3_row[0] = p1_held_wide << 5;
+        p3_row[1] = p1_held_wide << 4;
+        p3_row[2] = p1_held_wide;
       end
     endcase
   end
 
-  // block sums, restarted by the first symbol of a block
+  // block sums, restarted by the first symbol of a block; the error sums follow one cycle later
   always_ff @(posedge clk) begin
     if (dec_valid) begin
       s2 <= (sums_clear ? 14'd0 : s2) + 14'(square);
       s4 <= (sums_clear ? 20'd0 : s4) + 20'(fourth);
       s6 <= (sums_clear ? 25'd0 : s6) + 25'(sixth);
-      p1 <= (sums_clear ? 23'd0 : p1) + p1_term_wide[22:0];
-      q1 <= (sums_clear ? 23'd0 : q1) + {{7{q1_term[15]}}, q1_term};
-      p3 <= (sums_clear ? 29'd0 : p3) + p3_row[0] + p3_row[1] + p3_row[2];
+    end
+    if (terms_valid) begin
+      p1 <= (terms_clear ? 23'd0 : p1) + p1_held_wide[22:0];
+      q1 <= (terms_clear ? 23'd0 : q1) + {{7{q1_held[15]}}, q1_held};
+      p3 <= (terms_clear ? 29'd0 : p3) + p3_row[0] + p3_row[1] + p3_row[2];
     end
   end
 
@@ -300,7 +337,7 @@ module vma_fit_engine (
     .product_rows  (mult2_rows)
   );
 
-  // both signs of the difference of the two products, cycles 14 to 16
+  // difference of the two products, cycles 14 to 16
   function automatic logic [99:0] compress(logic [49:0] x, logic [49:0] y, logic [49:0] z, logic carry_in);
     return {x ^ y ^ z, (x[48:0] & y[48:0]) | (x[48:0] & z[48:0]) | (y[48:0] & z[48:0]), carry_in};
   endfunction
@@ -311,14 +348,9 @@ module vma_fit_engine (
   assign combine_rows[2] = merge_rows[3];
   assign {total_sum, total_carry} = compress(combine_rows[0], combine_rows[1], combine_rows[2], 1'b1);
   assign difference = total_sum + total_carry;
-  assign reverse = ~total_sum[48:0] + {~total_carry[48:1], 1'b1} + 49'd1;
 
-  assign difference_negative = difference[49];
-  assign difference_magnitude = difference_negative ? reverse : difference[48:0];
-  assign first_sum = mult1_rows[0][38:0] ^ mult1_rows[1][38:0] ^ mult1_rows[2][38:0];
-  assign first_carry = {(mult1_rows[0][37:0] & mult1_rows[1][37:0]) | (mult1_rows[0][37:0] & mult1_rows[2][37:0])
-                        | (mult1_rows[1][37:0] & mult1_rows[2][37:0]), 1'b0};
-  assign first_product = first_sum + first_carry;
+  // S2 S6 stays in carry-save form until the conditioning test
+  assign {first_sum, first_carry} = compress(mult1_rows[0], mult1_rows[1], mult1_rows[2], 1'b0);
 
   // leading-zero shift in steps of 32 16 8 4 2 1
   always_comb begin
@@ -350,25 +382,29 @@ module vma_fit_engine (
     end
   end
 
+  // ill-conditioned when S2 S6 - 64 D - 1 is not negative
+  assign condition_margin = s2s6_sum + s2s6_carry + ~{5'd0, determinant, 6'd0};
+
   always_ff @(posedge clk) begin
     if (solve_stage[1]) begin
       determinant <= difference[38:0];
-      s2s6 <= first_product;
+      s2s6_sum <= first_sum;
+      s2s6_carry <= first_carry;
     end
     if (solve_stage[2]) begin
       det_normalized <= normalize_value;
       det_shift <= normalize_shift;
-      na_magnitude <= difference_magnitude;
-      na_negative <= difference_negative;
+      na_sum <= total_sum;
+      na_carry <= total_carry;
+      conditioned <= !condition_margin[49];
+    end
+    if (solve_stage[3]) begin
+      nc_sum <= total_sum[43:0];
+      nc_carry <= total_carry[43:0];
     end
   end
 
   // divider set-up, cycle 16
-  assign conditioned = {determinant, 6'd0} < {6'd0, s2s6};
-  assign p1_magnitude = p1[22] ? 23'd0 - p1 : p1;
-  assign q1_magnitude = q1[22] ? 23'd0 - q1 : q1;
-  assign nc_magnitude = difference_magnitude[43:0];
-
   always_comb begin
     s2_normalized = s2;
     s2_shift = 4'd0;
@@ -390,33 +426,51 @@ module vma_fit_engine (
     end
   end
 
-  // a quotient of 2^16 or more is caught here on the unnormalized operands, and the dividers make 16 bits
-  always_comb begin
-    if (conditioned) begin
-      gain_numerator = {26'd0, p1_magnitude};
-      gain_shift = 6'd25 + {2'd0, s2_shift};
-      gain_overflow = {10'd0, p1_magnitude[22:10]} >= {9'd0, s2};
-      gain_negative = p1[22];
-    end else begin
-      gain_numerator = na_magnitude;
-      gain_shift = det_shift;
-      gain_overflow = {1'b0, na_magnitude[48:10]} >= {1'b0, determinant};
-      gain_negative = na_negative;
+  assign p1_magnitude = p1[22] ? 23'd0 - p1 : p1;
+  assign q1_magnitude = q1[22] ? 23'd0 - q1 : q1;
+
+  // Na and Nc enter their dividers in carry-save form; D < 2^34, so the shift is at least 5 and the low 16 bits are zero
+  assign gain_sum = 52'(na_sum) << det_shift;
+  assign gain_carry = 52'(na_carry) << det_shift;
+  assign ill_dividend = {{4{p1[22]}}, p1, 20'd0} << s2_shift;
+  assign compression_sum = 44'(total_sum) << det_shift;
+  assign compression_carry = 44'(total_carry) << det_shift;
+  assign phase_dividend = {{3{q1[22]}}, q1, 7'd0} << s2_shift;
+
+  // divisors, and the flags known at the start
+  always_ff @(posedge clk) begin
+    if (solve_stage[3]) begin
+      gain_divisor <= conditioned ? {s2_normalized, 30'd0} : {det_normalized, 5'd0};
+      phase_divisor <= s2_normalized;
+      phase_negative <= q1[22];
+      phase_overflow <= q1_magnitude[22:8] >= {1'b0, s2};
+      ill_overflow <= {9'd0, p1_magnitude[22:9]} >= {9'd0, s2};
     end
   end
 
-  // bits lost at the top of the dividends only matter when the overflow flag is set anyway
-  assign gain_dividend = 55'({gain_numerator, 6'd0}) << gain_shift;
-  assign compression_dividend = 55'({nc_magnitude, 14'd0}) << det_shift;
-  assign compression_overflow = {1'b0, nc_magnitude[43:2]} >= {4'd0, determinant};
-  assign phase_dividend = 30'({q1_magnitude, 7'd0}) << s2_shift;
-  assign phase_overflow = q1_magnitude[22:9] >= s2;
-
+  // signs and overflow flags of Na and Nc, needed only when rounding; each magnitude takes two cycles
+  // a quotient of 2^15 or more saturates and is caught on the unnormalized operands
   always_ff @(posedge clk) begin
     if (solve_stage[3]) begin
-      conditioned_held <= conditioned;
-      gain_divisor <= conditioned ? {s2_normalized, 25'd0} : det_normalized;
-      phase_divisor <= s2_normalized;
+      na_value <= na_sum + na_carry;
+    end
+    if (solve_stage[4]) begin
+      na_low <= {1'b0, na_value[24:0] ^ {25{na_value[49]}}} + {25'd0, na_value[49]};
+      na_high <= na_value[48:25] ^ {24{na_value[49]}};
+      nc_value <= nc_sum + nc_carry;
+      gain_negative <= conditioned ? p1[22] : na_value[49];
+    end
+    if (solve_stage[5]) begin
+      na_magnitude <= {na_high + {23'd0, na_low[25]}, na_low[24:0]};
+      nc_low <= {1'b0, nc_value[21:0] ^ {22{nc_value[43]}}} + {22'd0, nc_value[43]};
+      nc_high <= nc_value[42:22] ^ {21{nc_value[43]}};
+    end
+    if (solve_stage[6]) begin
+      gain_overflow <= conditioned ? ill_overflow : {1'b0, na_magnitude[48:9]} >= {2'd0, determinant};
+      nc_magnitude <= {nc_high + {20'd0, nc_low[22]}, nc_low[21:0]};
+    end
+    if (solve_stage[7]) begin
+      compression_overflow <= {3'd0, nc_magnitude[42:1]} >= {6'd0, determinant};
     end
   end
 
@@ -425,51 +479,57 @@ module vma_fit_engine (
   assign divider_run = |solve_stage[7:4];
 
   vma_fit_divider #(
-    .WIDTH (39)
+    .WIDTH (44)
   ) u_gain_divider (
-    .clk      (clk),
-    .start    (divider_start),
-    .run      (divider_run),
-    .dividend (gain_dividend),
-    .divisor  (gain_divisor),
-    .overflow (gain_overflow),
-    .negative (gain_negative),
-    .quotient (gain_quotient)
+    .clk          (clk),
+    .start        (divider_start),
+    .run          (divider_run),
+    .start_sum    (conditioned ? ill_dividend : gain_sum[51:5]),
+    .start_carry  (conditioned ? 47'd0 : gain_carry[51:5]),
+    .start_stream (16'd0),
+    .divisor      (gain_divisor),
+    .overflow     (gain_overflow),
+    .negative     (gain_negative),
+    .quotient     (gain_quotient)
   );
 
   vma_fit_divider #(
     .WIDTH (39)
   ) u_compression_divider (
-    .clk      (clk),
-    .start    (divider_start),
-    .run      (divider_run),
-    .dividend (compression_dividend),
-    .divisor  (det_normalized),
-    .overflow (compression_overflow),
-    .negative (difference_negative),
-    .quotient (compression_quotient)
+    .clk          (clk),
+    .start        (divider_start),
+    .run          (divider_run),
+    .start_sum    (compression_sum[43:2]),
+    .start_carry  (compression_carry[43:2]),
+    .start_stream (16'd0),
+    .divisor      (det_normalized),
+    .overflow     (compression_overflow),
+    .negative     (nc_value[43]),
+    .quotient     (compression_quotient)
   );
 
   vma_fit_divider #(
     .WIDTH (14)
   ) u_phase_divider (
-    .clk      (clk),
-    .start    (divider_start),
-    .run      (divider_run),
-    .dividend (phase_dividend),
-    .divisor  (phase_divisor),
-    .overflow (phase_overflow),
-    .negative (q1[22]),
-    .quotient (phase_quotient)
+    .clk          (clk),
+    .start        (divider_start),
+    .run          (divider_run),
+    .start_sum    (phase_dividend[32:16]),
+    .start_carry  (17'd0),
+    .start_stream (phase_dividend[15:0]),
+    .divisor      (phase_divisor),
+    .overflow     (phase_overflow),
+    .negative     (phase_negative),
+    .quotient     (phase_quotient)
   );
 
   // fit record, cycle 21
   always_ff @(posedge clk) begin
     if (solve_stage[8]) begin
       fit_gain <= gain_quotient;
-      fit_compression <= conditioned_held ? 16'd0 : compression_quotient;
+      fit_compression <= conditioned ? 16'd0 : compression_quotient;
       fit_phase <= phase_quotient;
-      fit_conditioned <= conditioned_held;
+      fit_conditioned <= conditioned;
       fit_block <= fit_count;
     end
   end
@@ -506,6 +566,7 @@ module vma_fit_engine (
   assign res_block = fit_block;
 
   assert property (@(posedge clk) disable iff (!rst_n) !(solve_stage[3] && !conditioned && determinant == '0));
+  assert property (@(posedge clk) disable iff (!rst_n) !(solve_stage[3] && !conditioned && det_shift < 6'd5));
   assert property (@(posedge clk) disable iff (!rst_n) !(dec_valid && dec_last && write_position[7:0] != 8'hFF));
 
 endmodule

@@ -20,6 +20,7 @@ module vma_nco (
   logic               freq_update;
   logic               phase_update;
   logic signed [24:0] freq_sum;
+  logic [23:0]        theta_partial;
   logic [23:0]        theta;
 
   // detector value of the previous symbol
@@ -69,12 +70,18 @@ module vma_nco (
     end
   end
 
-  // phase, cycle 3
+  // phase, proportional step in cycle 2 and frequency in cycle 3
+  always_ff @(posedge clk) begin
+    if (freq_update) begin
+      theta_partial <= theta + proportional_step;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       theta <= 24'd0;
     end else if (phase_update) begin
-      theta <= theta + freq + proportional_step;
+      theta <= theta_partial + freq;
     end
   end
 

@@ -15,16 +15,11 @@ module vma_residual (
 );
 
   logic reading;
+  logic table_load;
+  logic [27:0] gain_wide;
+  logic [27:0] compression_wide;
+  logic [27:0] model_table [0:3];
   logic [2:0] magnitude;
-  logic [18:0] gain_wide;
-  logic [18:0] compression_wide;
-  logic [18:0] gain_row [0:2];
-  logic [18:0] compression_row [0:2];
-  logic [18:0] gain_scaled;
-  logic [18:0] compression_scaled;
-  logic [27:0] compression_scaled_wide;
-  logic [27:0] cube_row [0:2];
-  logic [27:0] model;
   logic [27:0] model_held;
   logic [11:0] error_held;
   logic negative_held;
@@ -53,82 +48,35 @@ module vma_residual (
     end
   end
 
-  // fitted error 256 a m + c m^3 of the symbol for a positive decision
+  // fitted error 256 a m + c m^3 for the four magnitudes, loaded once the fit is in place
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_load <= 1'b0;
+    end else begin
+      table_load <= start;
+    end
+  end
+
+  assign gain_wide = {{12{gain[15]}}, gain};
+  assign compression_wide = {{12{compression[15]}}, compression};
+
+  // m^3 = 27, 125, 343 as 32 - 4 - 1, 128 - 4 + 1, 256 + 64 + 16 + 8 - 1
+  always_ff @(posedge clk) begin
+    if (table_load) begin
+      model_table[0] <= (gain_wide << 8) + compression_wide;
+      model_table[1] <= (gain_wide << 9) + (gain_wide << 8) + (compression_wide << 5) - (compression_wide << 2) - compression_wide;
+      model_table[2] <= (gain_wide << 10) + (gain_wide << 8) + (compression_wide << 7) - (compression_wide << 2) + compression_wide;
+      model_table[3] <= (gain_wide << 11) - (gain_wide << 8) + (compression_wide << 8) + (compression_wide << 6)
+                        + (compression_wide << 4) + (compression_wide << 3) - compression_wide;
+    end
+  end
+
+  // table entry of the symbol for a positive decision
   assign magnitude = read_level[3] ? 3'd0 - read_level[2:0] : read_level[2:0];
-
-  assign gain_wide = {{3{gain[15]}}, gain};
-  assign compression_wide = {{3{compression[15]}}, compression};
-
-  // a m and c m as rows of shifted a and c
-  always_comb begin
-    for (int r = 0; r < 3; r++) begin
-      gain_row[r] = '0;
-      compression_row[r] = '0;
-    end
-    case (magnitude)
-      3'd1: begin
-        gain_row[0] = gain_wide;
-        compression_row[0] = compression_wide;
-      end
-      3'd3: begin
-        gain_row[0] = gain_wide << 1;
-        gain_row[1] = gain_wide;
-        compression_row[0] = compression_wide << 1;
-        compression_row[1] = compression_wide;
-      end
-      3'd5: begin
-        gain_row[0] = gain_wide << 2;
-        gain_row[1] = gain_wide;
-        compression_row[0] = compression_wide << 2;
-        compression_row[1] = compression_wide;
-      end
-      default: begin
-        gain_row[0] = gain_wide << 2;
-        gain_row[1] = gain_wide << 1;
-        gain_row[2] = gain_wide;
-        compression_row[0] = compression_wide << 2;
-        compression_row[1] = compression_wide << 1;
-        compression_row[2] = compression_wide;
-      end
-    endcase
-  end
-
-  assign gain_scaled = gain_row[0] + gain_row[1] + gain_row[2];
-  assign compression_scaled = compression_row[0] + compression_row[1] + compression_row[2];
-
-  // c m^3 as (c m) m^2, with m^2 = 9, 25, 49 as 8 + 1, 16 + 8 + 1, 32 + 16 + 1
-  assign compression_scaled_wide = {{9{compression_scaled[18]}}, compression_scaled};
-
-  always_comb begin
-    for (int r = 0; r < 3; r++) begin
-      cube_row[r] = '0;
-    end
-    case (magnitude)
-      3'd1: begin
-        cube_row[0] = compression_scaled_wide;
-      end
-      3'd3: begin
-        cube_row[0] = compression_scaled_wide << 3;
-        cube_row[1] = compression_scaled_wide;
-      end
-      3'd5: begin
-        cube_row[0] = compression_scaled_wide << 4;
-        cube_row[1] = compression_scaled_wide << 3;
-        cube_row[2] = compression_scaled_wide;
-      end
-      default: begin
-        cube_row[0] = compression_scaled_wide << 5;
-        cube_row[1] = compression_scaled_wide << 4;
-        cube_row[2] = compression_scaled_wide;
-      end
-    endcase
-  end
-
-  assign model = {gain_scaled[18], gain_scaled, 8'd0} + cube_row[0] + cube_row[1] + cube_row[2];
 
   always_ff @(posedge clk) begin
     if (read_valid) begin
-      model_held <= model;
+      model_held <= model_table[magnitude[2:1]];
       error_held <= read_error;
       negative_held <= read_level[3];
     end
