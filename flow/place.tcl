@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $build/global_place.odb
+read_db $build/stitch.odb
 source flow/parasitics.tcl
 read_sdc $::env(SDC)
 set_routing_layers -signal met1-met4 -clock met3-met4
@@ -44,7 +44,7 @@ proc split_net {net_name} {
         set size [llength $group]
         incr index
         insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net $net_name -load_pins $pins \
-          -buffer_name ${net_name}_split_$index -net_name ${net_name}_split_$index -location [list [expr {$x / $size / double($dbu)}] [expr {$y / $size / double($dbu)}]]
+          -buffer_name ${net_name}_split_buffer_$index -net_name ${net_name}_split_$index -location [list [expr {$x / $size / double($dbu)}] [expr {$y / $size / double($dbu)}]]
       }
     }
     set tile [expr {$tile * 4}]
