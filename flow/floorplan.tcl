@@ -161,6 +161,7 @@ tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
 # power grid
 # the grid goes in ahead of the reserved track blockage, which pdngen would take as a keep-out for every strap;
 # met1 rails and met4 straps midway between reserved tracks; the straps are the block's supply pins
+# pdngen takes the offset to the strap's centre line
 add_global_connection -net VPWR -pin_pattern {^(VPWR|VPB|vccd1)$} -power
 add_global_connection -net VGND -pin_pattern {^(VGND|VNB|vssd1)$} -ground
 global_connect
@@ -170,7 +171,7 @@ add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
 set strap_pitch [expr {8 * $reserved_pitch}]
 set first_strap [expr {0.46 + $reserved_pitch * ceil(($core_west + 2.0 - 0.46) / $reserved_pitch) + $reserved_pitch / 2}]
 add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch $strap_pitch -spacing [expr {$strap_pitch / 2 - 1.6}] \
-  -offset [expr {$first_strap - 0.8 - $core_west}] -extend_to_boundary
+  -offset [expr {$first_strap - $core_west}] -extend_to_boundary
 add_pdn_connect -grid core -layers {met1 met4}
 pdngen
 
