@@ -12,6 +12,7 @@ PLACE_THREADS := 8
 
 KIT := $(PDK_ROOT)/sky130A/libs.ref
 PLATFORM := $(FLOW_HOME)/platforms/sky130hd
+PYTHON_EXE ?= python3
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8
 
 export TOP DFE_TAPS SDC BUILD CLOCK_PERIOD_NS
@@ -19,6 +20,7 @@ export RTL_FILES := $(RTL)
 export TECH_LEF := $(PLATFORM)/lef/sky130_fd_sc_hd.tlef
 export CELL_LEF := $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef
 export LIB_SLOW := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+export LIB_TYPICAL := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 export LIB_FAST := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 export MACRO_LEFS := $(foreach m,$(SRAMS),$(BUILD)/kit/$(m).lef)
 export MACRO_LIBS := $(foreach m,$(SRAMS),$(BUILD)/kit/$(m)_TT_1p8V_25C.lib)
@@ -26,14 +28,19 @@ export MACRO_LIBS := $(foreach m,$(SRAMS),$(BUILD)/kit/$(m)_TT_1p8V_25C.lib)
 YOSYS := env TMPDIR=/tmp yosys
 OPENROAD := openroad -no_init -no_splash -exit
 
-.PHONY: all synth scan floorplan global_place place congestion check early ci clean
-all: place check
+.PHONY: all synth scan floorplan global_place stitch place cts route finish views clock_report rules rules_test scan_shift xcheck signoff congestion check early ci clean
+all: views check
 
 synth: $(BUILD)/synth.v
 scan: $(BUILD)/scan.odb
 floorplan: $(BUILD)/floorplan.odb
 global_place: $(BUILD)/global_place.odb
+stitch: $(BUILD)/stitch.odb
 place: $(BUILD)/place.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+finish: $(BUILD)/final.odb
+views: $(BUILD)/$(DESIGN).gds $(BUILD)/$(DESIGN).spef
 
 # run-time copies of the SRAM views
 # the Liberty copy drops the 0.04 ns input slew limit, which no cell meets (the SDC sets its own)
@@ -58,8 +65,53 @@ $(BUILD)/floorplan.odb: $(BUILD)/scan.odb flow/floorplan.tcl flow/setup.tcl $(SD
 $(BUILD)/global_place.odb: $(BUILD)/floorplan.odb flow/global_place.tcl flow/pins.tcl flow/padding.tcl flow/dont_use.tcl flow/setup.tcl $(SDC)
 	/usr/bin/time -f '%e s' -o $(BUILD)/logs/global_place.time env THREADS=$(PLACE_THREADS) $(OPENROAD) flow/global_place.tcl > $(BUILD)/logs/global_place.log
 
-$(BUILD)/place.odb: $(BUILD)/global_place.odb flow/place.tcl flow/padding.tcl flow/dont_use.tcl flow/setup.tcl $(SDC)
+$(BUILD)/stitch.odb: $(BUILD)/global_place.odb flow/scan_stitch.tcl flow/setup.tcl
+	/usr/bin/time -f '%e s' -o $(BUILD)/logs/stitch.time env THREADS=$(THREADS) $(OPENROAD) flow/scan_stitch.tcl > $(BUILD)/logs/stitch.log
+
+$(BUILD)/place.odb: $(BUILD)/stitch.odb flow/place.tcl flow/padding.tcl flow/dont_use.tcl flow/setup.tcl $(SDC)
 	/usr/bin/time -f '%e s' -o $(BUILD)/logs/place.time env THREADS=$(PLACE_THREADS) $(OPENROAD) flow/place.tcl > $(BUILD)/logs/place.log
+
+$(BUILD)/cts.odb: $(BUILD)/place.odb flow/cts.tcl flow/clock_gates.tcl flow/padding.tcl flow/dont_use.tcl flow/setup.tcl $(SDC)
+	/usr/bin/time -f '%e s' -o $(BUILD)/logs/cts.time env THREADS=$(PLACE_THREADS) $(OPENROAD) flow/cts.tcl > $(BUILD)/logs/cts.log
+
+$(BUILD)/route.odb: $(BUILD)/cts.odb flow/route.tcl flow/padding.tcl flow/dont_use.tcl flow/setup.tcl $(SDC)
+	/usr/bin/time -f '%e s' -o $(BUILD)/logs/route.time env THREADS=$(PLACE_THREADS) $(OPENROAD) flow/route.tcl > $(BUILD)/logs/route.log
+
+$(BUILD)/final.odb: $(BUILD)/route.odb flow/finish.tcl flow/setup.tcl
+	/usr/bin/time -f '%e s' -o $(BUILD)/logs/finish.time env THREADS=$(THREADS) $(OPENROAD) flow/finish.tcl > $(BUILD)/logs/finish.log
+
+$(BUILD)/$(DESIGN).spef: $(BUILD)/final.odb flow/extract.tcl
+	/usr/bin/time -f '%e s' -o $(BUILD)/logs/extract.time env THREADS=$(THREADS) PLATFORM=$(PLATFORM) $(OPENROAD) flow/extract.tcl > $(BUILD)/logs/extract.log
+
+$(BUILD)/$(DESIGN).gds: $(BUILD)/final.odb scripts/stream_gds.py
+	/usr/bin/time -f '%e s' -o $(BUILD)/logs/gds.time $(PYTHON_EXE) scripts/stream_gds.py --def $(BUILD)/final.def --top $(TOP) \
+	  --tech $(PLATFORM)/sky130hd.lyt --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
+	  --gds $(PLATFORM)/gds/sky130_fd_sc_hd.gds $(foreach m,$(SRAMS),$(KIT)/sky130_sram_macros/gds/$(m).gds) \
+	  --out $@ > $(BUILD)/logs/gds.log
+
+# insertion delay and skew at every corner, on the extracted design
+clock_report: $(BUILD)/$(DESIGN).spef flow/clock_report.tcl
+	status=0; for corner in slow typical fast; do \
+	  env CORNER=$$corner THREADS=$(THREADS) $(OPENROAD) flow/clock_report.tcl > $(BUILD)/logs/clock_$$corner.log || status=1; \
+	  cat $(BUILD)/reports/clock_$$corner.txt; \
+	done; exit $$status
+
+# the rule report on the routed design: clock trunks off met1 and met2, padding, reserved tracks
+rules: $(BUILD)/final.odb scripts/rule_report.py
+	python3 scripts/rule_report.py --build $(BUILD) --def $(BUILD)/final.def | tee $(BUILD)/reports/rules.txt
+
+# the rule report's own test: a good input passes and each bad copy fails its check alone
+rules_test:
+	tests/rule_report/run.sh
+
+# scan shift through every chain of the final netlist
+scan_shift: $(BUILD)/final.odb scripts/scan_shift.py $(MACRO_LIBS)
+	python3 scripts/scan_shift.py --netlist $(BUILD)/final.v --chains $(BUILD)/reports/scan_chains.txt \
+	  --work $(BUILD)/scan_shift --liberty $(MACRO_LIBS) | tee $(BUILD)/reports/scan_shift.txt
+
+# four-state simulation of the RTL: no control output unknown after reset
+xcheck:
+	scripts/xcheck.sh
 
 congestion: $(BUILD)/place.odb flow/congestion.tcl
 	/usr/bin/time -f '%e s' -o $(BUILD)/logs/congestion.time env THREADS=$(THREADS) $(OPENROAD) flow/congestion.tcl > $(BUILD)/logs/congestion.log
@@ -72,14 +124,15 @@ early: $(BUILD)/place.odb
 
 kit: $(MACRO_LEFS) $(MACRO_LIBS)
 
-# the landing check: bench and mutants on the RTL, the flow through global placement, the floorplan
-# check and the early sign-off on the placed database
+# the landing check: bench, coverage and mutants on the RTL, the flow through global placement, the floorplan
+# check, the early sign-off on the placed database and the rule report's own test
 ci: kit
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,mutants --out build/ci/function
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/ci/function
 	$(MAKE) $(BUILD)/global_place.odb
 	python3 scripts/check_floorplan.py --build $(BUILD) --def $(BUILD)/global_place.def
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD)/global_place.odb --out build/ci/early
-	@echo "ci: 4 passed, 0 failed"
+	tests/rule_report/run.sh
+	@echo "ci: 5 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)

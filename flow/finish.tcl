@@ -1,0 +1,16 @@
+source flow/setup.tcl
+read_db $build/route.odb
+
+# fill
+# plain fill only: decap cells placed after routing can break spacing to the wires over them
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement
+
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+write_verilog -include_pwr_gnd $build/final_power.v
+
+# abstract view for the chip above
+write_abstract_lef -bloat_occupied_layers $build/$::env(TOP).lef
