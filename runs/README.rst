@@ -49,3 +49,12 @@ Runs
      - not run
      - not run
      - 91,189 synthesized cells
+   * - `pipelined RTL <2026-12-23-pipelined-placement.rst>`_
+     - 55d56b3 RTL, flow of db5bdbe
+     - clock tree; global route stopped, then run on its own with congestion allowed
+     - -0.138 placed, -0.078 after the tree
+     - -6.45 placed, -0.25 after the tree
+     - +0.056 after the tree (estimated wires)
+     - 4,714 (density 0.55)
+     - not run
+     - die 6.009 mm2, 48.56% utilization after the tree

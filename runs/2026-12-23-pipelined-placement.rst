@@ -1,0 +1,147 @@
+Pipelined RTL: placement, scan chains and clock tree
+====================================================
+
+Run: ``make views`` on commit 55d56b3's RTL and synthesis script with the
+flow of commit db5bdbe (stitch, placement and clock tree stages; the run was
+stopped in global routing, see below). ``DFE_TAPS`` = 84; 8 threads for
+global placement, placement, clock tree and routing, 4 otherwise. Timing is
+func mode at ss, 1.60 V, 100 C, with 5% derates, 0.375 ns uncertainty and
+placement parasitics; after the clock tree the clocks are propagated and the
+fast corner (ff, -40 C, 1.95 V) is loaded for hold.
+
+.. image:: img/place_2.png
+
+Colours as in the first placement record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - runtime
+     - result
+   * - synthesis
+     - 162 s
+     - 96,573 cells, 789,914 um2
+   * - scan replacement
+     - 12 s
+     - every flop a scan flop
+   * - floorplan
+     - 29 s
+     - die 3466.56 x 1733.28 um, core 3444.48 x 1710.88 um, 46.00%
+   * - global placement
+     - 324 s
+     - density 0.55, not timing-driven
+   * - scan stitching
+     - 7 s
+     - 16 chains of 751 or 752 flops on ``clk``, one of 95 on ``pclk``
+   * - placement, repair
+     - 1,022 s
+     - 103,505 cells (12,124 flops, 13,119 buffers), 52,988 taps, 47.95%
+   * - clock tree, balance, repair
+     - 481 s
+     - 105,632 cells, 416 clock gates after cloning, 48.56%
+
+Utilization counts cells and macros over the core, without taps.
+
+What changed since the first placement. The feedback and feedforward tap
+updates, the equalizer output, the slicer error, the NCO phase and the fit
+engine's block sums, conditioning, dividers and residual former were
+pipelined or rewritten without carry-propagate adds on their long paths
+(doc/plan.rst gives the new cycle tables). The synthesis script now maps
+multi-operand sums to carry-save trees with a prefix final adder and gives
+abc a delay target of the period less 2.5 ns. With the target at the full
+period abc missed it on the fit engine (13.8 to 14.3 ns by its own count)
+and then relaxed every other path up to that delay, which turned several
+adders back into ripple chains; the same RTL at the lower target gave a
+different netlist in which quick timing of the unplaced netlist had every
+endpoint group above +0.5 ns but one (+0.42 ns). The bench passes on this
+RTL (signoff ``--only lock,design,bench,coverage,mutants``: bench 14 of 14,
+coverage 100% of 1,310 lines and 99.0% of 525 branches, mutants 30 of 30
+and 17 of 20 in control logic).
+
+Placement timing, from build/dubhe_vma/reports/place_timing.txt::
+
+   tns max -6.453
+   wns max -0.138
+   u_equalizer.g_dfe[10].u_lane.g_tap[4].value[14]_reg/D   11.30   11.44   -0.14 (VIOLATED)
+
+The worst slack is 1.1% of the period, inside the 5% bar (-0.63 ns).
+After the clock tree, with propagated clocks and the tree's skew, the flow's
+own report (build/dubhe_vma/reports/cts_timing.txt) reads::
+
+   tns max -0.246
+   wns max -0.078
+   worst slack min 0.056
+
+.. list-table:: Endpoint groups at placement (worst setup slack, ns)
+   :header-rows: 1
+
+   * - group
+     - slack
+   * - derotator stage registers
+     - -0.004
+   * - derotator output ``x_i``, ``x_q``
+     - +0.394, +1.678
+   * - derotator angle
+     - +0.452
+   * - feedback lane totals
+     - +0.688
+   * - feedforward lane totals (i, q)
+     - +1.069, +1.459
+   * - equalizer 4:2 merge (i, q)
+     - +0.718, +0.728
+   * - equalizer output ``y_i``, ``y_q``
+     - +0.160, -0.053
+   * - feedback tap values
+     - -0.138
+   * - feedforward tap values (i, q)
+     - +0.016, +0.063
+   * - fit engine, worst group (``p1_held``)
+     - +0.030
+
+Clock tree. The stock tree builder put each clock gate high in the tree with
+a subtree of its own and balanced gated against free sinks poorly: trial
+trees on the first placement spread from 3.0 to 5.3 ns at ss, with delay
+buffers of up to 1.5 ns on free branches. The flow now sizes every gate to
+``sdlclkp_4`` and clones it so that each copy drives at most 12 nearby sinks
+(144 gates became 416), builds the tree from a ``clkbuf_16`` root buffer
+beside each clock pin, and then moves early sinks behind extra clock buffers
+until every sink lies within 0.45 ns of the latest. The tree builder's
+latency report after balancing, with the 5% derates on both ends::
+
+   clk   ss   3.745 to 4.588 ns     ff   1.491 to 1.850 ns
+   pclk  ss   0.986 to 1.144 ns     ff   0.397 to 0.470 ns
+
+The latest sink at ss is 4.59 ns from the pin, over the 3.5 ns limit: the
+binary tree has six to seven buffer levels over a 3.4 mm die, and the pin to
+the tree's root alone takes about 1.1 ns. A trunk with fewer, stronger
+levels is the next step; the limit is not met by this run.
+
+Global routing. With density 0.55 the cells stand in dense clumps over a
+core whose cells fill only a fifth of the room outside the macros. The flow's
+route stage was stopped after about 17 minutes in its overflow passes; a
+global route of the same database with the stage's settings, run on its own
+with congestion allowed, ended after 27 minutes with::
+
+   met1   620647  238186  38.38%   4 /  2 /  696
+   met2   670383  291587  43.50%   1 /  6 / 2482
+   met3   710915  230760  32.46%   4 /  1 /  760
+   met4   290772   87371  30.05%   1 /  3 /  776
+   Total 2292717  847904  36.98%  10 / 12 / 4714
+
+Most of the overflow lies over the feedforward lanes (x 750 to 1750 um,
+y 0 to 1000 um) and at the mouths of the channels of the south macro row.
+Overall usage is 37%, so the cause is the local density, not the die. The
+next run spreads the cells (global placement at density 0.40).
+
+Scan. The stitch stage cut the ``clk`` flops by x into 16 strips of equal
+count and walked each as a serpentine that starts and ends near the north
+edge, where the scan pins are moved over the chain ends. The shift
+simulation (``scripts/scan_shift.py``) was run during development on a
+stitched and placed netlist of the previous RTL: ``SCAN SHIFT PASS: 17
+chains, 10991 flops`` in 145 s, and ``SCAN SHIFT FAIL: chains 5`` with one
+link swapped (``--break 5:300``) and ``chains 11`` with one cut. It has not
+run on this run's netlist.
+
+Not run in this record: detailed routing, fill, GDS, the full sign-off, the
+clock report on extracted parasitics and the rule report on routed wires.

@@ -10,7 +10,7 @@ phase. Symbol and fit records leave on the east edge; soft symbols,
 residuals and tap snapshots are captured in eight OpenRAM SRAMs and read over
 APB4. It is one level, `dubhe_vma`, on sky130hd at 80 MHz.
 
-![placed layout](runs/img/place.png)
+![placed layout](runs/img/place_2.png)
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst and the design review is doc/design_review.rst.
@@ -18,39 +18,51 @@ doc/interface.rst and the design review is doc/design_review.rst.
 ## Status
 
 Not signed off. The RTL, reference model and testbench are complete and the
-bench passes; the design is placed but misses the clock by 4.18 ns and has
-not been routed. Bench and mutant figures are from commit f423c63, size and
-placement figures from the records in runs/ (RTL of commit 2472b1d).
+bench passes; the pipelined RTL is placed within 1.1% of the clock at ss,
+its scan chains are stitched and its clock trees built, and it has not yet
+been routed to the end. Function figures are from commit 55d56b3 (signoff
+`--only lock,design,bench,coverage,mutants`); placement and clock-tree
+figures from runs/2026-12-23-pipelined-placement.rst (RTL of 55d56b3, flow of
+db5bdbe).
 
 | target | limit | measured | from |
 |---|---|---|---|
-| throughput | 7 cycles per symbol | 7 | bench `case=workload`, f423c63 |
-| symbol latency | at most 25 cycles, fixed | 13, constant in every run | bench, f423c63 |
-| fit latency | at most 25 cycles, fixed | 23, constant in every run | bench, f423c63 |
-| core clock at ss with OCV | 12.5 ns | WNS -4.177 ns, TNS -9,159 ns after placement (ideal clocks) | runs/2026-12-22-first-placement.rst |
-| hold at ff | 0 ns slack | not measured | |
-| APB clock | 20 ns | +8.79 ns at placement (ss) | runs/2026-12-22-first-placement.rst |
-| size | about 40,000 placed cells | 97,822 placed cells at 84 feedback taps | runs/2026-12-22-first-placement.rst |
-| outline | 2:1, 46% starting utilization | 3429.76 x 1714.88 um, 46.03% (47.14% with taps) | runs/2026-12-22-first-placement.rst |
-| clock insertion, skew | 3.5 ns, 0.6 ns | no clock tree yet | |
+| throughput | 7 cycles per symbol | 7 | bench `case=workload`, 55d56b3 |
+| symbol latency | at most 25 cycles, fixed | 13, constant in every run | bench, 55d56b3 |
+| fit latency | at most 25 cycles, fixed | 23, constant in every run | bench, 55d56b3 |
+| core clock at ss with OCV | 12.5 ns | WNS -0.138 ns, TNS -6.45 ns after placement; -0.078 ns after the clock tree (estimated wires) | runs/2026-12-23-pipelined-placement.rst |
+| hold at ff | 0 ns slack | +0.056 ns after the clock tree (estimated wires) | runs/2026-12-23-pipelined-placement.rst |
+| size | about 40,000 placed cells | 103,505 placed cells at 84 feedback taps | runs/2026-12-23-pipelined-placement.rst |
+| outline | 2:1, 46% starting utilization | 3466.56 x 1733.28 um, 46.00% at the floorplan | runs/2026-12-23-pipelined-placement.rst |
+| clock insertion, skew | 3.5 ns, 0.6 ns | clk 4.59 ns latest sink at ss, sinks within 0.45 ns after balancing (tree builder's report, estimated wires); not yet measured on the routed design | runs/2026-12-23-pipelined-placement.rst |
+| global route | no overflow | 4,714 at density 0.55; a run at 0.40 is under way | runs/2026-12-23-pipelined-placement.rst |
 | static IR drop | 3% per rail | not run | |
-| rule report (clock trunks, padding, reserved tracks) | zero | padding and reserved-track blockage held by the floorplan check at placement; no routing yet | `make check` |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | signoff `--only mutants`, f423c63 |
-| coverage | 90% lines and branches | 100% lines, 99.2% branches | signoff `--only coverage`, f423c63 |
+| rule report (clock trunks, padding, reserved tracks) | zero | not yet run on routed wires; its test passes (each check fails alone on its bad input) | `make rules_test` |
+| scan chains | 16 on clk, 1 on pclk | 16 of 751 or 752 flops, 1 of 95; shift simulation passes on the stitched and placed netlists of a development run | runs/2026-12-23-pipelined-placement.rst |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (seed 1) | signoff `--only mutants`, 55d56b3 |
+| coverage | 90% lines and branches | 100% lines (1,310 of 1,310), 99.0% branches (520 of 525) | signoff `--only coverage`, 55d56b3 |
 
 Closed: specification, interface, review table, reference model, full RTL at
-84 feedback taps, self-checking bench (10 runs, all passing), mutants and
-coverage bars, constraints for both modes, floorplan, power grid and
-placement scripts, floorplan check, early sign-off.
+84 feedback taps, self-checking bench, mutants and coverage bars, constraints
+for both modes, floorplan, power grid, placement with timing inside 5% of the
+clock, scan stitching by placement, clock gate cloning, clock tree and
+balancing scripts, routing, fill, stream and view scripts, the project's
+clock report, rule report and four-state simulation, floorplan check, early
+sign-off.
 
 Open:
-- Timing: the tap-update adders map to ripple chains; see the placement
-  record for the cause and the next fix. The placed design is 0.6 mm2 of
-  cells, more than twice the planned size (runs/2026-12-22-first-synthesis.rst).
-- Not yet built: scan stitching, clock tree, routing, fill, GDS, LEF, and the
-  full `signoff run` with its DRC, LVS, power, IR and gate-level checks; the
-  scan shift and four-state simulations and the clock and rule scripts of
-  a full run.
+- Routing: detailed routing, fill, GDS, LEF, SPEF and the full `signoff run`
+  in both modes (DRC, LVS, power, IR, gate-level simulation) have not run on
+  this design; the clock report, rule report and scan shift simulation have
+  not run on a routed netlist.
+- Clock insertion: the tree reaches its latest sink 4.59 ns after the pin at
+  ss, over the 3.5 ns limit (six to seven binary levels over a 3.4 mm die).
+- Size: 103,505 placed cells against a plan of about 40,000 (the feedforward
+  lanes, the fit engine and the derotator; runs/2026-12-22-first-synthesis.rst).
+- Three mutant survivors (fit divider digit select, capture read address,
+  bridge held write data) have no test that catches them yet.
+- The four-state simulation takes about 15 minutes and Icarus runs no
+  concurrent assertion in it; it is not part of CI.
 - The NCO loop at its reset gains jitters by about 4.9 degrees rms in the
   model, and its integral term rounds down (doc/plan.rst, The NCO).
 - The equalizer's tap registers are on gated clocks with an asynchronous
@@ -58,9 +70,6 @@ Open:
   synchronized reset, so the bench applies the power-up reset twice.
 - The review's R3 case at 140 feedback taps is covered only by a development
   bench that is not kept; the sign-off bench cannot override parameters.
-- Four mutant survivors of the first draw are argued equivalent or
-  unreachable in legal use rather than caught (two rest on margins of one
-  cycle and of 2.5 ns).
 
 ## Building and testing
 
@@ -70,8 +79,12 @@ sky130 SRAM macros under `$PDK_ROOT`. `build/` holds everything that is made.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, mutants, flow through placement, early sign-off, floorplan check |
-| `make place` | synthesis, scan replacement, floorplan, global and detailed placement |
+| `make ci` | the test command: bench, coverage, mutants, flow through global placement, early sign-off, floorplan check, the rule report's own test |
+| `make place` | synthesis, scan replacement, floorplan, global placement, scan stitching and detailed placement |
+| `make cts` / `make route` / `make finish` | clock tree with hold repair in both modes; global and detailed routing with antenna repair; fill and the final database |
+| `make views` | GDS, LEF abstract, netlist and SPEF |
+| `make clock_report` | insertion delay and skew over every sink at each corner, on the extracted design |
+| `make rules` / `make scan_shift` / `make xcheck` | the rule report on the routed design; the scan shift simulation; the four-state simulation |
 | `make check` | the floorplan and scan check on the placed database |
 | `python3 tests/gen_cases.py` | regenerates the bench's cases from the reference model |
 
