@@ -10,7 +10,9 @@ source flow/dont_use.tcl
 
 # global placement
 # a rough first pass without pins gives the pin placer the cells' positions
-set density 0.55
+# the cells fill about a fifth of the room outside the macros; at 0.55 they stood in clumps whose global
+# route overflowed by 4,714 over the feedforward lanes at 37% mean usage, so they are spread further
+set density 0.40
 global_placement -skip_io -density $density -overflow 0.3
 source flow/pins.tcl
 # timing-driven mode is left off: its buffering passes took over 20 minutes each at 90,000 cells, and

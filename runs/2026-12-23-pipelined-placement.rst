@@ -131,8 +131,26 @@ with congestion allowed, ended after 27 minutes with::
 
 Most of the overflow lies over the feedforward lanes (x 750 to 1750 um,
 y 0 to 1000 um) and at the mouths of the channels of the south macro row.
-Overall usage is 37%, so the cause is the local density, not the die. The
-next run spreads the cells (global placement at density 0.40).
+Overall usage is 37%, so the cause is the local density, not the die.
+
+Trial at density 0.40. The same flow from the floorplan, with the global
+placement density at 0.40 and 6 threads for every stage (build folder of
+its own), placed at WNS -0.166 ns, TNS -9.11 ns, and after the clock tree
+read WNS -0.392 ns, TNS -21.96 ns, hold +0.037 ns (estimated wires). Its
+global route, run on its own with congestion allowed, took 12 minutes::
+
+   met1   621057  286297  46.10%   3 /  1 /  269
+   met2   670383  331725  49.48%   2 /  2 /  304
+   met3   710915  242026  34.04%   1 /  1 /  139
+   met4   290772   90146  31.00%   0 /  2 /  137
+   Total 2293127  950194  41.44%   6 /  6 /  849
+
+The overflow fell from 4,714 to 849. What is left lies in the channels of
+the south macro row (y under 250 um) and along the pin edge of the north
+row (y 1,000 to 1,500 um), with a smaller patch at the boundary between
+the feedforward and feedback lanes. The flow's global placement density is
+now 0.40; keep-outs along the macros' pin edges and soft blockages in the
+channels are the next fix for the rest.
 
 Scan. The stitch stage cut the ``clk`` flops by x into 16 strips of equal
 count and walked each as a serpentine that starts and ends near the north
