@@ -7,6 +7,8 @@ set block [ord::get_db_block]
 
 source flow/padding.tcl
 source flow/dont_use.tcl
+source flow/keepouts.tcl
+macro_keepouts 20.0 150.0
 
 # global placement
 # a rough first pass without pins gives the pin placer the cells' positions

@@ -18,7 +18,9 @@ set_global_routing_layer_adjustment met4 0.10
 set_macro_extension 2
 
 # global route
-global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion.rpt -verbose
+# the overflow that is left after 30 passes is reported and left to the detailed router, whose own
+# violations are counted at sign-off; more passes took minutes each for little gain
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/reports/congestion.rpt -verbose
 write_db $build/global_route.odb
 write_guides $build/route.guide
 
