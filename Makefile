@@ -113,6 +113,11 @@ scan_shift: $(BUILD)/final.odb scripts/scan_shift.py $(MACRO_LIBS)
 xcheck:
 	scripts/xcheck.sh
 
+# everything to GDS, the project's own checks, then the sign-off command in full
+signoff: views
+	$(MAKE) clock_report rules scan_shift xcheck
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN)
+
 congestion: $(BUILD)/place.odb flow/congestion.tcl
 	/usr/bin/time -f '%e s' -o $(BUILD)/logs/congestion.time env THREADS=$(THREADS) $(OPENROAD) flow/congestion.tcl > $(BUILD)/logs/congestion.log
 

@@ -92,8 +92,9 @@ First review
      - The CORDIC keeps x and y in carry-save form over 6 stages; lane totals
        are compressed during the two multiplier cycles, leaving a 4:2 merge
        and one carry-propagate add.
-     - first placement record: derotator +0.73 / -0.23 ns, lane totals
-       +4.07 ns, merge +1.21 ns; the design misses by 4.18 ns elsewhere
+     - pipelined placement record: derotator stages -0.004 ns, outputs
+       +0.39 / +1.68 ns, feedback and feedforward lane totals +0.69 and
+       +1.07 ns, merge +0.72 ns, against a worst slack of -0.138 ns
    * - R8
      - From a north clock pin near the west end, a south-west register file
        lies about 3.5 mm away: 3.4 to 3.7 ns of insertion delay against 3.5.
@@ -103,7 +104,8 @@ First review
        the centre of the band, and the register file is in the band; the
        longest path is about 2.6 mm.
      - clock-tree run with the project's insertion and skew script (not yet
-       run)
+       run on a routed design); the tree builder's report after the first
+       tree reads 4.59 ns to the latest sink at ss, over the limit
    * - R9
      - Six products on two 2-stage multipliers take 4 cycles, not 3, and D
        must be normalized before the dividers start, so the fit record lands

@@ -148,9 +148,30 @@ global route, run on its own with congestion allowed, took 12 minutes::
 The overflow fell from 4,714 to 849. What is left lies in the channels of
 the south macro row (y under 250 um) and along the pin edge of the north
 row (y 1,000 to 1,500 um), with a smaller patch at the boundary between
-the feedforward and feedback lanes. The flow's global placement density is
-now 0.40; keep-outs along the macros' pin edges and soft blockages in the
-channels are the next fix for the rest.
+the feedforward and feedback lanes. Trial with keep-outs at the macros. The same flow at density 0.40 with
+soft placement blockages (flow/keepouts.tcl) over a 20 um strip along each
+macro's pin edge, the strip between each macro and the core edge, and the
+channels between neighbouring macros of a row (22 blockages); 4 threads
+for every stage, build folder of its own.
+
+.. image:: img/place_keepout.png
+
+Placed WNS -0.194 ns, TNS -0.44 ns (104,503 cells, 48.29%); after the
+clock tree WNS -0.388 ns, TNS -21.96 ns, hold +0.048 ns (107,145 cells,
+48.98%). The global route, run on its own, took 8 minutes::
+
+   met1   620863  264190  42.55%   2 /  0 /  67
+   met2   670383  317647  47.38%   1 /  2 /  54
+   met3   710915  238570  33.56%   1 /  1 /  54
+   met4   290772   88434  30.41%   1 /  2 /  60
+   Total 2292933  908841  39.64%   5 /  5 / 235
+
+The overflow fell to 235, scattered in patches of a few tracks. The
+keep-outs are now part of the flow's global placement, and the route stage
+leaves what is left after 30 passes to the detailed router. The spread
+placement lengthens the clock tree: the tree builder's report reads 4.43 to
+5.34 ns at ss with the derates (against 3.75 to 4.59 ns at density 0.55),
+so the insertion miss grows.
 
 Scan. The stitch stage cut the ``clk`` flops by x into 16 strips of equal
 count and walked each as a serpentine that starts and ends near the north
@@ -161,5 +182,6 @@ chains, 10991 flops`` in 145 s, and ``SCAN SHIFT FAIL: chains 5`` with one
 link swapped (``--break 5:300``) and ``chains 11`` with one cut. It has not
 run on this run's netlist.
 
-Not run in this record: detailed routing, fill, GDS, the full sign-off, the
+Not run in this record (a detailed route of the keep-out trial was started
+after it): detailed routing, fill, GDS, the full sign-off, the
 clock report on extracted parasitics and the rule report on routed wires.

@@ -58,3 +58,21 @@ Runs
      - 4,714 (density 0.55)
      - not run
      - die 6.009 mm2, 48.56% utilization after the tree
+   * - `density 0.40 <2026-12-23-pipelined-placement.rst>`_ (trial)
+     - 55d56b3 RTL, flow of d92cb24 with density 0.40
+     - clock tree; global route on its own
+     - -0.166 placed, -0.392 after the tree
+     - -9.11 placed, -21.96 after the tree
+     - +0.037 after the tree (estimated wires)
+     - 849
+     - not run
+     - 104,415 placed cells, 48.25%
+   * - `keep-outs at the macros <2026-12-23-pipelined-placement.rst>`_ (trial)
+     - 55d56b3 RTL, flow of the commit that adds the keep-outs
+     - clock tree; global route on its own
+     - -0.194 placed, -0.388 after the tree
+     - -0.44 placed, -21.96 after the tree
+     - +0.048 after the tree (estimated wires)
+     - 235
+     - not run
+     - 104,503 placed cells, 48.29%

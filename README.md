@@ -35,7 +35,7 @@ db5bdbe).
 | size | about 40,000 placed cells | 103,505 placed cells at 84 feedback taps | runs/2026-12-23-pipelined-placement.rst |
 | outline | 2:1, 46% starting utilization | 3466.56 x 1733.28 um, 46.00% at the floorplan | runs/2026-12-23-pipelined-placement.rst |
 | clock insertion, skew | 3.5 ns, 0.6 ns | clk 4.59 ns latest sink at ss, sinks within 0.45 ns after balancing (tree builder's report, estimated wires); not yet measured on the routed design | runs/2026-12-23-pipelined-placement.rst |
-| global route | no overflow | 4,714 at density 0.55; a run at 0.40 is under way | runs/2026-12-23-pipelined-placement.rst |
+| global route | no overflow | 4,714 at density 0.55; 849 at 0.40; 235 at 0.40 with keep-outs at the macros (trials), now the flow's setting | runs/2026-12-23-pipelined-placement.rst |
 | static IR drop | 3% per rail | not run | |
 | rule report (clock trunks, padding, reserved tracks) | zero | not yet run on routed wires; its test passes (each check fails alone on its bad input) | `make rules_test` |
 | scan chains | 16 on clk, 1 on pclk | 16 of 751 or 752 flops, 1 of 95; shift simulation passes on the stitched and placed netlists of a development run | runs/2026-12-23-pipelined-placement.rst |
@@ -51,16 +51,25 @@ clock report, rule report and four-state simulation, floorplan check, early
 sign-off.
 
 Open:
-- Routing: detailed routing, fill, GDS, LEF, SPEF and the full `signoff run`
+- Routing: global routing still overflows (235 in the last trial); detailed
+  routing, fill, GDS, LEF, SPEF and the full `signoff run`
   in both modes (DRC, LVS, power, IR, gate-level simulation) have not run on
   this design; the clock report, rule report and scan shift simulation have
   not run on a routed netlist.
 - Clock insertion: the tree reaches its latest sink 4.59 ns after the pin at
-  ss, over the 3.5 ns limit (six to seven binary levels over a 3.4 mm die).
+  ss, over the 3.5 ns limit (six to seven binary levels over a 3.4 mm die),
+  and 5.34 ns with the spread placement that the flow now uses (both with
+  derates, from the tree builder's report). A trunk with fewer, stronger
+  levels is needed.
 - Size: 103,505 placed cells against a plan of about 40,000 (the feedforward
   lanes, the fit engine and the derotator; runs/2026-12-22-first-synthesis.rst).
-- Three mutant survivors (fit divider digit select, capture read address,
-  bridge held write data) have no test that catches them yet.
+- Three mutant survivors of the seed-1 draw have no catching test. The
+  capture read-address one loads the same address a cycle early (only idle
+  SRAM pins change); the bridge write-data one changes the held word only
+  after the core has taken it, a margin of 2.5 ns at the 80 and 50 MHz
+  clocks; the fit divider digit one needs a run of eight +1 digits, which
+  0 of about 480,000 sampled quotients reached. The first two rest on
+  reasoning, the third on sampling; none is proved.
 - The four-state simulation takes about 15 minutes and Icarus runs no
   concurrent assertion in it; it is not part of CI.
 - The NCO loop at its reset gains jitters by about 4.9 degrees rms in the
@@ -85,6 +94,7 @@ sky130 SRAM macros under `$PDK_ROOT`. `build/` holds everything that is made.
 | `make views` | GDS, LEF abstract, netlist and SPEF |
 | `make clock_report` | insertion delay and skew over every sink at each corner, on the extracted design |
 | `make rules` / `make scan_shift` / `make xcheck` | the rule report on the routed design; the scan shift simulation; the four-state simulation |
+| `make signoff` | everything to GDS, the clock report, rule report, scan shift and four-state simulations, then `signoff run` in full |
 | `make check` | the floorplan and scan check on the placed database |
 | `python3 tests/gen_cases.py` | regenerates the bench's cases from the reference model |
 
