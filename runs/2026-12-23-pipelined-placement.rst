@@ -179,8 +179,21 @@ edge, where the scan pins are moved over the chain ends. The shift
 simulation (``scripts/scan_shift.py``) was run during development on a
 stitched and placed netlist of the previous RTL: ``SCAN SHIFT PASS: 17
 chains, 10991 flops`` in 145 s, and ``SCAN SHIFT FAIL: chains 5`` with one
-link swapped (``--break 5:300``) and ``chains 11`` with one cut. It has not
-run on this run's netlist.
+link swapped (``--break 5:300``) and ``chains 11`` with one cut. On the
+keep-out trial's netlist after the clock tree (this RTL, 416 cloned clock
+gates) it gave::
+
+   iverilog 15 s, vvp 129 s, clk 816 cycles, pclk 159 cycles
+   chain 13 clk  length  751: pass, output equals input delayed by 751 over 65 cycles, every flop in order over 32 snapshots
+   chain 16 pclk length   95: pass, output equals input delayed by 95 over 64 cycles, every flop in order over 32 snapshots
+   SCAN SHIFT PASS: 17 chains, 12124 flops
+
+and with ``--break 3:400``, exit status 1::
+
+   chain  3 clk  length  752: FAIL, output wrong in 0 of 64 cycles (first []), 2 flops out of order (positions [400, 401] ...
+   SCAN SHIFT FAIL: chains 3
+
+It has not run on a routed netlist.
 
 Not run in this record (a detailed route of the keep-out trial was started
 after it): detailed routing, fill, GDS, the full sign-off, the

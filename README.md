@@ -38,7 +38,8 @@ db5bdbe).
 | global route | no overflow | 4,714 at density 0.55; 849 at 0.40; 235 at 0.40 with keep-outs at the macros (trials), now the flow's setting | runs/2026-12-23-pipelined-placement.rst |
 | static IR drop | 3% per rail | not run | |
 | rule report (clock trunks, padding, reserved tracks) | zero | not yet run on routed wires; its test passes (each check fails alone on its bad input) | `make rules_test` |
-| scan chains | 16 on clk, 1 on pclk | 16 of 751 or 752 flops, 1 of 95; shift simulation passes on the stitched and placed netlists of a development run | runs/2026-12-23-pipelined-placement.rst |
+| scan chains | 16 on clk, 1 on pclk | 16 of 751 or 752 flops, 1 of 95; SCAN SHIFT PASS, 12,124 flops, on the keep-out trial's netlist after the clock tree (not yet routed) | runs/2026-12-23-pipelined-placement.rst |
+| four-state simulation | no control output unknown after reset | XCHECK PASS (2,000 core cycles, 14 minutes in Icarus) | `make xcheck`, 55d56b3 |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (seed 1) | signoff `--only mutants`, 55d56b3 |
 | coverage | 90% lines and branches | 100% lines (1,310 of 1,310), 99.0% branches (520 of 525) | signoff `--only coverage`, 55d56b3 |
 
@@ -71,7 +72,8 @@ Open:
   0 of about 480,000 sampled quotients reached. The first two rest on
   reasoning, the third on sampling; none is proved.
 - The four-state simulation takes about 15 minutes and Icarus runs no
-  concurrent assertion in it; it is not part of CI.
+  concurrent assertion in it; it is not part of CI. It fails as it should
+  with one or neither reset applied.
 - The NCO loop at its reset gains jitters by about 4.9 degrees rms in the
   model, and its integral term rounds down (doc/plan.rst, The NCO).
 - The equalizer's tap registers are on gated clocks with an asynchronous
