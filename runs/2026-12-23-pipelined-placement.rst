@@ -195,6 +195,24 @@ and with ``--break 3:400``, exit status 1::
 
 It has not run on a routed netlist.
 
-Not run in this record (a detailed route of the keep-out trial was started
-after it): detailed routing, fill, GDS, the full sign-off, the
+Timing on global-route parasitics. The route stage then ran on the
+keep-out trial (global route, timing report, antenna repair, detailed
+route). Its report on global-route parasitics reads::
+
+   tns max -4349.368
+   wns max -6.284
+   u_equalizer.g_ffe[3].u_lane.gradient_q_rows[6]_reg/D   16.71   22.99   -6.28 (VIOLATED)
+
+against -0.388 ns on placement estimates of the same database. The worst
+path carries the error select of the equalizer to the fourth feedforward
+lane: one ``o21ai_4`` drives 0.552 pF (4.04 ns, 5.78 ns slew) into the
+buffer that placement repair had put on the long wire, which then takes
+2.13 ns. The routed wire is far longer or more resistive than placement
+estimated it, so the stage needs a repair pass on global-route parasitics
+before antenna repair and detailed routing. Antenna repair found 1,753
+violations and 1,316 after its first pass. The detailed route was stopped
+at its start, since with this timing and the overflow above it was not
+worth running.
+
+Not run in this record: detailed routing, fill, GDS, the full sign-off, the
 clock report on extracted parasitics and the rule report on routed wires.

@@ -52,7 +52,9 @@ clock report, rule report and four-state simulation, floorplan check, early
 sign-off.
 
 Open:
-- Routing: global routing still overflows (235 in the last trial); detailed
+- Routing: global routing still overflows (235 in the last trial), and on
+  global-route parasitics setup reads -6.28 ns (a long wire to the fourth
+  feedforward lane), so the route stage needs a repair pass; detailed
   routing, fill, GDS, LEF, SPEF and the full `signoff run`
   in both modes (DRC, LVS, power, IR, gate-level simulation) have not run on
   this design; the clock report, rule report and scan shift simulation have
