@@ -28,7 +28,7 @@ export MACRO_LIBS := $(foreach m,$(SRAMS),$(BUILD)/kit/$(m)_TT_1p8V_25C.lib)
 YOSYS := env TMPDIR=/tmp yosys
 OPENROAD := openroad -no_init -no_splash -exit
 
-.PHONY: all synth scan floorplan global_place stitch place cts route finish views clock_report rules rules_test scan_shift xcheck signoff congestion check early ci clean
+.PHONY: all synth scan floorplan global_place stitch place cts global_route route eco finish views clock_report rules rules_test scan_shift xcheck signoff congestion check early ci clean
 all: views check
 
 synth: $(BUILD)/synth.v
@@ -38,7 +38,9 @@ global_place: $(BUILD)/global_place.odb
 stitch: $(BUILD)/stitch.odb
 place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
+global_route: $(BUILD)/global_route.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 finish: $(BUILD)/final.odb
 views: $(BUILD)/$(DESIGN).gds $(BUILD)/$(DESIGN).spef
 
@@ -74,14 +76,27 @@ $(BUILD)/place.odb: $(BUILD)/stitch.odb flow/place.tcl flow/padding.tcl flow/don
 $(BUILD)/cts.odb: $(BUILD)/place.odb flow/cts.tcl flow/clock_gates.tcl flow/padding.tcl flow/dont_use.tcl flow/setup.tcl $(SDC)
 	/usr/bin/time -f '%e s' -o $(BUILD)/logs/cts.time env THREADS=$(PLACE_THREADS) $(OPENROAD) flow/cts.tcl > $(BUILD)/logs/cts.log
 
-$(BUILD)/route.odb: $(BUILD)/cts.odb flow/route.tcl flow/padding.tcl flow/dont_use.tcl flow/setup.tcl $(SDC)
+$(BUILD)/global_route.odb: $(BUILD)/cts.odb flow/global_route.tcl flow/parasitics.tcl flow/padding.tcl flow/dont_use.tcl flow/setup.tcl $(SDC)
+	/usr/bin/time -f '%e s' -o $(BUILD)/logs/global_route.time env THREADS=$(PLACE_THREADS) $(OPENROAD) flow/global_route.tcl > $(BUILD)/logs/global_route.log
+
+$(BUILD)/route.odb: $(BUILD)/global_route.odb flow/route.tcl flow/padding.tcl flow/dont_use.tcl flow/setup.tcl $(SDC)
 	/usr/bin/time -f '%e s' -o $(BUILD)/logs/route.time env THREADS=$(PLACE_THREADS) $(OPENROAD) flow/route.tcl > $(BUILD)/logs/route.log
 
 $(BUILD)/final.odb: $(BUILD)/route.odb flow/finish.tcl flow/setup.tcl
 	/usr/bin/time -f '%e s' -o $(BUILD)/logs/finish.time env THREADS=$(THREADS) $(OPENROAD) flow/finish.tcl > $(BUILD)/logs/finish.log
 
 $(BUILD)/$(DESIGN).spef: $(BUILD)/final.odb flow/extract.tcl
-	/usr/bin/time -f '%e s' -o $(BUILD)/logs/extract.time env THREADS=$(THREADS) PLATFORM=$(PLATFORM) $(OPENROAD) flow/extract.tcl > $(BUILD)/logs/extract.log
+	/usr/bin/time -f '%e s' -o $(BUILD)/logs/extract.time env THREADS=$(THREADS) PLATFORM=$(PLATFORM) EXTRACT_DB=final.odb EXTRACT_SPEF=$(DESIGN).spef \
+	  $(OPENROAD) flow/extract.tcl > $(BUILD)/logs/extract.log
+
+# the routed design's parasitics, for the ECO's timing repair
+$(BUILD)/route.spef: $(BUILD)/route.odb flow/extract.tcl
+	/usr/bin/time -f '%e s' -o $(BUILD)/logs/extract_route.time env THREADS=$(THREADS) PLATFORM=$(PLATFORM) EXTRACT_DB=route.odb EXTRACT_SPEF=route.spef \
+	  $(OPENROAD) flow/extract.tcl > $(BUILD)/logs/extract_route.log
+
+# setup and hold repair on the extracted parasitics, with the changed nets routed again
+$(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/route.spef flow/eco.tcl flow/padding.tcl flow/dont_use.tcl flow/setup.tcl $(SDC)
+	/usr/bin/time -f '%e s' -o $(BUILD)/logs/eco.time env THREADS=$(PLACE_THREADS) $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/eco.log
 
 $(BUILD)/$(DESIGN).gds: $(BUILD)/final.odb scripts/stream_gds.py
 	/usr/bin/time -f '%e s' -o $(BUILD)/logs/gds.time $(PYTHON_EXE) scripts/stream_gds.py --def $(BUILD)/final.def --top $(TOP) \
@@ -114,9 +129,13 @@ xcheck:
 	scripts/xcheck.sh
 
 # everything to GDS, the project's own checks, then the sign-off command in full
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
+# a failing check of the project's own does not stop the others or the sign-off run; the target fails at the end
 signoff: views
-	$(MAKE) clock_report rules scan_shift xcheck
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN)
+	status=0; \
+	for check in clock_report rules scan_shift xcheck; do $(MAKE) $$check || { echo "$$check: FAILED"; status=1; }; done; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN) || status=1; \
+	exit $$status
 
 congestion: $(BUILD)/place.odb flow/congestion.tcl
 	/usr/bin/time -f '%e s' -o $(BUILD)/logs/congestion.time env THREADS=$(THREADS) $(OPENROAD) flow/congestion.tcl > $(BUILD)/logs/congestion.log

@@ -1,0 +1,136 @@
+source flow/setup.tcl
+read_db $build/route.odb
+source flow/parasitics.tcl
+# the routed design's own extraction stands at both corners; nets that the repair changes are estimated
+read_spef -corner slow $build/route.spef
+read_spef -corner fast $build/route.spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source flow/padding.tcl
+source flow/dont_use.tcl
+# delay cells are free for hold, as after the clock tree
+unset_dont_use {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__clkdlybuf4s*}
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+set_macro_extension 1
+
+set block [ord::get_db_block]
+
+proc timing_report {file} {
+  set report $::build/reports/$file
+  report_tns -digits 3 > $report
+  report_wns -digits 3 >> $report
+  report_worst_slack -max -digits 3 >> $report
+  report_worst_slack -min -digits 3 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  report_checks -path_delay max -group_path_count 5 -format end -corner slow >> $report
+  report_checks -path_delay min -group_path_count 5 -format end -corner fast >> $report
+  report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3 >> $report
+}
+
+proc iterm_names {net} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $names]
+}
+
+# the routed state: each cell's master and place, each net's pins
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+  dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  dict set pins_before [$net getName] [iterm_names $net]
+}
+
+timing_report eco_timing_before.txt
+
+# repair on the extracted parasitics
+# the fill is not in yet, so new and resized cells find room in the rows' gaps
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin 0.05
+# hold on the scan paths under the shift mode's constraints, as after the clock tree
+set ::env(SIGNOFF_MODE) shift
+read_sdc $::env(SDC)
+repair_timing -hold -hold_margin 0.05
+set ::env(SIGNOFF_MODE) func
+read_sdc $::env(SDC)
+
+# legalise only new and resized cells: the others are locked over the legaliser
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed_before $name] && [lindex [dict get $placed_before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# nets whose pins changed, moved or were resized lose their wires and are routed again
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [iterm_names $net]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+      if {![dict exists $placed_before [$inst getName]] || [dict get $placed_before [$inst getName]] ne $now} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $placed_before]}] cells added, $rerouted nets to route again"
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt
+
+# detailed route of the changed nets, then antennas as in the route stage
+proc route_detail {} {
+  detailed_route \
+    -output_drc $::build/reports/eco_drc.rpt \
+    -output_maze $::build/reports/eco_maze.log \
+    -bottom_routing_layer met1 \
+    -top_routing_layer met4 \
+    -droute_end_iter 64 \
+    -verbose 1
+}
+route_detail
+if {[check_antennas -report_file $build/reports/eco_antenna_first.rpt]} {
+  if {[repair_antennas -iterations 1]} {
+    route_detail
+  }
+}
+check_antennas -report_file $build/reports/eco_antenna.rpt
+
+write_db $build/eco.odb
+
+# timing after the ECO, on estimates for the changed nets
+timing_report eco_timing.txt

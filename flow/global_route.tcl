@@ -1,0 +1,48 @@
+source flow/setup.tcl
+read_db $build/cts.odb
+source flow/parasitics.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source flow/padding.tcl
+source flow/dont_use.tcl
+
+# routing resources
+# met1 to met4 only; the reserved met4 tracks are blocked since the floorplan; clock nets on met3 and met4,
+# whose pin access drops to met1 at the sinks
+set_routing_layers -signal met1-met4 -clock met3-met4
+# met1 loses most of its tracks to the rails and pin access, and met2 much of its own to the pins
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+# one GCell of blockage round each macro: with two, the GCells that hold the macros' edge pins had no
+# capacity and 235 overflows were left there after 30 passes; with one there were none
+set_macro_extension 1
+
+proc timing_report {file} {
+  set report $::build/reports/$file
+  report_tns -digits 3 > $report
+  report_wns -digits 3 >> $report
+  report_worst_slack -max -digits 3 >> $report
+  report_worst_slack -min -digits 3 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  report_checks -path_delay max -group_path_count 5 -format end -corner slow >> $report
+  report_checks -path_delay min -group_path_count 5 -format end -corner fast >> $report
+  report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3 >> $report
+}
+
+# global route
+# the overflow that is left after 30 passes is reported and left to the detailed router, whose own
+# violations are counted at sign-off; more passes took minutes each for little gain
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/reports/congestion.rpt -verbose
+
+# timing on global-route parasitics
+# no repair here: each change makes the resizer re-route its nets globally, and at this size a repair pass
+# on global-route parasitics gave no progress line in 25 minutes; setup and hold are repaired on the
+# routed design's extracted parasitics in the ECO stage instead
+estimate_parasitics -global_routing
+timing_report global_route_timing.txt
+report_design_area >> $build/reports/global_route_timing.txt
+
+write_db $build/global_route.odb
+write_guides $build/route.guide
