@@ -117,8 +117,6 @@ proc route_detail {} {
   detailed_route \
     -output_drc $::build/reports/eco_drc.rpt \
     -output_maze $::build/reports/eco_maze.log \
-    -bottom_routing_layer met1 \
-    -top_routing_layer met4 \
     -droute_end_iter 64 \
     -verbose 1
 }

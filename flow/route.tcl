@@ -22,8 +22,6 @@ proc route_detail {} {
   detailed_route \
     -output_drc $::build/reports/route_drc.rpt \
     -output_maze $::build/reports/route_maze.log \
-    -bottom_routing_layer met1 \
-    -top_routing_layer met4 \
     -droute_end_iter 64 \
     -verbose 1
 }
