@@ -9,6 +9,9 @@ CLOCK_PERIOD_NS := 12.5
 # thread counts are fixed so that a rebuild repeats its placement
 THREADS := 4
 PLACE_THREADS := 8
+ROUTE_THREADS := 14
+# detailed routing passes: three, so that a full run fits a working day; the violations left are sign-off's
+ROUTE_PASSES := 3
 
 KIT := $(PDK_ROOT)/sky130A/libs.ref
 PLATFORM := $(FLOW_HOME)/platforms/sky130hd
@@ -80,7 +83,7 @@ $(BUILD)/global_route.odb: $(BUILD)/cts.odb flow/global_route.tcl flow/parasitic
 	/usr/bin/time -f '%e s' -o $(BUILD)/logs/global_route.time env THREADS=$(PLACE_THREADS) $(OPENROAD) flow/global_route.tcl > $(BUILD)/logs/global_route.log
 
 $(BUILD)/route.odb: $(BUILD)/global_route.odb flow/route.tcl flow/padding.tcl flow/dont_use.tcl flow/setup.tcl $(SDC)
-	/usr/bin/time -f '%e s' -o $(BUILD)/logs/route.time env THREADS=$(PLACE_THREADS) $(OPENROAD) flow/route.tcl > $(BUILD)/logs/route.log
+	/usr/bin/time -f '%e s' -o $(BUILD)/logs/route.time env THREADS=$(ROUTE_THREADS) ROUTE_PASSES=$(ROUTE_PASSES) $(OPENROAD) flow/route.tcl > $(BUILD)/logs/route.log
 
 $(BUILD)/final.odb: $(BUILD)/route.odb flow/finish.tcl flow/setup.tcl
 	/usr/bin/time -f '%e s' -o $(BUILD)/logs/finish.time env THREADS=$(THREADS) $(OPENROAD) flow/finish.tcl > $(BUILD)/logs/finish.log

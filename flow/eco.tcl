@@ -11,7 +11,7 @@ source flow/dont_use.tcl
 # delay cells are free for hold, as after the clock tree
 unset_dont_use {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__clkdlybuf4s*}
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met1 0.60
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10

@@ -6,7 +6,7 @@ read_sdc $::env(SDC)
 source flow/padding.tcl
 source flow/dont_use.tcl
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met1 0.60
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
@@ -18,11 +18,12 @@ repair_antennas -iterations 5 -ratio_margin 30
 check_placement
 
 # detailed route, met1 to met4
+# ROUTE_PASSES bounds the router's passes; what is left is counted at sign-off (routing, drc, lvs)
 proc route_detail {} {
   detailed_route \
     -output_drc $::build/reports/route_drc.rpt \
     -output_maze $::build/reports/route_maze.log \
-    -droute_end_iter 64 \
+    -droute_end_iter $::env(ROUTE_PASSES) \
     -verbose 1
 }
 route_detail
