@@ -843,10 +843,14 @@ Pins and floorplan
 The outline is a 2:1 rectangle, long side east-west. The core holds the
 standard cells after scan replacement and the macros at 46% (taps and fill
 excluded), inside a 10.88 um margin, so with core area A the die width is
-3m + sqrt(m^2 + 2A), rounded up to 0.92 um. On the netlist with 84 feedback
-taps (808,709 um2 of cells and 1,844,860 um2 of macros) this gives a die of
-3429.76 x 1714.88 um and a core of 3407.68 x 1691.84 um. With taps the
-starting utilization is 47.14%. The outline is fixed at RTL freeze.
+3m + sqrt(m^2 + 2A), rounded up to 0.92 um. The outline is fixed at RTL
+freeze (see RTL freeze below): on the frozen netlist (97,193 synthesized
+cells; 875,218 um2 of cells after scan replacement and 1,844,860 um2 of
+macros) 46% gives a die of 3472.08 x 1736.04 um (6,027,670 um2) and a core
+of 3450.00 x 1713.60 um (5,911,920 um2), from the synthesis and floorplan of
+the frozen RTL recorded in runs/2026-12-23-first-full-pass.rst. The first
+full pass, on the RTL before the last change, had a die of 3466.56 x
+1733.28 um.
 
 The data flow runs west to east through a logic band in the middle. Four
 macros stand in a row along the north edge (tap snapshot, block buffer A,
@@ -905,3 +909,21 @@ a delay target of the clock period less 2.5 ns, which leaves room for
 clock-to-q, setup, uncertainty and derate. The target must be one that abc
 can reach: when it misses, abc relaxes every path up to its worst one, and
 the adders lose their speed.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that gives each equalizer lane its own copy
+of the slot registers. The first full pass (runs/2026-12-23-first-full-pass.rst)
+was built from the RTL of commit 55d56b3; its timing on global-route
+parasitics put the worst setup path (-2.32 ns) on one slot register that,
+merged by synthesis with its equals, drove the slot selects and tap write
+enables of all sixteen lanes through a buffer tree of 21 stages and
+10.5 ns. Each lane now takes its slot selects from flops of its own
+(``ffe_slot_copy``, ``ffe_lms_copy``, ``dfe_slot_copy``), loaded with the
+same values in the same cycle, and the synthesis script marks them kept so
+that they are not merged again (124 flops). The bench, coverage, mutants
+and the four-state simulation pass on the frozen RTL (the record gives the
+figures); it has not yet been placed and routed. The outline above is the
+one that this netlist gives. A later RTL change needs a reason from a
+report, a review or a failing test, and is recorded with it.

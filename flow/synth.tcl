@@ -35,6 +35,10 @@ hierarchy -check -top $top
 synth -top $top -flatten -run begin:coarse
 yosys proc
 flatten
+# the equalizer lanes' copies of the slot registers stay apart: merged, one flop drives the slot
+# selects of every lane across the die (the worst path on global-route parasitics, 10.5 ns of buffer tree)
+select -assert-min 3 w:*_slot_copy w:*_lms_copy %u %ci1 c:* %i
+setattr -set keep 1 w:*_slot_copy w:*_lms_copy %u %ci1 c:* %i
 opt_expr
 opt_clean
 opt -nodffe -nosdff

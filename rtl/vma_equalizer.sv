@@ -37,6 +37,9 @@ module vma_equalizer #(
   logic [6:0]  visit;
   logic [6:1]  slot_cycle;
   logic [6:0]  visit_lms;
+  logic [FFE_LANES-1:0][6:1] ffe_slot_copy;
+  logic [FFE_LANES-1:0][6:0] ffe_lms_copy;
+  logic [DFE_LANES-1:0][6:1] dfe_slot_copy;
   logic [6:0]  write_lms;
   logic [6:0]  write_sum;
   logic [6:0]  write_shift;
@@ -61,7 +64,6 @@ module vma_equalizer #(
   logic [3:0]  ffe_step;
   logic [3:0]  ffe_step_held;
   logic [3:0]  ffe_step_shift;
-  logic [6:0]  dfe_write;
   logic [6:0]  ffe_write;
 
   logic        draining;
@@ -129,6 +131,24 @@ module vma_equalizer #(
       visit_lms <= visit;
       if (x_valid) begin
         slot_last <= x_last;
+      end
+    end
+  end
+
+  // each lane's copy of the slot registers: the lanes' slot selects and write enables come from flops of
+  // their own, not from one flop whose buffer tree spans the die; synthesis keeps the copies apart
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ffe_slot_copy <= '0;
+      ffe_lms_copy <= '0;
+      dfe_slot_copy <= '0;
+    end else begin
+      for (int l = 0; l < FFE_LANES; l++) begin
+        ffe_slot_copy[l] <= visit[5:0];
+        ffe_lms_copy[l] <= visit;
+      end
+      for (int l = 0; l < DFE_LANES; l++) begin
+        dfe_slot_copy[l] <= visit[5:0];
       end
     end
   end
@@ -236,7 +256,6 @@ module vma_equalizer #(
     end
   end
 
-  assign dfe_write = visit & {7{update}};
 
   // feedforward lanes, sample line from lane 0
   assign ffe_head_i[0] = x_i;
@@ -247,8 +266,8 @@ module vma_equalizer #(
       .clk         (clk),
       .rst_n       (rst_n),
       .scan_en     (scan_en),
-      .visit       (visit),
-      .visit_lms   (visit_lms),
+      .visit       ({ffe_slot_copy[l], x_valid}),
+      .visit_lms   (ffe_lms_copy[l]),
       .fetch       (write_shift),
       .write       (ffe_write),
       .head_i      (ffe_head_i[l]),
@@ -273,8 +292,8 @@ module vma_equalizer #(
       .clk            (clk),
       .rst_n          (rst_n),
       .scan_en        (scan_en),
-      .visit          (visit),
-      .write          (dfe_write),
+      .visit          ({dfe_slot_copy[l], x_valid}),
+      .write          ({dfe_slot_copy[l], x_valid} & {7{update}}),
       .decision_valid (dec_valid),
       .head           (dfe_head[l]),
       .gradient       (gradient_ahead),
