@@ -76,3 +76,12 @@ Runs
      - 235
      - not run
      - 104,503 placed cells, 48.29%
+   * - `first full pass <2026-12-23-first-full-pass.rst>`_
+     - 55d56b3 RTL, flow of 24c7dc1
+     - GDS and every sign-off check in both modes but drc, which had not finished
+     - -2.838 (sign-off, ss, extracted)
+     - -3,083 (sign-off)
+     - -0.039 (sign-off, ff, one scan input)
+     - 0
+     - 16,106 router violations
+     - die 6.009 mm2; frozen RTL's outline 6.028 mm2
