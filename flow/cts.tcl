@@ -46,6 +46,7 @@ report_clock_latency -digits 3 -scenes fast
 
 # setup, then hold in the functional mode
 # delay cells are free from here on, for hold only
+repair_design -slew_margin 20 -cap_margin 20
 unset_dont_use {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__clkdlybuf4s*}
 repair_timing -setup -repair_tns 50 -max_passes 10
 repair_timing -hold -hold_margin 0.05

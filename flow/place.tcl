@@ -54,13 +54,19 @@ split_net scan_en
 split_net core_rst_n
 
 # electrical repair
+# the test controls are constant in both modes, and neither buffer_ports nor repair_design touches a net
+# under case analysis, which left the top of the scan enable's split tree at 6 ns of slew; their case
+# analysis is lifted for this step
+# the 20% margins cover the routed wires' load, which the placement estimate misses at the slow corner
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
 repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_2
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 check_placement
+read_sdc $::env(SDC)
 
 # timing repair
 estimate_parasitics -placement
