@@ -14,7 +14,10 @@ set_macro_extension 1
 
 # antennas on the global routes
 # the SRAM input pins carry a gate area from the flow's copy of their LEF, so nets into them are repaired too
+# the diodes are legalised again with the padding, since the repair can put one against a padded cell;
+# the few cells that this moves keep their global routes, whose guides the router extends to the pins
 repair_antennas -iterations 5 -ratio_margin 30
+detailed_placement
 check_placement
 
 # detailed route, met1 to met4
