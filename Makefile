@@ -99,7 +99,7 @@ $(BUILD)/route.spef: $(BUILD)/route.odb flow/extract.tcl
 
 # setup and hold repair on the extracted parasitics, with the changed nets routed again
 $(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/route.spef flow/eco.tcl flow/padding.tcl flow/dont_use.tcl flow/setup.tcl $(SDC)
-	/usr/bin/time -f '%e s' -o $(BUILD)/logs/eco.time env THREADS=$(PLACE_THREADS) $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/eco.log
+	/usr/bin/time -f '%e s' -o $(BUILD)/logs/eco.time env THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/eco.log
 
 $(BUILD)/$(DESIGN).gds: $(BUILD)/final.odb scripts/stream_gds.py
 	/usr/bin/time -f '%e s' -o $(BUILD)/logs/gds.time $(PYTHON_EXE) scripts/stream_gds.py --def $(BUILD)/final.def --top $(TOP) \

@@ -68,11 +68,13 @@ set ::env(SIGNOFF_MODE) func
 read_sdc $::env(SDC)
 
 # legalise only new and resized cells: the others are locked over the legaliser
+# antenna diodes stay free, since the route stage's last repair can put one against a padded cell
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $placed_before $name] && [lindex [dict get $placed_before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $placed_before $name] && [lindex [dict get $placed_before $name] 0] eq $master
+      && $master ne "sky130_fd_sc_hd__diode_2" && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -113,12 +115,47 @@ puts "eco: [expr {[llength [$block getInsts]] - [dict size $placed_before]}] cel
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt
 
 # detailed route of the changed nets, then antennas as in the route stage
-proc route_detail {} {
+# the router can stop in pin access on a pin of a net that was not touched (DRT-1231); that net loses its
+# wires too and the router starts again, a few times at most
+proc route_once {} {
   detailed_route \
     -output_drc $::build/reports/eco_drc.rpt \
     -output_maze $::build/reports/eco_maze.log \
     -droute_end_iter 64 \
     -verbose 1
+}
+proc route_detail {} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    set log $::build/logs/eco_route_$attempt.log
+    if {![catch {tee -file $log route_once} message]} {
+      return
+    }
+    set channel [open $log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+    if {![llength $pins] || $attempt >= 6} {
+      error "eco: detailed route failed on attempt $attempt: $message"
+    }
+    foreach {line pin} $pins {
+      set slash [string last / $pin]
+      set name [string range $pin 0 [expr {$slash - 1}]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+      }
+      if {$inst eq "NULL"} {
+        error "eco: no instance for $pin"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          puts "eco: pin access failed at $pin, [$net getName] to be routed again"
+        }
+      }
+    }
+  }
 }
 route_detail
 if {[check_antennas -report_file $build/reports/eco_antenna_first.rpt]} {
