@@ -116,7 +116,8 @@ clock_report: $(BUILD)/$(DESIGN).spef flow/clock_report.tcl
 
 # the rule report on the routed design: clock trunks off met1 and met2, padding, reserved tracks
 rules: $(BUILD)/final.odb scripts/rule_report.py
-	python3 scripts/rule_report.py --build $(BUILD) --def $(BUILD)/final.def | tee $(BUILD)/reports/rules.txt
+	python3 scripts/rule_report.py --build $(BUILD) --def $(BUILD)/final.def > $(BUILD)/reports/rules.txt; \
+	  status=$$?; cat $(BUILD)/reports/rules.txt; exit $$status
 
 # the rule report's own test: a good input passes and each bad copy fails its check alone
 rules_test:
@@ -125,7 +126,8 @@ rules_test:
 # scan shift through every chain of the final netlist
 scan_shift: $(BUILD)/final.odb scripts/scan_shift.py $(MACRO_LIBS)
 	python3 scripts/scan_shift.py --netlist $(BUILD)/final.v --chains $(BUILD)/reports/scan_chains.txt \
-	  --work $(BUILD)/scan_shift --liberty $(MACRO_LIBS) | tee $(BUILD)/reports/scan_shift.txt
+	  --work $(BUILD)/scan_shift --liberty $(MACRO_LIBS) > $(BUILD)/reports/scan_shift.txt; \
+	  status=$$?; cat $(BUILD)/reports/scan_shift.txt; exit $$status
 
 # four-state simulation of the RTL: no control output unknown after reset
 xcheck:
