@@ -85,3 +85,12 @@ Runs
      - 0
      - 16,106 router violations
      - die 6.009 mm2; frozen RTL's outline 6.028 mm2
+   * - `frozen RTL <2026-12-23-frozen-rtl-pass.rst>`_
+     - a2aa170 RTL, flow of e4fa031; sign-off from 889912f
+     - GDS and a complete sign-off run in both modes (SIGNOFF OPEN)
+     - -1.723 (sign-off, ss, extracted)
+     - -652.5 (sign-off)
+     - +0.045 (sign-off, ff)
+     - 0
+     - 1,623 DRC markers; 11,628 router violations
+     - die 6.028 mm2, 50.93% utilization placed

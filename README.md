@@ -10,7 +10,7 @@ phase. Symbol and fit records leave on the east edge; soft symbols,
 residuals and tap snapshots are captured in eight OpenRAM SRAMs and read over
 APB4. It is one level, `dubhe_vma`, on sky130hd at 80 MHz.
 
-![routed layout](runs/img/route_first.png)
+![routed layout](runs/img/route_frozen.png)
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst and the design review is doc/design_review.rst.
@@ -18,71 +18,67 @@ doc/interface.rst and the design review is doc/design_review.rst.
 ## Status
 
 Not signed off. The RTL is frozen (doc/plan.rst, RTL freeze) at commit
-a2aa170, which gives each equalizer lane its own slot registers. The first
-full pass went from an emptied build folder to GDS and through every check
-of `signoff run` in both modes but drc, which had not finished, on the RTL
-before that change (commit 55d56b3),
-with the flow of commit 24c7dc1: runs/2026-12-23-first-full-pass.rst. Its
-misses are in signoff/pending. Function figures for the frozen RTL are from
-signoff `--only lock,design,bench,coverage,mutants` on a2aa170's RTL;
-layout figures are from the first full pass unless a row says otherwise.
+a2aa170. The full pass on the frozen RTL (runs/2026-12-23-frozen-rtl-pass.rst)
+ran every stage from synthesis to GDS with the flow of commit e4fa031, and
+`signoff run -j 8 --record` then ran every check in both modes on its
+database (record row in runs/signoff.csv): SIGNOFF OPEN, 21 checks passed and rtl, routing, antenna, drc, lvs, slack, clocks and electrical open. Its misses are in
+signoff/pending. Figures below come from that pass unless a row says
+otherwise.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | throughput | 7 cycles per symbol | 7 | bench `case=workload`, 55d56b3 and a2aa170 |
 | symbol latency | at most 25 cycles, fixed | 13, constant in every run | bench, 55d56b3 and a2aa170 |
 | fit latency | at most 25 cycles, fixed | 23, constant in every run | bench, 55d56b3 and a2aa170 |
-| core clock at ss with OCV | 12.5 ns | setup -2.838 ns, 5,039 of 25,000 endpoints (sign-off, extracted); -2.320 ns on global-route parasitics | first full pass |
-| hold at ff | 0 ns slack | -0.039 ns at one scan input, every other endpoint met (sign-off) | first full pass |
-| size | about 40,000 placed cells | 96,573 synthesized cells (97,193 on the frozen RTL) at 84 feedback taps | first full pass; build folder `freeze` |
-| outline | 2:1, 46% starting utilization | frozen netlist: die 3472.08 x 1736.04 um (6,027,670 um2), core 3450.00 x 1713.60 um; first pass 3466.56 x 1733.28 um | runs/2026-12-23-first-full-pass.rst |
-| clock insertion, skew | 3.5 ns, 0.6 ns | clk at ss 4.756 ns and 0.644 ns (fail); typical 2.778 and 0.414, fast 1.932 and 0.302 (pass); pclk under 1 ns everywhere | `make clock_report`, first full pass |
-| clock-pin slew | 150 ps at tt | 394 ps (fail, sign-off clocks) | first full pass |
-| global route | no overflow | 0 | first full pass |
-| detailed route, DRC | no violation | 16,106 router violations after two bounded rounds of four passes; DRC did not finish | first full pass |
-| LVS | clean | not compared: the mirrored SRAMs are misplaced in the GDS by the stream script | first full pass |
-| antennas | none | 13 nets | first full pass |
-| static IR drop | 3% per rail | 0.31% on VPWR (pass) | first full pass |
-| rule report (clock trunks, padding, reserved tracks) | zero | 12,361 trunk shapes on met1/met2, 15 padding misses, 162 reserved-track shapes (fail); its test passes | `make rules`, first full pass |
-| scan chains | 16 on clk, 1 on pclk | SCAN SHIFT PASS, 17 chains, 12,124 flops, on the routed netlist | `make scan_shift`, first full pass |
-| four-state simulation | no control output unknown after reset | XCHECK PASS | `make xcheck`, 55d56b3 and a2aa170 |
-| mutants | 26 of 30, 14 of 20 | pass (30 of 30, 17 of 20 on 55d56b3) | signoff `--only mutants` |
-| coverage | 90% lines and branches | pass (100% lines, 99.0% branches on 55d56b3) | signoff `--only coverage` |
-
-Sign-off of the first full pass (`signoff run -j 8 --record`, started at
-10:07 UTC): passed lock,
-design, bench, size, coverage, structure, equiv, crossings, placement,
-grid, gatesim, parasitics, corners, power, mutants, exceptions,
-constrained, sdc, macros and ir; failed lvs, antenna, electrical, slack,
-clocks, rtl and routing. Its drc check (KLayout, the kit's deck) was still
-running after 73 minutes when this commit was made, so the run did not end:
-drc has no verdict, and the run's record row (runs/signoff.csv) was not
-written. The run is therefore not complete.
+| core clock at ss with OCV | 12.5 ns | setup -1.723 ns, 1,841 of 25,266 endpoints (sign-off, extracted); an ECO trial on a copy of the routed database repaired the flow's view to -0.248 ns, 2 endpoints, before its reroute | frozen-RTL pass |
+| hold at ff | 0 ns slack | met in both modes at every corner (sign-off) | frozen-RTL pass |
+| size | about 40,000 placed cells | 97,193 synthesized cells; 110,088 placed standard cells besides fill, taps and 6,856 diodes | frozen-RTL pass |
+| outline | 2:1, 46% starting utilization | die 3472.08 x 1736.04 um (6,027,670 um2), core 3450.00 x 1713.60 um, 46.01% | frozen-RTL pass |
+| clock insertion, skew | 3.5 ns, 0.6 ns | clk at ss 4.682 ns (fail) and 0.597 ns; typical 2.723 and 0.366, fast 1.890 and 0.266 (pass); pclk under 1 ns everywhere | `make clock_report`, frozen-RTL pass |
+| clock-pin slew | 150 ps at tt | 336.83 ps, 10,488 of 12,257 pins (fail, sign-off clocks) | frozen-RTL pass |
+| slew, capacitance | Liberty and 0.75 ns | 2,313 pins over the slew limit at ss, 13 over capacitance (fail, sign-off electrical) | frozen-RTL pass |
+| global route | no overflow | 0 | frozen-RTL pass |
+| detailed route, DRC | no violation | 11,628 router violations after two bounded rounds; 1,623 markers in 12 rules of the kit's deck (fail) | frozen-RTL pass |
+| LVS | clean | every cell and port compared, no opens, 355 shorts (fail) | frozen-RTL pass |
+| antennas | none | 8 nets (fail) | frozen-RTL pass |
+| static IR drop | 3% per rail | 0.319% on VPWR, 0.307% on VGND (pass) | frozen-RTL pass, sign-off ir |
+| rule report (clock trunks, padding, reserved tracks) | zero | 12,334 trunk shapes on met1/met2, 14 padding misses, 149 reserved-track shapes (fail); its test passes | `make rules`, frozen-RTL pass |
+| scan chains | 16 on clk, 1 on pclk | SCAN SHIFT PASS, 17 chains, 12,257 flops, on the routed netlist | `make scan_shift`, frozen-RTL pass |
+| four-state simulation | no control output unknown after reset | XCHECK PASS | `make xcheck`, a2aa170 |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (pass) | sign-off, frozen-RTL pass |
+| coverage | 90% lines and branches | 100% lines, 99.05% branches (pass) | sign-off, frozen-RTL pass |
 
 Closed: specification, interface, review table, reference model, full RTL
 at 84 feedback taps, frozen RTL, self-checking bench, mutant and coverage
-bars, constraints for both modes, floorplan, power grid (IR 0.31%),
-placement, scan stitching and the shift simulation on the routed netlist,
-clock gate cloning, clock tree, global routing without overflow, fill,
-GDS, LEF, SPEF, the project's clock report, rule report and four-state
-simulation, `make signoff`.
+bars, constraints for both modes, floorplan, power grid, placement with no
+electrical miss, scan stitching and the shift simulation on the routed
+netlist, clock gate cloning, clock tree, global routing without overflow,
+fill, GDS with the macros in place, LEF, SPEF, the project's clock report,
+rule report and four-state simulation, `make signoff`, and a complete
+sign-off run.
 
 Open (signoff/pending lists each sign-off miss):
-- Detailed routing: two rounds of four passes leave 16,106 violations; the
-  router was still converging. More passes are needed, and the router must
-  be kept off met1 and met2 for clock trunks.
-- Timing: no repair pass has run on routed parasitics. A pass on
-  global-route parasitics did not progress at this size; flow/eco.tcl
-  (repair on the routed extraction, changed nets routed again) is written
-  but has not run. The merged slot register behind the worst path is fixed
-  in the frozen RTL, which has not been laid out yet.
-- Clock: insertion 4.756 ns at ss (limit 3.5) with ten buffer stages; clock
-  pin slew 394 ps at tt (limit 150). A trunk with fewer, stronger stages
-  and lighter leaves is needed.
-- GDS stream: mirrored macros land one macro height low, so LVS compared
-  nothing.
-- Antennas (13 nets) and the slew limit (17,418 pins at ss).
-- Size: 96,573 synthesized cells against a plan of about 40,000 (the
+- Detailed routing: two rounds of four passes leave 11,628 violations
+  (7,022 shorts, many to the ground rails on met1); the rtl check's
+  differences and the LVS shorts are consistent with them, but that was not
+  traced. In the ECO trial the router, run on, went from 13,572 to 252
+  violations in eleven passes before it stopped in pin access at an SRAM;
+  see the record.
+- Timing: the ECO stage (flow/eco.tcl: repair on the routed extraction,
+  changed nets routed again) has run as a trial only and is not in the
+  chain to the final database.
+- Clock: insertion 4.682 ns at ss (limit 3.5) from a tree of about ten
+  stages, built as in the first full pass, and
+  clock-pin slew 336.83 ps at tt (limit 150). A tree of six stages built
+  by script, tried on the first pass's placement, met both on placement
+  estimates (3.205 ns, worst pin 145 ps) but not after
+  global routing (3.989 ns, 1.265 ns of skew), so it is not in the flow.
+- The detailed router puts clock trunk wire on met1 and met2, met4 wire
+  beside reserved tracks at the north macros' pins, and the last antenna
+  round's diodes against padded cells.
+- The SRAM supply ring's via3 joints beside the north macros break via3.1_b
+  and via3.2 in the kit's deck (cause not traced).
+- Size: 97,193 synthesized cells against a plan of about 40,000 (the
   feedforward lanes, the fit engine and the derotator;
   runs/2026-12-22-first-synthesis.rst).
 - Three mutant survivors of the seed-1 draw have no catching test. The
@@ -115,6 +111,7 @@ sky130 SRAM macros under `$PDK_ROOT`. `build/` holds everything that is made.
 | `make place` | synthesis, scan replacement, floorplan, global placement, scan stitching and detailed placement |
 | `make cts` / `make global_route` / `make route` / `make finish` | clock tree with hold repair in both modes; global routing; antenna repair and detailed routing; fill and the final database |
 | `make views` | GDS, LEF abstract, netlist and SPEF |
+| `make eco` | setup, hold and slew repair on the routed extraction with the changed nets routed again (tried, not yet in the chain to `make finish`) |
 | `make clock_report` | insertion delay and skew over every sink at each corner, on the extracted design |
 | `make rules` / `make scan_shift` / `make xcheck` | the rule report on the routed design; the scan shift simulation; the four-state simulation |
 | `make signoff` | everything to GDS, the clock report, rule report, scan shift and four-state simulations, then `signoff run` in full |
