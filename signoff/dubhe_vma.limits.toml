@@ -85,3 +85,10 @@ max = 25
 [[goal]]
 figure = "bench_fit_latency_cycles"
 max = 25
+
+# outline, fixed at rtl freeze: 46% starting utilization on the frozen netlist gives a die of
+# 3472.08 x 1736.04 um; the bounds admit that outline and no other step of the 0.92 um grid
+[[goal]]
+figure = "die_area_um2"
+min = 6027000
+max = 6028300
