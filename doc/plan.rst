@@ -889,6 +889,10 @@ at the macros' own met4 pin shapes, which keep an opening and are reached
 from met3 inside the shape. The supply grid is met1 rails with vertical met4
 straps, 1.6 um wide at a 29.44 um pitch for each net, centred between
 reserved tracks. The SRAM rings join the straps on met3 at the macro edges.
+Each joint drops onto its strap through rows of four via3 cuts. Where a rail
+crosses the strap beside the ring, the rows are placed on the 0.4 um pitch
+of the rail's own via3 row, so that no joint cut comes within via3 spacing
+of a rail cut.
 Every combinational cell with five or more inputs has one site of padding on
 each side.
 

@@ -178,11 +178,12 @@ pdngen
 # sram ring joints
 # the rings are sealed to the grid from above in the kit's LEF, and met5 is the chip's, so each horizontal
 # met3 segment of a ring leaves both side edges on met3, through corridors opened in the run-time LEF,
-# and drops onto the nearest strap of its net with a via array
+# and drops onto the nearest strap of its net through rows of via3
 set met3 [$tech findLayer met3]
+set via3 [$tech findLayer via3]
 set params [odb::dbViaParams]
 $params setBottomLayer $met3
-$params setCutLayer [$tech findLayer via3]
+$params setCutLayer $via3
 $params setTopLayer $met4
 $params setXCutSize 200
 $params setYCutSize 200
@@ -192,23 +193,56 @@ $params setXBottomEnclosure 90
 $params setYBottomEnclosure 60
 $params setXTopEnclosure 65
 $params setYTopEnclosure 65
-$params setNumCutRows 4
+$params setNumCutRows 1
 $params setNumCutCols 4
 set joint_via [odb::dbVia_create $block sram_ring_via3]
 $joint_via setViaGenerateRule [$tech findViaGenerateRule M3M4_PR]
 $joint_via setViaParams $params
+set joint_cuts {}
+foreach box [$joint_via getBoxes] {
+  if {[$box getTechLayer] eq $via3} {
+    lappend joint_cuts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 
+# straps and rail via cuts
 set straps {}
+set rail_cuts {}
+set via_cuts {}
 foreach net_name {VPWR VGND} {
   foreach wire [[$block findNet $net_name] getSWires] {
     foreach box [$wire getWires] {
-      if {![$box isVia] && [$box getTechLayer] eq $met4} {
-        dict lappend straps $net_name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {![$box isVia]} {
+        if {[$box getTechLayer] eq $met4} {
+          dict lappend straps $net_name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      set via_name [$via getName]
+      if {![dict exists $via_cuts $via_name]} {
+        set cuts {}
+        foreach shape [$via getBoxes] {
+          if {[$shape getTechLayer] eq $via3} {
+            lappend cuts [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          }
+        }
+        dict set via_cuts $via_name $cuts
+      }
+      lassign [$box getViaXY] x y
+      foreach cut [dict get $via_cuts $via_name] {
+        lassign $cut x1 y1 x2 y2
+        dict lappend rail_cuts [list $net_name $x] [list [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
       }
     }
   }
 }
+
 set joints 0
+set joint_rows 0
 foreach inst [dict values $macros] {
   set outline [$inst getBBox]
   foreach iterm [$inst getITerms] {
@@ -247,13 +281,71 @@ foreach inst [dict values $macros] {
         } else {
           odb::dbSBox_create $swire $met3 [expr {[$ring xMax] - $dbu}] [$ring yMin] $x2 [$ring yMax] STRIPE
         }
-        odb::dbSBox_create $swire $joint_via [expr {($x1 + $x2) / 2}] [expr {([$ring yMin] + [$ring yMax]) / 2}] STRIPE
+
+        # via3 rows on the strap
+        # a rail that crosses the strap beside the ring already has a row of via3 there, at any height against
+        # the ring. the joint rows are put on that row's 0.4 um pitch, so each joint cut either falls on a rail
+        # cut, which is kept, or clears it by the 0.2 um spacing
+        set x [expr {($x1 + $x2) / 2}]
+        set nearby {}
+        dict for {key cuts} $rail_cuts {
+          lassign $key net_name via_x
+          if {$net_name ne [$net getName] || $via_x < $x1 - 1000 || $via_x > $x2 + 1000} {
+            continue
+          }
+          foreach cut $cuts {
+            lassign $cut cut_x1 cut_y1 cut_x2 cut_y2
+            if {$cut_x2 > $x1 && $cut_x1 < $x2 && $cut_y2 > [$ring yMin] - 600 && $cut_y1 < [$ring yMax] + 600} {
+              lappend nearby $cut
+            }
+          }
+        }
+        set ring_y [expr {([$ring yMin] + [$ring yMax]) / 2}]
+        set anchor [expr {$ring_y + 200}]
+        set distance {}
+        foreach cut $nearby {
+          set cut_y [expr {([lindex $cut 1] + [lindex $cut 3]) / 2}]
+          if {$distance eq {} || abs($cut_y - $ring_y) < $distance} {
+            set distance [expr {abs($cut_y - $ring_y)}]
+            set anchor $cut_y
+          }
+        }
+        set lowest [expr {[$ring yMin] + 160}]
+        set highest [expr {[$ring yMax] - 160}]
+        set y [expr {$anchor - 400 * (($anchor - $lowest) / 400)}]
+        set rows 0
+        for {} {$y <= $highest} {incr y 400} {
+          set taken 0
+          foreach cut $nearby {
+            lassign $cut cut_x1 cut_y1 cut_x2 cut_y2
+            foreach joint_cut $joint_cuts {
+              lassign $joint_cut west south east north
+              set west [expr {$x + $west}]
+              set south [expr {$y + $south}]
+              set east [expr {$x + $east}]
+              set north [expr {$y + $north}]
+              if {$cut eq [list $west $south $east $north]} {
+                set taken 1
+              } elseif {hypot(max(0, $cut_x1 - $east, $west - $cut_x2), max(0, $cut_y1 - $north, $south - $cut_y2)) < 200} {
+                error "joint of [$inst getName] [$net getName] at ($x $y) within via3 spacing of a rail cut at ($cut)"
+              }
+            }
+          }
+          if {!$taken} {
+            odb::dbSBox_create $swire $joint_via $x $y STRIPE
+            incr rows
+          }
+        }
+        if {$rows < 2} {
+          error "only $rows via3 rows for [$inst getName] [$net getName] to the $side"
+        }
         incr joints
+        incr joint_rows $rows
       }
     }
   }
 }
-puts "sram ring joints: $joints"
+puts "sram ring joints: $joints, via3 rows: $joint_rows"
 
 
 # reserved track blockage
