@@ -10,8 +10,6 @@ CLOCK_PERIOD_NS := 12.5
 THREADS := 4
 PLACE_THREADS := 8
 ROUTE_THREADS := 14
-# detailed routing passes: three, so that a full run fits a working day; the violations left are sign-off's
-ROUTE_PASSES := 3
 
 KIT := $(PDK_ROOT)/sky130A/libs.ref
 PLATFORM := $(FLOW_HOME)/platforms/sky130hd
@@ -31,7 +29,20 @@ export MACRO_LIBS := $(foreach m,$(SRAMS),$(BUILD)/kit/$(m)_TT_1p8V_25C.lib)
 YOSYS := env TMPDIR=/tmp yosys
 OPENROAD := openroad -no_init -no_splash -exit
 
-.PHONY: all synth scan floorplan global_place stitch place cts global_route route eco finish views clock_report rules rules_test scan_shift xcheck signoff congestion check early ci clean
+# stage stamps
+# a stage reruns when the hash of what it reads changes, not when a file is newer, so a new checkout reuses
+# the build folder
+STAMPS := $(BUILD)/stamps
+STAMP_OPTIONS := --dir $(STAMPS)
+# a dry run decides from dated copies, so that trying other settings with make -n leaves the stamps alone
+ifneq ($(findstring n,$(firstword -$(MAKEFLAGS)))$(findstring q,$(firstword -$(MAKEFLAGS))),)
+STAMPS := $(BUILD)/stamps_dry_run
+STAMP_OPTIONS := --dir $(STAMPS) --from $(BUILD)/stamps
+endif
+# the stage whose database finish.tcl reads
+FINISH_FROM := eco
+
+.PHONY: all synth scan floorplan global_place stitch place cts global_route route eco finish views clock_report rules rules_test scan_shift xcheck signoff congestion check early ci kit adopt_stamps clean
 all: views check
 
 synth: $(BUILD)/synth.v
@@ -47,61 +58,65 @@ eco: $(BUILD)/eco.odb
 finish: $(BUILD)/final.odb
 views: $(BUILD)/$(DESIGN).gds $(BUILD)/$(DESIGN).spef
 
+# a stamp removed after the makefile was read (make clean views) is written again before its stage runs
+$(STAMPS)/%:
+	@python3 scripts/stamp.py $(STAMP_OPTIONS) $(STAMP_STAGES)
+
 # run-time copies of the SRAM views
-# the Liberty copy drops the 0.04 ns input slew limit, which no cell meets (the SDC sets its own)
-$(BUILD)/kit/%_TT_1p8V_25C.lib: $(KIT)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib
+$(BUILD)/kit/%_TT_1p8V_25C.lib: $(STAMPS)/kit
 	@mkdir -p $(@D)
-	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
+	sed -e '$(SRAM_LIB_FILTER)' $(KIT)/sky130_sram_macros/lib/$*_TT_1p8V_25C.lib > $@
 
-$(BUILD)/kit/%.lef: $(KIT)/sky130_sram_macros/lef/%.lef scripts/sram_views.py
+$(BUILD)/kit/%.lef: $(STAMPS)/kit
 	@mkdir -p $(@D)
-	python3 scripts/sram_views.py $< $@
+	python3 scripts/sram_views.py $(KIT)/sky130_sram_macros/lef/$*.lef $@
 
-$(BUILD)/synth.v: $(RTL) flow/synth.tcl $(MACRO_LIBS)
+# each output depends on its own stamp and is only order-only on the output of the stage before
+$(BUILD)/synth.v: $(STAMPS)/synth | $(MACRO_LIBS)
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	/usr/bin/time -f '%e s' -o $(BUILD)/logs/synth.time $(YOSYS) -c flow/synth.tcl > $(BUILD)/logs/synth.log
 
-$(BUILD)/scan.odb: $(BUILD)/synth.v flow/scan.tcl flow/setup.tcl $(MACRO_LEFS)
+$(BUILD)/scan.odb: $(STAMPS)/scan | $(BUILD)/synth.v $(MACRO_LEFS)
 	/usr/bin/time -f '%e s' -o $(BUILD)/logs/scan.time env THREADS=$(THREADS) $(OPENROAD) flow/scan.tcl > $(BUILD)/logs/scan.log
 
-$(BUILD)/floorplan.odb: $(BUILD)/scan.odb flow/floorplan.tcl flow/setup.tcl $(SDC)
+$(BUILD)/floorplan.odb: $(STAMPS)/floorplan | $(BUILD)/scan.odb
 	/usr/bin/time -f '%e s' -o $(BUILD)/logs/floorplan.time env THREADS=$(THREADS) $(OPENROAD) flow/floorplan.tcl > $(BUILD)/logs/floorplan.log
 
-$(BUILD)/global_place.odb: $(BUILD)/floorplan.odb flow/global_place.tcl flow/pins.tcl flow/padding.tcl flow/dont_use.tcl flow/setup.tcl $(SDC)
+$(BUILD)/global_place.odb: $(STAMPS)/global_place | $(BUILD)/floorplan.odb
 	/usr/bin/time -f '%e s' -o $(BUILD)/logs/global_place.time env THREADS=$(PLACE_THREADS) $(OPENROAD) flow/global_place.tcl > $(BUILD)/logs/global_place.log
 
-$(BUILD)/stitch.odb: $(BUILD)/global_place.odb flow/scan_stitch.tcl flow/setup.tcl
+$(BUILD)/stitch.odb: $(STAMPS)/stitch | $(BUILD)/global_place.odb
 	/usr/bin/time -f '%e s' -o $(BUILD)/logs/stitch.time env THREADS=$(THREADS) $(OPENROAD) flow/scan_stitch.tcl > $(BUILD)/logs/stitch.log
 
-$(BUILD)/place.odb: $(BUILD)/stitch.odb flow/place.tcl flow/padding.tcl flow/dont_use.tcl flow/setup.tcl $(SDC)
+$(BUILD)/place.odb: $(STAMPS)/place | $(BUILD)/stitch.odb
 	/usr/bin/time -f '%e s' -o $(BUILD)/logs/place.time env THREADS=$(PLACE_THREADS) $(OPENROAD) flow/place.tcl > $(BUILD)/logs/place.log
 
-$(BUILD)/cts.odb: $(BUILD)/place.odb flow/cts.tcl flow/clock_gates.tcl flow/padding.tcl flow/dont_use.tcl flow/setup.tcl $(SDC)
+$(BUILD)/cts.odb: $(STAMPS)/cts | $(BUILD)/place.odb
 	/usr/bin/time -f '%e s' -o $(BUILD)/logs/cts.time env THREADS=$(PLACE_THREADS) $(OPENROAD) flow/cts.tcl > $(BUILD)/logs/cts.log
 
-$(BUILD)/global_route.odb: $(BUILD)/cts.odb flow/global_route.tcl flow/parasitics.tcl flow/padding.tcl flow/dont_use.tcl flow/setup.tcl $(SDC)
+$(BUILD)/global_route.odb: $(STAMPS)/global_route | $(BUILD)/cts.odb
 	/usr/bin/time -f '%e s' -o $(BUILD)/logs/global_route.time env THREADS=$(PLACE_THREADS) $(OPENROAD) flow/global_route.tcl > $(BUILD)/logs/global_route.log
 
-$(BUILD)/route.odb: $(BUILD)/global_route.odb flow/route.tcl flow/padding.tcl flow/dont_use.tcl flow/setup.tcl $(SDC)
-	/usr/bin/time -f '%e s' -o $(BUILD)/logs/route.time env THREADS=$(ROUTE_THREADS) ROUTE_PASSES=$(ROUTE_PASSES) $(OPENROAD) flow/route.tcl > $(BUILD)/logs/route.log
+$(BUILD)/route.odb: $(STAMPS)/route | $(BUILD)/global_route.odb
+	/usr/bin/time -f '%e s' -o $(BUILD)/logs/route.time env THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/route.tcl > $(BUILD)/logs/route.log
 
-$(BUILD)/final.odb: $(BUILD)/route.odb flow/finish.tcl flow/setup.tcl
+$(BUILD)/final.odb: $(STAMPS)/finish | $(BUILD)/$(FINISH_FROM).odb
 	/usr/bin/time -f '%e s' -o $(BUILD)/logs/finish.time env THREADS=$(THREADS) $(OPENROAD) flow/finish.tcl > $(BUILD)/logs/finish.log
 
-$(BUILD)/$(DESIGN).spef: $(BUILD)/final.odb flow/extract.tcl
+$(BUILD)/$(DESIGN).spef: $(STAMPS)/extract | $(BUILD)/final.odb
 	/usr/bin/time -f '%e s' -o $(BUILD)/logs/extract.time env THREADS=$(THREADS) PLATFORM=$(PLATFORM) EXTRACT_DB=final.odb EXTRACT_SPEF=$(DESIGN).spef \
 	  $(OPENROAD) flow/extract.tcl > $(BUILD)/logs/extract.log
 
 # the routed design's parasitics, for the ECO's timing repair
-$(BUILD)/route.spef: $(BUILD)/route.odb flow/extract.tcl
+$(BUILD)/route.spef: $(STAMPS)/route_extract | $(BUILD)/route.odb
 	/usr/bin/time -f '%e s' -o $(BUILD)/logs/extract_route.time env THREADS=$(THREADS) PLATFORM=$(PLATFORM) EXTRACT_DB=route.odb EXTRACT_SPEF=route.spef \
 	  $(OPENROAD) flow/extract.tcl > $(BUILD)/logs/extract_route.log
 
 # setup and hold repair on the extracted parasitics, with the changed nets routed again
-$(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/route.spef flow/eco.tcl flow/padding.tcl flow/dont_use.tcl flow/setup.tcl $(SDC)
+$(BUILD)/eco.odb: $(STAMPS)/eco | $(BUILD)/route.odb $(BUILD)/route.spef
 	/usr/bin/time -f '%e s' -o $(BUILD)/logs/eco.time env THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/eco.log
 
-$(BUILD)/$(DESIGN).gds: $(BUILD)/final.odb scripts/stream_gds.py
+$(BUILD)/$(DESIGN).gds: $(STAMPS)/gds | $(BUILD)/final.odb $(MACRO_LEFS)
 	/usr/bin/time -f '%e s' -o $(BUILD)/logs/gds.time $(PYTHON_EXE) scripts/stream_gds.py --def $(BUILD)/final.def --top $(TOP) \
 	  --tech $(PLATFORM)/sky130hd.lyt --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
 	  --gds $(PLATFORM)/gds/sky130_fd_sc_hd.gds $(foreach m,$(SRAMS),$(KIT)/sky130_sram_macros/gds/$(m).gds) \
@@ -153,6 +168,14 @@ early: $(BUILD)/place.odb
 
 kit: $(MACRO_LEFS) $(MACRO_LIBS)
 
+# one-time adoption of a build folder made before the stamps: each stamp is written for the present inputs
+# and dated just before its stage's outputs, and a stage with an output missing or older than the upstream
+# outputs is left to rerun
+# use it only on a folder built from exactly these inputs and settings, because no content is compared and a
+# stage built from other inputs is then kept until one of its own inputs changes
+adopt_stamps:
+	@python3 scripts/stamp.py $(STAMP_OPTIONS) --adopt $(STAMP_STAGES)
+
 # the landing check: bench, coverage and mutants on the RTL, the flow through global placement, the floorplan
 # check, the early sign-off on the placed database and the rule report's own test
 ci: kit
@@ -165,3 +188,106 @@ ci: kit
 
 clean:
 	rm -rf $(BUILD)
+
+# stage inputs
+# a stamp is rewritten only when the hash of the files, settings and upstream stamp listed here moves
+# tcl scripts are followed through their source lines, and the scripts that they pull in need no entry
+SRAM_LIB_SOURCES := $(foreach m,$(SRAMS),$(KIT)/sky130_sram_macros/lib/$(m)_TT_1p8V_25C.lib)
+SRAM_LEF_SOURCES := $(foreach m,$(SRAMS),$(KIT)/sky130_sram_macros/lef/$(m).lef)
+# the Liberty copy drops the 0.04 ns input slew limit, which no cell meets (the SDC sets its own)
+SRAM_LIB_FILTER := /max_transition *: *0\.04 *;/d
+
+# inputs shared by the openroad stages
+SETUP_READS := flow/setup.tcl $(LIB_SLOW) $(LIB_FAST) $(SRAM_LIB_SOURCES)
+SETUP_SETTINGS := OPENROAD_VERSION SRAM_LIB_FILTER
+
+kit.output := $(MACRO_LEFS) $(MACRO_LIBS)
+kit.reads := $(SRAM_LIB_SOURCES) $(SRAM_LEF_SOURCES) scripts/sram_views.py
+kit.settings := SRAM_LIB_FILTER
+
+synth.output := $(BUILD)/synth.v
+synth.reads := flow/synth.tcl $(RTL) $(LIB_SLOW) $(SRAM_LIB_SOURCES)
+synth.settings := TOP DFE_TAPS CLOCK_PERIOD_NS RTL YOSYS_VERSION SRAM_LIB_FILTER
+
+scan.after := synth
+scan.output := $(BUILD)/scan.odb
+scan.reads := flow/scan.tcl $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF_SOURCES) scripts/sram_views.py $(SETUP_READS)
+scan.settings := TOP THREADS $(SETUP_SETTINGS)
+
+floorplan.after := scan
+floorplan.output := $(BUILD)/floorplan.odb
+floorplan.reads := flow/floorplan.tcl $(SETUP_READS)
+floorplan.settings := THREADS $(SETUP_SETTINGS)
+
+global_place.after := floorplan
+global_place.output := $(BUILD)/global_place.odb
+global_place.reads := flow/global_place.tcl $(SDC) $(SETUP_READS)
+global_place.settings := PLACE_THREADS SIGNOFF_MODE $(SETUP_SETTINGS)
+
+stitch.after := global_place
+stitch.output := $(BUILD)/stitch.odb
+stitch.reads := flow/scan_stitch.tcl $(SETUP_READS)
+stitch.settings := THREADS $(SETUP_SETTINGS)
+
+place.after := stitch
+place.output := $(BUILD)/place.odb
+place.reads := flow/place.tcl $(SDC) $(SETUP_READS)
+place.settings := PLACE_THREADS SIGNOFF_MODE $(SETUP_SETTINGS)
+
+cts.after := place
+cts.output := $(BUILD)/cts.odb
+cts.reads := flow/cts.tcl $(SDC) $(SETUP_READS)
+cts.settings := PLACE_THREADS SIGNOFF_MODE $(SETUP_SETTINGS)
+
+global_route.after := cts
+global_route.output := $(BUILD)/global_route.odb
+global_route.reads := flow/global_route.tcl $(SDC) $(SETUP_READS)
+global_route.settings := PLACE_THREADS SIGNOFF_MODE $(SETUP_SETTINGS)
+
+route.after := global_route
+route.output := $(BUILD)/route.odb
+route.reads := flow/route.tcl $(SDC) $(SETUP_READS)
+route.settings := ROUTE_THREADS SIGNOFF_MODE $(SETUP_SETTINGS)
+
+route_extract.after := route
+route_extract.output := $(BUILD)/route.spef
+route_extract.reads := flow/extract.tcl $(PLATFORM)/rcx_patterns.rules $(SETUP_READS)
+route_extract.settings := THREADS $(SETUP_SETTINGS)
+
+eco.after := route_extract
+eco.output := $(BUILD)/eco.odb
+eco.reads := flow/eco.tcl $(SDC) $(SETUP_READS)
+eco.settings := ROUTE_THREADS SIGNOFF_MODE $(SETUP_SETTINGS)
+
+finish.after := $(FINISH_FROM)
+finish.output := $(BUILD)/final.odb
+finish.reads := flow/finish.tcl $(SETUP_READS)
+finish.settings := TOP THREADS $(SETUP_SETTINGS)
+
+extract.after := finish
+extract.output := $(BUILD)/$(DESIGN).spef
+extract.reads := flow/extract.tcl $(PLATFORM)/rcx_patterns.rules $(SETUP_READS)
+extract.settings := THREADS $(SETUP_SETTINGS)
+
+gds.after := finish
+gds.output := $(BUILD)/$(DESIGN).gds
+gds.reads := scripts/stream_gds.py $(PLATFORM)/sky130hd.lyt $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF_SOURCES) scripts/sram_views.py \
+  $(PLATFORM)/gds/sky130_fd_sc_hd.gds $(foreach m,$(SRAMS),$(KIT)/sky130_sram_macros/gds/$(m).gds)
+gds.settings := TOP
+
+STAGES := kit synth scan floorplan global_place stitch place cts global_route route route_extract eco finish extract gds
+quote = '$(subst ','\'',$(1))'
+stage_arguments = --stage $(1) $(if $($(1).after),--after $($(1).after)) --output $($(1).output) --read $($(1).reads) \
+  $(foreach name,$($(1).settings),--set $(call quote,$(name)=$($(name))))
+STAMP_STAGES = $(foreach stage,$(STAGES),$(call stage_arguments,$(stage)))
+
+# the stamps are brought up to date while the makefile is read, ahead of any decision on a stage
+# tool versions count as settings and the command variables do not, so that a stub can stand in for a tool
+ifneq ($(filter-out clean xcheck rules_test,$(or $(MAKECMDGOALS),all)),)
+YOSYS_VERSION := $(shell yosys -V 2>&1)
+OPENROAD_VERSION := $(shell openroad -version 2>&1)
+STAMP_OUTPUT := $(shell python3 scripts/stamp.py $(STAMP_OPTIONS) $(STAMP_STAGES))
+ifneq ($(.SHELLSTATUS),0)
+$(error the stage stamps could not be brought up to date)
+endif
+endif

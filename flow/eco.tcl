@@ -68,13 +68,14 @@ set ::env(SIGNOFF_MODE) func
 read_sdc $::env(SDC)
 
 # legalise only new and resized cells: the others are locked over the legaliser
-# antenna diodes stay free, since the route stage's last repair can put one against a padded cell
+# antenna diodes stay free, since the route stage's last repair can put one against a padded cell, and so do
+# the decap cells, which make room for the new ones
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
   if {[dict exists $placed_before $name] && [lindex [dict get $placed_before $name] 0] eq $master
-      && $master ne "sky130_fd_sc_hd__diode_2" && [$inst getPlacementStatus] eq "PLACED"} {
+      && $master ne "sky130_fd_sc_hd__diode_2" && ![string match DECAP_* $name] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -121,7 +122,6 @@ proc route_once {} {
   detailed_route \
     -output_drc $::build/reports/eco_drc.rpt \
     -output_maze $::build/reports/eco_maze.log \
-    -droute_end_iter 64 \
     -verbose 1
 }
 proc route_detail {} {

@@ -1,8 +1,8 @@
 source flow/setup.tcl
-read_db $build/route.odb
+read_db $build/eco.odb
 
 # fill
-# plain fill only: decap cells placed after routing can break spacing to the wires over them
+# the decap cells went in ahead of routing; plain fill takes the gaps that are left
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement

@@ -350,15 +350,18 @@ puts "sram ring joints: $joints, via3 rows: $joint_rows"
 
 # reserved track blockage
 # each reserved track is blocked over the whole die height, except at a macro pin that lies on it or within
-# spacing, which is reached from met3 through a via inside its own shape
+# spacing. met4 is the top routing layer, and the detailed router reaches a met4 pin only by a met4 wire out of
+# the pin's edge, never by a via from met3 inside it, so the window runs 1.2 um past the pin: room for that
+# wire's via3 and its spacing, which with a window of one spacing left a short to the blockage at every such pin
+set pin_reach 1.2
 set pin_windows {}
 foreach inst [dict values $macros] {
   foreach iterm [$inst getITerms] {
     foreach shape [$iterm getGeometries] {
       lassign $shape layer box
       if {$layer eq $met4} {
-        lappend pin_windows [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu) - $track_spacing}] \
-          [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu) + $track_spacing}]]
+        lappend pin_windows [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu) - $pin_reach}] \
+          [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu) + $pin_reach}]]
       }
     }
   }

@@ -20,13 +20,30 @@ repair_antennas -iterations 5 -ratio_margin 30
 detailed_placement
 check_placement
 
-# detailed route, met1 to met4
-# ROUTE_PASSES bounds the router's passes; what is left is counted at sign-off (routing, drc, lvs)
+# decap
+# decap cells take every gap of three sites or more; they hold only the rails on met1, so they are placed
+# ahead of routing, and the legaliser may move them later for diodes and the ECO's cells
+filler_placement -prefix DECAP_ {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
+  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
+global_connect
+check_placement
+set decaps [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match DECAP_* [$inst getName]]} {
+    dict incr decaps [[$inst getMaster] getName]
+  }
+}
+set report [open $build/reports/decap.txt w]
+dict for {master count} $decaps {
+  puts $report "$master $count"
+}
+close $report
+
+# detailed route, met1 to met4, to the router's own end
 proc route_detail {} {
   detailed_route \
     -output_drc $::build/reports/route_drc.rpt \
     -output_maze $::build/reports/route_maze.log \
-    -droute_end_iter $::env(ROUTE_PASSES) \
     -verbose 1
 }
 route_detail

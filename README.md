@@ -116,6 +116,16 @@ sky130 SRAM macros under `$PDK_ROOT`. `build/` holds everything that is made.
 | `make rules` / `make scan_shift` / `make xcheck` | the rule report on the routed design; the scan shift simulation; the four-state simulation |
 | `make signoff` | everything to GDS, the clock report, rule report, scan shift and four-state simulations, then `signoff run` in full |
 | `make check` | the floorplan and scan check on the placed database |
+| `make adopt_stamps` | takes on a build folder made before the stage stamps, for use only when it was built from exactly the present inputs and settings |
 | `python3 tests/gen_cases.py` | regenerates the bench's cases from the reference model |
 
 `.ci/run` installs what is missing and runs `make ci`.
+
+A stage is rebuilt when the content of what it reads changes, not because of
+file dates. Its stamp in `build/dubhe_vma/stamps` hashes its scripts and the
+scripts they source, the SDC, the RTL, the kit files behind the run-time
+copies, the make settings that reach it (thread counts, `DFE_TAPS`,
+`ROUTE_PASSES`), the tool version and the stamp of the stage before. A new
+checkout therefore reuses every stage whose inputs are unchanged, and a change
+reruns its own stage and the stages after it. `make -n` shows what would run
+and leaves the stamps as they are.
