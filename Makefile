@@ -42,7 +42,7 @@ endif
 # the stage whose database finish.tcl reads
 FINISH_FROM := eco
 
-.PHONY: all synth scan floorplan global_place stitch place cts global_route route eco finish views clock_report rules rules_test scan_shift xcheck signoff congestion check early ci kit adopt_stamps clean
+.PHONY: all synth scan floorplan global_place stitch place cts global_route route eco finish views check_views views_test clock_report rules rules_test scan_shift xcheck signoff congestion check early ci kit adopt_stamps clean
 all: views check
 
 synth: $(BUILD)/synth.v
@@ -56,7 +56,14 @@ global_route: $(BUILD)/global_route.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
 finish: $(BUILD)/final.odb
-views: $(BUILD)/$(DESIGN).gds $(BUILD)/$(DESIGN).spef
+
+# hand-off views: the kit's corner names for the timing models, and the two modes
+MODEL_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+MODES := func shift
+MODELS := $(foreach corner,$(MODEL_CORNERS),$(BUILD)/$(DESIGN)__$(corner).lib)
+MODE_SDCS := $(foreach mode,$(MODES),$(BUILD)/$(DESIGN)_$(mode).sdc)
+VIEW_REFERENCES := $(foreach corner,$(MODEL_CORNERS),$(BUILD)/reports/views_$(corner).txt)
+views: $(BUILD)/$(DESIGN).gds $(BUILD)/$(DESIGN).spef $(BUILD)/$(DESIGN).lef $(MODELS) $(MODE_SDCS)
 
 # a stamp removed after the makefile was read (make clean views) is written again before its stage runs
 $(STAMPS)/%:
@@ -122,6 +129,53 @@ $(BUILD)/$(DESIGN).gds: $(STAMPS)/gds | $(BUILD)/final.odb $(MACRO_LEFS)
 	  --gds $(PLATFORM)/gds/sky130_fd_sc_hd.gds $(foreach m,$(SRAMS),$(KIT)/sky130_sram_macros/gds/$(m).gds) \
 	  --out $@ > $(BUILD)/logs/gds.log
 
+$(BUILD)/$(DESIGN).lef: $(STAMPS)/abstract | $(BUILD)/final.odb
+	/usr/bin/time -f '%e s' -o $(BUILD)/logs/abstract.time env THREADS=$(THREADS) $(OPENROAD) flow/abstract.tcl > $(BUILD)/logs/abstract.log
+	python3 scripts/abstract_lef.py $(BUILD)/abstract_shapes.lef $@ --tech $(TECH_LEF) >> $(BUILD)/logs/abstract.log
+	rm -f $(BUILD)/abstract_shapes.lef
+
+# one session per corner for the timing models and the view check's references
+define corner_views
+$(BUILD)/$(DESIGN)__$(1).lib: $(STAMPS)/model_$(1) | $(BUILD)/final.odb $(BUILD)/$(DESIGN).spef
+	/usr/bin/time -f '%e s' -o $(BUILD)/logs/timing_model_$(1).time env CORNER=$(1) LIBERTY=$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib \
+	  THREADS=$(THREADS) $(OPENROAD) flow/timing_model.tcl > $(BUILD)/logs/timing_model_$(1).log
+
+$(BUILD)/reports/views_$(1).txt: $(STAMPS)/reference_$(1) | $(BUILD)/final.odb $(BUILD)/$(DESIGN).spef
+	/usr/bin/time -f '%e s' -o $(BUILD)/logs/views_reference_$(1).time env CORNER=$(1) LIBERTY=$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib \
+	  REFERENCE=$$@ THREADS=$(THREADS) $(OPENROAD) scripts/view_reference.tcl > $(BUILD)/logs/views_reference_$(1).log
+
+model_$(1).after := extract
+model_$(1).output := $(BUILD)/$(DESIGN)__$(1).lib
+model_$(1).reads := flow/timing_model.tcl $(SDC) $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib $(SRAM_LIB_SOURCES)
+model_$(1).settings := TOP THREADS OPENROAD_VERSION SRAM_LIB_FILTER
+
+reference_$(1).after := extract
+reference_$(1).output := $(BUILD)/reports/views_$(1).txt
+reference_$(1).reads := scripts/view_reference.tcl $(SDC) $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib $(SRAM_LIB_SOURCES)
+reference_$(1).settings := TOP THREADS OPENROAD_VERSION SRAM_LIB_FILTER
+endef
+$(foreach corner,$(MODEL_CORNERS),$(eval $(call corner_views,$(corner))))
+
+define mode_views
+$(BUILD)/$(DESIGN)_$(1).sdc: $(STAMPS)/sdc_$(1) | $(BUILD)/final.odb
+	/usr/bin/time -f '%e s' -o $(BUILD)/logs/mode_sdc_$(1).time env MODE=$(1) $(OPENROAD) flow/mode_sdc.tcl > $(BUILD)/logs/mode_sdc_$(1).log
+
+sdc_$(1).after := finish
+sdc_$(1).output := $(BUILD)/$(DESIGN)_$(1).sdc
+sdc_$(1).reads := flow/mode_sdc.tcl $(SDC) $(LIB_SLOW) $(SRAM_LIB_SOURCES)
+sdc_$(1).settings := OPENROAD_VERSION SRAM_LIB_FILTER
+endef
+$(foreach mode,$(MODES),$(eval $(call mode_views,$(mode))))
+
+# each view against the database it came from
+check_views: views $(VIEW_REFERENCES) scripts/check_views.py
+	$(PYTHON_EXE) scripts/check_views.py --build $(BUILD) --top $(DESIGN) --tech $(TECH_LEF) --corners $(MODEL_CORNERS) \
+	  > $(BUILD)/reports/views.txt; status=$$?; cat $(BUILD)/reports/views.txt; exit $$status
+
+# the view check's own test: bad copies of the good views must each fail
+views_test: check_views
+	tests/views/run.sh $(BUILD) $(DESIGN) $(TECH_LEF)
+
 # insertion delay and skew at every corner, on the extracted design
 clock_report: $(BUILD)/$(DESIGN).spef flow/clock_report.tcl
 	status=0; for corner in slow typical fast; do \
@@ -153,7 +207,7 @@ xcheck:
 # a failing check of the project's own does not stop the others or the sign-off run; the target fails at the end
 signoff: views
 	status=0; \
-	for check in clock_report rules scan_shift xcheck; do $(MAKE) $$check || { echo "$$check: FAILED"; status=1; }; done; \
+	for check in clock_report rules scan_shift xcheck check_views; do $(MAKE) $$check || { echo "$$check: FAILED"; status=1; }; done; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN) || status=1; \
 	exit $$status
 
@@ -275,7 +329,13 @@ gds.reads := scripts/stream_gds.py $(PLATFORM)/sky130hd.lyt $(TECH_LEF) $(CELL_L
   $(PLATFORM)/gds/sky130_fd_sc_hd.gds $(foreach m,$(SRAMS),$(KIT)/sky130_sram_macros/gds/$(m).gds)
 gds.settings := TOP
 
-STAGES := kit synth scan floorplan global_place stitch place cts global_route route route_extract eco finish extract gds
+abstract.after := finish
+abstract.output := $(BUILD)/$(DESIGN).lef
+abstract.reads := flow/abstract.tcl scripts/abstract_lef.py $(TECH_LEF)
+abstract.settings := THREADS OPENROAD_VERSION
+
+STAGES := kit synth scan floorplan global_place stitch place cts global_route route route_extract eco finish extract gds \
+  abstract $(foreach corner,$(MODEL_CORNERS),model_$(corner) reference_$(corner)) $(foreach mode,$(MODES),sdc_$(mode))
 quote = '$(subst ','\'',$(1))'
 stage_arguments = --stage $(1) $(if $($(1).after),--after $($(1).after)) --output $($(1).output) --read $($(1).reads) \
   $(foreach name,$($(1).settings),--set $(call quote,$(name)=$($(name))))

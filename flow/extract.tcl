@@ -7,4 +7,18 @@ read_db $build/$::env(EXTRACT_DB)
 # the database is not written after this, since extraction drops the router's patches
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
-write_spef $build/$::env(EXTRACT_SPEF)
+set spef $build/$::env(EXTRACT_SPEF)
+write_spef $spef
+
+# header
+# the rules hold a single corner, so the one file serves every timing corner
+set source [open $spef]
+set first [gets $source]
+set body [read $source]
+close $source
+set target [open $spef w]
+puts $target $first
+puts $target "// extracted by OpenRCX with $::env(PLATFORM)/rcx_patterns.rules, model 0, the nominal and only RC corner of the rules"
+puts $target "// the same parasitics stand at the ss, tt and ff corners"
+puts -nonewline $target $body
+close $target

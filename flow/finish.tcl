@@ -11,6 +11,3 @@ write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v
 write_verilog -include_pwr_gnd $build/final_power.v
-
-# abstract view for the chip above
-write_abstract_lef -bloat_occupied_layers $build/$::env(TOP).lef

@@ -110,11 +110,12 @@ sky130 SRAM macros under `$PDK_ROOT`. `build/` holds everything that is made.
 | `make ci` | the test command: bench, coverage, mutants, flow through global placement, early sign-off, floorplan check, the rule report's own test |
 | `make place` | synthesis, scan replacement, floorplan, global placement, scan stitching and detailed placement |
 | `make cts` / `make global_route` / `make route` / `make finish` | clock tree with hold repair in both modes; global routing; antenna repair and detailed routing; fill and the final database |
-| `make views` | GDS, LEF abstract, netlist and SPEF |
-| `make eco` | setup, hold and slew repair on the routed extraction with the changed nets routed again (tried, not yet in the chain to `make finish`) |
+| `make views` | the hand-off views: GDS with the SRAMs, LEF abstract with the reserved met4 tracks open, Liberty models at ss, tt and ff, the netlists, SPEF and an SDC per mode |
+| `make check_views` / `make views_test` | each view against the database it came from; the check's own test on bad copies of the views |
+| `make eco` | setup, hold and slew repair on the routed extraction with the changed nets routed again; `make finish` builds on it |
 | `make clock_report` | insertion delay and skew over every sink at each corner, on the extracted design |
 | `make rules` / `make scan_shift` / `make xcheck` | the rule report on the routed design; the scan shift simulation; the four-state simulation |
-| `make signoff` | everything to GDS, the clock report, rule report, scan shift and four-state simulations, then `signoff run` in full |
+| `make signoff` | everything to GDS and the hand-off views, the clock report, rule report, scan shift and four-state simulations, the view check, then `signoff run` in full |
 | `make check` | the floorplan and scan check on the placed database |
 | `make adopt_stamps` | takes on a build folder made before the stage stamps, for use only when it was built from exactly the present inputs and settings |
 | `python3 tests/gen_cases.py` | regenerates the bench's cases from the reference model |
