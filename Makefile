@@ -42,7 +42,7 @@ endif
 # the stage whose database finish.tcl reads
 FINISH_FROM := eco
 
-.PHONY: all synth scan floorplan global_place stitch place cts global_route route eco finish views check_views views_test clock_report rules rules_test scan_shift xcheck signoff congestion check early ci kit adopt_stamps clean
+.PHONY: all synth scan floorplan global_place stitch place cts global_route route eco finish views check_views views_test clock_report rules rules_test scan_shift xcheck nco_loop signoff congestion check early ci kit adopt_stamps clean
 all: views check
 
 synth: $(BUILD)/synth.v
@@ -202,12 +202,16 @@ scan_shift: $(BUILD)/final.odb scripts/scan_shift.py $(MACRO_LIBS)
 xcheck:
 	scripts/xcheck.sh
 
+# carrier loop jitter and static phase error of the rtl against the model, at the reset and the narrow gains
+nco_loop:
+	python3 scripts/nco_loop.py --work $(BUILD)/nco_loop
+
 # everything to GDS, the project's own checks, then the sign-off command in full
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
 # a failing check of the project's own does not stop the others or the sign-off run; the target fails at the end
 signoff: views
 	status=0; \
-	for check in clock_report rules scan_shift xcheck check_views; do $(MAKE) $$check || { echo "$$check: FAILED"; status=1; }; done; \
+	for check in clock_report rules scan_shift xcheck nco_loop check_views; do $(MAKE) $$check || { echo "$$check: FAILED"; status=1; }; done; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN) || status=1; \
 	exit $$status
 

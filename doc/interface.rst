@@ -355,6 +355,30 @@ that cycle. ``STATUS.SEG_LOCK`` is the locked flag of the last symbol record.
 freezes while it is set. ``SNAP_BLOCK0`` and ``SNAP_BLOCK1`` load when a drain
 into the slot starts, together with the clearing of its complete bit.
 
+Loop gains. ``NCO_GAIN`` resets to KP 2, KI 3, which acquires the carrier
+(within about 1,600 symbols at a 2 kHz offset in the model). After that,
+software can narrow the loop by writing 0x0504 (KP 4, KI 5). The phase error
+of the derotated symbols then measures as follows, for a 2 kHz carrier offset
+at an SNR of 35 dB on a clean channel, over 26,000 symbols at the reset gains
+and 40,000 symbols after the change (Dubhe-VMA specification, Loop jitter and
+static phase error, which gives the full conditions and the bounds):
+
+.. list-table::
+   :header-rows: 1
+
+   * - NCO_GAIN
+     - jitter (degrees rms)
+     - static error (degrees)
+   * - 0x0302 (reset)
+     - 3.48
+     - -2.27
+   * - 0x0504
+     - 0.96
+     - +2.77
+
+A larger KI adds to the static error, because the integral term rounds
+down (+6.32 degrees at 0x0604).
+
 Transfers
 ---------
 

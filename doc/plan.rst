@@ -163,11 +163,53 @@ the loop disabled (``CONTROL.NCO_LOOP`` = 0), ``u`` is taken as 0, so the
 phase advances by the held frequency. ``NCO_KP`` and ``NCO_KI`` are 4-bit
 shifts from the NCO_GAIN register, reset to 2 and 3.
 With these gains the model locks to a carrier offset of up to 2 kHz within
-about 1,600 symbols (90th percentile over random start phases) and the
-phase jitters by about 4.9 degrees rms in steady state. Software can narrow
-the loop after lock (KP 4, KI 5 gave 1.3 degrees rms). The integral term
-rounds down, which offsets the steady-state phase by about
-(2^KI - 1)/2 LSB of u; at KI above 5 this exceeds 6 degrees.
+about 1,600 symbols (90th percentile over random start phases). Software
+can narrow the loop after lock with KP 4 and KI 5 (NCO_GAIN = 0x0504).
+
+Loop jitter and static phase error
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The phase error of symbol n is the carrier phase of the input less
+``2 pi phi / 2^16``, the phase that the derotator applies. Its mean over a
+window is the static error and its rms deviation from that mean is the
+jitter. The figures below hold for a clean channel (unit gain, no filter or
+echo) with a carrier offset of 2 kHz (1.8587e-4 cycles per symbol at
+10.76 Msym/s), a start phase of 130 degrees and noise at an SNR of 35 dB
+(data power of 21 level^2 over the noise power of each component). The
+stimulus is 80,000 symbols of data segments from seed 11. The loop runs at
+the reset gains from symbol 0 and at KP 4, KI 5 from symbol 30,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gains
+     - symbols
+     - jitter (degrees rms)
+     - static error (degrees)
+     - bound
+   * - KP 2, KI 3 (reset)
+     - 4,000 to 29,999
+     - 3.48
+     - -2.27
+     - jitter at most 4.0, static error -2.8 to -1.8
+   * - KP 4, KI 5
+     - 40,000 to 79,999
+     - 0.96
+     - +2.77
+     - jitter at most 1.2, static error +2.3 to +3.2
+
+The RTL (``vma_nco`` with ``vma_derotator``) and the model give the same
+``phi`` and ``freq`` for every symbol, so their figures are equal.
+``make nco_loop`` repeats the measurement and fails when a figure leaves its
+bound or the RTL and the model differ in any symbol.
+
+A positive error means that the NCO lags the carrier. The integral term
+rounds down, so in steady state the mean of ``u`` is about (2^KI - 1)/2 LSB
+rather than 0. Against the pilot's 263.5 LSB in ``u`` (1.25 levels of
+128 LSB, times K) this alone gives +0.76 degrees at KI 3 and +3.37 degrees
+at KI 5. The rest of the static error, about -3.0 degrees at the reset
+gains and -0.6 degrees at KP 4, KI 5, grows with the loop bandwidth. Its
+cause has not been traced. At KP 4, KI 6 the static error is +6.32 degrees.
 
 The derotator
 -------------
@@ -792,6 +834,13 @@ Resets. ``rst_n`` (core) and ``presetn`` (APB) assert asynchronously and
 release through a two-flop synchronizer in their own domain. Each must be
 held for at least 8 ``pclk`` cycles (160 ns), which covers the other side's
 synchronizer, the handshake returning to idle and the core's longest answer.
+Registers on gated clocks (the equalizer's taps and its sample and decision
+segments) see no clock edge during reset, because their gate enables are
+held low, and are cleared by the asynchronous clear alone. In a two-state
+RTL simulation that clear acts only on a falling edge of the synchronized
+reset, which a reset held low from time 0 does not give. The testbench
+therefore keeps both resets released for the first three ``pclk`` cycles
+and then applies one reset of the minimum length to both domains.
 
 * ``rst_n`` alone resets the whole core: taps, NCO, trackers, fit engine,
   capture, registers (to their reset values) and symbol numbering. Input

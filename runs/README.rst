@@ -94,3 +94,12 @@ Runs
      - 0
      - 1,623 DRC markers; 11,628 router violations
      - die 6.028 mm2, 50.93% utilization placed
+   * - `power-up reset <2026-12-23-power-up-reset.rst>`_
+     - a2aa170 RTL and netlists of the frozen RTL pass
+     - bench and gate simulation with one power-up reset
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not read

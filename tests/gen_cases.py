@@ -305,13 +305,11 @@ def stream(rng, segments, start, channel, overrides=None, first_field=0):
 
 
 def initial_reset(case):
-    case.assert_reset(CORE | APB, 200_000)
-    case.wait_resets()
-    case.idle(8)
-
-    # registers on gated clocks take their reset only from a falling edge of the synchronized reset, which the first
-    # reset may not give in simulation when the synchronizer starts at 0
-    case.assert_reset(CORE)
+    # keep both resets released for three pclk cycles first, so that each synchronizer holds ones and the one reset
+    # gives a falling edge on its output. Registers on gated clocks see no clock in reset, and in a two-state RTL
+    # simulation they keep their start value when the synchronized reset is low from time 0.
+    case.pclk(3)
+    case.assert_reset(CORE | APB)
     case.wait_resets()
     case.idle(8)
 

@@ -91,11 +91,10 @@ Open (signoff/pending lists each sign-off miss):
 - The four-state simulation takes about 15 minutes and Icarus runs no
   concurrent assertion in it; it is not part of CI. It fails as it should
   with one or neither reset applied.
-- The NCO loop at its reset gains jitters by about 4.9 degrees rms in the
-  model, and its integral term rounds down (doc/plan.rst, The NCO).
-- The equalizer's tap registers are on gated clocks with an asynchronous
-  reset. In RTL simulation they reset only on a falling edge of the
-  synchronized reset, so the bench applies the power-up reset twice.
+- The NCO loop's static phase error is -2.27 degrees at the reset gains and
+  +2.77 degrees at KP 4, KI 5 (jitter 3.48 and 0.96 degrees rms, equal in
+  the RTL and the model). The integral term rounds down, which accounts for
+  +0.76 and +3.37 degrees of it. The cause of the rest is not traced.
 - The review's R3 case at 140 feedback taps is covered only by a development
   bench that is not kept; the sign-off bench cannot override parameters.
 
@@ -115,7 +114,8 @@ sky130 SRAM macros under `$PDK_ROOT`. `build/` holds everything that is made.
 | `make eco` | setup, hold and slew repair on the routed extraction with the changed nets routed again; `make finish` builds on it |
 | `make clock_report` | insertion delay and skew over every sink at each corner, on the extracted design |
 | `make rules` / `make scan_shift` / `make xcheck` | the rule report on the routed design; the scan shift simulation; the four-state simulation |
-| `make signoff` | everything to GDS and the hand-off views, the clock report, rule report, scan shift and four-state simulations, the view check, then `signoff run` in full |
+| `make nco_loop` | the carrier loop's jitter and static phase error in RTL simulation and in the model, against their bounds |
+| `make signoff` | everything to GDS and the hand-off views, the clock report, rule report, scan shift, four-state and carrier loop simulations, the view check, then `signoff run` in full |
 | `make check` | the floorplan and scan check on the placed database |
 | `make adopt_stamps` | takes on a build folder made before the stage stamps, for use only when it was built from exactly the present inputs and settings |
 | `python3 tests/gen_cases.py` | regenerates the bench's cases from the reference model |
