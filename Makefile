@@ -42,7 +42,7 @@ endif
 # the stage whose database finish.tcl reads
 FINISH_FROM := eco
 
-.PHONY: all synth scan floorplan global_place stitch place cts global_route route eco finish views check_views views_test clock_report rules rules_test scan_shift xcheck nco_loop signoff congestion check early ci kit adopt_stamps clean
+.PHONY: all synth scan floorplan global_place stitch place cts global_route route eco finish views check_views views_test clock_report rules rules_test taps proofs scan_shift xcheck nco_loop signoff congestion check early ci kit adopt_stamps clean
 all: views check
 
 synth: $(BUILD)/synth.v
@@ -192,6 +192,14 @@ rules: $(BUILD)/final.odb scripts/rule_report.py
 rules_test:
 	tests/rule_report/run.sh
 
+# the bench at 84, 126 and 140 feedback taps, each build with the top's DFE_TAPS set
+taps:
+	tests/taps/run.sh
+
+# the capture read-address mutant against the capture unit, bounded from reset
+proofs:
+	tests/proofs/run.sh
+
 # scan shift through every chain of the final netlist
 scan_shift: $(BUILD)/final.odb scripts/scan_shift.py $(MACRO_LIBS)
 	python3 scripts/scan_shift.py --netlist $(BUILD)/final.v --chains $(BUILD)/reports/scan_chains.txt \
@@ -235,14 +243,17 @@ adopt_stamps:
 	@python3 scripts/stamp.py $(STAMP_OPTIONS) --adopt $(STAMP_STAGES)
 
 # the landing check: bench, coverage and mutants on the RTL, the flow through global placement, the floorplan
-# check, the early sign-off on the placed database and the rule report's own test
+# check, the early sign-off on the placed database, the rule report's own test, the bench at three tap counts
+# and the mutant proof
 ci: kit
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/ci/function
 	$(MAKE) $(BUILD)/global_place.odb
 	python3 scripts/check_floorplan.py --build $(BUILD) --def $(BUILD)/global_place.def
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD)/global_place.odb --out build/ci/early
 	tests/rule_report/run.sh
-	@echo "ci: 5 passed, 0 failed"
+	tests/taps/run.sh
+	tests/proofs/run.sh
+	@echo "ci: 7 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)

@@ -48,8 +48,9 @@ First review
      - serious
      - Segments are 9 entries deep: 30 samples and ``DFE_TAPS``\ +2 decisions.
      - bench run ``case=echo`` with every snapshot word compared with the
-       model, passing at 84 taps; an equalizer unit bench at 84, 126 and 140
-       taps passed during development but is not kept in the repository
+       model, passing at 84 taps; ``make taps`` (in CI) builds the bench at
+       84, 126 and 140 taps, with echoes on the last feedback tap, passing,
+       and failing at every size when the last tap is kept from adapting
    * - R4
      - Tap 1 of symbol n is visited 14 cycles after sample n-1 arrives while
        decision n-1 is registered at cycle 12, so one cycle is spare, not

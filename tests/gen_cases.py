@@ -103,12 +103,13 @@ def fit_word(fit):
 # the model steps along with the script, so that each expectation holds where the bench checks it
 class Case:
 
-    def __init__(self, name, seed, watchdog_us, workload=False):
+    def __init__(self, name, seed, watchdog_us, workload=False, dfe_taps=DFE_TAPS):
         self.name = name
         self.rng = random.Random(seed)
         self.watchdog_us = watchdog_us
         self.workload = workload
-        self.model = Dubhe(dfe_taps=DFE_TAPS)
+        self.dfe_taps = dfe_taps
+        self.model = Dubhe(dfe_taps=dfe_taps)
         self.script = []
         self.symbols = []
         self.records = []
@@ -233,7 +234,7 @@ class Case:
 
     def read_snapshots(self):
         for slot in range(2):
-            for index in range(SNAP_USED):
+            for index in range(28 + self.dfe_taps):
                 address = SNAP_BASE + 4 * (256 * slot + index)
                 if self.model.read(address)[0] is not None:
                     self.read(address)
@@ -788,6 +789,26 @@ def reset(case):
         case.read_registers()
 
 
+def taps(case):
+    # echoes on feedback tap 1, the first tap of the last lane and the last tap, at one symbol every 7 cycles and then
+    # at random spacing; the bench is built with DFE_TAPS set to the case's size
+    last = case.dfe_taps
+    echoes = ((1, 0.05), (last - 6, -0.03 + 0.01j), (last, 0.04))
+    channel = transmitter_channel(echoes=echoes, carrier=0.8e-5, noise=0.04)
+    samples, _ = stream(case.rng, ["data"] * 3, 300, channel)
+    steady = 5 * BLOCK
+    samples = samples[:steady + 300]
+
+    initial_reset(case)
+    case.read(DFE_TAPS_REGISTER)
+    case.write(MU, 0x0D06)
+    case.send(samples[:steady])
+    case.send(samples[steady:], gaps_between(case.rng, len(samples) - steady, 7, 20))
+    case.quiet()
+    case.read_registers()
+    case.read_snapshots()
+
+
 CASE_LIST = {
     "workload": (workload, 1, 4000, True),
     "spacing": (spacing, 2, 3000, False),
@@ -797,6 +818,9 @@ CASE_LIST = {
     "reset": (reset, 6, 4000, False),
     "reset_other": (reset, 7, 4000, False),
     "saturation": (saturation, 8, 3000, False),
+    "taps84": (taps, 9, 2000, False, 84),
+    "taps126": (taps, 10, 2000, False, 126),
+    "taps140": (taps, 11, 2000, False, 140),
 }
 
 
@@ -805,8 +829,8 @@ def main():
     parser.add_argument("cases", nargs="*", help="cases to write (default: all)")
     names = parser.parse_args().cases or list(CASE_LIST)
     for name in names:
-        function, seed, watchdog_us, is_workload = CASE_LIST[name]
-        case = Case(name, seed, watchdog_us, is_workload)
+        function, seed, watchdog_us, is_workload, *size = CASE_LIST[name]
+        case = Case(name, seed, watchdog_us, is_workload, *size)
         function(case)
         case.save()
 

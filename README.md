@@ -81,13 +81,18 @@ Open (signoff/pending lists each sign-off miss):
 - Size: 97,193 synthesized cells against a plan of about 40,000 (the
   feedforward lanes, the fit engine and the derotator;
   runs/2026-12-22-first-synthesis.rst).
-- Three mutant survivors of the seed-1 draw have no catching test. The
-  capture read-address one loads the same address a cycle early (only idle
-  SRAM pins change); the bridge write-data one changes the held word only
-  after the core has taken it, a margin of 2.5 ns at the 80 and 50 MHz
-  clocks; the fit divider digit one needs a run of eight +1 digits, which
-  0 of about 480,000 sampled quotients reached. The first two rest on
-  reasoning, the third on sampling; none is proved.
+- Of the three mutant survivors of the seed-1 draw, the capture read-address
+  one changes no output and no memory port within 24 cycles of reset:
+  `make proofs` compares the capture unit and its mutant behind the register
+  file with the bridge's requests left free. The proof is bounded, and an
+  unbounded induction returned unknown. The
+  bridge write-data one changes the held word only after the core has taken
+  it, a margin of 2.5 ns at the 80 and 50 MHz clocks, and has neither a
+  test nor a proof. The fit divider digit one needs a run of +1 digits to the
+  last one, which the divider reaches only from a carry-save residual whose
+  lower words carry into the estimate. No block built for it (about 10,000
+  with a compression just below a multiple of 256) gave such a residual, so
+  it has no catching test either.
 - The four-state simulation takes about 15 minutes and Icarus runs no
   concurrent assertion in it; it is not part of CI. It fails as it should
   with one or neither reset applied.
@@ -95,8 +100,6 @@ Open (signoff/pending lists each sign-off miss):
   +2.77 degrees at KP 4, KI 5 (jitter 3.48 and 0.96 degrees rms, equal in
   the RTL and the model). The integral term rounds down, which accounts for
   +0.76 and +3.37 degrees of it. The cause of the rest is not traced.
-- The review's R3 case at 140 feedback taps is covered only by a development
-  bench that is not kept; the sign-off bench cannot override parameters.
 
 ## Building and testing
 
@@ -106,7 +109,9 @@ sky130 SRAM macros under `$PDK_ROOT`. `build/` holds everything that is made.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage, mutants, flow through global placement, early sign-off, floorplan check, the rule report's own test |
+| `make ci` | the test command: bench, coverage, mutants, flow through global placement, early sign-off, floorplan check, the rule report's own test, the bench at three tap counts, the mutant proof |
+| `make taps` | the bench built at 84, 126 and 140 feedback taps, each on its own case (about 35 s a size) |
+| `make proofs` | the bounded proof that the capture read-address mutant changes no memory port or output |
 | `make place` | synthesis, scan replacement, floorplan, global placement, scan stitching and detailed placement |
 | `make cts` / `make global_route` / `make route` / `make finish` | clock tree with hold repair in both modes; global routing; antenna repair and detailed routing; fill and the final database |
 | `make views` | the hand-off views: GDS with the SRAMs, LEF abstract with the reserved met4 tracks open, Liberty models at ss, tt and ff, the netlists, SPEF and an SDC per mode |
