@@ -934,8 +934,11 @@ place that puts the fewest used met4 pins within spacing of a reserved track.
 
 Routing uses met1 to met4. Every fourth met4 track from x = 0.46 um is
 reserved for chip routes and blocked 0.3 um wide over the die height, except
-at the macros' own met4 pin shapes, which keep an opening and are reached
-from met3 inside the shape. The supply grid is met1 rails with vertical met4
+at a used macro met4 pin on or within spacing of such a track, where the
+opening runs 1.2 um past the pin's ends. The detailed router leaves such a
+pin by a short met4 wire and a via3 just outside the macro, so these stubs
+are block wire on a reserved track and the rule report counts them. The
+supply grid is met1 rails with vertical met4
 straps, 1.6 um wide at a 29.44 um pitch for each net, centred between
 reserved tracks. The SRAM rings join the straps on met3 at the macro edges.
 Each joint drops onto its strap through rows of four via3 cuts. Where a rail
@@ -944,6 +947,15 @@ of the rail's own via3 row, so that no joint cut comes within via3 spacing
 of a rail cut.
 Every combinational cell with five or more inputs has one site of padding on
 each side.
+
+Clock nets above the last buffer-to-flop level route on met3 and met4. The
+rule report allows met1 and met2 on such a trunk net only as pin access:
+the touching met1 and met2 shapes of the net are grouped, and a group counts
+as pin access when its bounding box is at most 3.0 um long and lies within
+1.5 um of a pin shape of the net, since the router drops from met3 to a li1
+pin through a via stack whose met1 and met2 landings can sit up to about
+three met2 tracks from the pin. Every other met1 or met2 shape of a trunk
+net is counted.
 
 Size
 ----

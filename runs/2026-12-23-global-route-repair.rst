@@ -286,6 +286,49 @@ with the worst recovery slack at +4.79 ns. Global routes of that tree read
 an earlier stage that sees the routed wire's load leaves much less to
 repair after global routing.
 
+One repair window on the new placement
+--------------------------------------
+
+The form kept in runs/trials/wire_rc/flow.patch has one window only (slew
+and capacitance, setup, then hold in both modes, legalisation, close). It
+was run from global placement on, 8 threads, on the frozen RTL with the flow
+of e2c8f97 and the patch, and with the stock tree (its clock tree stage read
+-0.461 ns, TNS -2.603 ns, as above). The global-route stage took 1,176 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - global-route stage
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - slew / cap misses
+     - overflow
+   * - flow of e2c8f97 (no repair, old RC)
+     - -1.866
+     - -1,919.5
+     - +0.048
+     - not counted
+     - 0
+   * - patch, before repair
+     - -0.527
+     - -43.8
+     - +0.050
+     - not counted
+     - 0
+   * - patch, after the window
+     - -0.588
+     - -17.1
+     - +0.045
+     - 39 / 7
+     - 0
+
+The resizer ended at -0.413 ns with 13 endpoints left (``RSZ-0062``), on
+``u_fit_engine.u_phase_divider``, and the close read -0.588 ns. The slew
+misses that remain are mostly on the tap snapshot's address and data pins
+(1.73 ns on ``u_capture.u_snap.u_macro/addr0[7]``). Nothing after global
+routing was run on this database.
+
 Not run
 -------
 

@@ -15,6 +15,8 @@ STARTING_UTILIZATION = 0.46
 HALO_UM = 5.44
 RESERVED_OFFSET_UM = 0.46
 RESERVED_PITCH_UM = 3.68
+# a reserved track opens over a macro met4 pin and 1.2 um past its ends, room for the router's via3 outside
+PIN_OPENING_UM = 1.2
 ROUTING_LAYERS = ["met1", "met2", "met3", "met4"]
 TAP = "sky130_fd_sc_hd__tapvpwrvgnd_1"
 SCAN_FLOP = re.compile(r"sky130_fd_sc_hd__sdf")
@@ -319,15 +321,15 @@ def main():
             position = max(position, north)
     allowed = []
     for track, south, north in uncovered:
-        if not any(abs(track - t) < 0.001 and s - 1.0 < south and north < n + 1.0 for _, _, t, s, n in own):
+        if not any(abs(track - t) < 0.001 and s - PIN_OPENING_UM - 0.001 < south and north < n + PIN_OPENING_UM + 0.001 for _, _, t, s, n in own):
             allowed.append(f"{track:.2f} {south:.2f}-{north:.2f}")
     check(not allowed, f"{len(tracks)} reserved met4 tracks blocked over the die height but at macro pin shapes "
                        f"({len(allowed)} open spans: {' '.join(allowed[:5])})")
     closed = [f"{w}/{p}" for w, p, t, s, n in near
-              if not any(abs(track - t) < 0.001 and s - 1.0 < south and north < n + 1.0
+              if not any(abs(track - t) < 0.001 and s - PIN_OPENING_UM - 0.001 < south and north < n + PIN_OPENING_UM + 0.001
                          for track, south, north in uncovered)]
     check(not closed, f"every used macro met4 pin near a reserved track keeps its own opening ({len(closed)} closed)")
-    print(f"      used macro met4 pins on or within spacing of a reserved track, each reached from met3: {len(near)}")
+    print(f"      used macro met4 pins on or within spacing of a reserved track, each with its own opening: {len(near)}")
     for wrapper, pin, track, south, north in near:
         print(f"      {wrapper}/{pin} track {track:.2f} um")
 
