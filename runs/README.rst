@@ -103,3 +103,30 @@ Runs
      - not run
      - not run
      - not read
+   * - `converged route <2026-12-23-converged-route.rst>`_
+     - a2aa170 RTL, flow of e2c8f97
+     - detailed routing to the router's end; ECO stopped (DPL-0036); sign-off routing, antenna, slack, clocks and electrical on the routed database
+     - -1.866 (global routes, ss)
+     - -1,919.5 (global routes)
+     - +0.048 (global routes, ff)
+     - 0
+     - drc not run; 256 router violations, 110 sign-off routing violations and 10 shorts
+     - 236,329 decap cells added (2.69 mm2)
+   * - `global-route repair <2026-12-23-global-route-repair.rst>`_ (trial)
+     - a2aa170 RTL, flow of e2c8f97 with runs/trials/wire_rc/flow.patch
+     - global routing with one repair window
+     - -0.588 (global routes, ss)
+     - -17.1 (global routes)
+     - +0.045 (global routes, ff)
+     - 0
+     - not run
+     - 53% utilization after repair
+   * - `designed clock tree <2026-12-23-clock-tree-trial.rst>`_ (trial)
+     - a2aa170 RTL, flow of d10d5c2 with runs/trials/clock_tree
+     - clock tree (first round also global routing)
+     - -0.117 (after the tree, second round)
+     - -0.192
+     - +0.048
+     - 0 (first round)
+     - not run
+     - not read

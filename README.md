@@ -18,12 +18,27 @@ doc/interface.rst and the design review is doc/design_review.rst.
 ## Status
 
 Not signed off. The RTL is frozen (doc/plan.rst, RTL freeze) at commit
-a2aa170. The full pass on the frozen RTL (runs/2026-12-23-frozen-rtl-pass.rst)
-ran every stage from synthesis to GDS with the flow of commit e4fa031, and
-`signoff run -j 8 --record` then ran every check in both modes on its
-database (record row in runs/signoff.csv): SIGNOFF OPEN, 21 checks passed and rtl, routing, antenna, drc, lvs, slack, clocks and electrical open. Its misses are in
-signoff/pending. Figures below come from that pass unless a row says
-otherwise.
+a2aa170. Two full passes stand on it:
+
+- The frozen-RTL pass (runs/2026-12-23-frozen-rtl-pass.rst, flow of
+  e4fa031) ran every stage to GDS, and `signoff run -j 8 --record` then ran
+  every check in both modes on its database (record row in
+  runs/signoff.csv): SIGNOFF OPEN, 21 checks passed and rtl, routing,
+  antenna, drc, lvs, slack, clocks and electrical open.
+- The converged-route pass (runs/2026-12-23-converged-route.rst, flow of
+  e2c8f97) routes to the router's own end with decap cells in place, the
+  SRAM ring joints redrawn and wider reserved-track openings at the SRAM
+  pins. Its first routing round ended at 128 router violations where the
+  frozen-RTL pass was stopped at 11,628, all of them on met3 and met4 at the
+  SRAMs' south edges. After the antenna round (202 diodes) the second round ended at 256.
+  On that routed database, before any ECO, sign-off found 110 routing rule
+  violations and 10 shorts (all at the SRAM edges), 9 antenna nets, setup
+  -1.550 ns at ss (1,883 endpoints), hold +0.043 ns, 2,174 slew pins at ss and
+  clock-pin slew 325.94 ps at tt. Its ECO stage stopped in legalisation
+  (DPL-0036), since the decap cells fill the rows.
+
+Figures below come from the frozen-RTL pass unless a row names another run.
+The misses are in signoff/pending.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -35,12 +50,16 @@ otherwise.
 | size | about 40,000 placed cells | 97,193 synthesized cells; 110,088 placed standard cells besides fill, taps and 6,856 diodes | frozen-RTL pass |
 | outline | 2:1, 46% starting utilization | die 3472.08 x 1736.04 um (6,027,670 um2), core 3450.00 x 1713.60 um, 46.01% | frozen-RTL pass |
 | clock insertion, skew | 3.5 ns, 0.6 ns | clk at ss 4.682 ns (fail) and 0.597 ns; typical 2.723 and 0.366, fast 1.890 and 0.266 (pass); pclk under 1 ns everywhere | `make clock_report`, frozen-RTL pass |
+| clock insertion, skew (designed tree, trial) | 3.5 ns, 0.6 ns | clk at ss 3.125 ns and 0.362 ns, tt 1.822 and 0.215, ff 1.252 and 0.161 on global routes; not in the flow | runs/2026-12-23-clock-tree-trial.rst |
 | clock-pin slew | 150 ps at tt | 336.83 ps, 10,488 of 12,257 pins (fail, sign-off clocks) | frozen-RTL pass |
 | slew, capacitance | Liberty and 0.75 ns | 2,313 pins over the slew limit at ss, 13 over capacitance (fail, sign-off electrical) | frozen-RTL pass |
 | global route | no overflow | 0 | frozen-RTL pass |
-| detailed route, DRC | no violation | 11,628 router violations after two bounded rounds; 1,623 markers in 12 rules of the kit's deck (fail) | frozen-RTL pass |
+| global-route timing | within about 0.2 ns of the routed design | -1.866 ns (TNS -1,919.5) with no repair; -0.588 ns (TNS -17.1, hold +0.045) with the RC fitted to the extraction and one repair window, trial | converged-route pass; runs/2026-12-23-global-route-repair.rst |
+| detailed route | no violation | 256 router violations after both rounds run to the router's end (128 after the first), all on met3 and met4 at the SRAM edges; sign-off routing 110 rule violations and 10 shorts (fail) | converged-route pass |
+| DRC | no violation | 1,623 markers in 12 rules of the kit's deck (fail), 460 of them via3.1_b and via3.2 at the ring joints; the redrawn joints leave none of those on the floorplan layout (metal and via rules of the deck only) | frozen-RTL pass; floorplan of e2c8f97 |
 | LVS | clean | every cell and port compared, no opens, 355 shorts (fail) | frozen-RTL pass |
-| antennas | none | 8 nets (fail) | frozen-RTL pass |
+| antennas | none | 9 nets, worst 531.45 against 400 (fail, sign-off antenna) | converged-route pass |
+| decap | in the whitespace before routing | 236,329 cells, 8.81 nF at tt (7.88 nF at ss) | converged-route pass, scripts/decap_capacitance.py |
 | static IR drop | 3% per rail | 0.319% on VPWR, 0.307% on VGND (pass) | frozen-RTL pass, sign-off ir |
 | rule report (clock trunks, padding, reserved tracks) | zero | 12,334 trunk shapes on met1/met2, 14 padding misses, 149 reserved-track shapes (fail); its test passes | `make rules`, frozen-RTL pass |
 | scan chains | 16 on clk, 1 on pclk | SCAN SHIFT PASS, 17 chains, 12,257 flops, on the routed netlist | `make scan_shift`, frozen-RTL pass |
@@ -54,30 +73,37 @@ bars, constraints for both modes, floorplan, power grid, placement with no
 electrical miss, scan stitching and the shift simulation on the routed
 netlist, clock gate cloning, clock tree, global routing without overflow,
 fill, GDS with the macros in place, LEF, SPEF, the project's clock report,
-rule report and four-state simulation, `make signoff`, and a complete
-sign-off run.
+rule report and four-state simulation, `make signoff`, a complete
+sign-off run, stage stamps on the content of each stage's inputs, decap
+cells ahead of routing, detailed routing to the router's end, the hand-off
+views with their check (`make views`, `make check_views`), the integration
+manual (doc/integration.rst), the bench at 84, 126 and 140 feedback taps,
+the carrier loop's jitter and static phase error (`make nco_loop`), and one
+power-up reset in the bench.
 
 Open (signoff/pending lists each sign-off miss):
-- Detailed routing: two rounds of four passes leave 11,628 violations
-  (7,022 shorts, many to the ground rails on met1); the rtl check's
-  differences and the LVS shorts are consistent with them, but that was not
-  traced. In the ECO trial the router, run on, went from 13,572 to 252
-  violations in eleven passes before it stopped in pin access at an SRAM;
-  see the record.
-- Timing: the ECO stage (flow/eco.tcl: repair on the routed extraction,
-  changed nets routed again) has run as a trial only and is not in the
-  chain to the final database.
-- Clock: insertion 4.682 ns at ss (limit 3.5) from a tree of about ten
-  stages, built as in the first full pass, and
-  clock-pin slew 336.83 ps at tt (limit 150). A tree of six stages built
-  by script, tried on the first pass's placement, met both on placement
-  estimates (3.205 ns, worst pin 145 ps) but not after
-  global routing (3.989 ns, 1.265 ns of skew), so it is not in the flow.
-- The detailed router puts clock trunk wire on met1 and met2, met4 wire
-  beside reserved tracks at the north macros' pins, and the last antenna
-  round's diodes against padded cells.
-- The SRAM supply ring's via3 joints beside the north macros break via3.1_b
-  and via3.2 in the kit's deck (cause not traced).
+- Detailed routing: 256 router violations are left at the SRAMs' south-edge pins
+  (met3 spacing to the macro's own met3 under its met4 pins, met4 spacing and
+  shorts with the macros' supply met4). The ECO stage stopped in
+  legalisation (DPL-0036) because the decap cells fill the rows, so the
+  final database is not built by make at present.
+- Timing: the ECO stage is in the chain from routing to the final
+  database, but the converged-route pass had not ended its ECO when these
+  figures were taken, and nothing repairs timing between the clock tree
+  and detailed routing in the flow (global routes -1.866 ns). The RC fitted
+  to the routed extraction, with one repair window after global routing,
+  read -0.588 ns on global routes in a trial, not yet routed
+  (runs/2026-12-23-global-route-repair.rst).
+- Clock: the flow's tree is still the stock builder's (4.682 ns at ss in
+  the frozen-RTL pass, clock-pin slew 336.83 ps at tt). A designed
+  six-stage tree met 3.125 ns and 0.362 ns of skew at ss on global routes,
+  and its second round meets setup after the tree, but its global route of
+  the second round did not finish and it has not been routed
+  (runs/2026-12-23-clock-tree-trial.rst).
+- DRC, LVS and the rtl check have not run on the converged-route pass.
+- The rule report's reserved-track count: the router reaches an SRAM met4
+  pin on a reserved track by a met4 stub out of the pin, now legal inside
+  a 1.2 um opening, but still block wire on the track.
 - Size: 97,193 synthesized cells against a plan of about 40,000 (the
   feedforward lanes, the fit engine and the derotator;
   runs/2026-12-22-first-synthesis.rst).
