@@ -285,12 +285,12 @@ scan.settings := TOP THREADS $(SETUP_SETTINGS)
 
 floorplan.after := scan
 floorplan.output := $(BUILD)/floorplan.odb
-floorplan.reads := flow/floorplan.tcl $(SETUP_READS)
+floorplan.reads := flow/floorplan.tcl flow/parasitics.tcl flow/pins.tcl $(SETUP_READS)
 floorplan.settings := THREADS $(SETUP_SETTINGS)
 
 global_place.after := floorplan
 global_place.output := $(BUILD)/global_place.odb
-global_place.reads := flow/global_place.tcl $(SDC) $(SETUP_READS)
+global_place.reads := flow/global_place.tcl flow/parasitics.tcl flow/padding.tcl flow/dont_use.tcl flow/keepouts.tcl flow/pins.tcl $(SDC) $(SETUP_READS)
 global_place.settings := PLACE_THREADS SIGNOFF_MODE $(SETUP_SETTINGS)
 
 stitch.after := global_place
@@ -300,22 +300,22 @@ stitch.settings := THREADS $(SETUP_SETTINGS)
 
 place.after := stitch
 place.output := $(BUILD)/place.odb
-place.reads := flow/place.tcl $(SDC) $(SETUP_READS)
+place.reads := flow/place.tcl flow/parasitics.tcl flow/padding.tcl flow/dont_use.tcl flow/reset_tree.tcl $(SDC) $(SETUP_READS)
 place.settings := PLACE_THREADS SIGNOFF_MODE $(SETUP_SETTINGS)
 
 cts.after := place
 cts.output := $(BUILD)/cts.odb
-cts.reads := flow/cts.tcl $(SDC) $(SETUP_READS)
+cts.reads := flow/cts.tcl flow/parasitics.tcl flow/padding.tcl flow/dont_use.tcl flow/clock_gates.tcl flow/clock_balance.tcl $(SDC) $(SETUP_READS)
 cts.settings := PLACE_THREADS SIGNOFF_MODE $(SETUP_SETTINGS)
 
 global_route.after := cts
 global_route.output := $(BUILD)/global_route.odb
-global_route.reads := flow/global_route.tcl $(SDC) $(SETUP_READS)
+global_route.reads := flow/global_route.tcl flow/parasitics.tcl flow/padding.tcl flow/dont_use.tcl $(SDC) $(SETUP_READS)
 global_route.settings := PLACE_THREADS SIGNOFF_MODE $(SETUP_SETTINGS)
 
 route.after := global_route
 route.output := $(BUILD)/route.odb
-route.reads := flow/route.tcl $(SDC) $(SETUP_READS)
+route.reads := flow/route.tcl flow/decap.tcl flow/parasitics.tcl flow/padding.tcl flow/dont_use.tcl $(SDC) $(SETUP_READS)
 route.settings := ROUTE_THREADS SIGNOFF_MODE $(SETUP_SETTINGS)
 
 route_extract.after := route
@@ -325,7 +325,7 @@ route_extract.settings := THREADS $(SETUP_SETTINGS)
 
 eco.after := route_extract
 eco.output := $(BUILD)/eco.odb
-eco.reads := flow/eco.tcl $(SDC) $(SETUP_READS)
+eco.reads := flow/eco.tcl flow/decap.tcl flow/parasitics.tcl flow/padding.tcl flow/dont_use.tcl $(SDC) $(SETUP_READS)
 eco.settings := ROUTE_THREADS SIGNOFF_MODE $(SETUP_SETTINGS)
 
 finish.after := $(FINISH_FROM)

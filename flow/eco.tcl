@@ -68,14 +68,15 @@ set ::env(SIGNOFF_MODE) func
 read_sdc $::env(SDC)
 
 # legalise only new and resized cells: the others are locked over the legaliser
-# antenna diodes stay free, since the route stage's last repair can put one against a padded cell, and so do
-# the decap cells, which make room for the new ones
+# antenna diodes stay free, since the route stage's last repair can put one against a padded cell
+source flow/decap.tcl
+remove_decap
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
   if {[dict exists $placed_before $name] && [lindex [dict get $placed_before $name] 0] eq $master
-      && $master ne "sky130_fd_sc_hd__diode_2" && ![string match DECAP_* $name] && [$inst getPlacementStatus] eq "PLACED"} {
+      && $master ne "sky130_fd_sc_hd__diode_2" && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -85,6 +86,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement
+insert_decap
 
 # nets whose pins changed, moved or were resized lose their wires and are routed again
 set rerouted 0
@@ -112,14 +114,23 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $placed_before]}] cells added, $rerouted nets to route again"
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $placed_before [$inst getName]] && ![string match DECAP_* [$inst getName]]} {
+    incr added
+  }
+}
+puts "eco: $added cells added, $rerouted nets to route again"
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt
 
 # detailed route of the changed nets, then antennas as in the route stage
 # the router can stop in pin access on a pin of a net that was not touched (DRT-1231); that net loses its
 # wires too and the router starts again, a few times at most
+# each round stops after 24 passes, since an incremental round after full routing (converged-route pass) fell
+# from 1,188 violations to about 260 in four passes and then stayed level for 60 more
 proc route_once {} {
   detailed_route \
+    -droute_end_iter 24 \
     -output_drc $::build/reports/eco_drc.rpt \
     -output_maze $::build/reports/eco_maze.log \
     -verbose 1

@@ -38,10 +38,32 @@ proc timing_report {file} {
 # violations are counted at sign-off; more passes took minutes each for little gain
 global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/reports/congestion.rpt -verbose
 
-# timing on global-route parasitics
-# no repair here: each change makes the resizer re-route its nets globally, and at this size a repair pass
-# on global-route parasitics gave no progress line in 25 minutes; setup and hold are repaired on the
-# routed design's extracted parasitics in the ECO stage instead
+# timing on global-route parasitics, before repair
+estimate_parasitics -global_routing
+timing_report global_route_timing_before.txt
+
+# repair on global-route parasitics
+# inside the incremental window the resizer routes every net that it changes again, so its estimates
+# stay those of global routes. the case analysis on the test controls is lifted for the electrical
+# repair, as in placement. one window only: a second one, opened after the first had closed, lost more
+# slack to the closing reroute than it had won
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 10 -cap_margin 10
+read_sdc $::env(SDC)
+repair_timing -setup -repair_tns 100 -max_passes 10
+unset_dont_use {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__clkdlybuf4s*}
+repair_timing -hold -hold_margin 0.05
+set ::env(SIGNOFF_MODE) shift
+read_sdc $::env(SDC)
+repair_timing -hold -hold_margin 0.05
+set ::env(SIGNOFF_MODE) func
+read_sdc $::env(SDC)
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair.rpt
+check_placement
+
+# timing on global-route parasitics, after repair
 estimate_parasitics -global_routing
 timing_report global_route_timing.txt
 report_design_area >> $build/reports/global_route_timing.txt

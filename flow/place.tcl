@@ -7,8 +7,8 @@ source flow/padding.tcl
 source flow/dont_use.tcl
 
 # high-fanout nets
-# scan_en and the core reset reach most flops (11,000 and 6,400 loads); repair_design made no progress on
-# them in ten minutes, so they are first split into local groups of at most 24 loads, level by level
+# scan_en reaches 11,000 flops and repair_design made no progress on it in ten minutes, so it is first
+# split into local groups of at most 24 loads, level by level
 proc split_net {net_name} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -51,7 +51,7 @@ proc split_net {net_name} {
   }
 }
 split_net scan_en
-split_net core_rst_n
+source flow/reset_tree.tcl
 
 # electrical repair
 # the test controls are constant in both modes, and neither buffer_ports nor repair_design touches a net
