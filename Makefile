@@ -285,7 +285,7 @@ scan.settings := TOP THREADS $(SETUP_SETTINGS)
 
 floorplan.after := scan
 floorplan.output := $(BUILD)/floorplan.odb
-floorplan.reads := flow/floorplan.tcl flow/parasitics.tcl flow/pins.tcl $(SETUP_READS)
+floorplan.reads := flow/floorplan.tcl flow/strap_ends.tcl flow/parasitics.tcl flow/pins.tcl $(SETUP_READS)
 floorplan.settings := THREADS $(SETUP_SETTINGS)
 
 global_place.after := floorplan
@@ -305,7 +305,7 @@ place.settings := PLACE_THREADS SIGNOFF_MODE $(SETUP_SETTINGS)
 
 cts.after := place
 cts.output := $(BUILD)/cts.odb
-cts.reads := flow/cts.tcl flow/parasitics.tcl flow/padding.tcl flow/dont_use.tcl flow/clock_gates.tcl flow/clock_balance.tcl $(SDC) $(SETUP_READS)
+cts.reads := flow/cts.tcl flow/clock_tree.tcl flow/parasitics.tcl flow/padding.tcl flow/dont_use.tcl flow/clock_gates.tcl flow/clock_balance.tcl $(SDC) $(SETUP_READS)
 cts.settings := PLACE_THREADS SIGNOFF_MODE $(SETUP_SETTINGS)
 
 global_route.after := cts

@@ -935,9 +935,14 @@ place that puts the fewest used met4 pins within spacing of a reserved track.
 Routing uses met1 to met4. Every fourth met4 track from x = 0.46 um is
 reserved for chip routes and blocked 0.3 um wide over the die height, except
 at a used macro met4 pin on or within spacing of such a track, where the
-opening runs 1.2 um past the pin's ends. The detailed router leaves such a
-pin by a short met4 wire and a via3 just outside the macro, so these stubs
-are block wire on a reserved track and the rule report counts them. The
+opening runs 0.4 um past the pin's ends. Such a pin is reached by a via3
+inside its own shape, and the opening is one spacing from that via's met4
+pad and too short for a wire out of the pin. The SRAM LEFs obstruct a
+0.14 um met3 strip between each pin edge and the supply ring that the GDS
+does not have. The flow's copy of each LEF leaves it out, since it is
+within spacing of any via3 inside a pin. Straps that end at a macro edge
+are cut back to 3 um from it, so that a pin over a strap's end is not
+hemmed in. The
 supply grid is met1 rails with vertical met4
 straps, 1.6 um wide at a 29.44 um pitch for each net, centred between
 reserved tracks. The SRAM rings join the straps on met3 at the macro edges.

@@ -44,3 +44,48 @@ proc balance_clock {clock band buffer_cell passes} {
     detailed_placement
   }
 }
+
+# useful skew
+# a register that still fails setup after repair is moved behind a clock buffer of its own, which delays
+# its capture edge by one buffer, provided that the paths from its outputs have spare slack and that its
+# clock arrives at least headroom before the latest sink, so that insertion delay does not grow
+proc delay_capture {clock buffer_cell headroom spare} {
+  estimate_parasitics -placement
+  set sinks [clock_sinks $clock]
+  set latest 0.0
+  foreach pin $sinks {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  set index 0
+  foreach clock_pin $sinks {
+    if {$latest - [get_property $clock_pin arrival_max_rise] < $headroom} {
+      continue
+    }
+    set cell [get_cells -of_objects $clock_pin]
+    if {[string match *sky130_sram* [get_property $cell ref_name]]} {
+      continue
+    }
+    set inputs_slack 1e9
+    foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+      if {$pin ne $clock_pin} {
+        set inputs_slack [expr {min($inputs_slack, [get_property $pin slack_max])}]
+      }
+    }
+    if {$inputs_slack >= 0.0} {
+      continue
+    }
+    set outputs_slack 1e9
+    foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+      set outputs_slack [expr {min($outputs_slack, [get_property $pin slack_max])}]
+    }
+    if {$outputs_slack < $spare} {
+      continue
+    }
+    incr index
+    insert_buffer -buffer_cell $buffer_cell -net [get_full_name [get_nets -of_objects $clock_pin]] -load_pins $clock_pin \
+      -buffer_name clkskew_buffer_${clock}_$index -net_name clkskew_net_${clock}_$index
+    puts [format "useful skew %s: %s, setup slack %.3f, output slack %.3f" $clock [get_full_name $cell] $inputs_slack $outputs_slack]
+  }
+  puts "useful skew $clock: $index registers delayed"
+  estimate_parasitics -placement
+}

@@ -1,10 +1,12 @@
 # clock gates at the leaves
-# each gate is sized up and cloned so that every copy drives one leaf group of nearby sinks; the tree then
-# reaches gated and free sinks at the same depth, and no gate drives a subtree of its own
-proc clone_clock_gates {gate_master limit} {
+# each gate is sized up and copied until every copy drives one group of nearby sinks, at the group's
+# centroid; the gates then stand at the same level as the leaf buffers, and no gate drives a subtree
+proc clone_clock_gates {gate_master limit span} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $gate_master]
   set clones 0
+  set buffers 0
   foreach inst [$block getInsts] {
     if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
       continue
@@ -12,61 +14,70 @@ proc clone_clock_gates {gate_master limit} {
     $inst swapMaster $master
     set out [$inst findITerm GCLK]
     set net [$out getNet]
+    $net setSigType CLOCK
     set sinks {}
     foreach iterm [$net getITerms] {
       if {$iterm ne $out} {
-        lassign [$iterm getAvgXY] found x y
-        lappend sinks [list $iterm $x $y]
+        lappend sinks $iterm
       }
     }
-    set count [llength $sinks]
-    if {$count <= $limit} {
-      continue
-    }
-
-    # groups along the longer side of the sinks' spread
-    set groups [expr {int(ceil($count / double($limit)))}]
-    set xs [lmap sink $sinks {lindex $sink 1}]
-    set ys [lmap sink $sinks {lindex $sink 2}]
-    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $sinks]
-    set size [expr {int(ceil($count / double($groups)))}]
-
-    set enable [[$inst findITerm GATE] getNet]
-    set test [[$inst findITerm SCE] getNet]
-    set clock [[$inst findITerm CLK] getNet]
-    for {set g 0} {$g < $groups} {incr g} {
-      set group [lrange $sorted [expr {$g * $size}] [expr {($g + 1) * $size - 1}]]
-      if {![llength $group]} {
-        break
-      }
-      if {$g == 0} {
+    set index 0
+    set family {}
+    foreach group [split_points [load_points $sinks] $limit [expr {int($span * $dbu)}]] {
+      if {$index == 0} {
         set gate $inst
       } else {
-        set gate [odb::dbInst_create $block $master "[$inst getName]_clone_$g"]
-        set group_net [odb::dbNet_create $block "[$net getName]_clone_$g"]
-        [$gate findITerm GATE] connect $enable
-        [$gate findITerm SCE] connect $test
-        [$gate findITerm CLK] connect $clock
+        set gate [odb::dbInst_create $block $master "[$inst getName]_clone_$index"]
+        set group_net [odb::dbNet_create $block "[$net getName]_clone_$index"]
+        $group_net setSigType CLOCK
+        foreach pin {GATE SCE CLK} {
+          [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
         [$gate findITerm GCLK] connect $group_net
-        foreach sink $group {
-          set iterm [lindex $sink 0]
-          $iterm disconnect
-          $iterm connect $group_net
+        foreach point $group {
+          [lindex $point 0] disconnect
+          [lindex $point 0] connect $group_net
         }
         incr clones
       }
-      set x 0
-      set y 0
-      foreach sink $group {
-        incr x [lindex $sink 1]
-        incr y [lindex $sink 2]
+      place_centred $gate {*}[centroid $group]
+      lappend family $gate
+      incr index
+    }
+    if {[llength $family] > 1} {
+      foreach pin {GATE SCE} {
+        buffer_family_pin $family $pin sky130_fd_sc_hd__buf_8
+        incr buffers
       }
-      $gate setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-      $gate setPlacementStatus PLACED
     }
   }
-  puts "clock gate clones: $clones"
+  puts "clock gate clones: $clones, enable buffers: $buffers"
+}
+
+# enable buffers
+# the copies of a gate share its enable and test enable nets, so each of these pins gets one buffer for
+# the whole family at its centroid, and the net above keeps a single load. repair_design alone is not
+# enough: it never touches the test enable, which is constant under case analysis.
+proc buffer_family_pin {gates pin master_name} {
+  set block [ord::get_db_block]
+  set first [lindex $gates 0]
+  set source [[$first findITerm $pin] getNet]
+  if {$source eq "NULL"} {
+    return
+  }
+  set name "[$first getName]_[string tolower $pin]_buffer"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm X] connect $net
+  set iterms {}
+  foreach gate $gates {
+    set iterm [$gate findITerm $pin]
+    $iterm disconnect
+    $iterm connect $net
+    lappend iterms $iterm
+  }
+  place_centred $buffer {*}[centroid [load_points $iterms]]
 }
 
 # root buffers

@@ -7,29 +7,36 @@ source flow/padding.tcl
 source flow/dont_use.tcl
 
 # clock gates and roots
+source flow/clock_tree.tcl
 source flow/clock_gates.tcl
-clone_clock_gates sky130_fd_sc_hd__sdlclkp_4 12
-set roots [list [root_buffer clk sky130_fd_sc_hd__clkbuf_16] [root_buffer pclk sky130_fd_sc_hd__clkbuf_16]]
-global_connect
-detailed_placement
-foreach port {clk pclk} {
-  [[ord::get_db_block] findInst ${port}_root_buffer] setPlacementStatus FIRM
-}
+clone_clock_gates sky130_fd_sc_hd__sdlclkp_4 8 80
+set roots [list [root_buffer clk sky130_fd_sc_hd__buf_16] [root_buffer pclk sky130_fd_sc_hd__buf_16]]
 
 # clock trees
-# one tree from each root buffer; the cloned gates sit at the leaves, so the gated nets get no subtree,
-# and the macros' insertion delay is not modelled since the SRAM clock pins are plain leaf sinks
-clock_tree_synthesis \
-  -clk_nets $roots \
-  -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -sink_clustering_enable \
-  -sink_clustering_size 24 \
-  -sink_clustering_max_diameter 80 \
-  -no_insertion_delay \
-  -repair_clock_nets
+# leaves of at most 12 sinks within 100 um, taps of at most 8 leaf drivers within 300 um over 8 by 4 square
+# regions of the core, and an H-tree that merges the regions two by two up to the root at the pin, so that every
+# path has six stages. buf_16 is used above the leaves because at ss it took 0.15 ns off the latest sink
+# against clkbuf_16 in the same tree.
+set core [[ord::get_db_block] getCoreArea]
+set region [expr {([$core xMax] - [$core xMin]) / 8 + 1}]
+set ::clock_trunk_cells {}
+set ::clock_trunk_nets {}
+foreach root $roots {
+  set loads [leaf_buffers $root sky130_fd_sc_hd__clkbuf_8 12 100]
+  set taps [tap_buffers $root $loads $region sky130_fd_sc_hd__buf_16 8 300]
+  trunk_levels $root $taps sky130_fd_sc_hd__buf_16 8 700
+}
+global_connect
 detailed_placement
 check_placement
+foreach root $roots {
+  [[[[ord::get_db_block] findNet $root] getFirstOutput] getInst] setPlacementStatus FIRM
+}
+foreach inst $::clock_trunk_cells {
+  if {![string match *_leaf_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 # constraints with the tree in place
 # the SDC turns propagated clocks on and moves the port budgets to the mean arrival at the registers
@@ -38,17 +45,25 @@ read_sdc $::env(SDC)
 
 # balance
 source flow/clock_balance.tcl
-balance_clock clk 0.45 sky130_fd_sc_hd__clkbuf_4 6
-balance_clock pclk 0.45 sky130_fd_sc_hd__clkbuf_4 6
+balance_clock clk 0.3 sky130_fd_sc_hd__clkbuf_8 4
+balance_clock pclk 0.3 sky130_fd_sc_hd__clkbuf_8 4
 estimate_parasitics -placement
 report_clock_latency -digits 3 -scenes slow
 report_clock_latency -digits 3 -scenes fast
 
+# electrical repair
+# repair_design skips every net under case analysis, so the case analysis of the test controls is lifted
+# for this step, as in placement, to reach the test enable nets of the clock gates
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 20 -cap_margin 20
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+
 # setup, then hold in the functional mode
 # delay cells are free from here on, for hold only
-repair_design -slew_margin 20 -cap_margin 20
 unset_dont_use {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__clkdlybuf4s*}
 repair_timing -setup -repair_tns 50 -max_passes 10
+delay_capture clk sky130_fd_sc_hd__clkbuf_8 0.2 0.3
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 

@@ -174,6 +174,7 @@ add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch $strap_pitch -spacing [e
   -offset [expr {$first_strap - $core_west}] -extend_to_boundary
 add_pdn_connect -grid core -layers {met1 met4}
 pdngen
+source flow/strap_ends.tcl
 
 # sram ring joints
 # the rings are sealed to the grid from above in the kit's LEF, and met5 is the chip's, so each horizontal
@@ -350,10 +351,10 @@ puts "sram ring joints: $joints, via3 rows: $joint_rows"
 
 # reserved track blockage
 # each reserved track is blocked over the whole die height, except at a macro pin that lies on it or within
-# spacing. met4 is the top routing layer, and the detailed router reaches a met4 pin only by a met4 wire out of
-# the pin's edge, never by a via from met3 inside it, so the window runs 1.2 um past the pin: room for that
-# wire's via3 and its spacing, which with a window of one spacing left a short to the blockage at every such pin
-set pin_reach 1.2
+# spacing. such a pin is reached by a via3 inside its own shape, whose met4 pad can sit as close as 0.18 um to
+# the macro edge, so the opening runs 0.4 um past the pin's ends: one spacing from that pad, and too short for a
+# wire out of the pin with a via3 beyond it
+set pin_reach 0.4
 set pin_windows {}
 foreach inst [dict values $macros] {
   foreach iterm [$inst getITerms] {

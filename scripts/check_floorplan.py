@@ -15,8 +15,9 @@ STARTING_UTILIZATION = 0.46
 HALO_UM = 5.44
 RESERVED_OFFSET_UM = 0.46
 RESERVED_PITCH_UM = 3.68
-# a reserved track opens over a macro met4 pin and 1.2 um past its ends, room for the router's via3 outside
-PIN_OPENING_UM = 1.2
+# a reserved track opens over a macro met4 pin and 0.4 um past its ends, one spacing from the pad of a via3
+# inside the pin
+PIN_OPENING_UM = 0.4
 ROUTING_LAYERS = ["met1", "met2", "met3", "met4"]
 TAP = "sky130_fd_sc_hd__tapvpwrvgnd_1"
 SCAN_FLOP = re.compile(r"sky130_fd_sc_hd__sdf")

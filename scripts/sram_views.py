@@ -3,7 +3,9 @@
 
 Every input pin gets a gate area, since the kit's LEF has none and antenna repair would not see the nets
 into the macro. The met3 obstruction is opened between the macro's side edges and the ends of its
-horizontal supply ring segments, where the GDS has no met3, so that the grid can join the rings there.
+horizontal supply ring segments, where the GDS has no met3, so that the grid can join the rings there. The
+met3 obstruction strips between the pin edges and the rings are taken out too, since the GDS has no met3 there
+either, and they stop a via3 inside a met4 pin.
 """
 
 import re
@@ -54,6 +56,8 @@ def main(source, target):
             x1, y1, x2, y2 = (float(w) for w in words[1:5])
             if x2 - x1 > y2 - y1:
                 ring.append((x1, y1, x2, y2))
+    bottom_ring = min(y1 for x1, y1, x2, y2 in ring)
+    top_ring = max(y2 for x1, y1, x2, y2 in ring)
     corridors = []
     for x1, y1, x2, y2 in ring:
         corridors.append((0.0, y1 - SPACING, x1 + SPACING, y2 + SPACING))
@@ -72,6 +76,8 @@ def main(source, target):
             layer = words[1]
         if section == "obs" and layer == "met3" and words and words[0] == "RECT":
             rect = tuple(float(w) for w in words[1:5])
+            if rect[3] <= bottom_ring or rect[1] >= top_ring:
+                continue
             parts = [rect]
             for hole in corridors:
                 parts = [piece for part in parts for piece in subtract(part, hole)]
