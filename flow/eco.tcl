@@ -67,26 +67,27 @@ repair_timing -hold -hold_margin 0.05
 set ::env(SIGNOFF_MODE) func
 read_sdc $::env(SDC)
 
-# legalise only new and resized cells: the others are locked over the legaliser
-# antenna diodes stay free, since the route stage's last repair can put one against a padded cell
+# legalise only new and resized cells: the others are locked over the legaliser, and decap comes out around it
 source flow/decap.tcl
-remove_decap
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {[dict exists $placed_before $name] && [lindex [dict get $placed_before $name] 0] eq $master
-      && $master ne "sky130_fd_sc_hd__diode_2" && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc legalise_new {} {
+  remove_decap
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::placed_before $name] && [lindex [dict get $::placed_before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  insert_decap
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-insert_decap
+legalise_new
 
 # nets whose pins changed, moved or were resized lose their wires and are routed again
 set rerouted 0
@@ -169,8 +170,12 @@ proc route_detail {} {
   }
 }
 route_detail
+
+# antennas
+# the diodes are legalised like the repair's cells before the nets are routed again
 if {[check_antennas -report_file $build/reports/eco_antenna_first.rpt]} {
   if {[repair_antennas -iterations 1]} {
+    legalise_new
     route_detail
   }
 }
