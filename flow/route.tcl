@@ -16,7 +16,9 @@ set_macro_extension 1
 # the SRAM input pins carry a gate area from the flow's copy of their LEF, so nets into them are repaired too
 # the diodes are legalised again with the padding, since the repair can put one against a padded cell;
 # the few cells that this moves keep their global routes, whose guides the router extends to the pins
-repair_antennas -iterations 5 -ratio_margin 30
+# with a margin of 30% the routed wires of 90 nets still broke the rule (converged-route pass), and each repair
+# after detailed routing costs another detailed route, so the margin is 50%
+repair_antennas -iterations 5 -ratio_margin 50
 detailed_placement
 check_placement
 
