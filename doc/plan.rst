@@ -861,17 +861,25 @@ a synchronizer's first stage. In the RTL the scan outputs are tied low. Clock
 gates are ``sky130_fd_sc_hd__sdlclkp`` with the test enable on ``scan_en``.
 With ``test_mode`` = 1 the reset synchronizers pass the reset pin through.
 
-Clock trees. A ``clkbuf_16`` beside each clock pin drives the wire to its
-tree. Every clock gate is sized to ``sdlclkp_4``, and a gate with more than
-12 sinks is cloned: its sinks are split along the longer side of their
-spread into groups of at most 12, with one copy at the centre of each group.
-The gates thus sit at the leaves, and no gate drives a subtree of its own.
-Each tree is built from its root buffer with ``clkbuf_4``, ``clkbuf_8`` and
-``clkbuf_16``, in leaf clusters of at most 24 sinks within 80 um; the SRAM
-clock pins are plain leaf sinks. A balancing step then moves the sinks that
-arrive early, net by net, behind an added ``clkbuf_4``, in up to six passes,
-until every sink lies within 0.45 ns of the latest one. The latest sinks set
-the target, so balancing does not add insertion delay.
+Clock trees. A ``buf_16`` beside each clock pin drives the wire to its
+tree. Every clock gate is sized to ``sdlclkp_4`` and cloned until each copy
+drives at most 8 sinks within 80 um, at their centroid. The copies of a gate
+share one ``buf_8`` on each of GATE and SCE. The ungated sinks are grouped
+by at most 12 within a half perimeter of 100 um, each group behind a
+``clkbuf_8`` at its centroid, so the gates and these buffers form one leaf
+level. The SRAM clock pins are plain sinks. The core is cut into square
+regions an eighth of its width across, and the leaf drivers of each region
+are grouped by at most 8 within 300 um behind a ``buf_16`` tap. Above the
+taps the regions are merged two by two in each direction, as in an H-tree,
+with ``buf_16`` drivers that each take at most 8 places, so every sink is
+six stages from the port. The flow builds the ``clk`` and ``pclk`` trees
+this way, and global routing keeps their nets on met3 and met4 apart from
+pin access. A balancing step then moves sinks that arrive early behind a
+``clkbuf_8`` of their own, net by net, in up to four passes, until every sink lies within 0.3 ns of the
+latest one. After setup repair, a register that still fails setup gets a
+``clkbuf_8`` of its own when its clock arrives at least 0.2 ns before the
+latest sink and the paths from its outputs have 0.3 ns to spare. The latest
+sinks set the target, so neither step adds insertion delay.
 
 APB handshake
 -------------
