@@ -53,7 +53,8 @@
       "+case=reset",
       "+case=reset +pclk_phase_ns=11.1",
       "+case=reset_other +pclk_phase_ns=7.7",
-      "+case=saturation"
+      "+case=saturation",
+      "+case=bus_reset +pclk_phase_ns=6.35"
     ]
   },
   "spec": "doc/plan.rst",

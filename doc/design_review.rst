@@ -73,8 +73,11 @@ First review
      - Held address, write data and read data have no reset. Only request,
        acknowledge and state bits are reset. A synchronized request
        completes. Each reset lasts at least 8 ``pclk`` cycles.
-     - bench runs ``case=reset`` (two ``pclk`` phases) and
-       ``case=reset_other``, passing
+     - bench runs ``case=reset`` (two ``pclk`` phases),
+       ``case=reset_other`` and ``case=bus_reset`` (``presetn`` in 0.5 ns
+       steps across a write's request, with the pins changed at once),
+       passing; ``make proofs`` (``write_data``) keeps the held write data
+       against a copy that reloads it from the pins, passing
    * - R6
      - Reserved met4 tracks repeat every 3.68 um and the used macro met4 pins
        sit about 6.12 um apart, so at any x offset some pins of each macro

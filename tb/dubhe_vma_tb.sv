@@ -373,10 +373,16 @@ module dubhe_vma_tb;
   int old_words = 0;
   int new_words = 0;
 
+  // a master in reset leaves its other bus signals free, so they change at once; a write that the core has already
+  // synchronized must still take the held transfer and not the pins
   always @(negedge presetn) begin
     apb_resets++;
     psel = 1'b0;
     penable = 1'b0;
+    pwrite = 1'($urandom);
+    paddr = 14'($urandom);
+    pwdata = ~pwdata;
+    pstrb = 4'($urandom);
   end
 
   // a chained transfer keeps psel high and starts the next setup phase in the cycle after pready

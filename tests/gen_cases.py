@@ -789,6 +789,27 @@ def reset(case):
         case.read_registers()
 
 
+def bus_reset(case):
+    # presetn swept in 0.5 ns steps over the first two pclk cycles of a write's request, three times with a 170 ps
+    # offset; the bench inverts pwdata as presetn falls, and the new word and the inverted pins differ from the old word
+    # and from each other in both MU fields, so the register must hold exactly the old word or the new
+    initial_reset(case)
+    for sweep in range(3):
+        for step in range(79):
+            old = case.rng.getrandbits(32) & 0x0F0F
+            new = old ^ 0x0305
+            case.write(MU, old)
+            case.write(MU, new, flags=MAY_ABORT, background=True, apply=False)
+            case.pclk(3)
+            case.delay(500 + 500 * step + 170 * sweep)
+            case.assert_reset(APB)
+            case.wait_resets()
+            case.join_apb()
+            case.read(MU, new, old, ALT_WORD)
+    case.write(MU, 0x0E06)
+    case.read_registers()
+
+
 def taps(case):
     # echoes on feedback tap 1, the first tap of the last lane and the last tap, at one symbol every 7 cycles and then
     # at random spacing; the bench is built with DFE_TAPS set to the case's size
@@ -818,6 +839,7 @@ CASE_LIST = {
     "reset": (reset, 6, 4000, False),
     "reset_other": (reset, 7, 4000, False),
     "saturation": (saturation, 8, 3000, False),
+    "bus_reset": (bus_reset, 12, 400, False),
     "taps84": (taps, 9, 2000, False, 84),
     "taps126": (taps, 10, 2000, False, 126),
     "taps140": (taps, 11, 2000, False, 140),

@@ -17,14 +17,65 @@ text = text.replace(line, line.replace("(mem_req)", "(!mem_req)"))
 open(sys.argv[2], "w").write(text.replace("module vma_capture (", "module vma_capture_mutant ("))
 SCRIPT
 
+# mutant 107 of the seed-1 draw: the held write data loads in every pclk cycle
+$python - rtl/vma_apb_bridge.sv $out/vma_apb_bridge_mutant.sv <<'SCRIPT'
+import sys
+text = open(sys.argv[1]).read()
+block = "      held_strobe <= pstrb_pin;\n      held_wdata <= pwdata_pin;\n    end\n  end\n"
+if text.count(block) != 1 or text.count("module vma_apb_bridge (") != 1:
+    sys.exit("the mutated lines are not in " + sys.argv[1])
+text = text.replace(block, "      held_strobe <= pstrb_pin;\n    end\n    held_wdata <= pwdata_pin;\n  end\n")
+open(sys.argv[2], "w").write(text.replace("module vma_apb_bridge (", "module vma_apb_bridge_mutant ("))
+SCRIPT
+
+# mutant 103 of the seed-1 draw: in the compression divider, a +1 digit that starts a cycle's group does not update q + 1
+$python - rtl/vma_fit_divider.sv rtl/vma_fit_engine.sv tests/proofs/digit_run_miter.sv $out/vma_fit_divider_mutant.sv <<'SCRIPT'
+import sys
+text = open(sys.argv[1]).read()
+call = "{whole_digits, lower_digits, upper_digits} <= convert({whole_digits, lower_digits, upper_digits}, last_plus, last_minus);"
+head = "  function automatic logic [47:0] convert(logic [47:0] state, logic [3:0] plus, logic [3:0] minus);\n"
+step = "      if (plus[i]) begin\n        {whole, lower, upper} = {whole[14:0], 1'b1, whole[14:0], 1'b0, upper[14:0], 1'b0};\n"
+if text.count(call) != 1 or text.count(head) != 1 or text.count(step) != 1:
+    sys.exit("the mutated lines are not in " + sys.argv[1])
+start = text.index(head)
+end = text.index("  endfunction\n", start) + len("  endfunction\n")
+function = text[start:end].replace("convert(", "convert_mutant(")
+function = function.replace(step, "      if (plus[i]) begin\n        {whole, lower} = {whole[14:0], 1'b1, whole[14:0], 1'b0};\n"
+                            "        upper = i == 3 ? {whole_before[14:0], 1'b1} : {upper[14:0], 1'b0};\n")
+function = function.replace("    for (int i = 3; i >= 0; i--) begin\n",
+                            "    for (int i = 3; i >= 0; i--) begin\n      logic [15:0] whole_before;\n      whole_before = whole;\n")
+text = text[:end] + "\n" + function + text[end:]
+text = text.replace(call, call.replace("<= convert(", "<= convert_mutant("))
+open(sys.argv[4], "w").write(text.replace("module vma_fit_divider #(", "module vma_fit_divider_mutant #("))
+
+# the miter repeats the fit engine's difference of products, which must still read as in the engine
+engine = open(sys.argv[2]).read()
+miter = open(sys.argv[3]).read()
+for line in miter.splitlines():
+    if line.startswith("  assign {merge_rows") or line.startswith("  assign {combine_rows") \
+            or line.startswith("  assign combine_rows") or line.startswith("  assign {total_sum") \
+            or line.startswith("  assign compression_") or line.startswith("    return {x ^ y ^ z"):
+        if line not in engine.splitlines():
+            sys.exit("the fit engine no longer has the line: " + line.strip())
+SCRIPT
+
+# write_data runs twice: at the specified clocks it must pass, and with a 17.5 ns pclk it must find the mutant
+# digit_run's equal task must leave its cover unreached, and its reach task must reach both of its covers
 status=0
-for proof in read_address; do
+for proof in read_address write_data:spec write_data:fast digit_run:equal digit_run:reach; do
+  file=${proof%%:*}
+  task=
+  name=$file
+  if [ "$file" != "$proof" ]; then
+    task=${proof#*:}
+    name=${file}_$task
+  fi
   start=$(date +%s)
-  if sby -f -d $out/$proof tests/proofs/$proof.sby > $out/$proof.log 2>&1; then
-    echo "proof $proof: PASS ($(( $(date +%s) - start )) s)"
+  if sby -f -d $out/$name tests/proofs/$file.sby $task > $out/$name.log 2>&1; then
+    echo "proof $name: PASS ($(( $(date +%s) - start )) s)"
   else
-    grep -E "failed assertion|ERROR|DONE" $out/$proof.log | head -n 5
-    echo "proof $proof: FAIL ($(( $(date +%s) - start )) s), see $out/$proof.log"
+    grep -E "failed assertion|ERROR|DONE" $out/$name.log | head -n 5
+    echo "proof $name: FAIL ($(( $(date +%s) - start )) s), see $out/$name.log"
     status=1
   fi
 done

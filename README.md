@@ -107,18 +107,34 @@ Open (signoff/pending lists each sign-off miss):
 - Size: 97,193 synthesized cells against a plan of about 40,000 (the
   feedforward lanes, the fit engine and the derotator;
   runs/2026-12-22-first-synthesis.rst).
-- Of the three mutant survivors of the seed-1 draw, the capture read-address
-  one changes no output and no memory port within 24 cycles of reset:
-  `make proofs` compares the capture unit and its mutant behind the register
-  file with the bridge's requests left free. The proof is bounded, and an
-  unbounded induction returned unknown. The
-  bridge write-data one changes the held word only after the core has taken
-  it, a margin of 2.5 ns at the 80 and 50 MHz clocks, and has neither a
-  test nor a proof. The fit divider digit one needs a run of +1 digits to the
-  last one, which the divider reaches only from a carry-save residual whose
-  lower words carry into the estimate. No block built for it (about 10,000
-  with a compression just below a multiple of 256) gave such a residual, so
-  it has no catching test either.
+- The three mutant survivors of the seed-1 draw have no catching test, and
+  `make proofs` compares each with its mutant instead. Sign-off still counts
+  them as survivors (17 of 20 control mutants caught).
+  - Capture read address (105): no output and no memory port differs within
+    24 cycles of reset, with the bridge's requests left free. The proof is
+    bounded, and an unbounded induction returned unknown.
+  - Bridge write data (107): the mutant reloads the held word from the pins
+    in every `pclk` cycle. A master changes them during a transfer only when
+    `presetn` cuts it, and the core takes the word within three `clk` edges
+    (37.5 ns) of `req` rising, while new pins reach the word no sooner
+    than two `pclk` edges (40 ns) after it. The proof runs the bridge and
+    the register file, as written and with the mutant, on both clocks in
+    1.25 ns steps from power-up with a free `pclk` phase, and finds no
+    output difference in 250 ns. It is bounded. With a 17.5 ns `pclk` the same miter finds the
+    mutant at 181 ns, and `case=bus_reset` finds it with a 16 ns `pclk`
+    (`+pclk_ns=16`) but passes at 20 ns.
+  - Fit divider digit (103): q + 1 goes wrong only after +1 digits from the
+    start of the last group through the last digit, with a negative
+    dividend and a positive remainder. The proof forms the compression
+    divider's operands through the fit multipliers for every
+    well-conditioned mix of the 256 decision magnitudes and any 12-bit
+    errors, and finds no block whose quotient differs where the fit engine
+    uses it (not saturated, well conditioned). A second task reaches, under
+    the same bounds, negative quotients that end in eight zero bits and
+    blocks whose q + 1 words differ inside the two dividers. The miter
+    repeats the fit engine's difference of products, and `make proofs` fails
+    if those lines of the engine change. The two tasks take about 3.5 and
+    2 minutes.
 - The four-state simulation takes about 15 minutes and Icarus runs no
   concurrent assertion in it; it is not part of CI. It fails as it should
   with one or neither reset applied.
@@ -135,9 +151,9 @@ sky130 SRAM macros under `$PDK_ROOT`. `build/` holds everything that is made.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage, mutants, flow through global placement, early sign-off, floorplan check, the rule report's own test, the bench at three tap counts, the mutant proof |
+| `make ci` | the test command: bench, coverage, mutants, flow through global placement, early sign-off, floorplan check, the rule report's own test, the bench at three tap counts, the mutant proofs |
 | `make taps` | the bench built at 84, 126 and 140 feedback taps, each on its own case (about 35 s a size) |
-| `make proofs` | the bounded proof that the capture read-address mutant changes no memory port or output |
+| `make proofs` | the proofs that the capture read-address, bridge write-data and fit divider digit mutants change no output |
 | `make place` | synthesis, scan replacement, floorplan, global placement, scan stitching and detailed placement |
 | `make cts` / `make global_route` / `make route` / `make finish` | clock tree with hold repair in both modes; global routing; antenna repair and detailed routing; fill and the final database |
 | `make views` | the hand-off views: GDS with the SRAMs, LEF abstract with the reserved met4 tracks open, Liberty models at ss, tt and ff, the netlists, SPEF and an SDC per mode |
