@@ -31,32 +31,15 @@ proc timing_report {file} {
   report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3 >> $report
 }
 
-proc iterm_names {net} {
-  set names {}
-  foreach iterm [$net getITerms] {
-    lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return [lsort $names]
-}
-
-# the routed state: each cell's master and place, each net's pins
+# the routed state: each cell's master and place
 set placed_before [dict create]
 foreach inst [$block getInsts] {
   dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  dict set pins_before [$net getName] [iterm_names $net]
 }
 
 timing_report eco_timing_before.txt
 
 # repair on the extracted parasitics
-# the fill is not in yet, so new and resized cells find room in the rows' gaps
-global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 0.05
@@ -88,51 +71,42 @@ proc legalise_new {} {
   insert_decap
 }
 legalise_new
-
-# nets whose pins changed, moved or were resized lose their wires and are routed again
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [iterm_names $net]}]
-  if {!$changed} {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-      if {![dict exists $placed_before [$inst getName]] || [dict get $placed_before [$inst getName]] ne $now} {
-        set changed 1
-        break
-      }
-    }
-  }
-  if {$changed} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr rerouted
-  }
-}
 set added 0
 foreach inst [$block getInsts] {
   if {![dict exists $placed_before [$inst getName]] && ![string match DECAP_* [$inst getName]]} {
     incr added
   }
 }
-puts "eco: $added cells added, $rerouted nets to route again"
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt
+puts "eco: $added cells added"
 
-# detailed route of the changed nets, then antennas as in the route stage
+# routing again
+# an incremental route of the changed nets left 390 shorts that 20 passes did not reduce, where legalised cells
+# had come to lie under other nets' wires, so every signal wire is taken off and the design is routed again as
+# in the route stage. its detailed route had converged in 12 passes
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt
+estimate_parasitics -global_routing
+timing_report eco_timing.txt
+repair_antennas -iterations 5 -ratio_margin 50
+legalise_new
+detailed_route \
+  -output_drc $build/reports/eco_drc.rpt \
+  -output_maze $build/reports/eco_maze.log \
+  -verbose 1
+
+# antennas that the routed wires still break get diodes and an incremental route
 # the router can stop in pin access on a pin of a net that was not touched (DRT-1231); that net loses its
-# wires too and the router starts again, a few times at most
-# each round stops after 24 passes, since an incremental round after full routing (converged-route pass) fell
-# from 1,188 violations to about 260 in four passes and then stayed level for 60 more
+# wires too and the router starts again, a few times at most. the round stops after 24 passes, since an
+# incremental round after full routing (converged-route pass) fell from 1,188 violations to about 260 in four
+# passes and then stayed level for 60 more
 proc route_once {} {
   detailed_route \
     -droute_end_iter 24 \
-    -output_drc $::build/reports/eco_drc.rpt \
+    -output_drc $::build/reports/eco_antenna_drc.rpt \
     -output_maze $::build/reports/eco_maze.log \
     -verbose 1
 }
@@ -169,10 +143,6 @@ proc route_detail {} {
     }
   }
 }
-route_detail
-
-# antennas
-# the diodes are legalised like the repair's cells before the nets are routed again
 if {[check_antennas -report_file $build/reports/eco_antenna_first.rpt]} {
   if {[repair_antennas -iterations 1]} {
     legalise_new
@@ -182,6 +152,3 @@ if {[check_antennas -report_file $build/reports/eco_antenna_first.rpt]} {
 check_antennas -report_file $build/reports/eco_antenna.rpt
 
 write_db $build/eco.odb
-
-# timing after the ECO, on estimates for the changed nets
-timing_report eco_timing.txt
