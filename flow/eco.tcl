@@ -91,6 +91,8 @@ foreach net [$block getNets] {
 global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt
 estimate_parasitics -global_routing
 timing_report eco_timing.txt
+# the antenna repair legalises its diodes itself, so decap comes out ahead of it
+remove_decap
 repair_antennas -iterations 5 -ratio_margin 50
 legalise_new
 detailed_route \
@@ -144,9 +146,12 @@ proc route_detail {} {
   }
 }
 if {[check_antennas -report_file $build/reports/eco_antenna_first.rpt]} {
+  remove_decap
   if {[repair_antennas -iterations 1]} {
     legalise_new
     route_detail
+  } else {
+    insert_decap
   }
 }
 check_antennas -report_file $build/reports/eco_antenna.rpt
