@@ -82,11 +82,9 @@ puts "eco: $added cells added"
 # routing again
 # an incremental route of the changed nets left 390 shorts that 20 passes did not reduce, where legalised cells
 # had come to lie under other nets' wires, so every signal wire is taken off and the design is routed again as
-# in the route stage. its detailed route had converged in 12 passes. the clock nets keep their wires: routed
-# again with the rest, three trunk nets took detours of up to 3.5 mm, partly on met1 and met2, and clk's skew at
-# ss went from 0.525 to 1.900 ns
+# in the route stage. its detailed route had converged in 12 passes
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
