@@ -11,12 +11,15 @@ memories are reached over APB4 on the south edge. What the ports and registers
 do is specified in the interface document (Dubhe-VMA interface), and the
 clocks, resets and floorplan in the specification (Dubhe-VMA specification).
 
-The block is not signed off (see Status). Measured figures come from the
-full pass on the frozen RTL, recorded in the run record "Frozen RTL: full
-pass, sign-off in full", and are read from its build folder
-(build/dubhe_vma) and from the sign-off run on that folder
-(build/signoff/dubhe_vma). Each table names the report that it was read
-from. The last section lists how every figure is read again from a newer run.
+The block is not signed off (see Status). Measured figures come from the pin
+access pass, recorded in the run record "Pass with SRAM pin access and the
+designed clock tree", and are read from its build folder (build/dubhe_vma).
+The sign-off run on that folder (build/signoff/dubhe_vma) was not complete
+when the figures were read, so the tables that rest on sign-off checks still
+give the full pass on the frozen RTL (run record "Frozen RTL: full pass,
+sign-off in full"), and their captions say so. Each table names the report
+that it was read from. The last section lists how every figure is read again
+from a newer run.
 
 Outline
 -------
@@ -26,7 +29,7 @@ The outline is a rectangle with its origin at the lower left corner (LEF
 unrotated (N), because the pin edges, the supply straps and the reserved
 tracks below are given for that orientation.
 
-.. list-table:: Outline, frozen-RTL pass (final.def)
+.. list-table:: Outline, pin access pass (final.def, floorplan log)
    :header-rows: 1
 
    * - item
@@ -50,7 +53,7 @@ change with a rebuild.
 The eight SRAMs stand in two rows along the north and south edges. The north
 row is mirrored so that every read port faces the logic band between the rows.
 
-.. list-table:: SRAM placement, frozen-RTL pass (final.def)
+.. list-table:: SRAM placement, pin access pass (final.def)
    :header-rows: 1
 
    * - instance
@@ -120,9 +123,9 @@ those on the north and south edges on met2. The rules are:
 
 Pin positions can move when the block is rebuilt, so the chip must take them
 from the abstract of the build it receives. The spans below are those of the
-frozen-RTL pass.
+pin access pass, given as pin centres.
 
-.. list-table:: Pins by edge, frozen-RTL pass (final.def)
+.. list-table:: Pins by edge, pin access pass (final.def)
    :header-rows: 1
 
    * - edge
@@ -151,11 +154,17 @@ frozen-RTL pass.
      - 0.14 x 0.485
      - x 1.61 to 1090.89
    * - north
-     - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - 37
+     - ``scan_in``, ``scan_out``
+     - 34
+     - met2
+     - 0.14 x 0.49
+     - x 55.43 to 3219.31
+   * - north
+     - ``rst_n``, ``test_mode``, ``scan_en``
+     - 3
      - met2
      - 0.14 x 0.485
-     - x 55.43 to 3219.31
+     - x 2683.41 to 3021.05
    * - north
      - ``clk``
      - 1
@@ -215,15 +224,49 @@ Clocks
 ------
 
 ``clk`` enters on the north met4 pin at x = 2058.50 um and ``pclk`` on the
-south met2 pin at x = 1080.77 um. A ``clkbuf_16`` beside each pin drives the
-wire to its tree. The ``clk`` tree has 12,178 sinks (12,162 flops and 16 SRAM
-clock pins) behind about ten buffer stages, with the clock gates at the
-leaves. The ``pclk`` tree has 95 flops. The two clocks are asynchronous, and
-every path between them ends on a synchronizer or starts from a register that
-is held while the handshake is up. The ``clk`` pin is on met4, so the chip's
-clock route can reach it on met3 and met4 alone.
+south met2 pin at x = 1080.77 um. A ``buf_16`` beside each pin drives the
+wire to its tree. The ``clk`` tree is the designed tree of the specification
+(Dubhe-VMA specification, Clock trees). Every sink is six stages from the
+pin: the root buffer, three levels of ``buf_16`` trunk drivers that merge the
+core's regions two by two, a ``buf_16`` tap for each group of leaf drivers,
+and a leaf level of clock gates (``sdlclkp_4``) and ``clkbuf_8`` buffers. A
+balancing step and the setup repair put some early sinks behind a
+``clkbuf_8`` of their own, and these sinks have one stage more.
 
-.. list-table:: Insertion delay and skew over all sinks, frozen-RTL pass (make clock_report, flow SPEF, no derates)
+.. list-table:: Clock trees, pin access pass (cts log, clock reports)
+   :header-rows: 1
+
+   * - item
+     - ``clk``
+     - ``pclk``
+   * - sinks
+     - 12,178 (12,162 flops and 16 SRAM clock pins)
+     - 95 flops
+   * - leaf level
+     - 1,371 clock gates and 1,288 ``clkbuf_8``
+     - 8 ``clkbuf_8``
+   * - taps
+     - 492 in 27 regions
+     - 1
+   * - trunk drivers
+     - 90, 9 and 2 ``buf_16``
+     - none
+
+The two clocks are asynchronous, and every path between them ends on a
+synchronizer or starts from a register that is held while the handshake is
+up. The ``clk`` pin is on met4, so the chip's clock route can reach it on met3
+and met4 alone.
+
+The limits are 3.5 ns of insertion delay and 0.6 ns of skew. Two databases of
+the pin access pass were measured. The routed database before the ECO
+(route.odb with route.spef) meets both limits at every corner. The ECO then
+repairs timing and routes the whole design again, and in that reroute three
+``clk`` trunk nets took detours (``clk_root_level_1_60_net`` grew from 843 um
+to 4,394 um, 2.1 mm of it on met1 and met2, and two others grew by 1.8 mm and
+0.8 mm). The final database, which is the one handed over, therefore misses
+the skew limit at every corner and the insertion limit at ss.
+
+.. list-table:: Insertion delay and skew over all sinks, pin access pass, final database (make clock_report on final.odb and dubhe_vma.spef, no derates)
    :header-rows: 1
 
    * - corner
@@ -233,31 +276,53 @@ clock route can reach it on met3 and met4 alone.
      - ``pclk`` latest
      - ``pclk`` skew
    * - ss, 1.60 V, 100 C
-     - 4.682 ns
-     - 4.086 ns
-     - 0.597 ns
-     - 0.948 ns
-     - 0.012 ns
+     - 4.702 ns (fail)
+     - 2.802 ns
+     - 1.900 ns (fail)
+     - 0.898 ns
+     - 0.023 ns
    * - tt, 1.80 V, 25 C
-     - 2.723 ns
-     - 2.357 ns
-     - 0.366 ns
-     - 0.549 ns
-     - 0.009 ns
+     - 2.923 ns
+     - 1.642 ns
+     - 1.282 ns (fail)
+     - 0.525 ns
+     - 0.015 ns
    * - ff, 1.95 V, -40 C
-     - 1.890 ns
-     - 1.624 ns
-     - 0.266 ns
-     - 0.381 ns
-     - 0.007 ns
+     - 2.096 ns
+     - 1.116 ns
+     - 0.980 ns (fail)
+     - 0.366 ns
+     - 0.011 ns
 
-The limits are 3.5 ns of insertion delay and 0.6 ns of skew. The ``clk`` tree
-exceeds the insertion limit at ss.
+.. list-table:: ``clk`` insertion delay and skew, pin access pass, routed database before the ECO (clock report script on route.odb and route.spef, from the run record)
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` insertion
+     - ``clk`` skew
+   * - ss, 1.60 V, 100 C
+     - 3.368 ns
+     - 0.525 ns
+   * - tt, 1.80 V, 25 C
+     - 1.984 ns
+     - 0.301 ns
+   * - ff, 1.95 V, -40 C
+     - 1.373 ns
+     - 0.214 ns
+
+On the routed database before the ECO, ``pclk`` stays under 0.9 ns with
+0.023 ns of skew.
 
 The latency to plan for is the mean arrival at the port registers, because the
 budgets above count from it. The chip's clock tree should treat the ``clk``
 pin as a sink with that insertion delay and balance the neighbours' registers
 to it, and likewise for ``pclk``. A rebuilt tree changes these figures.
+
+The sign-off clock check on the pin access pass had not reported when this
+table was read, so it still gives the frozen-RTL pass. That pass had an
+older tree of about ten buffer stages, so its figures do not describe the
+present database and must be read again before the chip's tree is balanced
+to the block.
 
 .. list-table:: Clock latency at the port registers, frozen-RTL pass (sign-off clocks, per-corner extraction)
    :header-rows: 1
@@ -356,7 +421,7 @@ synchronizer. The RTL ties the scan outputs low, so the chains exist only in
 the netlist, and their order is listed in build/dubhe_vma/reports/scan_chains.txt
 (written by the stitch stage).
 
-.. list-table:: Scan chains, frozen-RTL pass (scan_chains.txt, make scan_shift on final.v)
+.. list-table:: Scan chains, pin access pass (scan_chains.txt, make scan_shift on final.v)
    :header-rows: 1
 
    * - chains
@@ -378,7 +443,7 @@ the netlist, and their order is listed in build/dubhe_vma/reports/scan_chains.tx
 
 The 17 chains hold 12,257 flops. ``make scan_shift`` shifts a pattern
 through every chain of the final netlist and checks the output and the order
-of every flop. It gave SCAN SHIFT PASS on the frozen-RTL pass.
+of every flop. It gave SCAN SHIFT PASS on the pin access pass.
 
 Power
 -----
@@ -389,7 +454,7 @@ block. The straps are the block's supply pins. The chip's met5 joins them
 through via4 wherever a met5 stripe of the chip crosses a strap of its own
 net, because the block draws neither met5 nor via4.
 
-.. list-table:: Supply straps, frozen-RTL pass (final.def, dubhe_vma.lef)
+.. list-table:: Supply straps, pin access pass (dubhe_vma.lef)
    :header-rows: 1
 
    * - item
@@ -418,9 +483,13 @@ row and falls into up to three segments, each of them a pin shape of its net.
 Every cut strap has metal over each of the y ranges below, so a met5 stripe
 within each range reaches every segment:
 
-* south band: y 0 to 72.84 um
-* logic band: y 520.50 to 1245.16 um
-* north band: y 1662.90 to 1736.04 um
+* south band: y 0 to 70.44 um
+* logic band: y 522.90 to 1242.76 um
+* north band: y 1665.30 to 1736.04 um
+
+The bands stop 3 um short of the macro rows. A strap end that lies under an
+SRAM pin is cut back to 3 um from the macro, so that a wire can leave the
+pin.
 
 The SRAM supply rings join the nearest strap of their net on met3 at the
 macros' side edges.
@@ -490,12 +559,13 @@ Every fourth met4 track belongs to the chip. The reserved tracks lie at
 x = 0.46 + 3.68 k um, with k = 0 to 943. The floorplan blocks each of them
 0.30 um wide over the die height, so the block's own wires keep the 0.30 um
 met4 spacing from it. The exceptions are SRAM met4 pins that lie on a reserved
-track, which are reached from met3 through a via inside the pin shape. The
-SRAMs obstruct met4 over nearly their whole area with their pins, rings and
+track. There the blockage opens from the macro to 0.4 um past the pin, and the
+pin is reached from met3 through a via3 inside the pin shape. The SRAMs
+obstruct met4 over nearly their whole area with their pins, rings and
 obstructions, so a track over a macro row is usable by the chip only outside
 that row.
 
-.. list-table:: Reserved tracks by x range, frozen-RTL pass (scripts/reserved_tracks.py on final.def)
+.. list-table:: Reserved tracks by x range, pin access pass (scripts/reserved_tracks.py on final.def)
    :header-rows: 1
 
    * - x (um)
@@ -561,12 +631,28 @@ that row.
 
 Of the 944 tracks, 273 are free of block metal over the full height and 671
 are crossed by SRAM met4. The y ranges in the table span every macro shape
-within spacing of any track of the range. On 61 of the crossed tracks the
-block's own met4 also comes within spacing of the track at the macros' pin
-edges, up to 6.25 um beyond the macro outline. These shapes break the
-reserved-track rule (149 shapes in the rule report, ``make rules``), and the
-script lists each such track with its nets and y ranges. No block wire lies on
-a free track.
+within spacing of any track of the range. On 15 of the crossed tracks the
+block's own met4 also comes within spacing of the track, at the via3s that
+reach SRAM pins at the macros' pin edges, at most 0.125 um beyond the macro
+outline. These shapes break the reserved-track rule (28 shapes in the rule
+report, ``make rules``, 15 vias and 13 wires), and the script lists each such
+track with its nets and y ranges. No block wire lies on a free track.
+
+.. list-table:: Tracks crossed by block wiring, pin access pass (scripts/reserved_tracks.py on final.def)
+   :header-rows: 1
+
+   * - macro row
+     - tracks (k)
+     - y (um)
+   * - south, at ``u_res0``, ``u_res1`` and ``u_res2``
+     - 406, 546, 686
+     - 519.37 to 520.02
+   * - south, at ``u_soft1``
+     - 842, 849
+     - 489.45 to 490.06
+   * - north, at ``u_buf0`` and ``u_buf1``
+     - 443, 459, 470, 483, 486, 606, 622, 630, 633, 646
+     - 1661.77 to 1662.42
 
 The table is made by the command below, which reads the routed DEF, the
 platform's LEFs and the run-time SRAM LEFs under the build folder, and takes
@@ -577,10 +663,16 @@ holds no placed macro.
 
     python3 scripts/reserved_tracks.py --build build/dubhe_vma
 
-Note that the LEF abstract obstructs met1 to met4 over the whole outline
-(``write_abstract_lef -bloat_occupied_layers``), so a chip router that reads it
-sees no reserved track as free. Until the abstract opens them, the chip's
-routes across the block must be placed on the free tracks of this table.
+The LEF abstract obstructs every layer up to met3 over the whole outline, and
+met4 everywhere except along the reserved tracks. Each reserved track is left
+open over a width of 0.90 um (the track and its spacing on both sides)
+wherever the block has no met4 within spacing of it, and the abstract holds
+nothing on met5. In the abstract of the pin access pass, 273 tracks are open
+over the full height, and the other 671 are closed only over the SRAM rows
+and the block shapes listed above (for example k = 406 up to y = 520.025 um).
+The view check reads 944 of 944 reserved tracks open for 1,138,419 um of the
+1,638,822 um of track length. A chip router that reads the abstract can
+therefore use every reserved track outside the macro rows.
 
 SRAM timing
 -----------
@@ -602,8 +694,9 @@ never reads in two consecutive cycles. The run-time copy of each SRAM Liberty
 file drops its 0.04 ns input slew limit, which no cell meets, and the
 constraints hold every net, SRAM inputs included, to 0.75 ns.
 
-A Liberty view of the block inherits this estimate for every path through an
-SRAM.
+The Liberty views of the block carry the macros' typical models at every
+corner without this derate, and none of the sign-off's on-chip variation, so
+every arc through an SRAM in them is an estimate.
 
 Views
 -----
@@ -611,24 +704,27 @@ Views
 ``make views`` builds the hand-off views in the build folder (``BUILD``,
 build/dubhe_vma by default) from a clean checkout, with ``PDK_ROOT`` and
 ``FLOW_HOME`` set for the installed kit and flow. It runs every stage from
-synthesis, which took about two hours on the frozen-RTL pass (the run record
-gives each stage's time).
+synthesis. On the pin access pass the stages behind the views logged about
+8,000 s of run time in all, 2,910 s of it in the ECO (the run record gives
+each stage's time).
 
-.. list-table:: Hand-off views
+.. list-table:: Hand-off views, pin access pass
    :header-rows: 1
 
    * - view
      - file in the build folder
-     - frozen-RTL pass
+     - pin access pass
    * - GDS
      - dubhe_vma.gds
-     - built, with the SRAMs' own GDS from the kit
+     - built, with the SRAMs' own GDS from the kit (8 macros placed)
    * - LEF abstract
      - dubhe_vma.lef
-     - built
-   * - Liberty, func mode, at ss, tt and ff
-     -
-     - not yet built, so no figure is given
+     - built, with the reserved met4 tracks open (see Reserved met4 tracks)
+   * - Liberty, func mode
+     - dubhe_vma__ss_100C_1v60.lib, dubhe_vma__tt_025C_1v80.lib,
+       dubhe_vma__ff_n40C_1v95.lib
+     - built from the final database and its SPEF, with nominal delays and
+       checks
    * - final netlist
      - final.v
      - built
@@ -637,28 +733,54 @@ gives each stage's time).
      - built, with ``VPWR`` and ``VGND`` connections, for LVS
    * - SPEF
      - dubhe_vma.spef
-     - built, one extraction with the platform's rules
+     - built, one extraction with the platform's rules, which stands at every
+       corner
    * - SDC, func and shift
-     -
-     - not yet written as separate views
+     - dubhe_vma_func.sdc, dubhe_vma_shift.sdc
+     - built
 
-Until the SDC views are written, constraints/dubhe_vma.sdc serves both modes.
-It reads the mode from ``SIGNOFF_MODE`` (``func`` by default, or ``shift``).
-Sign-off extracts parasitics again for each corner, under
-build/signoff/dubhe_vma/parasitics.
+The SDC views are written from constraints/dubhe_vma.sdc, one for each mode.
+Their input and output delays count from the clock as it reaches the block's
+registers, as in Boundary timing. Sign-off extracts parasitics again for each
+corner, under build/signoff/dubhe_vma/parasitics.
+
+``make check_views`` compares every view with the database it came from. On
+the pin access pass it gave VIEW CHECK PASS.
+
+.. list-table:: View check, pin access pass (reports/views.txt)
+   :header-rows: 1
+
+   * - view
+     - result
+   * - LEF
+     - 271 pins, none moved, 3472.08 x 1736.04 um, 944 of 944 reserved
+       tracks open
+   * - Liberty at ss, tt and ff
+     - 271 pins, 148 sampled arcs, largest difference 0.5, 0.3 and 0.2 ps
+   * - final.v, final_power.v
+     - 269 and 271 ports, 467,292 cells of 245 masters
+   * - GDS
+     - top cell ``dubhe_vma``, 8 of 8 SRAM instances
+   * - SPEF
+     - design ``dubhe_vma``, 269 ports
+   * - SDC func
+     - ``clk`` 12.5 ns, ``pclk`` 20.0 ns, ``scan_en`` and ``test_mode`` at 0
+   * - SDC shift
+     - ``clk`` and ``pclk`` 50.0 ns, ``scan_en`` and ``test_mode`` at 1
 
 Status
 ------
 
-The block is not signed off. The sign-off run on the frozen-RTL pass ended
-SIGNOFF OPEN, with routing, DRC, LVS, antennas, electrical rules, slack, the
-clock-pin slew and the comparison with the RTL open, and the project's clock
-insertion and rule report failing. Each open item stands with its figure in
-signoff/pending, and the README sets the targets against the results. For
-integration, note that setup misses by 1.723 ns at ss, that the ``clk``
-insertion delay is 4.682 ns against 3.5 ns, and that the GDS still holds the
-router's shorts, so the figures above describe the best routed database rather
-than a final one.
+The block is not signed off. The sign-off run on the pin access pass was not
+complete when this manual was brought up to date. Its timing check in func
+mode reads setup at -1.839 ns at ss (42 endpoints) and hold at -1.514 ns at
+ss and -0.548 ns at ff (64 and 96 endpoints), and most of these misses follow
+from the clock trunk detours described in Clocks. The project's clock report
+fails on the final database (``clk`` insertion 4.702 ns and skew 1.900 ns at
+ss), and the rule report fails with 28,183 clock trunk shapes on met1 and met2
+beyond pin access and the 28 reserved-track shapes at the SRAM pin edges.
+Each open item stands with its figure in signoff/pending, and the README sets
+the targets against the results.
 
 Refreshing the figures
 ----------------------
@@ -672,15 +794,25 @@ full pass the same commands give the new figures.
    * - figures
      - read from
      - made by
-   * - outline, core, SRAM placement, pin spans, strap positions and segments
-     - build/dubhe_vma/final.def and dubhe_vma.lef
+   * - outline, core, SRAM placement, pin spans
+     - build/dubhe_vma/final.def
+     - ``make views``
+   * - strap positions and segments, reserved-track openings of the abstract
+     - build/dubhe_vma/dubhe_vma.lef
      - ``make views``
    * - utilization
      - build/dubhe_vma/logs/floorplan.log
      - ``make floorplan``
-   * - insertion delay and skew
+   * - clock tree stages and cells
+     - build/dubhe_vma/logs/cts.log
+     - ``make cts``
+   * - insertion delay and skew, final database
      - build/dubhe_vma/reports/clock_slow.txt, clock_typical.txt, clock_fast.txt
      - ``make clock_report``
+   * - insertion delay and skew, routed database before the ECO
+     - the run record of the pass (the clock report's script on route.odb and
+       route.spef)
+     - ``make route``, then the clock report's script
    * - latency at the port registers
      - build/signoff/dubhe_vma/report.json, check clocks (figures
        ``clock_arrival_*`` and items ``port_skew/func/*``)
@@ -699,6 +831,12 @@ full pass the same commands give the new figures.
    * - reserved tracks
      - output of scripts/reserved_tracks.py
      - the command in Reserved met4 tracks
-   * - reserved-track shapes of the rule report
+   * - reserved-track and clock trunk shapes of the rule report
      - build/dubhe_vma/reports/rules.txt
      - ``make rules``
+   * - view check
+     - build/dubhe_vma/reports/views.txt
+     - ``make check_views``
+   * - setup and hold at sign-off (Status)
+     - build/signoff/dubhe_vma/timing/func/<corner>/sta.tsv
+     - ``make signoff``
