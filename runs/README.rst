@@ -130,3 +130,21 @@ Runs
      - 0 (first round)
      - not run
      - not read
+   * - `SRAM pin access <2026-12-24-sram-pin-access.rst>`_ (trial)
+     - floorplans of 35e613f and 8f68962, SRAM pin nets alone
+     - detailed routing of 378 pin nets
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - 242 router markers on the old floorplan, none on the new one
+     - not read
+   * - `pin access pass <2026-12-24-pin-access-pass.rst>`_
+     - a2aa170 RTL, flow of 194100f to the route and 6ac6fd5 for the ECO
+     - every stage to GDS, `signoff run --record`
+     - -1.839 (sign-off, ss); -0.269 on the route's extraction (flow)
+     - -25.43 (sign-off, ss, 42 endpoints)
+     - -0.548 (sign-off, ff); -1.514 (sign-off, ss)
+     - 0
+     - 0 DRC markers; no router violation
+     - 52% utilization placed; 222,447 decap cells

@@ -10,7 +10,14 @@ phase. Symbol and fit records leave on the east edge; soft symbols,
 residuals and tap snapshots are captured in eight OpenRAM SRAMs and read over
 APB4. It is one level, `dubhe_vma`, on sky130hd at 80 MHz.
 
-![routed layout](runs/img/route_frozen.png)
+![routed layout](runs/img/route_2026-12-24.png)
+
+Final layout of the pin access pass (scripts/layout_picture.py on its final
+DEF). Blue: feedforward lanes, green: feedback lanes, light blue: the rest of
+the equalizer, orange: input stage, NCO and derotator, red: slicer and fit
+engine, purple: capture, registers, APB bridge and output stage. Grey cells
+carry synthesized names that name no unit. The eight black outlines are the
+SRAMs.
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst and the design review is doc/design_review.rst.
@@ -18,93 +25,103 @@ doc/interface.rst and the design review is doc/design_review.rst.
 ## Status
 
 Not signed off. The RTL is frozen (doc/plan.rst, RTL freeze) at commit
-a2aa170. Two full passes stand on it:
+a2aa170. The latest pass (runs/2026-12-24-pin-access-pass.rst) ran every
+stage with the flow of 6ac6fd5, which is the flow of this commit.
 
-- The frozen-RTL pass (runs/2026-12-23-frozen-rtl-pass.rst, flow of
-  e4fa031) ran every stage to GDS, and `signoff run -j 8 --record` then ran
-  every check in both modes on its database (record row in
-  runs/signoff.csv): SIGNOFF OPEN, 21 checks passed and rtl, routing,
-  antenna, drc, lvs, slack, clocks and electrical open.
-- The converged-route pass (runs/2026-12-23-converged-route.rst, flow of
-  e2c8f97) routes to the router's own end with decap cells in place, the
-  SRAM ring joints redrawn and wider reserved-track openings at the SRAM
-  pins. Its first routing round ended at 128 router violations where the
-  frozen-RTL pass was stopped at 11,628, all of them on met3 and met4 at the
-  SRAMs' south edges. After the antenna round (202 diodes) the second round ended at 256.
-  On that routed database, before any ECO, sign-off found 110 routing rule
-  violations and 10 shorts (all at the SRAM edges), 9 antenna nets, setup
-  -1.550 ns at ss (1,883 endpoints), hold +0.043 ns, 2,174 slew pins at ss and
-  clock-pin slew 325.94 ps at tt. Its ECO stage stopped in legalisation
-  (DPL-0036), since the decap cells fill the rows.
+- Detailed routing now ends with no router violation in 12 passes (26
+  minutes), where the converged-route pass was left with 128 at the SRAM
+  pin edges after two hours. The cause was found in a routing trial of the
+  SRAM pin nets alone (runs/2026-12-24-sram-pin-access.rst).
+- The designed six-stage clock tree is in the flow. On the route's
+  extraction it met the insertion and skew limits at every corner (clk
+  3.368 ns and 0.525 ns at ss).
+- The ECO stage repairs the route's extraction (16 cells) and then routes
+  the whole design again, since an incremental route of the changed nets
+  stuck at 390 shorts. Routed again, three clock trunk nets took detours of
+  up to 3.5 mm, so clk skew on the final database is 1.900 ns at ss and the
+  timing misses follow from it. Keeping the clock wires instead stopped the
+  router in pin access. This is the main open item.
+- Sign-off on the route stage's database, before the ECO: clocks and
+  parasitics pass, hold is met, setup misses by 0.442 ns on 11 endpoints,
+  84 pins miss slew at ss, and 73 nets break the antenna rule.
+- `signoff run -j 8 --record` on the final database (record row in
+  runs/signoff.csv): SIGNOFF FAIL, with 20 checks passed. The kit's DRC
+  deck found no marker (236 rules), so the drc check failed only on its
+  stale pending row, which is now removed. The parasitics check failed on
+  one net (below), which the pending list now holds. rtl, routing, antenna,
+  lvs, slack, clocks and electrical stand open.
 
-Figures below come from the frozen-RTL pass unless a row names another run.
-The misses are in signoff/pending.
+Figures below come from this pass unless a row names another run. The misses
+are in signoff/pending.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | throughput | 7 cycles per symbol | 7 | bench `case=workload`, 55d56b3 and a2aa170 |
 | symbol latency | at most 25 cycles, fixed | 13, constant in every run | bench, 55d56b3 and a2aa170 |
 | fit latency | at most 25 cycles, fixed | 23, constant in every run | bench, 55d56b3 and a2aa170 |
-| core clock at ss with OCV | 12.5 ns | setup -1.723 ns, 1,841 of 25,266 endpoints (sign-off, extracted); an ECO trial on a copy of the routed database repaired the flow's view to -0.248 ns, 2 endpoints, before its reroute | frozen-RTL pass |
-| hold at ff | 0 ns slack | met in both modes at every corner (sign-off) | frozen-RTL pass |
-| size | about 40,000 placed cells | 97,193 synthesized cells; 110,088 placed standard cells besides fill, taps and 6,856 diodes | frozen-RTL pass |
-| outline | 2:1, 46% starting utilization | die 3472.08 x 1736.04 um (6,027,670 um2), core 3450.00 x 1713.60 um, 46.01% | frozen-RTL pass |
-| clock insertion, skew | 3.5 ns, 0.6 ns | clk at ss 4.682 ns (fail) and 0.597 ns; typical 2.723 and 0.366, fast 1.890 and 0.266 (pass); pclk under 1 ns everywhere | `make clock_report`, frozen-RTL pass |
-| clock insertion, skew (designed tree, trial) | 3.5 ns, 0.6 ns | clk at ss 3.125 ns and 0.362 ns, tt 1.822 and 0.215, ff 1.252 and 0.161 on global routes; not in the flow | runs/2026-12-23-clock-tree-trial.rst |
-| clock-pin slew | 150 ps at tt | 336.83 ps, 10,488 of 12,257 pins (fail, sign-off clocks) | frozen-RTL pass |
-| slew, capacitance | Liberty and 0.75 ns | 2,313 pins over the slew limit at ss, 13 over capacitance (fail, sign-off electrical) | frozen-RTL pass |
-| global route | no overflow | 0 | frozen-RTL pass |
-| global-route timing | within about 0.2 ns of the routed design | -1.866 ns (TNS -1,919.5) with no repair; -0.588 ns (TNS -17.1, hold +0.045) with the RC fitted to the extraction and one repair window, trial | converged-route pass; runs/2026-12-23-global-route-repair.rst |
-| detailed route | no violation | 256 router violations after both rounds run to the router's end (128 after the first), all on met3 and met4 at the SRAM edges; sign-off routing 110 rule violations and 10 shorts (fail) | converged-route pass |
-| DRC | no violation | 1,623 markers in 12 rules of the kit's deck (fail), 460 of them via3.1_b and via3.2 at the ring joints; the redrawn joints leave none of those on the floorplan layout (metal and via rules of the deck only) | frozen-RTL pass; floorplan of e2c8f97 |
-| LVS | clean | every cell and port compared, no opens, 355 shorts (fail) | frozen-RTL pass |
-| antennas | none | 9 nets, worst 531.45 against 400 (fail, sign-off antenna) | converged-route pass |
-| decap | in the whitespace before routing | 236,329 cells, 8.81 nF at tt (7.88 nF at ss) | converged-route pass, scripts/decap_capacitance.py |
-| static IR drop | 3% per rail | 0.319% on VPWR, 0.307% on VGND (pass) | frozen-RTL pass, sign-off ir |
-| rule report (clock trunks, padding, reserved tracks) | zero | 12,334 trunk shapes on met1/met2, 14 padding misses, 149 reserved-track shapes (fail); its test passes | `make rules`, frozen-RTL pass |
-| scan chains | 16 on clk, 1 on pclk | SCAN SHIFT PASS, 17 chains, 12,257 flops, on the routed netlist | `make scan_shift`, frozen-RTL pass |
+| core clock at ss with OCV | 12.5 ns | setup -1.839 ns, 42 of 26,221 endpoints (sign-off, fail); the route's extraction read -0.269 ns in the flow's view, and sign-off on the route's database before the ECO read -0.442 ns, 11 endpoints, with hold met | this pass |
+| hold at ff | 0 ns slack | -0.548 ns at ff and -1.514 ns at ss in both modes, 64 to 96 endpoints (sign-off, fail), from the trunk detours | this pass |
+| size | about 40,000 placed cells | 97,185 synthesized cells; 131,219 placed cells besides fill, taps and decap, 1.29 mm2 of cells, 54.15% utilization (sign-off size) | this pass |
+| outline | 2:1, 46% starting utilization | die 3472.08 x 1736.04 um (6,027,670 um2), core 3450.00 x 1713.60 um, 46.01% | this pass |
+| clock insertion, skew | 3.5 ns, 0.6 ns | on the route's extraction clk 3.368 and 0.525 ns at ss, 1.984 and 0.301 at tt, 1.373 and 0.214 at ff (pass); on the final database 4.702 and 1.900 ns at ss (fail); pclk under 0.9 ns | `make clock_report`, this pass |
+| clock-pin slew | 150 ps at tt | 129.27 ps, no pin over, on the final database; within the limit on the route's database too (sign-off clocks); port register skew of clk 1.907 ns at ss on the final database (fail, limit 0.5 ns), met on the route's database | sign-off clocks, this pass |
+| slew, capacitance | Liberty and 0.75 ns | 626 pins over the slew limit at ss, the worst behind the detoured trunk nets, and 4 over capacitance (fail, sign-off electrical) | this pass |
+| global route | no overflow | 0 | this pass |
+| global-route timing | within about 0.2 ns of the routed design | -0.583 ns (TNS -14.7, hold +0.053) after the repair window, against -0.269 ns (TNS -0.368) on the route's extraction | this pass |
+| detailed route | no violation | none after 12 passes in the route stage, and none after the ECO's route; sign-off routing: one open (a diode stub of net9752) and one VGND-VPWR short on met3 where an SRAM ring joint crosses a rail via stack (fail) | this pass |
+| DRC | no violation | no marker in 236 rules of the kit's KLayout deck, SRAMs as black boxes, density not checked (pass) | sign-off drc, this pass |
+| LVS | clean | every cell and port compared; the same open and short as routing (fail) | this pass |
+| antennas | none | 7 nets after the ECO (73 after the route stage) (fail) | this pass |
+| decap | in the whitespace before routing | 222,447 cells, 8.16 nF at tt (7.30 nF at ss) | this pass, scripts/decap_capacitance.py |
+| static IR drop | 3% per rail | 0.320% (5.76 mV) at 149.3 mW, 32.5 mW of it the SRAM allowance (pass) | this pass, sign-off ir |
+| rule report (clock trunks, padding, reserved tracks) | zero | 28,183 trunk shapes on met1/met2 beyond pin access, no padding miss, 28 reserved-track shapes at SRAM pin edges (fail); its test passes | `make rules`, this pass |
+| scan chains | 16 on clk, 1 on pclk | SCAN SHIFT PASS, 17 chains, 12,257 flops, on the final netlist | `make scan_shift`, this pass |
 | four-state simulation | no control output unknown after reset | XCHECK PASS | `make xcheck`, a2aa170 |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (pass) | sign-off, frozen-RTL pass |
-| coverage | 90% lines and branches | 100% lines, 99.05% branches (pass) | sign-off, frozen-RTL pass |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (pass); the three control survivors have bounded proofs in `make proofs` | sign-off, this pass |
+| coverage | 90% lines and branches | 100% lines, 99.05% branches (pass) | sign-off, this pass |
 
 Closed: specification, interface, review table, reference model, full RTL
 at 84 feedback taps, frozen RTL, self-checking bench, mutant and coverage
 bars, constraints for both modes, floorplan, power grid, placement with no
 electrical miss, scan stitching and the shift simulation on the routed
-netlist, clock gate cloning, clock tree, global routing without overflow,
-fill, GDS with the macros in place, LEF, SPEF, the project's clock report,
-rule report and four-state simulation, `make signoff`, a complete
-sign-off run, stage stamps on the content of each stage's inputs, decap
-cells ahead of routing, detailed routing to the router's end, the hand-off
-views with their check (`make views`, `make check_views`), the integration
-manual (doc/integration.rst), the bench at 84, 126 and 140 feedback taps,
-the carrier loop's jitter and static phase error (`make nco_loop`), and one
+netlist, clock gate cloning, the designed clock tree, global routing without
+overflow, repair on global routes, detailed routing with no router
+violation, DRC with the kit's deck (no marker), SRAM pin access, decap
+cells ahead of routing, padding, fill,
+GDS with the macros in place, LEF, SPEF, the project's clock report, rule
+report and four-state simulation, `make signoff`, a complete sign-off run,
+stage stamps on the content of each stage's inputs, the hand-off views with
+their check (`make views`, `make check_views`), the integration manual
+(doc/integration.rst), the bench at 84, 126 and 140 feedback taps, the
+carrier loop's jitter and static phase error (`make nco_loop`), and one
 power-up reset in the bench.
 
 Open (signoff/pending lists each sign-off miss):
-- Detailed routing: 256 router violations are left at the SRAMs' south-edge pins
-  (met3 spacing to the macro's own met3 under its met4 pins, met4 spacing and
-  shorts with the macros' supply met4). The ECO stage stopped in
-  legalisation (DPL-0036) because the decap cells fill the rows, so the
-  final database is not built by make at present.
-- Timing: the ECO stage is in the chain from routing to the final
-  database, but the converged-route pass had not ended its ECO when these
-  figures were taken, and nothing repairs timing between the clock tree
-  and detailed routing in the flow (global routes -1.866 ns). The RC fitted
-  to the routed extraction, with one repair window after global routing,
-  read -0.588 ns on global routes in a trial, not yet routed
-  (runs/2026-12-23-global-route-repair.rst).
-- Clock: the flow's tree is still the stock builder's (4.682 ns at ss in
-  the frozen-RTL pass, clock-pin slew 336.83 ps at tt). A designed
-  six-stage tree met 3.125 ns and 0.362 ns of skew at ss on global routes,
-  and its second round meets setup after the tree, but its global route of
-  the second round did not finish and it has not been routed
-  (runs/2026-12-23-clock-tree-trial.rst).
-- DRC, LVS and the rtl check have not run on the converged-route pass.
-- The rule report's reserved-track count: the router reaches an SRAM met4
-  pin on a reserved track by a met4 stub out of the pin, now legal inside
-  a 1.2 um opening, but still block wire on the track.
-- Size: 97,193 synthesized cells against a plan of about 40,000 (the
+- ECO routing: the ECO stage routes the whole design again after its
+  repair. Three clock trunk nets then took detours of up to 3.5 mm, partly
+  on met1 and met2 (`clk_root_level_1_60_net` 4,394 um against 843 um
+  after the route stage), which puts clk skew at 1.900 ns at ss on the
+  final database and causes the setup, hold, port skew and most slew
+  misses. With the clock wires kept, the router stopped in pin access
+  (DRT-1231) on two signal pins beside them; an incremental route of the
+  changed nets alone stuck at 390 shorts. Not yet traced.
+- A VGND-VPWR short on met3 at (767.74, 1251.20) um: the VPWR ring joint
+  on the west side of `u_snap` crosses the VGND strap where pdngen put a
+  rail's via stack, whose met3 pad lies inside the joint. The floorplan
+  must leave such a stack out.
+- One open: the antenna repairs put 20 diodes on net9752,
+  and one of them is not reached by the net's wires.
+- Antennas: 7 nets after the ECO, 73 after the route stage.
+- The rtl check: 2 outputs, 3,236 register next states and 2 macro inputs
+  differ from the RTL, as in the frozen-RTL pass, now on a layout with no
+  router violation; 122 registers of the RTL and 21 of the netlist have no
+  partner. Not traced.
+- The rule report: 28,183 clock trunk shapes on met1 and met2 beyond pin
+  access (the detailed router uses met2 on many tap and trunk nets although
+  global routing keeps clocks on met3 and met4), and 28 reserved-track
+  shapes where a via3 at a north-row pin edge stands partly outside the
+  macro.
+- Size: 97,185 synthesized cells (sign-off size, this pass) against a plan of about 40,000 (the
   feedforward lanes, the fit engine and the derotator;
   runs/2026-12-22-first-synthesis.rst).
 - The three mutant survivors of the seed-1 draw have no catching test, and
@@ -158,7 +175,7 @@ sky130 SRAM macros under `$PDK_ROOT`. `build/` holds everything that is made.
 | `make cts` / `make global_route` / `make route` / `make finish` | clock tree with hold repair in both modes; global routing; antenna repair and detailed routing; fill and the final database |
 | `make views` | the hand-off views: GDS with the SRAMs, LEF abstract with the reserved met4 tracks open, Liberty models at ss, tt and ff, the netlists, SPEF and an SDC per mode |
 | `make check_views` / `make views_test` | each view against the database it came from; the check's own test on bad copies of the views |
-| `make eco` | setup, hold and slew repair on the routed extraction with the changed nets routed again; `make finish` builds on it |
+| `make eco` | setup, hold and slew repair on the routed extraction, then global and detailed routing of the whole design again with antenna repair; `make finish` builds on it |
 | `make clock_report` | insertion delay and skew over every sink at each corner, on the extracted design |
 | `make rules` / `make scan_shift` / `make xcheck` | the rule report on the routed design; the scan shift simulation; the four-state simulation |
 | `make nco_loop` | the carrier loop's jitter and static phase error in RTL simulation and in the model, against their bounds |
@@ -172,8 +189,8 @@ sky130 SRAM macros under `$PDK_ROOT`. `build/` holds everything that is made.
 A stage is rebuilt when the content of what it reads changes, not because of
 file dates. Its stamp in `build/dubhe_vma/stamps` hashes its scripts and the
 scripts they source, the SDC, the RTL, the kit files behind the run-time
-copies, the make settings that reach it (thread counts, `DFE_TAPS`,
-`ROUTE_PASSES`), the tool version and the stamp of the stage before. A new
+copies, the make settings that reach it (thread counts, `DFE_TAPS`), the tool
+version and the stamp of the stage before. A new
 checkout therefore reuses every stage whose inputs are unchanged, and a change
 reruns its own stage and the stages after it. `make -n` shows what would run
 and leaves the stamps as they are.
