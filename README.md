@@ -26,7 +26,9 @@ doc/interface.rst and the design review is doc/design_review.rst.
 
 Not signed off. The RTL is frozen (doc/plan.rst, RTL freeze) at commit
 a2aa170. The latest pass (runs/2026-12-24-pin-access-pass.rst) ran every
-stage with the flow of 6ac6fd5, which is the flow of this commit.
+stage with the flow scripts as they stand at this commit: the stages to the
+route from 194100f and the ECO from 6ac6fd5, whose scripts are unchanged
+since.
 
 - Detailed routing now ends with no router violation in 12 passes (26
   minutes), where the converged-route pass was left with 128 at the SRAM
