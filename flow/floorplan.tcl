@@ -244,6 +244,7 @@ foreach net_name {VPWR VGND} {
 
 set joints 0
 set joint_rows 0
+set joint_shapes {}
 foreach inst [dict values $macros] {
   set outline [$inst getBBox]
   foreach iterm [$inst getITerms] {
@@ -278,10 +279,11 @@ foreach inst [dict values $macros] {
         }
         lassign $best x1 y1 x2 y2
         if {$side eq "west"} {
-          odb::dbSBox_create $swire $met3 $x1 [$ring yMin] [expr {[$ring xMin] + $dbu}] [$ring yMax] STRIPE
+          set joint [odb::dbSBox_create $swire $met3 $x1 [$ring yMin] [expr {[$ring xMin] + $dbu}] [$ring yMax] STRIPE]
         } else {
-          odb::dbSBox_create $swire $met3 [expr {[$ring xMax] - $dbu}] [$ring yMin] $x2 [$ring yMax] STRIPE
+          set joint [odb::dbSBox_create $swire $met3 [expr {[$ring xMax] - $dbu}] [$ring yMin] $x2 [$ring yMax] STRIPE]
         }
+        lappend joint_shapes [list [$net getName] [$joint xMin] [$joint yMin] [$joint xMax] [$joint yMax]]
 
         # via3 rows on the strap
         # a rail that crosses the strap beside the ring already has a row of via3 there, at any height against
@@ -347,6 +349,38 @@ foreach inst [dict values $macros] {
   }
 }
 puts "sram ring joints: $joints, via3 rows: $joint_rows"
+
+# rail via stacks under the joints
+# a joint can cross a strap of the other supply, where pdngen has stacked vias from a rail up to the strap
+# with a met3 pad that the joint would short. those stacks go, and the rail keeps its vias at the other straps
+set met3_spacing 300
+set stacks_removed 0
+set crossings {}
+foreach joint $joint_shapes {
+  lassign $joint net_name x1 y1 x2 y2
+  set other [expr {$net_name eq "VPWR" ? "VGND" : "VPWR"}]
+  foreach wire [[$block findNet $other] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] ni {met2 met3}} {
+        continue
+      }
+      if {[$box xMax] + $met3_spacing > $x1 && [$box xMin] - $met3_spacing < $x2 &&
+          [$box yMax] + $met3_spacing > $y1 && [$box yMin] - $met3_spacing < $y2} {
+        if {[$box isVia] && [$box getBlockVia] ne "NULL" && [[$box getBlockVia] getName] eq "sram_ring_via3" ||
+            [lsearch -exact $joint_shapes [list $other [$box xMin] [$box yMin] [$box xMax] [$box yMax]]] >= 0} {
+          error "$net_name sram ring joint at ($x1 $y1 $x2 $y2) within met3 spacing of a $other joint"
+        }
+        odb::dbSBox_destroy $box
+        incr stacks_removed
+        dict set crossings "$net_name joint at ([expr {$x1 / 1000.0}] [expr {$y1 / 1000.0}])" 1
+      }
+    }
+  }
+}
+foreach crossing [dict keys $crossings] {
+  puts "rail via stack removed under the $crossing"
+}
+puts "rail via shapes removed under sram ring joints: $stacks_removed"
 
 
 # reserved track blockage
