@@ -39,11 +39,13 @@ flatten
 # selects of every lane across the die (the worst path on global-route parasitics, 10.5 ns of buffer tree)
 select -assert-min 3 w:*_slot_copy w:*_lms_copy %u %ci1 c:* %i
 setattr -set keep 1 w:*_slot_copy w:*_lms_copy %u %ci1 c:* %i
+# undefined power-up values stay undefined (-keepdc): no register is merged into a twin or replaced by the
+# constant that it would load, so every register of the RTL keeps a flop of its own name for the rtl proof
 opt_expr
 opt_clean
-opt -nodffe -nosdff
+opt -nodffe -nosdff -keepdc
 fsm
-opt
+opt -keepdc
 wreduce
 peepopt
 opt_clean
@@ -51,16 +53,21 @@ booth
 alumacc
 arith_tree -final prefix
 share
-opt
+opt -keepdc
 memory -nomap
 opt_clean
-synth -top $top -flatten -noabc -extra-map +/choices/kogge-stone.v -run fine:
+# synth -run fine: spelled out, since it takes no -keepdc
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
+opt -fast -keepdc
 chformal -remove
 delete t:\$print
 
 # register names
 yosys rename -wire -suffix _reg t:\$_*DFF* t:\$_DLATCH*
-opt -purge
+opt -purge -keepdc
 
 # flip-flops
 dfflibmap -liberty $slow_lib {*}$dont_use_args
