@@ -20,13 +20,11 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# a 2:1 die whose core, inset by the margin on every side, holds cells and macros at 46%
-set utilization 0.46
+# the die is the specification's 3472.08 x 1736.04 um, first sized for cells and macros at 46% of the core;
+# the core is inset by the margin on every side
 set margin 10.88
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set die_width [expr {3 * $margin + sqrt($margin * $margin + 2 * $core_target)}]
-set die_width [expr {0.92 * ceil($die_width / 0.92)}]
-set die_height [expr {$die_width / 2}]
+set die_width 3472.08
+set die_height 1736.04
 initialize_floorplan -site unithd \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
