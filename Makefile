@@ -42,7 +42,7 @@ endif
 # the stage whose database finish.tcl reads
 FINISH_FROM := eco
 
-.PHONY: all synth scan floorplan global_place stitch place cts global_route route eco finish views check_views views_test clock_report rules rules_test taps proofs scan_shift xcheck nco_loop signoff congestion check early ci kit adopt_stamps clean
+.PHONY: all synth scan floorplan global_place stitch place cts global_route route eco finish views check_views views_test clock_report rules rules_test taps proofs units scan_shift xcheck nco_loop signoff congestion check early ci kit adopt_stamps clean
 all: views check
 
 synth: $(BUILD)/synth.v
@@ -196,9 +196,14 @@ rules_test:
 taps:
 	tests/taps/run.sh
 
-# the capture read-address mutant against the capture unit, bounded from reset
+# the mutant proofs: capture read address with no bound, bridge write data and fit divider digit bounded
 proofs:
 	tests/proofs/run.sh
+
+# unit benches that catch mutants 103 and 107; each passes on the RTL and fails on its mutant
+units:
+	tests/divider/run.sh
+	tests/bridge/run.sh
 
 # scan shift through every chain of the final netlist
 scan_shift: $(BUILD)/final.odb scripts/scan_shift.py $(MACRO_LIBS)
@@ -243,8 +248,8 @@ adopt_stamps:
 	@python3 scripts/stamp.py $(STAMP_OPTIONS) --adopt $(STAMP_STAGES)
 
 # the landing check: bench, coverage and mutants on the RTL, the flow through global placement, the floorplan
-# check, the early sign-off on the placed database, the rule report's own test, the bench at three tap counts
-# and the mutant proof
+# check, the early sign-off on the placed database, the rule report's own test, the bench at three tap counts,
+# the mutant proofs and the unit benches
 ci: kit
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/ci/function
 	$(MAKE) $(BUILD)/global_place.odb
@@ -253,7 +258,9 @@ ci: kit
 	tests/rule_report/run.sh
 	tests/taps/run.sh
 	tests/proofs/run.sh
-	@echo "ci: 7 passed, 0 failed"
+	tests/divider/run.sh
+	tests/bridge/run.sh
+	@echo "ci: 9 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)

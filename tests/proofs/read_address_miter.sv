@@ -192,4 +192,12 @@ module read_address_miter (
     `PORTS_MATCH(u_snap)
   end
 
+  // reads answered from each memory
+  always_comb begin
+    cover (original.soft0_valid);
+    cover (original.soft1_valid);
+    cover (original.residual0_valid);
+    cover (original.snap_valid);
+  end
+
 endmodule

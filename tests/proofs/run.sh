@@ -7,14 +7,18 @@ out=build/proofs
 mkdir -p $out
 
 # mutant 105 of the seed-1 draw: the read address loads while mem_req is low
-$python - rtl/vma_capture.sv $out/vma_capture_mutant.sv <<'SCRIPT'
+$python - rtl/vma_capture.sv $out/vma_capture_mutant.sv $out/vma_capture_late.sv <<'SCRIPT'
 import sys
 text = open(sys.argv[1]).read()
 line = "    if (mem_req) begin\n      read_address <= mem_addr[11:2];"
 if text.count(line) != 1 or text.count("module vma_capture (") != 1:
     sys.exit("the mutated line is not in " + sys.argv[1])
-text = text.replace(line, line.replace("(mem_req)", "(!mem_req)"))
-open(sys.argv[2], "w").write(text.replace("module vma_capture (", "module vma_capture_mutant ("))
+mutant = text.replace(line, line.replace("(mem_req)", "(!mem_req)"))
+open(sys.argv[2], "w").write(mutant.replace("module vma_capture (", "module vma_capture_mutant ("))
+
+# the proof must find a copy whose address loads with the read enables, a cycle late
+late = text.replace(line, line.replace("(mem_req)", "(soft_read != 2'b00 || residual_read || snap_read)"))
+open(sys.argv[3], "w").write(late.replace("module vma_capture (", "module vma_capture_mutant ("))
 SCRIPT
 
 # mutant 107 of the seed-1 draw: the held write data loads in every pclk cycle
@@ -59,10 +63,11 @@ for line in miter.splitlines():
             sys.exit("the fit engine no longer has the line: " + line.strip())
 SCRIPT
 
-# write_data runs twice: at the specified clocks it must pass, and with a 17.5 ns pclk it must find the mutant
+# read_address must prove its mutant equal with no bound, find the copy that loads late and reach a read of each memory
+# write_data must pass at the specified clocks, and find the mutant with a 17.5 ns pclk or with req 10 ns late
 # digit_run's equal task must leave its cover unreached, and its reach task must reach both of its covers
 status=0
-for proof in read_address write_data:spec write_data:fast digit_run:equal digit_run:reach; do
+for proof in read_address:equal read_address:late read_address:reach write_data:spec write_data:fast write_data:crossing digit_run:equal digit_run:reach; do
   file=${proof%%:*}
   task=
   name=$file

@@ -1,5 +1,6 @@
 module write_data_miter #(
-  parameter int PCLK_STEPS = 16
+  parameter int PCLK_STEPS = 16,
+  parameter int REQ_STEPS = 0
 ) (
   input logic        psel,
   input logic        penable,
@@ -191,11 +192,28 @@ module write_data_miter #(
     .core_error  (core_error[1])
   );
 
+  // req as the core's synchronizer sees it, REQ_STEPS steps late; the held words arrive at once
+  logic [15:0] req_line [2];
+  logic        req_core [2];
+
+  always @($global_clock) begin
+    req_line[0] <= {req_line[0][14:0], req[0]};
+    req_line[1] <= {req_line[1][14:0], req[1]};
+  end
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_crossing
+    if (REQ_STEPS == 0) begin : g_direct
+      assign req_core[copy] = req[copy];
+    end else begin : g_late
+      assign req_core[copy] = req_line[copy][REQ_STEPS - 1];
+    end
+  end
+
   for (genvar copy = 0; copy < 2; copy++) begin : g_core
     vma_regfile u_regfile (
       .clk            (clk),
       .rst_n          (core_rst_n),
-      .req            (req[copy]),
+      .req            (req_core[copy]),
       .ack            (ack[copy]),
       .held_addr      (held_addr[copy]),
       .held_write     (held_write[copy]),

@@ -79,7 +79,7 @@ are in signoff/pending.
 | rule report (clock trunks, padding, reserved tracks) | zero | 28,183 trunk shapes on met1/met2 beyond pin access, no padding miss, 28 reserved-track shapes at SRAM pin edges (fail); its test passes | `make rules`, this pass |
 | scan chains | 16 on clk, 1 on pclk | SCAN SHIFT PASS, 17 chains, 12,257 flops, on the final netlist | `make scan_shift`, this pass |
 | four-state simulation | no control output unknown after reset | XCHECK PASS | `make xcheck`, a2aa170 |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (pass); the three control survivors have bounded proofs in `make proofs` | sign-off, this pass |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (pass); of the three control survivors, 103 and 107 fail unit benches (`make units`) and 105 is proved equal (`make proofs`) | sign-off, this pass |
 | coverage | 90% lines and branches | 100% lines, 99.05% branches (pass) | sign-off, this pass |
 
 Closed: specification, interface, review table, reference model, full RTL
@@ -126,34 +126,48 @@ Open (signoff/pending lists each sign-off miss):
 - Size: 97,185 synthesized cells (sign-off size, this pass) against a plan of about 40,000 (the
   feedforward lanes, the fit engine and the derotator;
   runs/2026-12-22-first-synthesis.rst).
-- The three mutant survivors of the seed-1 draw have no catching test, and
-  `make proofs` compares each with its mutant instead. Sign-off still counts
-  them as survivors (17 of 20 control mutants caught).
-  - Capture read address (105): no output and no memory port differs within
-    24 cycles of reset, with the bridge's requests left free. The proof is
-    bounded, and an unbounded induction returned unknown.
+- The three mutant survivors of the seed-1 draw. Sign-off still counts them
+  as survivors (17 of 20 control mutants caught), since its benches run the
+  top with no path delay; `make units` catches two of them at unit level
+  and `make proofs` proves the third equal.
+  - Capture read address (105): no output and no enabled memory port
+    differs, proved with no bound (abc pdr, about 10 s) from reset with the
+    bridge's requests free. The same proof finds a copy whose address loads
+    with the read enables, a cycle late, and reaches a read of each memory.
   - Bridge write data (107): the mutant reloads the held word from the pins
     in every `pclk` cycle. A master changes them during a transfer only when
-    `presetn` cuts it, and the core takes the word within three `clk` edges
-    (37.5 ns) of `req` rising, while new pins reach the word no sooner
-    than two `pclk` edges (40 ns) after it. The proof runs the bridge and
-    the register file, as written and with the mutant, on both clocks in
-    1.25 ns steps from power-up with a free `pclk` phase, and finds no
-    output difference in 250 ns. It is bounded. With a 17.5 ns `pclk` the same miter finds the
-    mutant at 181 ns, and `case=bus_reset` finds it with a 16 ns `pclk`
-    (`+pclk_ns=16`) but passes at 20 ns.
+    `presetn` cuts it, and new pins reach the word two `pclk` edges (40 ns)
+    after `req` rises. With no path delay the core takes the word within
+    three `clk` edges (37.5 ns). The proof runs the bridge and the register
+    file, as written and with the mutant, on both clocks in 1.25 ns steps
+    from power-up with a free `pclk` phase, and finds no difference in
+    250 ns (bounded; abc pdr had no answer after 50 minutes). With a 17.5 ns
+    `pclk` it finds the mutant at 181 ns, and `case=bus_reset` finds it with
+    a 16 ns `pclk` (`+pclk_ns=16`) but passes at 20 ns. The crossing paths
+    may take up to 12.5 ns, though: tests/bridge delays `req` on its way to
+    the core's synchronizer and cuts writes 12 or 19 ns after `req` rises,
+    from each `pclk` edge of the clocks' 100 ns pattern. With `req` 10 ns
+    late the mutant writes the pins after the cut in 6 of 10 writes, where
+    the RTL writes the word sent in all 10; with 4 ns it shows once, with
+    0, 2 or 3 ns never. The proof's crossing task finds it with `req` 10 ns
+    late as well.
   - Fit divider digit (103): q + 1 goes wrong only after +1 digits from the
-    start of the last group through the last digit, with a negative
-    dividend and a positive remainder. The proof forms the compression
-    divider's operands through the fit multipliers for every
-    well-conditioned mix of the 256 decision magnitudes and any 12-bit
-    errors, and finds no block whose quotient differs where the fit engine
-    uses it (not saturated, well conditioned). A second task reaches, under
-    the same bounds, negative quotients that end in eight zero bits and
-    blocks whose q + 1 words differ inside the two dividers. The miter
-    repeats the fit engine's difference of products, and `make proofs` fails
-    if those lines of the engine change. The two tasks take about 3.5 and
-    2 minutes.
+    start of a converted group through the last digit, with a negative
+    dividend and a positive remainder. tests/divider reaches it through the
+    first digit: a start pair whose fractions below the estimate's bits add
+    up to more than one unit, summing to -2 down to above -d 2^-16, gives
+    -1 and then fifteen +1 digits, and the mutant returns 0xFF80 where the
+    quotient is 0.
+    Inside the fit engine the proof forms the compression divider's operands
+    through the fit multipliers for every well-conditioned mix of the 256
+    decision magnitudes and any 12-bit errors, and finds no block whose
+    quotient differs where the engine uses it (not saturated, well
+    conditioned), so no case of the top's bench can show it. A second task
+    reaches, under the same bounds, negative quotients that end in eight
+    zero bits and blocks whose q + 1 words differ inside the two dividers.
+    The miter repeats the fit engine's difference of products, and
+    `make proofs` fails if those lines of the engine change. The two tasks
+    take about 2.5 and 1.5 minutes.
 - The four-state simulation takes about 15 minutes and Icarus runs no
   concurrent assertion in it; it is not part of CI. It fails as it should
   with one or neither reset applied.
@@ -170,9 +184,10 @@ sky130 SRAM macros under `$PDK_ROOT`. `build/` holds everything that is made.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage, mutants, flow through global placement, early sign-off, floorplan check, the rule report's own test, the bench at three tap counts, the mutant proofs |
+| `make ci` | the test command: bench, coverage, mutants, flow through global placement, early sign-off, floorplan check, the rule report's own test, the bench at three tap counts, the mutant proofs, the unit benches |
 | `make taps` | the bench built at 84, 126 and 140 feedback taps, each on its own case (about 35 s a size) |
-| `make proofs` | the proofs that the capture read-address, bridge write-data and fit divider digit mutants change no output |
+| `make proofs` | the proofs on the capture read-address, bridge write-data and fit divider digit mutants |
+| `make units` | unit benches of the fit divider and the APB bridge, each passing on the RTL and failing on its mutant |
 | `make place` | synthesis, scan replacement, floorplan, global placement, scan stitching and detailed placement |
 | `make cts` / `make global_route` / `make route` / `make finish` | clock tree with hold repair in both modes; global routing; antenna repair and detailed routing; fill and the final database |
 | `make views` | the hand-off views: GDS with the SRAMs, LEF abstract with the reserved met4 tracks open, Liberty models at ss, tt and ff, the netlists, SPEF and an SDC per mode |
