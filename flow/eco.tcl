@@ -136,7 +136,25 @@ foreach inst [$block getInsts] {
 puts "eco: $clock_nets_changed clock nets of changed cells to be routed again"
 
 
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt
+# the detailed router refuses congested guides (DRT-0352). with the clock wires kept, 30 passes had left six
+# GCells one track over, so the global router gets more passes, and if some overflow is still left the clock
+# nets are routed again with the rest
+global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt
+set overflows 0
+if {[file exists $build/reports/congestion_eco.rpt]} {
+  set channel [open $build/reports/congestion_eco.rpt]
+  set overflows [regexp -all {violation type} [read $channel]]
+  close $channel
+}
+if {$overflows} {
+  puts "eco: $overflows GCells over capacity, clock nets routed again with the rest"
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/reports/congestion_eco_all.rpt
+}
 estimate_parasitics -global_routing
 timing_report eco_timing.txt
 # the antenna repair legalises its diodes itself, so decap comes out ahead of it
