@@ -907,7 +907,9 @@ macros) 46% gives a die of 3472.08 x 1736.04 um (6,027,670 um2) and a core
 of 3450.00 x 1713.60 um (5,911,920 um2), from the synthesis and floorplan of
 the frozen RTL recorded in runs/2026-12-23-first-full-pass.rst. The first
 full pass, on the RTL before the last change, had a die of 3466.56 x
-1733.28 um.
+1733.28 um. The floorplan script sets this die directly. The synthesis
+that keeps every register of the RTL (RTL freeze, below) gives 897,816 um2
+of cells after scan replacement, 46.39% of the same core.
 
 The data flow runs west to east through a logic band in the middle. Four
 macros stand in a row along the north edge (tap snapshot, block buffer A,
@@ -1005,3 +1007,17 @@ and the four-state simulation pass on the frozen RTL (the record gives the
 figures); it has not yet been placed and routed. The outline above is the
 one that this netlist gives. A later RTL change needs a reason from a
 report, a review or a failing test, and is recorded with it.
+
+The RTL has not changed since. The proof of the netlist against the RTL
+(sign-off rtl) found 122 registers of the RTL without a partner in the
+netlist, which left 3,236 next states unproved. Synthesis had merged 38
+groups of registers that load equal values (``slot_cycle`` into lane 11's
+``dfe_slot_copy``, ``sym_valid`` into ``terms_valid``, the capture read
+handshakes of two buffers into the third's) and had tied the reset-less
+``dec_level[0]`` of the slicer, which every decision sets, to 1. Each of
+these is equal from any power-up state in which the merged pairs agree
+(an induction of depth 4), so no function changed. Synthesis now keeps
+undefined power-up values undefined (Yosys ``opt -keepdc``), so every
+register of the RTL keeps a flop of its name. This costs 3% more cells
+(100,078 against 97,193) and 408 flops. A scratch run of the rtl check on the
+synthesized netlist alone then passed all seven items.
