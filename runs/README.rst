@@ -148,3 +148,12 @@ Runs
      - 0
      - 0 DRC markers; no router violation
      - 52% utilization placed; 222,447 decap cells
+   * - `RTL proof pass <2026-12-24-rtl-proof-pass.rst>`_
+     - a2aa170 RTL, flow of e26458f to the route's extraction; ECO of c082acb and after, stopped
+     - route (ECO stopped on congested guides); `signoff run` on the route stage's database in a scratch folder
+     - -0.635 (sign-off, ss, route stage's database)
+     - -3.057 (sign-off, ss, 20 endpoints)
+     - met (sign-off, every corner)
+     - 0 in the global route stage; 3 to 66 GCells in the ECO's global route
+     - 0 DRC markers; no router violation
+     - 52% utilization placed; 100,078 synthesized cells

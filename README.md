@@ -10,14 +10,14 @@ phase. Symbol and fit records leave on the east edge; soft symbols,
 residuals and tap snapshots are captured in eight OpenRAM SRAMs and read over
 APB4. It is one level, `dubhe_vma`, on sky130hd at 80 MHz.
 
-![routed layout](runs/img/route_2026-12-24.png)
+![routed layout](runs/img/route_2026-12-24-rtl-proof.png)
 
-Final layout of the pin access pass (scripts/layout_picture.py on its final
-DEF). Blue: feedforward lanes, green: feedback lanes, light blue: the rest of
-the equalizer, orange: input stage, NCO and derotator, red: slicer and fit
-engine, purple: capture, registers, APB bridge and output stage. Grey cells
-carry synthesized names that name no unit. The eight black outlines are the
-SRAMs.
+Routed layout of the latest pass (scripts/layout_picture.py on the route
+stage's filled DEF). Blue: feedforward lanes, green: feedback lanes, light
+blue: the rest of the equalizer, orange: input stage, NCO and derotator,
+red: slicer and fit engine, purple: capture, registers, APB bridge and
+output stage. Grey cells carry synthesized names that name no unit. The
+eight black outlines are the SRAMs.
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst and the design review is doc/design_review.rst.
@@ -25,106 +25,94 @@ doc/interface.rst and the design review is doc/design_review.rst.
 ## Status
 
 Not signed off. The RTL is frozen (doc/plan.rst, RTL freeze) at commit
-a2aa170. The latest pass (runs/2026-12-24-pin-access-pass.rst) ran every
-stage with the flow scripts as they stand at this commit: the stages to the
-route from 194100f and the ECO from 6ac6fd5, whose scripts are unchanged
-since.
+a2aa170. The latest pass (runs/2026-12-24-rtl-proof-pass.rst) ran the flow
+of e26458f from synthesis to the route's extraction. Its ECO stage did not
+finish, so sign-off ran on the route stage's database, filled and streamed
+in a scratch folder with a copy of the configuration that names it. The
+flow at this commit differs from e26458f only in the ECO stage (and in
+the Makefile's test targets).
 
-- Detailed routing now ends with no router violation in 12 passes (26
-  minutes), where the converged-route pass was left with 128 at the SRAM
-  pin edges after two hours. The cause was found in a routing trial of the
-  SRAM pin nets alone (runs/2026-12-24-sram-pin-access.rst).
-- The designed six-stage clock tree is in the flow. On the route's
-  extraction it met the insertion and skew limits at every corner (clk
-  3.368 ns and 0.525 ns at ss).
-- The ECO stage repairs the route's extraction (16 cells) and then routes
-  the whole design again, since an incremental route of the changed nets
-  stuck at 390 shorts. Routed again, three clock trunk nets took detours of
-  up to 3.5 mm, so clk skew on the final database is 1.900 ns at ss and the
-  timing misses follow from it. Keeping the clock wires instead stopped the
-  router in pin access. This is the main open item.
-- Sign-off on the route stage's database, before the ECO: clocks and
-  parasitics pass, hold is met, setup misses by 0.442 ns on 11 endpoints,
-  84 pins miss slew at ss, and 73 nets break the antenna rule.
-- `signoff run -j 8 --record` on the final database (record row in
-  runs/signoff.csv): SIGNOFF FAIL, with 20 checks passed. The kit's DRC
-  deck found no marker (236 rules), so the drc check failed only on its
-  stale pending row, which is now removed. The parasitics check failed on
-  one net (below), which the pending list now holds. rtl, routing, antenna,
-  lvs, slack, clocks and electrical stand open.
+- Synthesis now keeps every register of the RTL (Yosys `opt -keepdc`).
+  It had merged 38 groups of registers that load equal values and tied
+  one reset-less register to its constant, which the proof against the
+  RTL could not pair. The rtl check now passes (7 of 7), for 3% more
+  cells.
+- The floorplan takes out the rail via stacks under the SRAM ring joints
+  of the other supply; routing and parasitics pass, with no short and no
+  open.
+- Sign-off clocks passes on the route's database (clock-pin slew and port
+  skew included), but the project's clock report does not: clk insertion
+  3.745 ns and skew 1.016 ns at ss over every sink. Global routing takes
+  trunk nets off the clock layers in its overflow passes (a plain global
+  route with no such pass leaves no trunk guide on met1 or met2 longer
+  than 20 um), and the routed trunk follows.
+- The ECO keeps the clock wires, but its global route now ends with a
+  few GCells over capacity in one dense region, and the detailed router
+  refuses congested guides (DRT-0352). The ECO's repair of setup, slew
+  and antennas therefore has no database yet. This is the main open
+  item, with the clock trunk routing.
+- `signoff run -j 8` on the route stage's database (a scratch copy of the
+  configuration that names it, so misses read FAIL): SIGNOFF FAIL with 26
+  checks passed, among them rtl, equiv, routing, lvs, drc (no marker),
+  parasitics, clocks, gatesim and ir. antenna, slack and electrical fail,
+  and record fails only because the scratch configuration has no row in
+  runs/signoff.csv.
 
-Figures below come from this pass unless a row names another run. The misses
-are in signoff/pending.
+Figures below come from this pass (route stage's database) unless a row
+names another run. The misses are in signoff/pending.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | throughput | 7 cycles per symbol | 7 | bench `case=workload`, 55d56b3 and a2aa170 |
 | symbol latency | at most 25 cycles, fixed | 13, constant in every run | bench, 55d56b3 and a2aa170 |
 | fit latency | at most 25 cycles, fixed | 23, constant in every run | bench, 55d56b3 and a2aa170 |
-| core clock at ss with OCV | 12.5 ns | setup -1.839 ns, 42 of 26,221 endpoints (sign-off, fail); the route's extraction read -0.269 ns in the flow's view, and sign-off on the route's database before the ECO read -0.442 ns, 11 endpoints, with hold met | this pass |
-| hold at ff | 0 ns slack | -0.548 ns at ff and -1.514 ns at ss in both modes, 64 to 96 endpoints (sign-off, fail), from the trunk detours | this pass |
-| size | about 40,000 placed cells | 97,185 synthesized cells; 131,219 placed cells besides fill, taps and decap, 1.29 mm2 of cells, 54.15% utilization (sign-off size) | this pass |
-| outline | 2:1, 46% starting utilization | die 3472.08 x 1736.04 um (6,027,670 um2), core 3450.00 x 1713.60 um, 46.01% | this pass |
-| clock insertion, skew | 3.5 ns, 0.6 ns | on the route's extraction clk 3.368 and 0.525 ns at ss, 1.984 and 0.301 at tt, 1.373 and 0.214 at ff (pass); on the final database 4.702 and 1.900 ns at ss (fail); pclk under 0.9 ns | `make clock_report`, this pass |
-| clock-pin slew | 150 ps at tt | 129.27 ps, no pin over, on the final database; within the limit on the route's database too (sign-off clocks); port register skew of clk 1.907 ns at ss on the final database (fail, limit 0.5 ns), met on the route's database | sign-off clocks, this pass |
-| slew, capacitance | Liberty and 0.75 ns | 626 pins over the slew limit at ss, the worst behind the detoured trunk nets, and 4 over capacitance (fail, sign-off electrical) | this pass |
-| global route | no overflow | 0 | this pass |
-| global-route timing | within about 0.2 ns of the routed design | -0.583 ns (TNS -14.7, hold +0.053) after the repair window, against -0.269 ns (TNS -0.368) on the route's extraction | this pass |
-| detailed route | no violation | none after 12 passes in the route stage, and none after the ECO's route; sign-off routing: one open (a diode stub of net9752) and one VGND-VPWR short on met3 where an SRAM ring joint crosses a rail via stack (fail) | this pass |
+| core clock at ss with OCV | 12.5 ns | setup -0.635 ns, 20 of 26,951 endpoints, TNS -3.057 ns (fail); hold met in both modes at every corner | sign-off slack, this pass |
+| size | about 40,000 placed cells | 100,070 synthesized cells (sign-off count; 100,078 in the synthesis log); 129,582 placed cells besides fill, taps and decap, 1.30 mm2 of cells, 54.32% utilization | sign-off size and placement, this pass |
+| outline | 2:1, 46% starting utilization | die 3472.08 x 1736.04 um (6,027,670 um2), core 3450.00 x 1713.60 um, 46.39% | this pass |
+| clock insertion, skew | 3.5 ns, 0.6 ns | clk 3.745 and 1.016 ns at ss, 2.255 and 0.657 at tt, 1.583 and 0.492 at ff (fail); pclk under 0.9 ns | clock report script on the route's extraction, this pass |
+| clock-pin slew, port skew | 150 ps at tt, 0.5 ns | met (sign-off clocks, 16 of 16) | this pass |
+| slew, capacitance | Liberty and 0.75 ns | 210 pins over the slew limit and 3 over capacitance at ss (fail, sign-off electrical) | this pass |
+| global route | no overflow | 0 in the global route stage; 3 to 66 GCells over in the ECO's global route (fail) | this pass |
+| detailed route | no violation | none after 15 passes in the route stage; routing check passes (no open, no short) | this pass |
 | DRC | no violation | no marker in 236 rules of the kit's KLayout deck, SRAMs as black boxes, density not checked (pass) | sign-off drc, this pass |
-| LVS | clean | every cell and port compared; the same open and short as routing (fail) | this pass |
-| antennas | none | 7 nets after the ECO (73 after the route stage) (fail) | this pass |
-| decap | in the whitespace before routing | 222,447 cells, 8.16 nF at tt (7.30 nF at ss) | this pass, scripts/decap_capacitance.py |
-| static IR drop | 3% per rail | 0.320% (5.76 mV) at 149.3 mW, 32.5 mW of it the SRAM allowance (pass) | this pass, sign-off ir |
-| rule report (clock trunks, padding, reserved tracks) | zero | 28,183 trunk shapes on met1/met2 beyond pin access, no padding miss, 28 reserved-track shapes at SRAM pin edges (fail); its test passes | `make rules`, this pass |
-| scan chains | 16 on clk, 1 on pclk | SCAN SHIFT PASS, 17 chains, 12,257 flops, on the final netlist | `make scan_shift`, this pass |
+| LVS | clean | every cell and port compared, 12 of 12 items (pass) | sign-off lvs, this pass |
+| rtl proof | netlist equal to the RTL | 7 of 7 items (pass) | sign-off rtl, this pass |
+| antennas | none | 70 nets on the route stage's database (fail) | sign-off antenna, this pass |
+| decap | in the whitespace before routing | 222,447 cells, 8.16 nF at tt (7.30 nF at ss) | runs/2026-12-24-pin-access-pass.rst |
+| static IR drop | 3% per rail | 0.320% (5.76 mV) at 147.4 mW, 32.5 mW of it the SRAM allowance (pass) | sign-off ir, this pass |
+| rule report (clock trunks, padding, reserved tracks) | zero | 23,022 trunk shapes on met1/met2 beyond pin access on 2,084 nets, no padding miss, 42 reserved-track shapes at SRAM pin edges (fail) | rule report script on the route stage's DEF, this pass |
+| scan chains | 16 on clk, 1 on pclk | SCAN SHIFT PASS, 17 chains, 12,665 flops | scan shift script on the route stage's netlist, this pass |
 | four-state simulation | no control output unknown after reset | XCHECK PASS | `make xcheck`, a2aa170 |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (pass); of the three control survivors, 103 and 107 fail unit benches (`make units`) and 105 is proved equal (`make proofs`) | sign-off, this pass |
 | coverage | 90% lines and branches | 100% lines, 99.05% branches (pass) | sign-off, this pass |
 
 Closed: specification, interface, review table, reference model, full RTL
-at 84 feedback taps, frozen RTL, self-checking bench, mutant and coverage
-bars, constraints for both modes, floorplan, power grid, placement with no
-electrical miss, scan stitching and the shift simulation on the routed
-netlist, clock gate cloning, the designed clock tree, global routing without
-overflow, repair on global routes, detailed routing with no router
-violation, DRC with the kit's deck (no marker), SRAM pin access, decap
-cells ahead of routing, padding, fill,
-GDS with the macros in place, LEF, SPEF, the project's clock report, rule
-report and four-state simulation, `make signoff`, a complete sign-off run,
-stage stamps on the content of each stage's inputs, the hand-off views with
-their check (`make views`, `make check_views`), the integration manual
+at 84 feedback taps, frozen RTL, the proof of the netlist against the RTL,
+self-checking bench, mutant and coverage bars, constraints for both modes,
+floorplan, power grid, placement with no electrical miss, scan stitching
+and the shift simulation on the routed netlist, clock gate cloning, the
+designed clock tree, global routing without overflow, repair on global
+routes, detailed routing with no router violation, routing and parasitics
+checks, SRAM pin access, decap cells ahead of routing, padding, fill, GDS
+with the macros in place, LEF, SPEF, the project's clock report, rule
+report and four-state simulation, stage stamps on the content of each
+stage's inputs, the hand-off views with their check (`make views`, `make
+check_views`, on the pin access pass), the integration manual
 (doc/integration.rst), the bench at 84, 126 and 140 feedback taps, the
 carrier loop's jitter and static phase error (`make nco_loop`), and one
 power-up reset in the bench.
 
 Open (signoff/pending lists each sign-off miss):
-- ECO routing: the ECO stage routes the whole design again after its
-  repair. Three clock trunk nets then took detours of up to 3.5 mm, partly
-  on met1 and met2 (`clk_root_level_1_60_net` 4,394 um against 843 um
-  after the route stage), which puts clk skew at 1.900 ns at ss on the
-  final database and causes the setup, hold, port skew and most slew
-  misses. With the clock wires kept, the router stopped in pin access
-  (DRT-1231) on two signal pins beside them; an incremental route of the
-  changed nets alone stuck at 390 shorts. Not yet traced.
-- A VGND-VPWR short on met3 at (767.74, 1251.20) um: the VPWR ring joint
-  on the west side of `u_snap` crosses the VGND strap where pdngen put a
-  rail's via stack, whose met3 pad lies inside the joint. The floorplan
-  must leave such a stack out.
-- One open: the antenna repairs put 20 diodes on net9752,
-  and one of them is not reached by the net's wires.
-- Antennas: 7 nets after the ECO, 73 after the route stage.
-- The rtl check: 2 outputs, 3,236 register next states and 2 macro inputs
-  differ from the RTL, as in the frozen-RTL pass, now on a layout with no
-  router violation; 122 registers of the RTL and 21 of the netlist have no
-  partner. Not traced.
-- The rule report: 28,183 clock trunk shapes on met1 and met2 beyond pin
-  access (the detailed router uses met2 on many tap and trunk nets although
-  global routing keeps clocks on met3 and met4), and 28 reserved-track
-  shapes where a via3 at a north-row pin edge stands partly outside the
-  macro.
-- Size: 97,185 synthesized cells (sign-off size, this pass) against a plan of about 40,000 (the
-  feedforward lanes, the fit engine and the derotator;
+- The ECO stage (see Status). `make` stops in it, so `make signoff` does
+  not reach a final database at this commit.
+- Clock trunk routing: global routing's overflow passes put trunk nets on
+  met1 and met2 (`clk_root_level_1_8_net` 2,322 um, 1,997 um of it on
+  met1 and met2), which fails the clock report and the rule report.
+- Setup -0.635 ns on 20 endpoints, 210 slew and 3 capacitance pins at ss,
+  and 70 antenna nets, all of them left for the ECO's repair.
+- 42 met4 shapes beside reserved tracks at SRAM pin edges (rule report).
+- Size: 100,070 synthesized cells (sign-off size, this pass) against a plan
+  of about 40,000 (the feedforward lanes, the fit engine and the derotator;
   runs/2026-12-22-first-synthesis.rst).
 - The three mutant survivors of the seed-1 draw. Sign-off still counts them
   as survivors (17 of 20 control mutants caught), since its benches run the
