@@ -21,6 +21,12 @@ sign-off in full"), and their captions say so. Each table names the report
 that it was read from. The last section lists how every figure is read again
 from a newer run.
 
+The later pass recorded in "Pass with every RTL register kept" keeps 408
+more flops (12,665) and did not reach a final database, so no views were
+built from it. Its route stage's database gave the same outline, pins and
+straps, with clk insertion 3.745 ns and skew 1.016 ns at ss on the route's
+extraction.
+
 Outline
 -------
 
