@@ -23,9 +23,9 @@ from a newer run.
 
 The later pass recorded in "Pass with every RTL register kept" keeps 408
 more flops (12,665) and did not reach a final database, so no views were
-built from it. Its route stage's database gave the same outline, pins and
-straps, with clk insertion 3.745 ns and skew 1.016 ns at ss on the route's
-extraction.
+built from it. Its route stage's database has the same outline (its pins
+and straps were not compared), with clk insertion 3.745 ns and skew
+1.016 ns at ss on the route's extraction.
 
 Outline
 -------
