@@ -134,6 +134,10 @@ The ECO stage did not produce a database. In order:
    stopped ahead of the detailed router.
 4. A trial with every layer adjustment 0.05 lower left 45 GCells over
    after 100 passes, and was stopped.
+5. A trial that kept the route stage's diodes left 4 GCells over after 100
+   passes, and 31 after 30 passes with the clock nets routed again too, so
+   taking the diodes off is not the cause. It was stopped ahead of the
+   detailed router.
 
 The overflow lies in one region at x 310 to 460 um and y 227 to 338 um,
 in the input stage and the first feedforward lanes, where placement is
