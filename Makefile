@@ -14,6 +14,8 @@ ROUTE_THREADS := 14
 KIT := $(PDK_ROOT)/sky130A/libs.ref
 PLATFORM := $(FLOW_HOME)/platforms/sky130hd
 PYTHON_EXE ?= python3
+RCX_RULES_MAX := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+RCX_RULES_MIN := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8
 
 export TOP DFE_TAPS SDC BUILD CLOCK_PERIOD_NS
@@ -111,16 +113,21 @@ $(BUILD)/final.odb: $(STAMPS)/finish | $(BUILD)/$(FINISH_FROM).odb
 	/usr/bin/time -f '%e s' -o $(BUILD)/logs/finish.time env THREADS=$(THREADS) $(OPENROAD) flow/finish.tcl > $(BUILD)/logs/finish.log
 
 $(BUILD)/$(DESIGN).spef: $(STAMPS)/extract | $(BUILD)/final.odb
-	/usr/bin/time -f '%e s' -o $(BUILD)/logs/extract.time env THREADS=$(THREADS) PLATFORM=$(PLATFORM) EXTRACT_DB=final.odb EXTRACT_SPEF=$(DESIGN).spef \
-	  $(OPENROAD) flow/extract.tcl > $(BUILD)/logs/extract.log
+	/usr/bin/time -f '%e s' -o $(BUILD)/logs/extract.time env THREADS=$(THREADS) EXTRACT_DB=final.odb EXTRACT_SPEF=$(DESIGN).spef \
+	  EXTRACT_RULES=$(PLATFORM)/rcx_patterns.rules EXTRACT_CORNERS='ss, tt and ff' $(OPENROAD) flow/extract.tcl > $(BUILD)/logs/extract.log
 
-# the routed design's parasitics, for the ECO's timing repair
-$(BUILD)/route.spef: $(STAMPS)/route_extract | $(BUILD)/route.odb
-	/usr/bin/time -f '%e s' -o $(BUILD)/logs/extract_route.time env THREADS=$(THREADS) PLATFORM=$(PLATFORM) EXTRACT_DB=route.odb EXTRACT_SPEF=route.spef \
-	  $(OPENROAD) flow/extract.tcl > $(BUILD)/logs/extract_route.log
+# the routed design's parasitics, for the ECO's timing repair: the kit's maximum rules at ss and minimum
+# rules at ff, the extraction that sign-off times with. the platform's single set of rules had read setup
+# 0.23 ns better at ss than sign-off (-0.405 against -0.635 ns, RTL proof pass)
+$(BUILD)/route_slow.spef: $(STAMPS)/route_extract | $(BUILD)/route.odb
+	/usr/bin/time -f '%e s' -o $(BUILD)/logs/extract_route.time sh -c "\
+	  env THREADS=$(THREADS) EXTRACT_DB=route.odb EXTRACT_SPEF=route_fast.spef EXTRACT_RULES=$(RCX_RULES_MIN) EXTRACT_CORNERS=ff \
+	    $(OPENROAD) flow/extract.tcl > $(BUILD)/logs/extract_route_fast.log && \
+	  env THREADS=$(THREADS) EXTRACT_DB=route.odb EXTRACT_SPEF=route_slow.spef EXTRACT_RULES=$(RCX_RULES_MAX) EXTRACT_CORNERS=ss \
+	    $(OPENROAD) flow/extract.tcl > $(BUILD)/logs/extract_route_slow.log"
 
 # setup and hold repair on the extracted parasitics, with the changed nets routed again
-$(BUILD)/eco.odb: $(STAMPS)/eco | $(BUILD)/route.odb $(BUILD)/route.spef
+$(BUILD)/eco.odb: $(STAMPS)/eco | $(BUILD)/route.odb $(BUILD)/route_slow.spef
 	/usr/bin/time -f '%e s' -o $(BUILD)/logs/eco.time env THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/eco.log
 
 $(BUILD)/$(DESIGN).gds: $(STAMPS)/gds | $(BUILD)/final.odb $(MACRO_LEFS)
@@ -326,8 +333,8 @@ route.reads := flow/route.tcl flow/decap.tcl flow/parasitics.tcl flow/padding.tc
 route.settings := ROUTE_THREADS SIGNOFF_MODE $(SETUP_SETTINGS)
 
 route_extract.after := route
-route_extract.output := $(BUILD)/route.spef
-route_extract.reads := flow/extract.tcl $(PLATFORM)/rcx_patterns.rules $(SETUP_READS)
+route_extract.output := $(BUILD)/route_slow.spef
+route_extract.reads := flow/extract.tcl $(RCX_RULES_MAX) $(RCX_RULES_MIN) $(SETUP_READS)
 route_extract.settings := THREADS $(SETUP_SETTINGS)
 
 eco.after := route_extract

@@ -24,11 +24,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "eco: $diodes_removed diodes of rerouted nets taken off, $diodes_kept on clock nets kept"
 
 source flow/parasitics.tcl
-# the routed design's own extraction stands at both corners; nets that the repair changes are estimated
+# the routed design's extraction with the kit's maximum rules at ss and minimum rules at ff, as sign-off
+# extracts; nets that the repair changes are estimated
 suppress_message STA 1648
 suppress_message STA 1650
-read_spef -corner slow $build/route.spef
-read_spef -corner fast $build/route.spef
+read_spef -corner slow $build/route_slow.spef
+read_spef -corner fast $build/route_fast.spef
 unsuppress_message STA 1648
 unsuppress_message STA 1650
 set ::clock_tree_built 1
@@ -67,8 +68,9 @@ foreach inst [$block getInsts] {
 timing_report eco_timing_before.txt
 
 # repair on the extracted parasitics
-repair_design
-repair_timing -setup -repair_tns 100 -max_passes 10
+# with margins, since the changed nets are timed on estimates until they are routed and extracted again
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 0.05
 # hold on the scan paths under the shift mode's constraints, as after the clock tree
 set ::env(SIGNOFF_MODE) shift
@@ -107,9 +109,11 @@ foreach inst [$block getInsts] {
 puts "eco: $added cells added"
 
 # routing again
-# an incremental route of the changed nets left 390 shorts that 20 passes did not reduce, where legalised cells
-# had come to lie under other nets' wires, so every signal wire is taken off and the design is routed again as
-# in the route stage. the clock nets keep their wires: routed again with the rest, three trunk nets took
+# an incremental route of the changed nets stalls: it left 390 shorts that 20 passes did not reduce (pin access
+# pass), and 418 to 431 over four attempts that each took the wires off every net in a violation (RTL proof
+# pass), where the incremental global route, which does not see the routed wires, had put changed nets'
+# guides into a channel that they fill (met3 along the north edge above u_snap). so every signal wire is taken
+# off and the design is routed again as in the route stage. the clock nets keep their wires: routed again with the rest, three trunk nets took
 # detours of up to 3.5 mm, and clk skew at ss went from 0.525 to 1.900 ns
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
@@ -136,9 +140,11 @@ foreach inst [$block getInsts] {
 puts "eco: $clock_nets_changed clock nets of changed cells to be routed again"
 
 
-# the detailed router refuses congested guides (DRT-0352). with the clock wires kept, 30 passes had left six
-# GCells one track over, so the global router gets more passes, and if some overflow is still left the clock
-# nets are routed again with the rest
+# global routing leaves a few GCells over capacity in the densest region (x 310-460, y 227-338 um): with the
+# clock wires kept, 66 after 30 passes and 3 after 100 (RTL proof pass); routing the clock nets again too
+# left 57. the global router marks the guides through them as congested, and the detailed router then
+# refuses to start (DRT-0352), so the marks are taken off and the detailed router, whose violations are
+# counted below and at sign-off, settles those GCells
 global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt
 set overflows 0
 if {[file exists $build/reports/congestion_eco.rpt]} {
@@ -146,14 +152,21 @@ if {[file exists $build/reports/congestion_eco.rpt]} {
   set overflows [regexp -all {violation type} [read $channel]]
   close $channel
 }
-if {$overflows} {
-  puts "eco: $overflows GCells over capacity, clock nets routed again with the rest"
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+puts "eco: $overflows GCells over capacity after global routing"
+proc clear_congested_guides {} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+      if {[$guide isCongested]} {
+        set new [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+        $new setIsConnectedToTerm [$guide isConnectedToTerm]
+        $new setIsJumper [$guide isJumper]
+        odb::dbGuide_destroy $guide
+        incr cleared
+      }
     }
   }
-  global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/reports/congestion_eco_all.rpt
+  puts "eco: $cleared guides marked congested taken as they stand"
 }
 estimate_parasitics -global_routing
 timing_report eco_timing.txt
@@ -161,6 +174,8 @@ timing_report eco_timing.txt
 remove_decap
 repair_antennas -iterations 5 -ratio_margin 50
 legalise_new
+clear_congested_guides
+write_db $build/eco_pre_route.odb
 
 # detailed route with retries
 # a kept clock wire can leave a pin beside it without an access point (DRT-1231). the router then stops, so
@@ -173,13 +188,39 @@ proc route_once {report end_iter} {
   }
   detailed_route {*}$options
 }
-proc route_detail {name report {end_iter ""}} {
+proc drc_nets {file} {
+  set nets [dict create]
+  set channel [open $file]
+  foreach {match net} [regexp -all -inline {net:(\S+)} [read $channel]] {
+    dict set nets $net 1
+  }
+  close $channel
+  return [dict keys $nets]
+}
+# a router that ends with violations left gets their nets again without wires, up to three more times
+proc route_detail {stage report {end_iter ""}} {
   set block [ord::get_db_block]
   set reach [expr {3 * [$block getDbUnitsPerMicron]}]
   for {set attempt 1} {1} {incr attempt} {
-    set log $::build/logs/${name}_$attempt.log
+    set log $::build/logs/${stage}_$attempt.log
     if {![catch {tee -file $log [list route_once $report $end_iter]} message]} {
-      return
+      set left [drc_nets $::build/reports/$report]
+      if {![llength $left]} {
+        puts "eco: $stage routed with no violation on attempt $attempt"
+        return
+      }
+      if {$attempt >= 4} {
+        puts "eco: $stage left violations on [llength $left] nets after attempt $attempt"
+        return
+      }
+      foreach net_name $left {
+        set net [$block findNet $net_name]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      puts "eco: $stage left violations on [llength $left] nets, routed again without their wires"
+      continue
     }
     set channel [open $log]
     set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
@@ -223,14 +264,57 @@ proc route_detail {name report {end_iter ""}} {
 }
 route_detail eco_route eco_drc.rpt
 
-# antennas that the routed wires still break get diodes and an incremental route
-# the round stops after 24 passes, since an incremental round after full routing (converged-route pass) fell
-# from 1,188 violations to about 260 in four passes and then stayed level for 60 more
-if {[check_antennas -report_file $build/reports/eco_antenna_first.rpt]} {
+write_db $build/eco_routed.odb
+
+# antennas that the routed wires still break
+# the repair adds diodes only to a net that has none (GRT-0243), so a net that still breaks the rule with
+# diodes loses them and its wires and is routed again first; the nets left then get diodes and an
+# incremental route, three rounds at most. each route stops after 20 passes, since an incremental round after
+# full routing (converged-route pass) fell from 1,188 violations to about 260 in four passes and then stayed
+# level for 60 more
+proc antenna_nets {file} {
+  set nets {}
+  set channel [open $file]
+  foreach {line net} [regexp -all -inline -line {^Net: (\S+)} [read $channel]] {
+    lappend nets $net
+  }
+  close $channel
+  return $nets
+}
+for {set round 1} {$round <= 3} {incr round} {
+  if {![check_antennas -report_file $build/reports/eco_antenna_$round.rpt]} {
+    break
+  }
+  set with_diodes 0
+  set diodes 0
+  foreach net_name [antenna_nets $build/reports/eco_antenna_$round.rpt] {
+    set net [$block findNet $net_name]
+    set found 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+        odb::dbInst_destroy [$iterm getInst]
+        incr found
+      }
+    }
+    if {$found} {
+      incr with_diodes
+      incr diodes $found
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  puts "eco: antenna round $round, $with_diodes nets with diodes lose $diodes diodes and their wires"
+  if {$with_diodes} {
+    route_detail eco_antenna_reroute_$round eco_antenna_drc.rpt 20
+    if {![check_antennas -report_file $build/reports/eco_antenna_${round}b.rpt]} {
+      break
+    }
+  }
   remove_decap
-  if {[repair_antennas -iterations 1]} {
+  if {[repair_antennas -iterations 1 -ratio_margin 20]} {
     legalise_new
-    route_detail eco_antenna_route eco_antenna_drc.rpt 24
+    route_detail eco_antenna_route_$round eco_antenna_drc.rpt 20
   } else {
     insert_decap
   }

@@ -33,6 +33,43 @@ proc timing_report {file} {
   report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3 >> $report
 }
 
+# clock routes
+# the overflow passes of global routing move clock nets off met3 and met4 and do not keep them to the
+# clock layers: with 30 passes 51 trunk nets had guides on met1 or met2 longer than 20 um (one of 2,322 um,
+# 1,997 um of it on met1 and met2), and none had after a route without overflow passes. the clock nets are
+# routed first without those passes, their guides are kept, and every clock net that the full route takes
+# onto met1 or met2 beyond a GCell gets its first guides back
+global_route -congestion_iterations 0 -allow_congestion
+set clock_guides [dict create]
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+    continue
+  }
+  set guides {}
+  foreach guide [$net getGuides] {
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isConnectedToTerm] [$guide isJumper]]
+  }
+  dict set clock_guides [$net getName] $guides
+}
+proc low_clock_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      if {[[$guide getLayer] getName] in {met1 met2} && max([$box dx], [$box dy]) > 20 * [[ord::get_db_block] getDbUnitsPerMicron]} {
+        lappend nets $net
+        break
+      }
+    }
+  }
+  return $nets
+}
+set low [low_clock_nets]
+puts "global route: [dict size $clock_guides] clock nets routed without overflow passes, [llength $low] of them with met1 or met2 guides over 20 um"
+
 # global route
 # the overflow that is left after 30 passes is reported and left to the detailed router, whose own
 # violations are counted at sign-off; more passes took minutes each for little gain
@@ -67,6 +104,29 @@ check_placement
 estimate_parasitics -global_routing
 timing_report global_route_timing.txt
 report_design_area >> $build/reports/global_route_timing.txt
+
+# the clock nets that the overflow passes took onto met1 or met2 get their first guides back. the repair
+# window above does not change clock nets, and the detailed router follows these guides; the timing report
+# above still reads the full route's clock wires
+set low [low_clock_nets]
+foreach net $low {
+  $net clearGuides
+  foreach guide [dict get $clock_guides [$net getName]] {
+    lassign $guide layer via_layer box to_term jumper
+    set new [odb::dbGuide_create $net $layer $via_layer $box 0]
+    $new setIsConnectedToTerm $to_term
+    $new setIsJumper $jumper
+  }
+}
+set left [llength [low_clock_nets]]
+puts "global route: [llength $low] clock nets given their guides without overflow passes, $left left with met1 or met2 guides over 20 um"
+set report [open $build/reports/clock_guides.txt w]
+puts $report "clock nets with met1 or met2 guides over 20 um after the full global route: [llength $low]"
+foreach net $low {
+  puts $report "  [$net getName]"
+}
+puts $report "left after their guides without overflow passes were put back: $left"
+close $report
 
 write_db $build/global_route.odb
 write_guides $build/route.guide
