@@ -874,7 +874,10 @@ taps the regions are merged two by two in each direction, as in an H-tree,
 with ``buf_16`` drivers that each take at most 8 places, so every sink is
 six stages from the port. The flow builds the ``clk`` and ``pclk`` trees
 this way, and global routing keeps their nets on met3 and met4 apart from
-pin access. A balancing step then moves sinks that arrive early behind a
+pin access: the clock nets are first routed globally with no overflow pass,
+and a clock net that the full global route's overflow passes take onto met1
+or met2 for more than 20 um gets those first guides back before detailed
+routing. A balancing step then moves sinks that arrive early behind a
 ``clkbuf_8`` of their own, net by net, in up to four passes, until every sink lies within 0.3 ns of the
 latest one. After setup repair, a register that still fails setup gets a
 ``clkbuf_8`` of its own when its clock arrives at least 0.2 ns before the

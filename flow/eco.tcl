@@ -1,27 +1,7 @@
 source flow/setup.tcl
 read_db $build/route.odb
 
-# diodes of the rerouted nets
-# the route stage's diodes were placed for wires that are gone, and the repair only adds diodes to a net that
-# has some (GRT-0243), which had put 20 on one net, one of them out of its wires' reach. they are taken off
-# ahead of the repair, which places them again, and the routed extraction then reads their pins as unknown
-# the clock nets keep theirs under new names, since the repair numbers its diodes from the count that it finds
-# and stopped (dbInst::getBBox) on a name that was still taken
-set diodes_removed 0
-set diodes_kept 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} {
-    continue
-  }
-  set net [[$inst findITerm DIODE] getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
-    odb::dbInst_destroy $inst
-    incr diodes_removed
-  } else {
-    $inst rename CLOCK_ANTENNA_[incr diodes_kept]
-  }
-}
-puts "eco: $diodes_removed diodes of rerouted nets taken off, $diodes_kept on clock nets kept"
+set block [ord::get_db_block]
 
 source flow/parasitics.tcl
 # the routed design's extraction with the kit's maximum rules at ss and minimum rules at ff, as sign-off
@@ -32,6 +12,42 @@ read_spef -corner slow $build/route_slow.spef
 read_spef -corner fast $build/route_fast.spef
 unsuppress_message STA 1648
 unsuppress_message STA 1650
+# the route stage's diodes stay with their nets; they are renamed after the extraction is read, since the repair numbers its diodes from
+# the count that it finds and stopped (dbInst::getBBox) on a name that was still taken
+set diodes_kept 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+    $inst rename ROUTE_ANTENNA_[incr diodes_kept]
+  }
+}
+puts "eco: $diodes_kept diodes of the route stage kept"
+
+# the route stage's guides
+# every net keeps the guides of the global route stage, which its repair window had timed, unless the ECO
+# changes its pins; a fresh global route of the whole design left nets that the repair had not seen with
+# detours (u_snap din0[10] at 10 ns of slew on its global route, clock guide pass)
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+  return [lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]]
+}
+set guides_before [dict create]
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set via [$guide getViaLayer]
+    lappend guides [list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "" : [$via getName]}] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isConnectedToTerm] [$guide isJumper]]
+  }
+  dict set guides_before [$net getName] $guides
+  dict set pins_before [$net getName] [net_pins $net]
+}
+puts "eco: guides of [dict size $guides_before] nets kept"
+
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source flow/padding.tcl
@@ -44,8 +60,6 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 set_macro_extension 1
-
-set block [ord::get_db_block]
 
 proc timing_report {file} {
   set report $::build/reports/$file
@@ -66,6 +80,50 @@ foreach inst [$block getInsts] {
 }
 
 timing_report eco_timing_before.txt
+
+# rebuffer chains
+# the placement's setup repair strings single-fanout buf_1 chains of its own (rebuffer*): 151 cells driven by
+# another at the route stage; one chain of 32 put 5.4 ns on the worst path, u_fit_engine.p3[11]_reg
+# (-0.511 ns on the route's extraction), where the repair below could not take them off. every rebuffer cell
+# that a rebuffer drives or whose single load is a rebuffer is removed ahead of the repair, which buffers
+# again where it needs to; the nets they join keep the parasitics of one part until they are routed again
+proc rebuffer_chains {} {
+  set chained {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set driven 0
+    set feeds 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal] && [string match rebuffer* [[$other getInst] getName]]} {
+            set driven 1
+          }
+        }
+      } elseif {[$iterm isOutputSignal]} {
+        set loads [lmap other [$net getITerms] {expr {[$other isInputSignal] ? [[$other getInst] getName] : [continue]}}]
+        if {[llength $loads] == 1 && [llength [$net getBTerms]] == 0 && [string match rebuffer* [lindex $loads 0]]} {
+          set feeds 1
+        }
+      }
+    }
+    if {$driven || $feeds} {
+      lappend chained [$inst getName]
+    }
+  }
+  return $chained
+}
+set chained [rebuffer_chains]
+puts "eco: [llength $chained] rebuffer cells in chains removed"
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+}
 
 # repair on the extracted parasitics
 # with margins, since the changed nets are timed on estimates until they are routed and extracted again
@@ -109,50 +167,57 @@ foreach inst [$block getInsts] {
 puts "eco: $added cells added"
 
 # routing again
-# an incremental route of the changed nets stalls: it left 390 shorts that 20 passes did not reduce (pin access
-# pass), and 418 to 431 over four attempts that each took the wires off every net in a violation (RTL proof
-# pass), where the incremental global route, which does not see the routed wires, had put changed nets'
-# guides into a channel that they fill (met3 along the north edge above u_snap). so every signal wire is taken
-# off and the design is routed again as in the route stage. the clock nets keep their wires: routed again with the rest, three trunk nets took
-# detours of up to 3.5 mm, and clk skew at ss went from 0.525 to 1.900 ns
+# nets of new, resized or moved cells, and new nets, get guides from a global route of the whole design, so
+# that they find room among the others; every other net gets its guides from the route stage back. then every
+# wire is taken off and the design is routed again as in the route stage.
+# an incremental route of the changed nets alone stalled: it left 390 shorts that 20 passes did not reduce (pin
+# access pass), and 418 to 431 over four attempts that each took the wires off every net in a violation (RTL
+# proof pass), where the incremental global route had put changed nets' guides into a channel that the routed
+# wires fill (met3 along the north edge above u_snap). with the clock wires kept, the detailed router stopped in
+# pin access (DRT-1231) on 62, 16, 3, 45 and 7 pins beside them in five attempts that each took the wires off
+# the clock nets round the last ones (clock guide pass)
+set changed [dict create]
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {![$net isSpecial] && (![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [net_pins $net])} {
+    dict set changed [$net getName] 1
   }
 }
-
-# clock nets of new, resized or moved cells
-set clock_nets_changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $placed_before $name] &&
-      [dict get $placed_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+  if {[string match DECAP_* $name] || ([dict exists $placed_before $name] &&
+      [dict get $placed_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]])} {
     continue
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr clock_nets_changed
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] 1
     }
   }
 }
-puts "eco: $clock_nets_changed clock nets of changed cells to be routed again"
-
-
-# global routing leaves a few GCells over capacity in the densest region (x 310-460, y 227-338 um): with the
-# clock wires kept, 66 after 30 passes and 3 after 100 (RTL proof pass); routing the clock nets again too
-# left 57. the global router marks the guides through them as congested, and the detailed router then
-# refuses to start (DRT-0352), so the marks are taken off and the detailed router, whose violations are
-# counted below and at sign-off, settles those GCells
-global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt
-set overflows 0
-if {[file exists $build/reports/congestion_eco.rpt]} {
-  set channel [open $build/reports/congestion_eco.rpt]
-  set overflows [regexp -all {violation type} [read $channel]]
-  close $channel
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt
+set restored 0
+set tech [ord::get_db_tech]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $changed [$net getName]]} {
+    continue
+  }
+  $net clearGuides
+  foreach guide [dict get $guides_before [$net getName]] {
+    lassign $guide layer via_layer x1 y1 x2 y2 to_term jumper
+    set box [odb::new_Rect $x1 $y1 $x2 $y2]
+    set new [odb::dbGuide_create $net [$tech findLayer $layer] [expr {$via_layer eq "" ? "NULL" : [$tech findLayer $via_layer]}] $box 0]
+    odb::delete_Rect $box
+    $new setIsConnectedToTerm $to_term
+    $new setIsJumper $jumper
+  }
+  incr restored
 }
-puts "eco: $overflows GCells over capacity after global routing"
+puts "eco: [dict size $changed] changed nets take new guides, $restored nets the route stage's"
+
+# the global router marks guides through GCells over capacity as congested, and the detailed router then
+# refuses to start (DRT-0352). the new guides are few, so the marks are taken off, and the detailed router's
+# violations are counted below and at sign-off
 proc clear_congested_guides {} {
   set cleared 0
   foreach net [[ord::get_db_block] getNets] {
@@ -168,19 +233,17 @@ proc clear_congested_guides {} {
   }
   puts "eco: $cleared guides marked congested taken as they stand"
 }
-estimate_parasitics -global_routing
-timing_report eco_timing.txt
-# the antenna repair legalises its diodes itself, so decap comes out ahead of it
-remove_decap
-repair_antennas -iterations 5 -ratio_margin 50
-legalise_new
 clear_congested_guides
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 write_db $build/eco_pre_route.odb
 
 # detailed route with retries
-# a kept clock wire can leave a pin beside it without an access point (DRT-1231). the router then stops, so
-# the clock nets of the cells round that pin lose their wires too and the router starts again, a few times
-# at most
+# where a pin has no access point (DRT-1231) the router stops, so the nets of its cell and the clock nets round
+# it lose their wires and the router starts again, a few times at most
 proc route_once {report end_iter} {
   set options [list -output_drc $::build/reports/$report -output_maze $::build/reports/eco_maze.log -verbose 1]
   if {$end_iter ne ""} {
