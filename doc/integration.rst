@@ -23,9 +23,15 @@ from a newer run.
 
 The later pass recorded in "Pass with every RTL register kept" keeps 408
 more flops (12,665) and did not reach a final database, so no views were
-built from it. Its route stage's database has the same outline (its pins
-and straps were not compared), with clk insertion 3.745 ns and skew
-1.016 ns at ss on the route's extraction.
+built from it. The pass after it, recorded in "Pass with clock guides and
+the ECO in the chain", did: build/dubhe_vma now holds its views, and
+``make check_views`` passes on them. The tables below were not read again
+from it. Its figures that differ most from those below: clk insertion
+3.261 ns and skew 0.545 ns at ss, 1.874 ns and 0.284 ns at tt, 1.279 ns and
+0.190 ns at ff (``make clock_report`` on its final database); 12,665 flops
+in 17 scan chains (``make scan_shift``). Its outline is the same die
+(3472.08 x 1736.04 um); its pins and straps were not compared with the
+tables below.
 
 Outline
 -------

@@ -157,3 +157,12 @@ Runs
      - 0 in the global route stage; 3 to 66 GCells in the ECO's global route
      - 0 DRC markers; no router violation
      - 52% utilization placed; 100,078 synthesized cells
+   * - `clock guide pass <2026-12-24-clock-guide-pass.rst>`_
+     - a2aa170 RTL, RTL proof pass to the clock tree, flow of f2f2ce3 to the route's extraction and dccfcf9 for the ECO and views
+     - every stage to GDS through the ECO, `signoff run --record`: SIGNOFF OPEN
+     - -0.251 (sign-off, ss)
+     - -1.051 (sign-off, ss, 37 endpoints)
+     - met (sign-off, every corner)
+     - 0 in the global route stage; none marked in the ECO
+     - 0 DRC markers; no router violation
+     - 100,070 synthesized cells

@@ -10,10 +10,10 @@ phase. Symbol and fit records leave on the east edge; soft symbols,
 residuals and tap snapshots are captured in eight OpenRAM SRAMs and read over
 APB4. It is one level, `dubhe_vma`, on sky130hd at 80 MHz.
 
-![routed layout](runs/img/route_2026-12-24-rtl-proof.png)
+![routed layout](runs/img/final_2026-12-24-clock-guide.png)
 
-Routed layout of the latest pass (scripts/layout_picture.py on the route
-stage's filled DEF). Blue: feedforward lanes, green: feedback lanes, light
+Routed layout of the latest pass (scripts/layout_picture.py on the
+final DEF). Blue: feedforward lanes, green: feedback lanes, light
 blue: the rest of the equalizer, orange: input stage, NCO and derotator,
 red: slicer and fit engine, purple: capture, registers, APB bridge and
 output stage. Grey cells carry synthesized names that name no unit. The
@@ -25,64 +25,57 @@ doc/interface.rst and the design review is doc/design_review.rst.
 ## Status
 
 Not signed off. The RTL is frozen (doc/plan.rst, RTL freeze) at commit
-a2aa170. The latest pass (runs/2026-12-24-rtl-proof-pass.rst) ran the flow
-of e26458f from synthesis to the route's extraction. Its ECO stage did not
-finish, so sign-off ran on the route stage's database, filled and streamed
-in a scratch folder with a copy of the configuration that names it. The
-flow at this commit differs from e26458f only in the ECO stage (and in
-the Makefile's test targets).
+a2aa170. The latest pass (runs/2026-12-24-clock-guide-pass.rst) is the
+first in which `make` builds the final database through the ECO stage: the
+flow of f2f2ce3 from global routing to the route's extraction and of
+dccfcf9 for the ECO, fill and the hand-off views, on the RTL proof pass's
+clock tree (stages before global routing unchanged). `signoff run -j 8
+--record` on it ends in SIGNOFF OPEN: every check passes but antenna (2
+nets), electrical (210 slew and 4 capacitance pins) and slack (setup
+-0.251 ns on 37 endpoints at ss), which signoff/pending lists. Figures
+below come from this pass unless a row names another run; the commit that
+adds its record holds them.
 
-- Synthesis now keeps every register of the RTL (Yosys `opt -keepdc`).
-  It had merged 38 groups of registers that load equal values and tied
-  one reset-less register to its constant, which the proof against the
-  RTL could not pair. The rtl check now passes (7 of 7), for 3% more
-  cells.
-- The floorplan takes out the rail via stacks under the SRAM ring joints
-  of the other supply; routing and parasitics pass, with no short and no
-  open.
-- Sign-off clocks passes on the route's database (clock-pin slew and port
-  skew included), but the project's clock report does not: clk insertion
-  3.745 ns and skew 1.016 ns at ss over every sink. Global routing takes
-  trunk nets off the clock layers in its overflow passes (a plain global
-  route with no such pass leaves no trunk guide on met1 or met2 longer
-  than 20 um), and the routed trunk follows.
-- The ECO keeps the clock wires, but its global route now ends with a
-  few GCells over capacity in one dense region, and the detailed router
-  refuses congested guides (DRT-0352). The ECO's repair of setup, slew
-  and antennas therefore has no database yet. This is the main open
-  item, with the clock trunk routing.
-- `signoff run -j 8` on the route stage's database (a scratch copy of the
-  configuration that names it, so misses read FAIL): SIGNOFF FAIL with 26
-  checks passed, among them rtl, equiv, routing, lvs, drc (no marker),
-  parasitics, clocks, gatesim and ir. antenna, slack and electrical fail,
-  and record fails only because the scratch configuration has no row in
-  runs/signoff.csv.
-
-Figures below come from this pass (route stage's database) unless a row
-names another run. The misses are in signoff/pending.
+- Clocks: global routing routes the clock nets first with no overflow
+  pass and gives every clock net that the full route takes onto met1 or
+  met2 those first guides back. The longest trunk nets now run on met3
+  and met4, and the project's clock report passes at every corner on the
+  final database (clk 3.261 ns and 0.545 ns of skew at ss).
+- The ECO is in the chain: it repairs on the kit's max and min extraction
+  (which reads the route as sign-off does), removes the placement's
+  rebuffer chains, keeps the route stage's guides for every net it does
+  not change, and routes the whole design again to no router violation
+  (29 passes), with three antenna rounds after.
+- What the ECO leaves: the nets that it changes are repaired with no
+  parasitics (setup -0.251 ns at `u_fit_engine.p3[27]_reg`), and the u_snap
+  write-data nets took detoured guides from its global route (210 slew
+  pins, worst `din0[10]` 5.928 ns). Two long nets into u_snap break the
+  antenna rule with diodes. A second ECO round on the ECO's own extraction,
+  a buffer beside those SRAM pins, and the rebuffer chains removed in
+  placement, not in the ECO, are the next steps.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | throughput | 7 cycles per symbol | 7 | bench `case=workload`, 55d56b3 and a2aa170 |
 | symbol latency | at most 25 cycles, fixed | 13, constant in every run | bench, 55d56b3 and a2aa170 |
 | fit latency | at most 25 cycles, fixed | 23, constant in every run | bench, 55d56b3 and a2aa170 |
-| core clock at ss with OCV | 12.5 ns | setup -0.635 ns, 20 of 26,951 endpoints, TNS -3.057 ns (fail); hold met in both modes at every corner | sign-off slack, this pass |
-| size | about 40,000 placed cells | 100,070 synthesized cells (sign-off count; 100,078 in the synthesis log); 129,582 placed cells besides fill, taps and decap, 1.30 mm2 of cells, 54.32% utilization | sign-off size and placement, this pass |
+| core clock at ss with OCV | 12.5 ns | setup -0.251 ns, 37 of 26,951 endpoints, TNS -1.051 ns (fail); hold met in both modes at every corner | sign-off slack, this pass |
+| size | about 40,000 placed cells | 100,070 synthesized cells (sign-off count); 129,246 placed cells besides fill, taps and decap, 1.30 mm2 of cells, 54.31% utilization | sign-off size and placement, this pass |
 | outline | 2:1, 46% starting utilization | die 3472.08 x 1736.04 um (6,027,670 um2), core 3450.00 x 1713.60 um, 46.39% | this pass |
-| clock insertion, skew | 3.5 ns, 0.6 ns | clk 3.745 and 1.016 ns at ss, 2.255 and 0.657 at tt, 1.583 and 0.492 at ff (fail); pclk under 0.9 ns | clock report script on the route's extraction, this pass |
+| clock insertion, skew | 3.5 ns, 0.6 ns | clk 3.261 and 0.545 ns at ss, 1.874 and 0.284 at tt, 1.279 and 0.190 at ff (pass); pclk 0.881 ns at most | `make clock_report` on the final database, this pass |
 | clock-pin slew, port skew | 150 ps at tt, 0.5 ns | met (sign-off clocks, 16 of 16) | this pass |
-| slew, capacitance | Liberty and 0.75 ns | 210 pins over the slew limit and 3 over capacitance at ss (fail, sign-off electrical) | this pass |
-| global route | no overflow | 0 in the global route stage; 3 to 66 GCells over in the ECO's global route (fail) | this pass |
-| detailed route | no violation | none after 15 passes in the route stage; routing check passes (no open, no short) | this pass |
-| DRC | no violation | no marker in 236 rules of the kit's KLayout deck, SRAMs as black boxes, density not checked (pass) | sign-off drc, this pass |
+| slew, capacitance | Liberty and 0.75 ns | 210 pins over the slew limit and 4 over capacitance at ss, 40 and 2 at tt, 22 and 2 at ff (fail, sign-off electrical) | this pass |
+| global route | no overflow | 0 in the global route stage; in the ECO, 361 changed nets take guides from a global route of the design with no guide marked congested, the rest keep the route stage's | this pass |
+| detailed route | no violation | none after 15 passes in the route stage and after 29 in the ECO, and none after each antenna round; routing check passes (no open, no short) | this pass |
+| DRC | no violation | no marker in the kit's KLayout deck, SRAMs as black boxes, density not checked (pass, 3,184 s) | sign-off drc, this pass |
 | LVS | clean | every cell and port compared, 12 of 12 items (pass) | sign-off lvs, this pass |
 | rtl proof | netlist equal to the RTL | 7 of 7 items (pass) | sign-off rtl, this pass |
-| antennas | none | 70 nets on the route stage's database (fail) | sign-off antenna, this pass |
+| antennas | none | 2 nets into u_snap (fail) | sign-off antenna, this pass |
 | decap | in the whitespace before routing | 222,447 cells, 8.16 nF at tt (7.30 nF at ss) | runs/2026-12-24-pin-access-pass.rst |
-| static IR drop | 3% per rail | 0.320% (5.76 mV) at 147.4 mW, 32.5 mW of it the SRAM allowance (pass) | sign-off ir, this pass |
-| rule report (clock trunks, padding, reserved tracks) | zero | 23,022 trunk shapes on met1/met2 beyond pin access on 2,084 nets, no padding miss, 42 reserved-track shapes at SRAM pin edges (fail) | rule report script on the route stage's DEF, this pass |
-| scan chains | 16 on clk, 1 on pclk | SCAN SHIFT PASS, 17 chains, 12,665 flops | scan shift script on the route stage's netlist, this pass |
-| four-state simulation | no control output unknown after reset | XCHECK PASS | `make xcheck`, a2aa170 |
+| static IR drop | 3% per rail | 0.320% (5.76 mV) at 147.3 mW, 32.5 mW of it the SRAM allowance (pass) | sign-off ir and power, this pass |
+| rule report (clock trunks, padding, reserved tracks) | zero | 22,411 trunk shapes on met1/met2 beyond pin access on 2,084 nets, no padding miss, 43 reserved-track shapes at SRAM pin edges (fail) | `make rules`, this pass |
+| scan chains | 16 on clk, 1 on pclk | SCAN SHIFT PASS, 17 chains, 12,665 flops | `make scan_shift` on the final netlist, this pass |
+| four-state simulation | no control output unknown after reset | XCHECK PASS | `make xcheck` (RTL of a2aa170), run again with this pass |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (pass); of the three control survivors, 103 and 107 fail unit benches (`make units`) and 105 is proved equal (`make proofs`) | sign-off, this pass |
 | coverage | 90% lines and branches | 100% lines, 99.05% branches (pass) | sign-off, this pass |
 
@@ -103,14 +96,12 @@ carrier loop's jitter and static phase error (`make nco_loop`), and one
 power-up reset in the bench.
 
 Open (signoff/pending lists each sign-off miss):
-- The ECO stage (see Status). `make` stops in it, so `make signoff` does
-  not reach a final database at this commit.
-- Clock trunk routing: global routing's overflow passes put trunk nets on
-  met1 and met2 (`clk_root_level_1_8_net` 2,322 um, 1,997 um of it on
-  met1 and met2), which fails the clock report and the rule report.
-- Setup -0.635 ns on 20 endpoints, 210 slew and 3 capacitance pins at ss,
-  and 70 antenna nets, all of them left for the ECO's repair.
-- 42 met4 shapes beside reserved tracks at SRAM pin edges (rule report).
+- Setup -0.251 ns at ss on 37 endpoints (fit engine), 210 slew and 4
+  capacitance pins at ss (u_snap write data), 2 antenna nets into u_snap;
+  see Status.
+- Rule report: 22,411 clock trunk shapes on met1 and met2 beyond pin
+  access (the detailed router's pin-access stacks; it takes no layer range
+  by net) and 43 met4 shapes beside reserved tracks at SRAM pin edges.
 - Size: 100,070 synthesized cells (sign-off size, this pass) against a plan
   of about 40,000 (the feedforward lanes, the fit engine and the derotator;
   runs/2026-12-22-first-synthesis.rst).
@@ -198,4 +189,6 @@ copies, the make settings that reach it (thread counts, `DFE_TAPS`), the tool
 version and the stamp of the stage before. A new
 checkout therefore reuses every stage whose inputs are unchanged, and a change
 reruns its own stage and the stages after it. `make -n` shows what would run
-and leaves the stamps as they are.
+and leaves the stamps as they are; a recipe that calls make itself (`make
+signoff`) still runs under `-n`, as GNU make runs every line that names
+`$(MAKE)`, so ask `make -n views` instead.
