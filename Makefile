@@ -42,9 +42,9 @@ STAMPS := $(BUILD)/stamps_dry_run
 STAMP_OPTIONS := --dir $(STAMPS) --from $(BUILD)/stamps
 endif
 # the stage whose database finish.tcl reads
-FINISH_FROM := eco
+FINISH_FROM := eco2
 
-.PHONY: all synth scan floorplan global_place stitch place cts global_route route eco finish views check_views views_test clock_report rules rules_test taps proofs units scan_shift xcheck nco_loop signoff congestion check early ci kit adopt_stamps clean
+.PHONY: all synth scan floorplan global_place stitch place cts global_route route eco eco2 finish views check_views views_test clock_report rules rules_test taps proofs units scan_shift xcheck nco_loop signoff congestion check early ci kit adopt_stamps clean
 all: views check
 
 synth: $(BUILD)/synth.v
@@ -57,6 +57,7 @@ cts: $(BUILD)/cts.odb
 global_route: $(BUILD)/global_route.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
+eco2: $(BUILD)/eco2.odb
 finish: $(BUILD)/final.odb
 
 # hand-off views: the kit's corner names for the timing models, and the two modes
@@ -110,7 +111,7 @@ $(BUILD)/route.odb: $(STAMPS)/route | $(BUILD)/global_route.odb
 	/usr/bin/time -f '%e s' -o $(BUILD)/logs/route.time env THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/route.tcl > $(BUILD)/logs/route.log
 
 $(BUILD)/final.odb: $(STAMPS)/finish | $(BUILD)/$(FINISH_FROM).odb
-	/usr/bin/time -f '%e s' -o $(BUILD)/logs/finish.time env THREADS=$(THREADS) $(OPENROAD) flow/finish.tcl > $(BUILD)/logs/finish.log
+	/usr/bin/time -f '%e s' -o $(BUILD)/logs/finish.time env THREADS=$(THREADS) FINISH_FROM=$(FINISH_FROM) $(OPENROAD) flow/finish.tcl > $(BUILD)/logs/finish.log
 
 $(BUILD)/$(DESIGN).spef: $(STAMPS)/extract | $(BUILD)/final.odb
 	/usr/bin/time -f '%e s' -o $(BUILD)/logs/extract.time env THREADS=$(THREADS) EXTRACT_DB=final.odb EXTRACT_SPEF=$(DESIGN).spef \
@@ -118,17 +119,31 @@ $(BUILD)/$(DESIGN).spef: $(STAMPS)/extract | $(BUILD)/final.odb
 
 # the routed design's parasitics, for the ECO's timing repair: the kit's maximum rules at ss and minimum
 # rules at ff, the extraction that sign-off times with. the platform's single set of rules had read setup
-# 0.23 ns better at ss than sign-off (-0.405 against -0.635 ns, RTL proof pass)
-$(BUILD)/route_slow.spef: $(STAMPS)/route_extract | $(BUILD)/route.odb
-	/usr/bin/time -f '%e s' -o $(BUILD)/logs/extract_route.time sh -c "\
-	  env THREADS=$(THREADS) EXTRACT_DB=route.odb EXTRACT_SPEF=route_fast.spef EXTRACT_RULES=$(RCX_RULES_MIN) EXTRACT_CORNERS=ff \
-	    $(OPENROAD) flow/extract.tcl > $(BUILD)/logs/extract_route_fast.log && \
-	  env THREADS=$(THREADS) EXTRACT_DB=route.odb EXTRACT_SPEF=route_slow.spef EXTRACT_RULES=$(RCX_RULES_MAX) EXTRACT_CORNERS=ss \
-	    $(OPENROAD) flow/extract.tcl > $(BUILD)/logs/extract_route_slow.log"
+# 0.23 ns better at ss than sign-off (-0.405 against -0.635 ns, RTL proof pass). the route stage's database
+# is extracted for the first ECO round, and the first round's for the second
+define kit_extract
+$(BUILD)/$(1)_slow.spef: $(STAMPS)/$(1)_extract | $(BUILD)/$(1).odb
+	/usr/bin/time -f '%e s' -o $(BUILD)/logs/extract_$(1).time sh -c "\
+	  env THREADS=$(THREADS) EXTRACT_DB=$(1).odb EXTRACT_SPEF=$(1)_fast.spef EXTRACT_RULES=$(RCX_RULES_MIN) EXTRACT_CORNERS=ff \
+	    $(OPENROAD) flow/extract.tcl > $(BUILD)/logs/extract_$(1)_fast.log && \
+	  env THREADS=$(THREADS) EXTRACT_DB=$(1).odb EXTRACT_SPEF=$(1)_slow.spef EXTRACT_RULES=$(RCX_RULES_MAX) EXTRACT_CORNERS=ss \
+	    $(OPENROAD) flow/extract.tcl > $(BUILD)/logs/extract_$(1)_slow.log"
 
-# setup and hold repair on the extracted parasitics, with the changed nets routed again
+$(1)_extract.after := $(1)
+$(1)_extract.output := $(BUILD)/$(1)_slow.spef
+$(1)_extract.reads := flow/extract.tcl $(RCX_RULES_MAX) $(RCX_RULES_MIN) $(SETUP_READS)
+$(1)_extract.settings := THREADS $(SETUP_SETTINGS)
+endef
+
+# setup, hold, slew and capacitance repair on the extracted parasitics, with the design routed again: the
+# first round from the route stage; the second from the first round's own extraction, since the first
+# repairs the nets that it changes with no parasitics, and its last antenna rounds buffer macro pins
 $(BUILD)/eco.odb: $(STAMPS)/eco | $(BUILD)/route.odb $(BUILD)/route_slow.spef
 	/usr/bin/time -f '%e s' -o $(BUILD)/logs/eco.time env THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/eco.log
+
+ECO2_ENV := ECO_STAGE=eco2 ECO_FROM=eco ECO_KEPT_DIODES=ECO_ANTENNA_ ECO_PIN_BUFFERS=1
+$(BUILD)/eco2.odb: $(STAMPS)/eco2 | $(BUILD)/eco.odb $(BUILD)/eco_slow.spef
+	/usr/bin/time -f '%e s' -o $(BUILD)/logs/eco2.time env THREADS=$(ROUTE_THREADS) $(ECO2_ENV) $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/eco2.log
 
 $(BUILD)/$(DESIGN).gds: $(STAMPS)/gds | $(BUILD)/final.odb $(MACRO_LEFS)
 	/usr/bin/time -f '%e s' -o $(BUILD)/logs/gds.time $(PYTHON_EXE) scripts/stream_gds.py --def $(BUILD)/final.def --top $(TOP) \
@@ -332,20 +347,23 @@ route.output := $(BUILD)/route.odb
 route.reads := flow/route.tcl flow/decap.tcl flow/parasitics.tcl flow/padding.tcl flow/dont_use.tcl $(SDC) $(SETUP_READS)
 route.settings := ROUTE_THREADS SIGNOFF_MODE $(SETUP_SETTINGS)
 
-route_extract.after := route
-route_extract.output := $(BUILD)/route_slow.spef
-route_extract.reads := flow/extract.tcl $(RCX_RULES_MAX) $(RCX_RULES_MIN) $(SETUP_READS)
-route_extract.settings := THREADS $(SETUP_SETTINGS)
+$(eval $(call kit_extract,route))
+$(eval $(call kit_extract,eco))
 
 eco.after := route_extract
 eco.output := $(BUILD)/eco.odb
 eco.reads := flow/eco.tcl flow/decap.tcl flow/parasitics.tcl flow/padding.tcl flow/dont_use.tcl $(SDC) $(SETUP_READS)
 eco.settings := ROUTE_THREADS SIGNOFF_MODE $(SETUP_SETTINGS)
 
+eco2.after := eco_extract
+eco2.output := $(BUILD)/eco2.odb
+eco2.reads := $(eco.reads)
+eco2.settings := ROUTE_THREADS SIGNOFF_MODE ECO2_ENV $(SETUP_SETTINGS)
+
 finish.after := $(FINISH_FROM)
 finish.output := $(BUILD)/final.odb
 finish.reads := flow/finish.tcl $(SETUP_READS)
-finish.settings := TOP THREADS $(SETUP_SETTINGS)
+finish.settings := TOP THREADS FINISH_FROM $(SETUP_SETTINGS)
 
 extract.after := finish
 extract.output := $(BUILD)/$(DESIGN).spef
@@ -363,7 +381,7 @@ abstract.output := $(BUILD)/$(DESIGN).lef
 abstract.reads := flow/abstract.tcl scripts/abstract_lef.py $(TECH_LEF)
 abstract.settings := THREADS OPENROAD_VERSION
 
-STAGES := kit synth scan floorplan global_place stitch place cts global_route route route_extract eco finish extract gds \
+STAGES := kit synth scan floorplan global_place stitch place cts global_route route route_extract eco eco_extract eco2 finish extract gds \
   abstract $(foreach corner,$(MODEL_CORNERS),model_$(corner) reference_$(corner)) $(foreach mode,$(MODES),sdc_$(mode))
 quote = '$(subst ','\'',$(1))'
 stage_arguments = --stage $(1) $(if $($(1).after),--after $($(1).after)) --output $($(1).output) --read $($(1).reads) \

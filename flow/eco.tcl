@@ -1,5 +1,16 @@
 source flow/setup.tcl
-read_db $build/route.odb
+# a round of repair and routing on a routed database and its extraction. ECO_STAGE names the round's outputs
+# ($build/ECO_STAGE.odb and its reports), ECO_FROM the stage whose database and parasitics
+# ($build/ECO_FROM.odb, ECO_FROM_slow.spef and ECO_FROM_fast.spef) it starts from, and ECO_KEPT_DIODES the
+# name under which the diodes that it finds are kept. the first round starts from the route stage, the second
+# from the first round, so that the nets that the first round changed are repaired on their own extraction
+set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}]
+set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
+set kept_diodes [expr {[info exists ::env(ECO_KEPT_DIODES)] ? $::env(ECO_KEPT_DIODES) : "ROUTE_ANTENNA_"}]
+# ECO_PIN_BUFFERS=1: a net that still breaks the antenna rule at a macro's input pin gets a buffer beside the
+# pin (see the antenna rounds below)
+set pin_buffers [expr {[info exists ::env(ECO_PIN_BUFFERS)] ? $::env(ECO_PIN_BUFFERS) : 0}]
+read_db $build/$from.odb
 
 set block [ord::get_db_block]
 
@@ -8,8 +19,8 @@ source flow/parasitics.tcl
 # extracts; nets that the repair changes are estimated
 suppress_message STA 1648
 suppress_message STA 1650
-read_spef -corner slow $build/route_slow.spef
-read_spef -corner fast $build/route_fast.spef
+read_spef -corner slow $build/${from}_slow.spef
+read_spef -corner fast $build/${from}_fast.spef
 unsuppress_message STA 1648
 unsuppress_message STA 1650
 # the route stage's diodes stay with their nets; they are renamed after the extraction is read, since the repair numbers its diodes from
@@ -17,7 +28,7 @@ unsuppress_message STA 1650
 set diodes_kept 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
-    $inst rename ROUTE_ANTENNA_[incr diodes_kept]
+    $inst rename $kept_diodes[incr diodes_kept]
   }
 }
 puts "eco: $diodes_kept diodes of the route stage kept"
@@ -79,7 +90,7 @@ foreach inst [$block getInsts] {
   dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-timing_report eco_timing_before.txt
+timing_report ${stage}_timing_before.txt
 
 # rebuffer chains
 # the placement's setup repair strings single-fanout buf_1 chains of its own (rebuffer*): 151 cells driven by
@@ -195,7 +206,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/reports/congestion_$stage.rpt
 set restored 0
 set tech [ord::get_db_tech]
 foreach net [$block getNets] {
@@ -239,13 +250,13 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-write_db $build/eco_pre_route.odb
+write_db $build/${stage}_pre_route.odb
 
 # detailed route with retries
 # where a pin has no access point (DRT-1231) the router stops, so the nets of its cell and the clock nets round
 # it lose their wires and the router starts again, a few times at most
 proc route_once {report end_iter} {
-  set options [list -output_drc $::build/reports/$report -output_maze $::build/reports/eco_maze.log -verbose 1]
+  set options [list -output_drc $::build/reports/$report -output_maze $::build/reports/${::stage}_maze.log -verbose 1]
   if {$end_iter ne ""} {
     lappend options -droute_end_iter $end_iter
   }
@@ -325,9 +336,9 @@ proc route_detail {stage report {end_iter ""}} {
     }
   }
 }
-route_detail eco_route eco_drc.rpt
+route_detail ${stage}_route ${stage}_drc.rpt
 
-write_db $build/eco_routed.odb
+write_db $build/${stage}_routed.odb
 
 # antennas that the routed wires still break
 # the repair adds diodes only to a net that has none (GRT-0243), so a net that still breaks the rule with
@@ -344,13 +355,75 @@ proc antenna_nets {file} {
   close $channel
   return $nets
 }
+# a macro's input pin at the end of a long wire can break the rule with diodes beside it (u_snap din0[9]
+# at 12,978 against 5,047 and addr0[8] at 7,610 against 4,513 after three rounds, clock guide pass): the
+# SRAM's gate area is 0.06 um2. with ECO_PIN_BUFFERS, each such pin gets a buf_8 (0.7425 um2 of gate) just
+# outside the macro's halo in front of the pin, so that the long wire ends at the buffer and only a short one
+# reaches the pin; the two nets get guides from an incremental global route
+proc buffer_macro_pins {net_names} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set offset [expr {8 * $dbu}]
+  set touched {}
+  global_route -start_incremental
+  foreach net_name $net_names {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isBlock] || ![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        error "eco: no place for the pin [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+      set box [$inst getBBox]
+      set distances [dict create south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}] \
+        west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}]]
+      switch [lindex [lsort -stride 2 -index 1 -integer $distances] 0] {
+        south {set y [expr {[$box yMin] - $offset}]}
+        north {set y [expr {[$box yMax] + $offset}]}
+        west {set x [expr {[$box xMin] - $offset}]}
+        east {set x [expr {[$box xMax] + $offset}]}
+      }
+      set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+      set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 \
+        -load_pins [list [sta::find_pin $pin_name]] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name ANTENNA_PIN_BUFFER_ -net_name antenna_pin_net_]]
+      puts "eco: $pin_name buffered by [$buffer getName]"
+      foreach buffer_iterm [$buffer getITerms] {
+        if {[$buffer_iterm getNet] ne "NULL" && ![[$buffer_iterm getNet] isSpecial]} {
+          lappend touched [$buffer_iterm getNet]
+        }
+      }
+    }
+  }
+  if {[llength $touched]} {
+    legalise_new
+    foreach net $touched {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  clear_congested_guides
+  return [llength $touched]
+}
 for {set round 1} {$round <= 3} {incr round} {
-  if {![check_antennas -report_file $build/reports/eco_antenna_$round.rpt]} {
+  if {![check_antennas -report_file $build/reports/${stage}_antenna_$round.rpt]} {
     break
+  }
+  set buffered 0
+  if {$pin_buffers} {
+    set buffered [buffer_macro_pins [antenna_nets $build/reports/${stage}_antenna_$round.rpt]]
   }
   set with_diodes 0
   set diodes 0
-  foreach net_name [antenna_nets $build/reports/eco_antenna_$round.rpt] {
+  foreach net_name [antenna_nets $build/reports/${stage}_antenna_$round.rpt] {
     set net [$block findNet $net_name]
     set found 0
     foreach iterm [$net getITerms] {
@@ -368,20 +441,20 @@ for {set round 1} {$round <= 3} {incr round} {
     }
   }
   puts "eco: antenna round $round, $with_diodes nets with diodes lose $diodes diodes and their wires"
-  if {$with_diodes} {
-    route_detail eco_antenna_reroute_$round eco_antenna_drc.rpt 20
-    if {![check_antennas -report_file $build/reports/eco_antenna_${round}b.rpt]} {
+  if {$with_diodes || $buffered} {
+    route_detail ${stage}_antenna_reroute_$round ${stage}_antenna_drc.rpt 20
+    if {![check_antennas -report_file $build/reports/${stage}_antenna_${round}b.rpt]} {
       break
     }
   }
   remove_decap
   if {[repair_antennas -iterations 1 -ratio_margin 20]} {
     legalise_new
-    route_detail eco_antenna_route_$round eco_antenna_drc.rpt 20
+    route_detail ${stage}_antenna_route_$round ${stage}_antenna_drc.rpt 20
   } else {
     insert_decap
   }
 }
-check_antennas -report_file $build/reports/eco_antenna.rpt
+check_antennas -report_file $build/reports/${stage}_antenna.rpt
 
-write_db $build/eco.odb
+write_db $build/$stage.odb

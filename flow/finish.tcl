@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $build/eco.odb
+read_db $build/$::env(FINISH_FROM).odb
 
 # fill
 # the decap cells went in ahead of routing; plain fill takes the gaps that are left
