@@ -10,6 +10,14 @@ set kept_diodes [expr {[info exists ::env(ECO_KEPT_DIODES)] ? $::env(ECO_KEPT_DI
 # ECO_PIN_BUFFERS=1: a net that still breaks the antenna rule at a macro's input pin gets a buffer beside the
 # pin (see the antenna rounds below)
 set pin_buffers [expr {[info exists ::env(ECO_PIN_BUFFERS)] ? $::env(ECO_PIN_BUFFERS) : 0}]
+# ECO_REGUIDE_UM: a net whose kept guides span more than this many um beyond its pins' box (half-perimeters)
+# takes the guides of the round's own global route where they are shorter; 0 keeps every unchanged net's
+# guides. ECO_GR_ADJUST: the round's global-routing layer adjustments on met1 to met4
+set reguide_um [expr {[info exists ::env(ECO_REGUIDE_UM)] ? $::env(ECO_REGUIDE_UM) : 0}]
+set gr_adjust [expr {[info exists ::env(ECO_GR_ADJUST)] ? $::env(ECO_GR_ADJUST) : "0.60 0.35 0.10 0.10"}]
+# ECO_SIZE_ON_ESTIMATES=1: after the repair on the extraction, the design is repaired once more on placement
+# estimates, so that buffers that the first repair put on nets with no parasitics are sized for their wire
+set size_on_estimates [expr {[info exists ::env(ECO_SIZE_ON_ESTIMATES)] ? $::env(ECO_SIZE_ON_ESTIMATES) : 0}]
 read_db $build/$from.odb
 
 set block [ord::get_db_block]
@@ -66,10 +74,9 @@ source flow/dont_use.tcl
 # delay cells are free for hold, as after the clock tree
 unset_dont_use {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__clkdlybuf4s*}
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.60
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
+foreach layer {met1 met2 met3 met4} adjustment $gr_adjust {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set_macro_extension 1
 
 proc timing_report {file} {
@@ -139,6 +146,19 @@ if {[llength $chained]} {
 # repair on the extracted parasitics
 # with margins, since the changed nets are timed on estimates until they are routed and extracted again
 repair_design -slew_margin 10 -cap_margin 10
+# the repair above sized the buffers that it inserted against nets with no parasitics (EST-0027): in the first
+# round of the clock guide pass's second ECO, wire18494 came out a clkbuf_1 on 1.1 mm of wire into u_snap
+# din0[10] (7.4 ns of slew at sign-off)
+if {$size_on_estimates} {
+  estimate_parasitics -placement
+  repair_design -slew_margin 10 -cap_margin 10
+  suppress_message STA 1648
+  suppress_message STA 1650
+  read_spef -corner slow $build/${from}_slow.spef
+  read_spef -corner fast $build/${from}_fast.spef
+  unsuppress_message STA 1648
+  unsuppress_message STA 1650
+}
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 0.05
 # hold on the scan paths under the shift mode's constraints, as after the clock tree
@@ -206,7 +226,71 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# a global route over routed nets leaves their guides as they are, so a round that compares its own guides
+# with the kept ones takes every wire and guide off first (the wires go before the detailed route anyway)
+if {$reguide_um > 0} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      $net clearGuides
+    }
+  }
+}
 global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/reports/congestion_$stage.rpt
+# detours: the route stage's global route gives some nets guides far longer than their pins need (217
+# nets over 200 um, u_fit_engine.na_sum[13] 1,145 um of guide box for 133 um of pins, at 363 fF from an
+# sdfxtp_4 at sign-off, clock guide pass's second ECO). global routes of that database with every wire and
+# guide taken off cut the 217 nets' excess from 95,498 um to 50,814 um with the route stage's adjustments and
+# to 27,512 um with 0.30, 0.10, 0 and 0
+proc box_span {boxes} {
+  if {![llength $boxes]} {
+    return 0
+  }
+  set x1 [lindex $boxes 0 0]; set y1 [lindex $boxes 0 1]; set x2 [lindex $boxes 0 2]; set y2 [lindex $boxes 0 3]
+  foreach box $boxes {
+    lassign $box a b c d
+    set x1 [expr {min($x1, $a)}]; set y1 [expr {min($y1, $b)}]; set x2 [expr {max($x2, $c)}]; set y2 [expr {max($y2, $d)}]
+  }
+  return [expr {$x2 - $x1 + $y2 - $y1}]
+}
+proc pin_span {net} {
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend boxes [list $x $y $x $y]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [box_span $boxes]
+}
+set reguided 0
+if {$reguide_um > 0} {
+  set limit [expr {$reguide_um * [$block getDbUnitsPerMicron]}]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $changed [$net getName]] || ![dict exists $guides_before [$net getName]]} {
+      continue
+    }
+    set kept [box_span [lmap guide [dict get $guides_before [$net getName]] {lrange $guide 2 5}]]
+    set pins [pin_span $net]
+    if {$kept - $pins <= $limit} {
+      continue
+    }
+    set fresh [box_span [lmap guide [$net getGuides] {set box [$guide getBox]; list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]]
+    if {$fresh > 0 && $fresh < $kept} {
+      dict set changed [$net getName] 1
+      incr reguided
+    }
+  }
+}
+puts "eco: $reguided nets whose kept guides detour take the round's own"
 set restored 0
 set tech [ord::get_db_tech]
 foreach net [$block getNets] {
@@ -409,7 +493,7 @@ proc buffer_macro_pins {net_names} {
       }
     }
   }
-  global_route -end_incremental
+  global_route -end_incremental -congestion_report_file $::build/reports/${::stage}_pin_buffer_congestion.rpt
   clear_congested_guides
   return [llength $touched]
 }
