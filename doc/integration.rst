@@ -29,7 +29,11 @@ the ECO in the chain", did: build/dubhe_vma now holds its views, and
 from it. Its figures that differ most from those below: clk insertion
 3.261 ns and skew 0.545 ns at ss, 1.874 ns and 0.284 ns at tt, 1.279 ns and
 0.190 ns at ff (``make clock_report`` on its final database); 12,665 flops
-in 17 scan chains (``make scan_shift``). Its outline is the same die
+in 17 scan chains (``make scan_shift``). The "Second ECO round" record adds a
+second ECO round to it; on that round's first version (attempt A) the views
+were built again and ``make check_views`` passed, and the clock report read
+clk 3.260 ns and skew 0.535 ns at ss, 1.873 and 0.278 at tt, 1.281 and 0.191
+at ff. Its outline is the same die
 (3472.08 x 1736.04 um); its pins and straps were not compared with the
 tables below.
 

@@ -166,3 +166,12 @@ Runs
      - 0 in the global route stage; none marked in the ECO
      - 0 DRC markers; no router violation
      - 100,070 synthesized cells
+   * - `second ECO round <2026-12-24-second-eco-round.rst>`_
+     - a2aa170 RTL, clock guide pass to the first ECO round, flow of 40a65a4 for the second round and views (attempt A); 8f8ac74 for attempt B
+     - attempt A: every stage to GDS through two ECO rounds, `signoff run --record`: slack and electrical open, antenna clean; attempt B: see the record
+     - -0.154 (sign-off, ss)
+     - -0.296 (sign-off, ss, 5 endpoints)
+     - +0.064 (sign-off, ff)
+     - 0 in the global route stage; none marked in either ECO round
+     - 0 DRC markers; no router violation
+     - 100,070 synthesized cells; 129,243 placed

@@ -10,14 +10,15 @@ phase. Symbol and fit records leave on the east edge; soft symbols,
 residuals and tap snapshots are captured in eight OpenRAM SRAMs and read over
 APB4. It is one level, `dubhe_vma`, on sky130hd at 80 MHz.
 
-![routed layout](runs/img/final_2026-12-24-clock-guide.png)
+![routed layout](runs/img/final_2026-12-24-second-eco.png)
 
-Routed layout of the latest pass (scripts/layout_picture.py on the
-final DEF). Blue: feedforward lanes, green: feedback lanes, light
-blue: the rest of the equalizer, orange: input stage, NCO and derotator,
-red: slicer and fit engine, purple: capture, registers, APB bridge and
-output stage. Grey cells carry synthesized names that name no unit. The
-eight black outlines are the SRAMs.
+Routed layout of the latest signed-off database (scripts/layout_picture.py
+on the final DEF of the second ECO round, attempt A). Blue: feedforward
+lanes, green: feedback lanes, light blue: the rest of the equalizer,
+orange: input stage, NCO and derotator, red: slicer and fit engine,
+purple: capture, registers, APB bridge and output stage. Grey cells carry
+synthesized names that name no unit. The eight black outlines are the
+SRAMs.
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst and the design review is doc/design_review.rst.
@@ -25,55 +26,53 @@ doc/interface.rst and the design review is doc/design_review.rst.
 ## Status
 
 Not signed off. The RTL is frozen (doc/plan.rst, RTL freeze) at commit
-a2aa170. The latest pass (runs/2026-12-24-clock-guide-pass.rst) is the
-first in which `make` builds the final database through the ECO stage: the
-flow of f2f2ce3 from global routing to the route's extraction and of
-dccfcf9 for the ECO, fill and the hand-off views, on the RTL proof pass's
-clock tree (stages before global routing unchanged). `signoff run -j 8
---record` on it ends in SIGNOFF OPEN: every check passes but antenna (2
-nets), electrical (210 slew and 4 capacitance pins) and slack (setup
--0.251 ns on 37 endpoints at ss), which signoff/pending lists. Figures
-below come from this pass unless a row names another run; the commit that
-adds its record holds them.
+a2aa170. The latest measured database is the second ECO round pass,
+attempt A (runs/2026-12-24-second-eco-round.rst): the clock guide pass's
+flow to the first ECO round (f2f2ce3 and dccfcf9), then a second ECO round
+on the first round's own extraction with the flow of 40a65a4. `signoff run
+-j 8 --record` on it ends with every check passed but slack (setup
+-0.154 ns on 5 endpoints at ss) and electrical (188 slew and 3 capacitance
+pins at ss), which signoff/pending lists; antenna has no violation left
+and failed only on its pending row, which is now removed. Figures below
+come from that run unless a row names another; the commit that adds its
+record holds them.
 
-- Clocks: global routing routes the clock nets first with no overflow
-  pass and gives every clock net that the full route takes onto met1 or
-  met2 those first guides back. The longest trunk nets now run on met3
-  and met4, and the project's clock report passes at every corner on the
-  final database (clk 3.261 ns and 0.545 ns of skew at ss).
-- The ECO is in the chain: it repairs on the kit's max and min extraction
-  (which reads the route as sign-off does), removes the placement's
-  rebuffer chains, keeps the route stage's guides for every net it does
-  not change, and routes the whole design again to no router violation
-  (29 passes), with three antenna rounds after.
-- What the ECO leaves: the nets that it changes are repaired with no
-  parasitics (setup -0.251 ns at `u_fit_engine.p3[27]_reg`), and the u_snap
-  write-data nets took detoured guides from its global route (210 slew
-  pins, worst `din0[10]` 5.928 ns). Two long nets into u_snap break the
-  antenna rule with diodes. A second ECO round on the ECO's own extraction,
-  a buffer beside those SRAM pins, and the rebuffer chains removed in
-  placement, not in the ECO, are the next steps.
+- Two ECO rounds: the first repairs on the route's extraction, removes the
+  placement's rebuffer chains and routes the design again; the second
+  repairs on the first round's own extraction, so that the nets the first
+  round changed are timed on their wires (setup -0.251 to -0.154 ns), and
+  puts a buffer beside every SRAM input that still breaks the antenna rule
+  with diodes (12 u_snap pins): no antenna net is left.
+- What is left: most slew misses sit on nets whose guides from the route
+  stage's global route detour far beyond their pins (217 nets more than
+  200 um over their pins' box; `u_fit_engine.na_sum[13]` has 133 um of
+  pins and 1,145 um of guide box), and on one buffer that the repair sized
+  for a net with no parasitics. The flow of 8f8ac74 (attempt B) sizes
+  again on estimates and gives detoured nets fresh guides; its run had
+  routed with no violation and was in its antenna rounds when this record
+  was written (see the record). The lasting fix is lower layer adjustments
+  in the route stage's global route, to be judged at global routing.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | throughput | 7 cycles per symbol | 7 | bench `case=workload`, 55d56b3 and a2aa170 |
 | symbol latency | at most 25 cycles, fixed | 13, constant in every run | bench, 55d56b3 and a2aa170 |
 | fit latency | at most 25 cycles, fixed | 23, constant in every run | bench, 55d56b3 and a2aa170 |
-| core clock at ss with OCV | 12.5 ns | setup -0.251 ns, 37 of 26,951 endpoints, TNS -1.051 ns (fail); hold met in both modes at every corner | sign-off slack, this pass |
-| size | about 40,000 placed cells | 100,070 synthesized cells (sign-off count); 129,246 placed cells besides fill, taps and decap, 1.30 mm2 of cells, 54.31% utilization | sign-off size and placement, this pass |
+| core clock at ss with OCV | 12.5 ns | setup -0.154 ns, 5 of 26,951 endpoints, TNS -0.296 ns (fail); hold +0.064 ns, met in both modes at every corner | sign-off slack, this pass |
+| size | about 40,000 placed cells | 100,070 synthesized cells (sign-off count); 129,243 placed cells besides fill, taps and decap, 1.30 mm2 of cells | sign-off size and placement, this pass |
 | outline | 2:1, 46% starting utilization | die 3472.08 x 1736.04 um (6,027,670 um2), core 3450.00 x 1713.60 um, 46.39% | this pass |
-| clock insertion, skew | 3.5 ns, 0.6 ns | clk 3.261 and 0.545 ns at ss, 1.874 and 0.284 at tt, 1.279 and 0.190 at ff (pass); pclk 0.881 ns at most | `make clock_report` on the final database, this pass |
+| clock insertion, skew | 3.5 ns, 0.6 ns | clk 3.260 and 0.535 ns at ss, 1.873 and 0.278 at tt, 1.281 and 0.191 at ff (pass); pclk 0.883 ns at most | `make clock_report` on the final database, this pass |
 | clock-pin slew, port skew | 150 ps at tt, 0.5 ns | met (sign-off clocks, 16 of 16) | this pass |
-| slew, capacitance | Liberty and 0.75 ns | 210 pins over the slew limit and 4 over capacitance at ss, 40 and 2 at tt, 22 and 2 at ff (fail, sign-off electrical) | this pass |
-| global route | no overflow | 0 in the global route stage; in the ECO, 361 changed nets take guides from a global route of the design with no guide marked congested, the rest keep the route stage's | this pass |
-| detailed route | no violation | none after 15 passes in the route stage and after 29 in the ECO, and none after each antenna round; routing check passes (no open, no short) | this pass |
-| DRC | no violation | no marker in the kit's KLayout deck, SRAMs as black boxes, density not checked (pass, 3,184 s) | sign-off drc, this pass |
+| slew, capacitance | Liberty and 0.75 ns | 188 pins over the slew limit and 3 over capacitance at ss, 26 and 1 at tt, 8 and 1 at ff (fail, sign-off electrical) | this pass |
+| global route | no overflow | 0 in the global route stage; in each ECO round the changed nets take guides from a global route of the design with no guide marked congested, the rest keep the route stage's | this pass |
+| detailed route | no violation | none after 15 passes in the route stage, 29 in the first ECO round and 15 in the second, and none after each antenna round; routing check passes (no open, no short) | this pass |
+| DRC | no violation | no marker in the kit's KLayout deck, SRAMs as black boxes, density not checked (pass, 2,887 s) | sign-off drc, this pass |
 | LVS | clean | every cell and port compared, 12 of 12 items (pass) | sign-off lvs, this pass |
 | rtl proof | netlist equal to the RTL | 7 of 7 items (pass) | sign-off rtl, this pass |
-| antennas | none | 2 nets into u_snap (fail) | sign-off antenna, this pass |
+| antennas | none | none (the check failed only on its pending row, now removed) | sign-off antenna, this pass |
 | decap | in the whitespace before routing | 222,447 cells, 8.16 nF at tt (7.30 nF at ss) | runs/2026-12-24-pin-access-pass.rst |
 | static IR drop | 3% per rail | 0.320% (5.76 mV) at 147.3 mW, 32.5 mW of it the SRAM allowance (pass) | sign-off ir and power, this pass |
-| rule report (clock trunks, padding, reserved tracks) | zero | 22,411 trunk shapes on met1/met2 beyond pin access on 2,084 nets, no padding miss, 43 reserved-track shapes at SRAM pin edges (fail) | `make rules`, this pass |
+| rule report (clock trunks, padding, reserved tracks) | zero | 22,448 trunk shapes on met1/met2 beyond pin access on 2,084 nets, no padding miss, 48 reserved-track shapes at SRAM pin edges (fail) | `make rules`, this pass |
 | scan chains | 16 on clk, 1 on pclk | SCAN SHIFT PASS, 17 chains, 12,665 flops | `make scan_shift` on the final netlist, this pass |
 | four-state simulation | no control output unknown after reset | XCHECK PASS | `make xcheck` (RTL of a2aa170), run again with this pass |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (pass); of the three control survivors, 103 and 107 fail unit benches (`make units`) and 105 is proved equal (`make proofs`) | sign-off, this pass |
@@ -96,12 +95,16 @@ carrier loop's jitter and static phase error (`make nco_loop`), and one
 power-up reset in the bench.
 
 Open (signoff/pending lists each sign-off miss):
-- Setup -0.251 ns at ss on 37 endpoints (fit engine), 210 slew and 4
-  capacitance pins at ss (u_snap write data), 2 antenna nets into u_snap;
-  see Status.
-- Rule report: 22,411 clock trunk shapes on met1 and met2 beyond pin
+- Setup -0.154 ns at ss on 5 endpoints (fit engine), 188 slew and 3
+  capacitance pins at ss (detoured guides from the route stage's global
+  route, and one buffer sized for no wire); see Status.
+- Attempt B's flow (8f8ac74) is committed and its run did not reach
+  sign-off in this record; the first ECO round's stamp was adopted rather
+  than rerun (runs/2026-12-24-second-eco-round.rst), so a clean rebuild
+  has not yet shown the two rounds end to end.
+- Rule report: 22,448 clock trunk shapes on met1 and met2 beyond pin
   access (the detailed router's pin-access stacks; it takes no layer range
-  by net) and 43 met4 shapes beside reserved tracks at SRAM pin edges.
+  by net) and 48 met4 shapes beside reserved tracks at SRAM pin edges.
 - Size: 100,070 synthesized cells (sign-off size, this pass) against a plan
   of about 40,000 (the feedforward lanes, the fit engine and the derotator;
   runs/2026-12-22-first-synthesis.rst).
@@ -171,7 +174,7 @@ sky130 SRAM macros under `$PDK_ROOT`. `build/` holds everything that is made.
 | `make cts` / `make global_route` / `make route` / `make finish` | clock tree with hold repair in both modes; global routing; antenna repair and detailed routing; fill and the final database |
 | `make views` | the hand-off views: GDS with the SRAMs, LEF abstract with the reserved met4 tracks open, Liberty models at ss, tt and ff, the netlists, SPEF and an SDC per mode |
 | `make check_views` / `make views_test` | each view against the database it came from; the check's own test on bad copies of the views |
-| `make eco` | setup, hold and slew repair on the routed extraction, then global and detailed routing of the whole design again with antenna repair; `make finish` builds on it |
+| `make eco` / `make eco2` | first ECO round: setup, hold and slew repair on the route's extraction with the kit's rules, then global and detailed routing of the whole design again with antenna repair; second round: the same on the first round's own extraction, with buffers at SRAM inputs that break the antenna rule with diodes, sizing on estimates and fresh guides for detoured nets; `make finish` builds on the second |
 | `make clock_report` | insertion delay and skew over every sink at each corner, on the extracted design |
 | `make rules` / `make scan_shift` / `make xcheck` | the rule report on the routed design; the scan shift simulation; the four-state simulation |
 | `make nco_loop` | the carrier loop's jitter and static phase error in RTL simulation and in the model, against their bounds |
