@@ -103,7 +103,20 @@ database (attempt A's build folder was kept as a copy).
   violations (1,504, 1,261 after the next passes), where attempt A's had
   converged in a few minutes.
 
-STATUS_B
+* The route of that incremental step stopped at its 20-pass cap with 156
+  violations (4,052, 1,504, 1,261, 557, 401, 282, 260, 219, 216, 184, 170,
+  117, 111, 103, 100, 80, 46, 156 over the passes read), and its 13 nets
+  lost their wires for a second attempt, which read 179, 79, 84, 56, 55,
+  55 in its first six passes. The session's time ran out there: attempt B
+  has no final database and no sign-off, and its run is stopped with the
+  session. Attempt A's incremental step after its diodes converged within
+  its first attempt; the one difference in that step's global routing is
+  the round's lower layer adjustments, and whether they cause the slower
+  convergence is not traced.
+* The incremental global route of the pin buffers wrote its congestion
+  report into the working directory under an unreadable name again, even
+  with ``-congestion_report_file`` given (attempt A's run wrote one named
+  after a net pointer); both files were moved under build/.
 
 What the two attempts show
 --------------------------
