@@ -107,9 +107,9 @@ database (attempt A's build folder was kept as a copy).
   violations (4,052, 1,504, 1,261, 557, 401, 282, 260, 219, 216, 184, 170,
   117, 111, 103, 100, 80, 46, 156 over the passes read), and its 13 nets
   lost their wires for a second attempt, which read 179, 79, 84, 56, 55,
-  55 in its first six passes. The session's time ran out there: attempt B
-  has no final database and no sign-off, and its run is stopped with the
-  session. Attempt A's incremental step after its diodes converged within
+  55 in its first six passes; the third and fourth attempts again left
+  13 nets. The run was stopped there, in its fourth attempt, to land in
+  time: attempt B has no final database and no sign-off. Attempt A's incremental step after its diodes converged within
   its first attempt; the one difference in that step's global routing is
   the round's lower layer adjustments, and whether they cause the slower
   convergence is not traced.
