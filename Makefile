@@ -141,7 +141,7 @@ endef
 $(BUILD)/eco.odb: $(STAMPS)/eco | $(BUILD)/route.odb $(BUILD)/route_slow.spef
 	/usr/bin/time -f '%e s' -o $(BUILD)/logs/eco.time env THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/eco.log
 
-ECO2_ENV := ECO_STAGE=eco2 ECO_FROM=eco ECO_KEPT_DIODES=ECO_ANTENNA_ ECO_PIN_BUFFERS=1 ECO_REGUIDE_UM=200 ECO_GR_ADJUST="0.30 0.10 0.00 0.00" ECO_SIZE_ON_ESTIMATES=1
+ECO2_ENV := ECO_STAGE=eco2 ECO_FROM=eco ECO_KEPT_DIODES=ECO_ANTENNA_ ECO_PIN_BUFFERS=1 ECO_REGUIDE_UM=200 ECO_GR_ADJUST="0.30 0.10 0.00 0.00" ECO_SIZE_ON_ESTIMATES=1 ECO_LOCK_ROUTED=1
 $(BUILD)/eco2.odb: $(STAMPS)/eco2 | $(BUILD)/eco.odb $(BUILD)/eco_slow.spef
 	/usr/bin/time -f '%e s' -o $(BUILD)/logs/eco2.time env THREADS=$(ROUTE_THREADS) $(ECO2_ENV) $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/eco2.log
 

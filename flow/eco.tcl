@@ -18,6 +18,9 @@ set gr_adjust [expr {[info exists ::env(ECO_GR_ADJUST)] ? $::env(ECO_GR_ADJUST) 
 # ECO_SIZE_ON_ESTIMATES=1: after the repair on the extraction, the design is repaired once more on placement
 # estimates, so that buffers that the first repair put on nets with no parasitics are sized for their wire
 set size_on_estimates [expr {[info exists ::env(ECO_SIZE_ON_ESTIMATES)] ? $::env(ECO_SIZE_ON_ESTIMATES) : 0}]
+# ECO_LOCK_ROUTED=1: the legalisation of the antenna rounds moves only the cells that those rounds add (diodes
+# and pin buffers); every routed cell, the round's own repairs among them, keeps its place
+set lock_routed [expr {[info exists ::env(ECO_LOCK_ROUTED)] ? $::env(ECO_LOCK_ROUTED) : 0}]
 read_db $build/$from.odb
 
 set block [ord::get_db_block]
@@ -291,6 +294,13 @@ if {$reguide_um > 0} {
   }
 }
 puts "eco: $reguided nets whose kept guides detour take the round's own"
+# the incremental global routes of the antenna rounds below route a few nets into the routed design, and take
+# the route stage's layer adjustments whatever the round's own global route used: with 0.30, 0.10, 0 and 0 left
+# in place, the route after the first antenna round's diodes stalled on 13 nets over four attempts (second ECO
+# round, attempt B), where the same step with the route stage's adjustments had converged (attempt A)
+foreach layer {met1 met2 met3 met4} adjustment {0.60 0.35 0.10 0.10} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set restored 0
 set tech [ord::get_db_tech]
 foreach net [$block getNets] {
@@ -355,6 +365,18 @@ proc drc_nets {file} {
   close $channel
   return [dict keys $nets]
 }
+proc drc_boxes {file} {
+  set boxes {}
+  set channel [open $file]
+  foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [read $channel]] {
+    lappend boxes [list $x1 $y1 $x2 $y2]
+  }
+  close $channel
+  if {![llength $boxes]} {
+    error "eco: no violation box read from $file"
+  }
+  return $boxes
+}
 # a router that ends with violations left gets their nets again without wires, up to three more times
 proc route_detail {stage report {end_iter ""}} {
   set block [ord::get_db_block]
@@ -377,7 +399,31 @@ proc route_detail {stage report {end_iter ""}} {
           odb::dbWire_destroy [$net getWire]
         }
       }
-      puts "eco: $stage left violations on [llength $left] nets, routed again without their wires"
+      # the nets of every cell within 3 um of a violation lose their wires too: with only the violating nets
+      # taken off, the route after the first antenna round's diodes left the same 13 nets in three attempts
+      # (second ECO round, attempt B)
+      set around 0
+      foreach box [drc_boxes $::build/reports/$report] {
+        lassign $box bx1 by1 bx2 by2
+        set x1 [expr {round($bx1 * [$block getDbUnitsPerMicron]) - $reach}]
+        set y1 [expr {round($by1 * [$block getDbUnitsPerMicron]) - $reach}]
+        set x2 [expr {round($bx2 * [$block getDbUnitsPerMicron]) + $reach}]
+        set y2 [expr {round($by2 * [$block getDbUnitsPerMicron]) + $reach}]
+        foreach other [$block getInsts] {
+          set other_box [$other getBBox]
+          if {[$other_box xMax] < $x1 || [$other_box xMin] > $x2 || [$other_box yMax] < $y1 || [$other_box yMin] > $y2} {
+            continue
+          }
+          foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+              odb::dbWire_destroy [$net getWire]
+              incr around
+            }
+          }
+        }
+      }
+      puts "eco: $stage left violations on [llength $left] nets, routed again without their wires and those of $around nets beside them"
       continue
     }
     set channel [open $log]
@@ -423,6 +469,12 @@ proc route_detail {stage report {end_iter ""}} {
 route_detail ${stage}_route ${stage}_drc.rpt
 
 write_db $build/${stage}_routed.odb
+if {$lock_routed} {
+  set placed_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+}
 
 # antennas that the routed wires still break
 # the repair adds diodes only to a net that has none (GRT-0243), so a net that still breaks the rule with
