@@ -136,12 +136,12 @@ $(1)_extract.settings := THREADS $(SETUP_SETTINGS)
 endef
 
 # setup, hold, slew and capacitance repair on the extracted parasitics, with the design routed again: the
-# first round from the route stage; the second from the first round's own extraction, since the first
-# repairs the nets that it changes with no parasitics, and its last antenna rounds buffer macro pins
+# first round from the route stage; the second from the first round's own extraction, since the nets that
+# the first round changes are timed on estimates until they are routed and extracted
 $(BUILD)/eco.odb: $(STAMPS)/eco | $(BUILD)/route.odb $(BUILD)/route_slow.spef
 	/usr/bin/time -f '%e s' -o $(BUILD)/logs/eco.time env THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/eco.log
 
-ECO2_ENV := ECO_STAGE=eco2 ECO_FROM=eco ECO_KEPT_DIODES=ECO_ANTENNA_ ECO_PIN_BUFFERS=1 ECO_REGUIDE_UM=200 ECO_GR_ADJUST="0.30 0.10 0.00 0.00" ECO_SIZE_ON_ESTIMATES=1 ECO_LOCK_ROUTED=1
+ECO2_ENV := ECO_STAGE=eco2 ECO_FROM=eco ECO_KEPT_DIODES=ECO_ANTENNA_
 $(BUILD)/eco2.odb: $(STAMPS)/eco2 | $(BUILD)/eco.odb $(BUILD)/eco_slow.spef
 	/usr/bin/time -f '%e s' -o $(BUILD)/logs/eco2.time env THREADS=$(ROUTE_THREADS) $(ECO2_ENV) $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/eco2.log
 
@@ -339,12 +339,12 @@ cts.settings := PLACE_THREADS SIGNOFF_MODE $(SETUP_SETTINGS)
 
 global_route.after := cts
 global_route.output := $(BUILD)/global_route.odb
-global_route.reads := flow/global_route.tcl flow/parasitics.tcl flow/padding.tcl flow/dont_use.tcl $(SDC) $(SETUP_READS)
+global_route.reads := flow/global_route.tcl flow/routing_layers.tcl flow/parasitics.tcl flow/padding.tcl flow/dont_use.tcl $(SDC) $(SETUP_READS)
 global_route.settings := PLACE_THREADS SIGNOFF_MODE $(SETUP_SETTINGS)
 
 route.after := global_route
 route.output := $(BUILD)/route.odb
-route.reads := flow/route.tcl flow/decap.tcl flow/parasitics.tcl flow/padding.tcl flow/dont_use.tcl $(SDC) $(SETUP_READS)
+route.reads := flow/route.tcl flow/routing_layers.tcl flow/decap.tcl flow/parasitics.tcl flow/padding.tcl flow/dont_use.tcl $(SDC) $(SETUP_READS)
 route.settings := ROUTE_THREADS SIGNOFF_MODE $(SETUP_SETTINGS)
 
 $(eval $(call kit_extract,route))
@@ -352,7 +352,7 @@ $(eval $(call kit_extract,eco))
 
 eco.after := route_extract
 eco.output := $(BUILD)/eco.odb
-eco.reads := flow/eco.tcl flow/decap.tcl flow/parasitics.tcl flow/padding.tcl flow/dont_use.tcl $(SDC) $(SETUP_READS)
+eco.reads := flow/eco.tcl flow/routing_layers.tcl flow/decap.tcl flow/parasitics.tcl flow/padding.tcl flow/dont_use.tcl $(SDC) $(SETUP_READS)
 eco.settings := ROUTE_THREADS SIGNOFF_MODE $(SETUP_SETTINGS)
 
 eco2.after := eco_extract

@@ -7,20 +7,21 @@ source flow/setup.tcl
 set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}]
 set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
 set kept_diodes [expr {[info exists ::env(ECO_KEPT_DIODES)] ? $::env(ECO_KEPT_DIODES) : "ROUTE_ANTENNA_"}]
-# ECO_PIN_BUFFERS=1: a net that still breaks the antenna rule at a macro's input pin gets a buffer beside the
+# the options below are on in both rounds; each can be set to 0 to run a round without it
+# ECO_PIN_BUFFERS: a net that still breaks the antenna rule at a macro's input pin gets a buffer beside the
 # pin (see the antenna rounds below)
-set pin_buffers [expr {[info exists ::env(ECO_PIN_BUFFERS)] ? $::env(ECO_PIN_BUFFERS) : 0}]
+set pin_buffers [expr {[info exists ::env(ECO_PIN_BUFFERS)] ? $::env(ECO_PIN_BUFFERS) : 1}]
 # ECO_REGUIDE_UM: a net whose kept guides span more than this many um beyond its pins' box (half-perimeters)
 # takes the guides of the round's own global route where they are shorter; 0 keeps every unchanged net's
-# guides. ECO_GR_ADJUST: the round's global-routing layer adjustments on met1 to met4
-set reguide_um [expr {[info exists ::env(ECO_REGUIDE_UM)] ? $::env(ECO_REGUIDE_UM) : 0}]
-set gr_adjust [expr {[info exists ::env(ECO_GR_ADJUST)] ? $::env(ECO_GR_ADJUST) : "0.60 0.35 0.10 0.10"}]
-# ECO_SIZE_ON_ESTIMATES=1: after the repair on the extraction, the design is repaired once more on placement
+# guides. ECO_GR_ADJUST, if set: the round's own global-routing layer adjustments on met1 to met4 in place of
+# the route stage's
+set reguide_um [expr {[info exists ::env(ECO_REGUIDE_UM)] ? $::env(ECO_REGUIDE_UM) : 200}]
+# ECO_SIZE_ON_ESTIMATES: after the repair on the extraction, the design is repaired once more on placement
 # estimates, so that buffers that the first repair put on nets with no parasitics are sized for their wire
-set size_on_estimates [expr {[info exists ::env(ECO_SIZE_ON_ESTIMATES)] ? $::env(ECO_SIZE_ON_ESTIMATES) : 0}]
-# ECO_LOCK_ROUTED=1: the legalisation of the antenna rounds moves only the cells that those rounds add (diodes
+set size_on_estimates [expr {[info exists ::env(ECO_SIZE_ON_ESTIMATES)] ? $::env(ECO_SIZE_ON_ESTIMATES) : 1}]
+# ECO_LOCK_ROUTED: the legalisation of the antenna rounds moves only the cells that those rounds add (diodes
 # and pin buffers); every routed cell, the round's own repairs among them, keeps its place
-set lock_routed [expr {[info exists ::env(ECO_LOCK_ROUTED)] ? $::env(ECO_LOCK_ROUTED) : 0}]
+set lock_routed [expr {[info exists ::env(ECO_LOCK_ROUTED)] ? $::env(ECO_LOCK_ROUTED) : 1}]
 read_db $build/$from.odb
 
 set block [ord::get_db_block]
@@ -76,11 +77,12 @@ source flow/padding.tcl
 source flow/dont_use.tcl
 # delay cells are free for hold, as after the clock tree
 unset_dont_use {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__clkdlybuf4s*}
-set_routing_layers -signal met1-met4 -clock met3-met4
-foreach layer {met1 met2 met3 met4} adjustment $gr_adjust {
-  set_global_routing_layer_adjustment $layer $adjustment
+source flow/routing_layers.tcl
+if {[info exists ::env(ECO_GR_ADJUST)]} {
+  foreach layer {met1 met2 met3 met4} adjustment $::env(ECO_GR_ADJUST) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
 }
-set_macro_extension 1
 
 proc timing_report {file} {
   set report $::build/reports/$file
@@ -298,9 +300,7 @@ puts "eco: $reguided nets whose kept guides detour take the round's own"
 # the route stage's layer adjustments whatever the round's own global route used: with 0.30, 0.10, 0 and 0 left
 # in place, the route after the first antenna round's diodes stalled on 13 nets over four attempts (second ECO
 # round, attempt B), where the same step with the route stage's adjustments had converged (attempt A)
-foreach layer {met1 met2 met3 met4} adjustment {0.60 0.35 0.10 0.10} {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+source flow/routing_layers.tcl
 set restored 0
 set tech [ord::get_db_tech]
 foreach net [$block getNets] {
@@ -545,7 +545,16 @@ proc buffer_macro_pins {net_names} {
       }
     }
   }
-  global_route -end_incremental -congestion_report_file $::build/reports/${::stage}_pin_buffer_congestion.rpt
+  # the incremental route writes a congestion report into the working directory under a name of its own,
+  # whatever -congestion_report_file says (second ECO round), so it runs from the reports folder
+  set here [pwd]
+  set report [file normalize $::build/reports/${::stage}_pin_buffer_congestion.rpt]
+  cd [file dirname $report]
+  try {
+    global_route -end_incremental -congestion_report_file $report
+  } finally {
+    cd $here
+  }
   clear_congested_guides
   return [llength $touched]
 }

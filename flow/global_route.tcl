@@ -7,19 +7,7 @@ source flow/padding.tcl
 source flow/dont_use.tcl
 
 # routing resources
-# met1 to met4 only; the reserved met4 tracks are blocked since the floorplan; clock nets on met3 and met4,
-# whose pin access drops to met1 at the sinks
-set_routing_layers -signal met1-met4 -clock met3-met4
-# met1 loses most of its tracks to the rails and pin access, and met2 much of its own to the pins;
-# with 0.45 on met1 the detailed router put 2,270 of its 6,321 mm of wire on met1, and its first
-# pass left 102,258 violations (51,586 met1 shorts) that two more passes cut only to 65,233
-set_global_routing_layer_adjustment met1 0.60
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
-# one GCell of blockage round each macro: with two, the GCells that hold the macros' edge pins had no
-# capacity and 235 overflows were left there after 30 passes; with one there were none
-set_macro_extension 1
+source flow/routing_layers.tcl
 
 proc timing_report {file} {
   set report $::build/reports/$file

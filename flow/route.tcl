@@ -5,12 +5,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source flow/padding.tcl
 source flow/dont_use.tcl
-set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.60
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
-set_macro_extension 1
+source flow/routing_layers.tcl
 
 # antennas on the global routes
 # the SRAM input pins carry a gate area from the flow's copy of their LEF, so nets into them are repaired too
