@@ -175,3 +175,12 @@ Runs
      - 0 in the global route stage; none marked in either ECO round
      - 0 DRC markers; no router violation
      - 100,070 synthesized cells; 129,243 placed
+   * - `routing resources <2026-12-25-routing-resources.rst>`_
+     - a2aa170 RTL; attempt C: clock guide pass to the first ECO round, 80265e5 for the second; resources pass: clock guide pass to the clock tree, f3df7b2 from global routing
+     - attempt C: second ECO round routed, stopped in its antenna step; `signoff run --only slack,electrical,clocks` on its routed database; resources pass: first ECO round routed, in its antenna step
+     - +0.003 (sign-off, attempt C's routed database); -0.584 (resources pass, route's extraction, before the ECO)
+     - met (attempt C); -18.2 (resources pass, route's extraction)
+     - +0.054 (sign-off, attempt C's routed database)
+     - 0 in the global route stage (resources pass)
+     - not run; router violations left in the antenna step (2 to 33, one window)
+     - 100,070 synthesized cells

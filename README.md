@@ -26,32 +26,43 @@ doc/interface.rst and the design review is doc/design_review.rst.
 ## Status
 
 Not signed off. The RTL is frozen (doc/plan.rst, RTL freeze) at commit
-a2aa170. The latest measured database is the second ECO round pass,
-attempt A (runs/2026-12-24-second-eco-round.rst): the clock guide pass's
-flow to the first ECO round (f2f2ce3 and dccfcf9), then a second ECO round
-on the first round's own extraction with the flow of 40a65a4. `signoff run
--j 8 --record` on it ends with every check passed but slack (setup
--0.154 ns on 5 endpoints at ss) and electrical (188 slew and 3 capacitance
-pins at ss), which signoff/pending lists; antenna has no violation left
-and failed only on its pending row, which is now removed. Figures below
-come from that run unless a row names another; the commit that adds its
-record holds them.
+a2aa170. The latest complete database with a full sign-off is still the
+second ECO round pass, attempt A (runs/2026-12-24-second-eco-round.rst):
+the clock guide pass's flow to the first ECO round (f2f2ce3 and dccfcf9),
+then a second ECO round with the flow of 40a65a4. `signoff run -j 8
+--record` on it ends with every check passed but slack (setup -0.154 ns on
+5 endpoints at ss) and electrical (188 slew and 3 capacitance pins at ss),
+which signoff/pending lists. Figures in the table come from that run unless
+a row names another; the commit that adds its record holds them.
 
-- Two ECO rounds: the first repairs on the route's extraction, removes the
-  placement's rebuffer chains and routes the design again; the second
-  repairs on the first round's own extraction, so that the nets the first
-  round changed are timed on their wires (setup -0.251 to -0.154 ns), and
-  puts a buffer beside every SRAM input that still breaks the antenna rule
-  with diodes (12 u_snap pins): no antenna net is left.
-- What is left: most slew misses sit on nets whose guides from the route
-  stage's global route detour far beyond their pins (217 nets more than
-  200 um over their pins' box; `u_fit_engine.na_sum[13]` has 133 um of
-  pins and 1,145 um of guide box), and on one buffer that the repair sized
-  for a net with no parasitics. The flow of 8f8ac74 (attempt B) sizes
-  again on estimates and gives detoured nets fresh guides; its run had
-  routed with no violation and was in its antenna rounds when this record
-  was written (see the record). The lasting fix is lower layer adjustments
-  in the route stage's global route, to be judged at global routing.
+Since then (runs/2026-12-25-routing-resources.rst):
+
+- Attempt C of the second round (flow of 80265e5, sizing again on estimates
+  and fresh guides for detoured nets) meets setup and hold in both modes at
+  every corner on its routed database before the antenna rounds (`signoff
+  run --only slack,electrical,clocks` on that database, filled in a scratch
+  folder: setup +0.003 ns, hold +0.054 ns; 157 slew pins over at ss, worst
+  1.267 ns, on the nets into u_snap's data inputs, against 7.433 ns in A).
+  Its antenna round then stopped: the route after the round's diodes left 2
+  to 11 violations in four attempts, all in one 26 x 24 um window near x
+  1,285 um, y 860 um that holds about 60 diodes from the earlier stages.
+  It has no final database.
+- Global routing now keeps every met3 and met4 track (flow/routing_layers.tcl,
+  f3df7b2): on the global route stage's database the signal nets routed over
+  200 um beyond their pins' box fall from 295 to 174 (excess 117,506 to
+  57,511 um), wire from 8.73 to 8.36 m, and slew and capacitance violators
+  on global-route parasitics after the stage's repair from 287 to 32 lines.
+  A pass with it from the clock tree's database (the resources pass) routed
+  with no violation in 28 passes and timed -0.584 ns, TNS -18.2 ns on its
+  extraction (-0.511 and -25.9 ns before); its first ECO round routed with
+  no violation in 22 passes, and its antenna step stopped in the same window
+  as attempt C's.
+- The flow at this commit has not run end to end: the ECO options of
+  attempts B and C are on in both rounds, and the rounds take the new
+  adjustments. The antenna step's stall is the next thing to fix, at its
+  cause upstream (long nets converging on a group of a222oi multiplexer
+  cells, whose diodes fill the window); until then a clean `make signoff`
+  is not expected to pass.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -96,12 +107,15 @@ power-up reset in the bench.
 
 Open (signoff/pending lists each sign-off miss):
 - Setup -0.154 ns at ss on 5 endpoints (fit engine), 188 slew and 3
-  capacitance pins at ss (detoured guides from the route stage's global
-  route, and one buffer sized for no wire); see Status.
-- Attempt B's flow (8f8ac74) is committed and its run did not reach
-  sign-off in this record; the first ECO round's stamp was adopted rather
-  than rerun (runs/2026-12-24-second-eco-round.rst), so a clean rebuild
-  has not yet shown the two rounds end to end.
+  capacitance pins at ss, on the signed-off database (attempt A). Attempt
+  C's routed database meets setup and hold but has 157 slew pins at ss on
+  the nets into u_snap; see Status.
+- The ECO rounds' antenna step: its incremental route stops in one window
+  of about 60 diodes (attempt C and the resources pass); no database of
+  the present flow has passed it.
+- The flow at this commit (new layer adjustments, ECO options on in both
+  rounds) has not run end to end, and a clean rebuild has not yet shown
+  the two rounds end to end.
 - Rule report: 22,448 clock trunk shapes on met1 and met2 beyond pin
   access (the detailed router's pin-access stacks; it takes no layer range
   by net) and 48 met4 shapes beside reserved tracks at SRAM pin edges.
@@ -174,7 +188,8 @@ sky130 SRAM macros under `$PDK_ROOT`. `build/` holds everything that is made.
 | `make cts` / `make global_route` / `make route` / `make finish` | clock tree with hold repair in both modes; global routing; antenna repair and detailed routing; fill and the final database |
 | `make views` | the hand-off views: GDS with the SRAMs, LEF abstract with the reserved met4 tracks open, Liberty models at ss, tt and ff, the netlists, SPEF and an SDC per mode |
 | `make check_views` / `make views_test` | each view against the database it came from; the check's own test on bad copies of the views |
-| `make eco` / `make eco2` | first ECO round: setup, hold and slew repair on the route's extraction with the kit's rules, then global and detailed routing of the whole design again with antenna repair; second round: the same on the first round's own extraction, with buffers at SRAM inputs that break the antenna rule with diodes, sizing on estimates and fresh guides for detoured nets; `make finish` builds on the second |
+| `make eco` / `make eco2` | first ECO round: setup, hold and slew repair on the route's extraction with the kit's rules, sizing again on estimates, then global and detailed routing of the whole design again (fresh guides for detoured nets) with antenna repair and buffers at SRAM inputs that break the antenna rule with diodes; second round: the same on the first round's own extraction; `make finish` builds on the second |
+| `scripts/guide_detours.tcl`, `scripts/guide_picture.py` | signal nets whose global-route guides reach far beyond their pins, with a picture of their guides (run with the flow's environment; see the scripts' heads) |
 | `make clock_report` | insertion delay and skew over every sink at each corner, on the extracted design |
 | `make rules` / `make scan_shift` / `make xcheck` | the rule report on the routed design; the scan shift simulation; the four-state simulation |
 | `make nco_loop` | the carrier loop's jitter and static phase error in RTL simulation and in the model, against their bounds |
