@@ -9,6 +9,20 @@ source flow/dont_use.tcl
 # routing resources
 source flow/routing_layers.tcl
 
+# wire length
+# long nets into small gates fill small windows with antenna diodes: after the route stage's repair, 60
+# diodes stood in a 26 by 24 um window beside a group of a222oi multiplexer cells, on about 40 nets of 300 to
+# 600 um from buf_16 wire buffers (up to 14 diodes on one net), and the ECO rounds' antenna routes stopped
+# there (routing resources record). global routes of the clock tree's database with the route stage's
+# antenna repair gave 10,269 diodes, 118 in that window and up to 108 in a 25 um square; with the nets cut
+# at 300 um first (2,647 buffers) they gave 5,281, 34 and 77
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -max_wire_length 300 -slew_margin 10 -cap_margin 10
+read_sdc $::env(SDC)
+detailed_placement
+check_placement
+
 proc timing_report {file} {
   set report $::build/reports/$file
   report_tns -digits 3 > $report

@@ -285,6 +285,52 @@ and of the resources pass (174 nets):
 
 .. image:: img/guide_detours_2026-12-25-after.png
 
+The window of diodes: its cause, judged at global routing
+----------------------------------------------------------
+
+Read from attempt C's routed database (scratch folder): the window x 1,262
+to 1,306 um, y 843 to 876 um holds 122 diodes on 41 nets. They are the
+inputs of a group of a222oi (and a few a22oi, a221oi) multiplexer cells:
+nets of 300 to 600 um between their pins, most driven by buf_16 wire
+buffers from the equalizer lanes, many with one load (``net10266``:
+575 um, one a222oi input, 14 diodes; ``net7342``: 11 diodes). Each long
+net into a small gate takes several diodes at its sink, and the sinks
+stand together.
+
+Global routes of the clock tree's database with the route stage's
+antenna repair (5 iterations, 50% margin; scratch folder, one thread,
+the new adjustments, no timing repair):
+
+.. list-table::
+   :header-rows: 1
+
+   * - before global routing
+     - diodes inserted
+     - in the window
+     - densest 25 um squares
+     - violations left after the 5 iterations
+   * - nothing (present flow)
+     - 10,269
+     - 118
+     - 108, 100, 95, 90, 89
+     - 44
+   * - ``repair_design -max_wire_length 300`` (2,647 buffers)
+     - 5,281
+     - 34
+     - 77, 70, 56, 49, 48
+     - 13
+
+flow/global_route.tcl now cuts nets at 300 um before global routing. The
+global route stage with that change (scratch folder, 4 threads): 2,702
+buffers on 2,430 nets; no overflow; 8.70 m of wire (8.36 m without); 121
+signal nets over 200 um beyond their pins' box (50 over 400 um, excess
+48,505 um; 174 and 57,511 um without); timing on global-route parasitics
+after the stage's repair WNS -1.269 ns, TNS -47.3 ns, 38 slew and
+capacitance violator lines (-1.205 ns, -54.7 ns and 32 without; before
+the repair TNS -336.1 ns against -59.0 ns, as the tool warns that lengths
+under 2,203 um add wire delay). Its detailed route and the ECO rounds
+have not run with it.
+
 Other changes
 -------------
 
@@ -300,9 +346,9 @@ Other changes
 Open after this record
 ----------------------
 
-* The antenna step of the ECO rounds: the window of diodes round x
-  1,285 um, y 860 um, to be removed at its cause and judged at global
-  routing (diodes per window after the route stage's antenna repair).
+* The antenna step of the ECO rounds: the wire-length bound above halves
+  the diodes and leaves 34 in the window; whether the ECO rounds' antenna
+  routes then converge is shown only by a run through them.
 * Electrical: the nets into u_snap's data inputs (157 slew pins at ss on
   attempt C's routed database).
 * A run of the present flow end to end, then a clean `make signoff`.

@@ -57,12 +57,17 @@ Since then (runs/2026-12-25-routing-resources.rst):
   extraction (-0.511 and -25.9 ns before); its first ECO round routed with
   no violation in 22 passes, and its antenna step stopped in the same window
   as attempt C's.
-- The flow at this commit has not run end to end: the ECO options of
-  attempts B and C are on in both rounds, and the rounds take the new
-  adjustments. The antenna step's stall is the next thing to fix, at its
-  cause upstream (long nets converging on a group of a222oi multiplexer
-  cells, whose diodes fill the window); until then a clean `make signoff`
-  is not expected to pass.
+- The window's diodes sit on long nets (300 to 600 um, many from buf_16
+  wire buffers) into a group of a222oi multiplexer cells. The global route
+  stage now cuts nets at 300 um before routing: judged at global routing,
+  the route stage's antenna repair then places 5,281 diodes instead of
+  10,269, 34 in the window instead of 118, and timing on global-route
+  parasitics after the stage's repair is about as before (WNS -1.269 ns,
+  TNS -47.3 ns).
+- The flow at this commit has not run end to end: the wire-length bound,
+  the new adjustments, and the ECO options of attempts B and C on in both
+  rounds. A clean `make signoff` is not expected to pass until a run
+  through the ECO rounds shows the antenna step converging.
 
 | target | limit | measured | from |
 |---|---|---|---|
