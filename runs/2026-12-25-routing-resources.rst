@@ -251,9 +251,10 @@ nets lost 266 diodes and routed again with no violation; 58 nets then took
 376, 268, 214, 175, then 173 to 148, and left 33 violations on 11 nets:
 21 shorts and 12 spacing violations on met1 and met2 at x 1,266 to
 1,304 um, y 847 to 874 um, the same window where attempt C stopped, and
-two on met4 at the top edge of u_snap (y 1,662 um). Its retries were
-running when this record was written (see the open items below), so the
-resources pass has no first-round database yet.
+two on met4 at the top edge of u_snap (y 1,662 um). Its second attempt,
+with the wires of 164 neighbouring nets also taken off, left 15 nets; the
+third was running when this record was written, so the resources pass
+has no first-round database.
 
 What the two runs show together
 -------------------------------
