@@ -70,6 +70,21 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 puts "eco: guides of [dict size $guides_before] nets kept"
+# every wire and guide comes off before the repair; the round routes the whole design again below, and the
+# guides it keeps are the ones just read. with them in place the repair estimates the nets it changes from the
+# database's routes: on the first round's database of the clean run of 6ffa629 the second round's setup repair
+# stopped with signal 11 in grt::GlobalRouter::addDirtyNet under dbInst::swapMaster (its first resize), and
+# after a global route in the same session it stopped with RSZ-0074 on a net (_031351_) whose route from the
+# kept guides reached 2 of its 3 pins. without wires and guides the same repair ran to its end; the nets it
+# changes are estimated from placement, with the repair's margins
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $net clearGuides
+  }
+}
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -231,18 +246,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# a global route over routed nets leaves their guides as they are, so a round that compares its own guides
-# with the kept ones takes every wire and guide off first (the wires go before the detailed route anyway)
-if {$reguide_um > 0} {
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      $net clearGuides
-    }
-  }
-}
+# every wire and guide has been off since before the repair, so this global route routes every net afresh (a
+# global route over routed nets leaves their guides as they are)
 global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/reports/congestion_$stage.rpt
 # detours: the route stage's global route gives some nets guides far longer than their pins need (217
 # nets over 200 um, u_fit_engine.na_sum[13] 1,145 um of guide box for 133 um of pins, at 363 fF from an
