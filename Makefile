@@ -241,13 +241,18 @@ xcheck:
 nco_loop:
 	python3 scripts/nco_loop.py --work $(BUILD)/nco_loop
 
-# everything to GDS, the project's own checks, then the sign-off command in full
+# everything to GDS, then the sign-off command in full beside the project's own checks, which run one after
+# another while it runs (about 25 and 50 minutes; run in turn they took about 75)
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
 # a failing check of the project's own does not stop the others or the sign-off run; the target fails at the end
+SIGNOFF_JOBS := 8
 signoff: views
 	status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN) > $(BUILD)/logs/signoff.log 2>&1 & \
+	signoff_pid=$$!; \
 	for check in clock_report rules scan_shift xcheck nco_loop check_views; do $(MAKE) $$check || { echo "$$check: FAILED"; status=1; }; done; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN) || status=1; \
+	wait $$signoff_pid || status=1; \
+	cat $(BUILD)/logs/signoff.log; \
 	exit $$status
 
 congestion: $(BUILD)/place.odb flow/congestion.tcl
