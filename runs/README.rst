@@ -184,3 +184,12 @@ Runs
      - 0 in the global route stage (resources pass)
      - not run; router violations left in the antenna step (2 to 33, one window)
      - 100,070 synthesized cells
+   * - `clean run <2026-12-25-clean-run.rst>`_
+     - a2aa170 RTL; `make signoff` of 6ffa629 from an empty build folder to the first ECO round; second round by hand with the flow of 6c7d162
+     - first ECO round routed, antennas clean; the second round crashed in OpenROAD under make, then routed by hand with the change (antenna step unfinished); `signoff run --only slack,electrical,clocks` on its routed database
+     - -0.753 (route's extraction); -0.075 (first round's extraction); -0.129 (sign-off, second round's routed database)
+     - -9.345 (route's extraction); -0.460 (first round's extraction); -0.527 (sign-off, 11 endpoints)
+     - +0.041 (sign-off, second round's routed database)
+     - 0 in the global route stage
+     - not run; no router violation left in the route stage or the first ECO round
+     - 100,070 synthesized cells

@@ -64,10 +64,28 @@ Since then (runs/2026-12-25-routing-resources.rst):
   10,269, 34 in the window instead of 118, and timing on global-route
   parasitics after the stage's repair is about as before (WNS -1.269 ns,
   TNS -47.3 ns).
-- The flow at this commit has not run end to end: the wire-length bound,
-  the new adjustments, and the ECO options of attempts B and C on in both
-  rounds. A clean `make signoff` is not expected to pass until a run
-  through the ECO rounds shows the antenna step converging.
+- A clean `make signoff` of 6ffa629 (the flow of 608fe05: wire-length
+  bound, new adjustments, the ECO options on in both rounds), from a fresh
+  clone with an empty build folder (runs/2026-12-25-clean-run.rst):
+  synthesis to global placement equal byte for byte to the earlier build;
+  route stage 22 passes to no violation with 4,295 diodes (35 in the
+  window that had stalled C); its extraction -0.753 ns, TNS -9.3 ns. The
+  first ECO round routed with no violation and its antenna step converged
+  at the first attempt of every route, with no antenna left; on its
+  extraction setup reads -0.075 ns (TNS -0.46 ns) and 2 slew lines, in the
+  flow's report. The second round then crashed in OpenROAD (signal 11 in
+  the global router's dirty-net callback under the setup repair's first
+  resize). The round now takes every wire and guide off before its repair
+  (6c7d162), which it did before its own routing anyway; with that the
+  repair runs to its end. That run has no final database. Its second
+  round, run by hand with the change, routed with no violation in 13
+  passes, and on its routed database before the antenna
+  rounds sign-off reads setup -0.129 ns on 11 endpoints at ss (fourth
+  feedforward lane), hold +0.041 ns, 72 slew pins at ss (worst 1.607 ns,
+  on long nets carrying the first round's diodes) and clocks passing.
+  Each round's full reroute moves setup by about 0.1 ns against the
+  round's own estimate, so the last misses need a step that keeps the
+  routing it does not touch.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -115,12 +133,15 @@ Open (signoff/pending lists each sign-off miss):
   capacitance pins at ss, on the signed-off database (attempt A). Attempt
   C's routed database meets setup and hold but has 157 slew pins at ss on
   the nets into u_snap; see Status.
-- The ECO rounds' antenna step: its incremental route stops in one window
-  of about 60 diodes (attempt C and the resources pass); no database of
-  the present flow has passed it.
-- The flow at this commit (new layer adjustments, ECO options on in both
-  rounds) has not run end to end, and a clean rebuild has not yet shown
-  the two rounds end to end.
+- No database of the present flow is signed off, and release 1.0 waits
+  for a clean `make signoff` from 6c7d162 or later that ends in SIGNOFF
+  PASS (about five hours before the own checks and sign-off). The clean
+  run of 6ffa629 passed the first ECO round's antenna step, which had
+  stopped attempt C and the resources pass; its second round crashed (see
+  Status).
+- Timing on global-route parasitics after the stage's repair is 0.52 ns
+  worse than on the route's extraction (-1.269 against -0.753 ns in the
+  clean run), against about 0.2 ns aimed at.
 - Rule report: 22,448 clock trunk shapes on met1 and met2 beyond pin
   access (the detailed router's pin-access stacks; it takes no layer range
   by net) and 48 met4 shapes beside reserved tracks at SRAM pin edges.
@@ -198,7 +219,7 @@ sky130 SRAM macros under `$PDK_ROOT`. `build/` holds everything that is made.
 | `make clock_report` | insertion delay and skew over every sink at each corner, on the extracted design |
 | `make rules` / `make scan_shift` / `make xcheck` | the rule report on the routed design; the scan shift simulation; the four-state simulation |
 | `make nco_loop` | the carrier loop's jitter and static phase error in RTL simulation and in the model, against their bounds |
-| `make signoff` | everything to GDS and the hand-off views, the clock report, rule report, scan shift, four-state and carrier loop simulations, the view check, then `signoff run` in full |
+| `make signoff` | everything to GDS and the hand-off views, then `signoff run` in full (8 jobs, output in `build/dubhe_vma/logs/signoff.log`, printed at the end) while the clock report, rule report, scan shift, four-state and carrier loop simulations and the view check run one after another |
 | `make check` | the floorplan and scan check on the placed database |
 | `make adopt_stamps` | takes on a build folder made before the stage stamps, for use only when it was built from exactly the present inputs and settings |
 | `python3 tests/gen_cases.py` | regenerates the bench's cases from the reference model |
