@@ -209,8 +209,10 @@ configuration that names that folder:
 Its antenna step: 270 nets; pin buffers on 20 SRAM inputs (u_soft0,
 u_snap and others); 17 nets lost 56 diodes and routed again with no
 violation in 6 passes (797, 242, 260, 1, 1, 0); 239 nets then took 466
-diodes, and the route after them was running when this record was
-written, so the round has no final database.
+diodes, and the route after them ended at no violation in 9 passes
+(11,590, 3,095, 2,492, 364, 83, 31, 24, 24, 0). The second antenna round
+was routing at 12:34, when the run was stopped to land this record, so
+the round has no final database.
 
 Each round routes the whole design again, and its timing after routing
 moved by about 0.1 ns against the round's own estimate in both rounds
