@@ -42,9 +42,9 @@ STAMPS := $(BUILD)/stamps_dry_run
 STAMP_OPTIONS := --dir $(STAMPS) --from $(BUILD)/stamps
 endif
 # the stage whose database finish.tcl reads
-FINISH_FROM := eco2
+FINISH_FROM := eco3
 
-.PHONY: all synth scan floorplan global_place stitch place cts global_route route eco eco2 finish views check_views views_test clock_report rules rules_test taps proofs units scan_shift xcheck nco_loop signoff congestion check early ci kit adopt_stamps clean
+.PHONY: all synth scan floorplan global_place stitch place cts global_route route eco eco2 eco3 finish views check_views views_test clock_report rules rules_test taps proofs units scan_shift xcheck nco_loop signoff congestion check early ci kit adopt_stamps clean
 all: views check
 
 synth: $(BUILD)/synth.v
@@ -58,6 +58,7 @@ global_route: $(BUILD)/global_route.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
 eco2: $(BUILD)/eco2.odb
+eco3: $(BUILD)/eco3.odb
 finish: $(BUILD)/final.odb
 
 # hand-off views: the kit's corner names for the timing models, and the two modes
@@ -135,15 +136,23 @@ $(1)_extract.reads := flow/extract.tcl $(RCX_RULES_MAX) $(RCX_RULES_MIN) $(SETUP
 $(1)_extract.settings := THREADS $(SETUP_SETTINGS)
 endef
 
-# setup, hold, slew and capacitance repair on the extracted parasitics, with the design routed again: the
-# first round from the route stage; the second from the first round's own extraction, since the nets that
-# the first round changes are timed on estimates until they are routed and extracted
+# setup, hold, slew and capacitance repair on the extracted parasitics: the first round from the route stage,
+# with the design routed again; the second from the first round's own extraction, since the nets that the
+# first round changes are timed on estimates until they are routed and extracted, and it routes only the nets
+# that it changes (ECO_KEEP_ROUTES), so that every other net keeps the wires that its extraction timed
 $(BUILD)/eco.odb: $(STAMPS)/eco | $(BUILD)/route.odb $(BUILD)/route_slow.spef
 	/usr/bin/time -f '%e s' -o $(BUILD)/logs/eco.time env THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/eco.log
 
-ECO2_ENV := ECO_STAGE=eco2 ECO_FROM=eco ECO_KEPT_DIODES=ECO_ANTENNA_
+ECO2_ENV := ECO_STAGE=eco2 ECO_FROM=eco ECO_KEPT_DIODES=ECO_ANTENNA_ ECO_KEEP_ROUTES=1
 $(BUILD)/eco2.odb: $(STAMPS)/eco2 | $(BUILD)/eco.odb $(BUILD)/eco_slow.spef
 	/usr/bin/time -f '%e s' -o $(BUILD)/logs/eco2.time env THREADS=$(ROUTE_THREADS) $(ECO2_ENV) $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/eco2.log
+
+# a third round, as the second, from the second round's extraction: the nets that the second round changes
+# are timed on estimates until they are routed, and on the first round's database of the clean run of
+# 6ffa629 a second round alone left one of them 0.010 ns over the slew limit at sign-off
+ECO3_ENV := ECO_STAGE=eco3 ECO_FROM=eco2 ECO_KEPT_DIODES=ECO2_ANTENNA_ ECO_KEEP_ROUTES=1
+$(BUILD)/eco3.odb: $(STAMPS)/eco3 | $(BUILD)/eco2.odb $(BUILD)/eco2_slow.spef
+	/usr/bin/time -f '%e s' -o $(BUILD)/logs/eco3.time env THREADS=$(ROUTE_THREADS) $(ECO3_ENV) $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/eco3.log
 
 $(BUILD)/$(DESIGN).gds: $(STAMPS)/gds | $(BUILD)/final.odb $(MACRO_LEFS)
 	/usr/bin/time -f '%e s' -o $(BUILD)/logs/gds.time $(PYTHON_EXE) scripts/stream_gds.py --def $(BUILD)/final.def --top $(TOP) \
@@ -354,6 +363,7 @@ route.settings := ROUTE_THREADS SIGNOFF_MODE $(SETUP_SETTINGS)
 
 $(eval $(call kit_extract,route))
 $(eval $(call kit_extract,eco))
+$(eval $(call kit_extract,eco2))
 
 eco.after := route_extract
 eco.output := $(BUILD)/eco.odb
@@ -364,6 +374,11 @@ eco2.after := eco_extract
 eco2.output := $(BUILD)/eco2.odb
 eco2.reads := $(eco.reads)
 eco2.settings := ROUTE_THREADS SIGNOFF_MODE ECO2_ENV $(SETUP_SETTINGS)
+
+eco3.after := eco2_extract
+eco3.output := $(BUILD)/eco3.odb
+eco3.reads := $(eco.reads)
+eco3.settings := ROUTE_THREADS SIGNOFF_MODE ECO3_ENV $(SETUP_SETTINGS)
 
 finish.after := $(FINISH_FROM)
 finish.output := $(BUILD)/final.odb
@@ -386,7 +401,7 @@ abstract.output := $(BUILD)/$(DESIGN).lef
 abstract.reads := flow/abstract.tcl scripts/abstract_lef.py $(TECH_LEF)
 abstract.settings := THREADS OPENROAD_VERSION
 
-STAGES := kit synth scan floorplan global_place stitch place cts global_route route route_extract eco eco_extract eco2 finish extract gds \
+STAGES := kit synth scan floorplan global_place stitch place cts global_route route route_extract eco eco_extract eco2 eco2_extract eco3 finish extract gds \
   abstract $(foreach corner,$(MODEL_CORNERS),model_$(corner) reference_$(corner)) $(foreach mode,$(MODES),sdc_$(mode))
 quote = '$(subst ','\'',$(1))'
 stage_arguments = --stage $(1) $(if $($(1).after),--after $($(1).after)) --output $($(1).output) --read $($(1).reads) \

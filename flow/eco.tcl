@@ -16,12 +16,16 @@ set pin_buffers [expr {[info exists ::env(ECO_PIN_BUFFERS)] ? $::env(ECO_PIN_BUF
 # guides. ECO_GR_ADJUST, if set: the round's own global-routing layer adjustments on met1 to met4 in place of
 # the route stage's
 set reguide_um [expr {[info exists ::env(ECO_REGUIDE_UM)] ? $::env(ECO_REGUIDE_UM) : 200}]
-# ECO_SIZE_ON_ESTIMATES: after the repair on the extraction, the design is repaired once more on placement
-# estimates, so that buffers that the first repair put on nets with no parasitics are sized for their wire
-set size_on_estimates [expr {[info exists ::env(ECO_SIZE_ON_ESTIMATES)] ? $::env(ECO_SIZE_ON_ESTIMATES) : 1}]
 # ECO_LOCK_ROUTED: the legalisation of the antenna rounds moves only the cells that those rounds add (diodes
 # and pin buffers); every routed cell, the round's own repairs among them, keeps its place
 set lock_routed [expr {[info exists ::env(ECO_LOCK_ROUTED)] ? $::env(ECO_LOCK_ROUTED) : 1}]
+# ECO_KEEP_ROUTES: the round keeps the wires of every net that it does not change and routes only the nets
+# whose pins it changes or whose cells it adds, resizes or moves; without it the round routes the whole
+# design again
+set keep_routes [expr {[info exists ::env(ECO_KEEP_ROUTES)] ? $::env(ECO_KEEP_ROUTES) : 0}]
+if {$keep_routes} {
+  set reguide_um 0
+}
 read_db $build/$from.odb
 
 set block [ord::get_db_block]
@@ -76,10 +80,11 @@ puts "eco: guides of [dict size $guides_before] nets kept"
 # stopped with signal 11 in grt::GlobalRouter::addDirtyNet under dbInst::swapMaster (its first resize), and
 # after a global route in the same session it stopped with RSZ-0074 on a net (_031351_) whose route from the
 # kept guides reached 2 of its 3 pins. without wires and guides the same repair ran to its end; the nets it
-# changes are estimated from placement, with the repair's margins
+# changes are estimated from placement, with the repair's margins. with ECO_KEEP_ROUTES only the guides come
+# off, and the wires stay for the routing below
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
-    if {[$net getWire] ne "NULL"} {
+    if {!$keep_routes && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
     $net clearGuides
@@ -119,12 +124,35 @@ foreach inst [$block getInsts] {
 
 timing_report ${stage}_timing_before.txt
 
+# estimates for the nets that the repairs change
+# every net keeps its extraction until a repair changes it; a changed or new net is then estimated from
+# placement. the estimator had no source until estimate_parasitics, so the rebuffer removal and the first
+# design repair left the nets that they changed with no parasitics (EST-0027) or with the extraction of one of
+# the nets that they joined: after the route stage's 175 rebuffer cells came off, the setup repair started from
+# -0.515 ns (77 endpoints), and with the source set here (a trial on the same database) from -0.538 ns on 155
+# endpoints, TNS -14.6 ns, where the extraction had read -0.753 ns (clean run of 6ffa629). that round's repair
+# had ended at +0.002 ns and its extraction read -0.075 ns
+# repair_timing takes a design whose every net has wires as routed (design_is_routed) and then times the nets
+# that it changes on the global router's routes (est::set_parasitics_src detailed_routing). on the first ECO
+# round's database of the clean run of 6ffa629, where the design repair before had added no net, the setup
+# repair so stopped with signal 11 in grt::GlobalRouter::addDirtyNet with the router not started, and with
+# RSZ-0074 on a net (_031351_) whose global route reached 2 of its 3 pins with the router started, guides or
+# none. with ECO_KEEP_ROUTES the check answers no for the repairs, so that the nets they change are timed
+# on placement estimates, as in a round that adds a net, and every other net on the extraction
+est::set_parasitics_src placement
+if {$keep_routes} {
+  rename design_is_routed eco_design_is_routed
+  proc design_is_routed {args} {
+    return 0
+  }
+}
+
 # rebuffer chains
 # the placement's setup repair strings single-fanout buf_1 chains of its own (rebuffer*): 151 cells driven by
 # another at the route stage; one chain of 32 put 5.4 ns on the worst path, u_fit_engine.p3[11]_reg
 # (-0.511 ns on the route's extraction), where the repair below could not take them off. every rebuffer cell
 # that a rebuffer drives or whose single load is a rebuffer is removed ahead of the repair, which buffers
-# again where it needs to; the nets they join keep the parasitics of one part until they are routed again
+# again where it needs to; the nets they join are estimated from placement until they are routed again
 proc rebuffer_chains {} {
   set chained {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -166,19 +194,94 @@ if {[llength $chained]} {
 # repair on the extracted parasitics
 # with margins, since the changed nets are timed on estimates until they are routed and extracted again
 repair_design -slew_margin 10 -cap_margin 10
-# the repair above sized the buffers that it inserted against nets with no parasitics (EST-0027): in the first
-# round of the clock guide pass's second ECO, wire18494 came out a clkbuf_1 on 1.1 mm of wire into u_snap
-# din0[10] (7.4 ns of slew at sign-off)
-if {$size_on_estimates} {
-  estimate_parasitics -placement
-  repair_design -slew_margin 10 -cap_margin 10
-  suppress_message STA 1648
-  suppress_message STA 1650
-  read_spef -corner slow $build/${from}_slow.spef
-  read_spef -corner fast $build/${from}_fast.spef
-  unsuppress_message STA 1648
-  unsuppress_message STA 1650
+# long routed wires
+# the design repair sizes a driver against its extracted wire, but buffers only where its own estimate of the
+# wire sees a miss, and it estimates a routed net from a steiner tree between its pins. a net routed round a
+# macro so kept its slew miss: net20931, from wire20932 (buf_16) to u_snap din0[24], about 800 um round the
+# SRAM's east side with 22 diodes, 0.91 ns at the pin on the first round's extraction and at sign-off (clean
+# run of 6ffa629), after the design repair as before it; splitting every net over 300 um instead added 677
+# buffers on 609 nets and took setup to -0.989 ns on estimates. so each input pin on a routed net that still
+# misses its slew limit gets a buffer on the net's kept guides at the point nearest the middle between its
+# driver and the pin; the buffer takes the loads that lie nearer the pin than the driver
+proc slew_misses {} {
+  set pins {}
+  with_output_to_variable report {report_check_types -max_slew -violators}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
 }
+proc buffer_long_wires {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffered 0
+  foreach pin_name [slew_misses] {
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq ""} {
+      puts "eco: slew miss at $pin_name, a pin not found"
+      continue
+    }
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL" || ![dict exists $::guides_before [$net getName]]} {
+      continue
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    lassign [$iterm getAvgXY] found px py
+    set mx [expr {($dx + $px) / 2}]
+    set my [expr {($dy + $py) / 2}]
+    # the nearest point of the net's guides to the middle
+    set best ""
+    foreach guide [dict get $::guides_before [$net getName]] {
+      lassign $guide layer via x1 y1 x2 y2
+      set cx [expr {min(max($mx, $x1), $x2)}]
+      set cy [expr {min(max($my, $y1), $y2)}]
+      set distance [expr {abs($cx - $mx) + abs($cy - $my)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $cx $cy]
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    lassign $best distance bx by
+    set loads {}
+    foreach other [$net getITerms] {
+      if {![$other isInputSignal]} {
+        continue
+      }
+      lassign [$other getAvgXY] found ox oy
+      if {abs($ox - $px) + abs($oy - $py) < abs($ox - $dx) + abs($oy - $dy)} {
+        lappend loads [sta::find_pin [[$other getInst] getName]/[[$other getMTerm] getName]]
+      }
+    }
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $loads \
+      -location [list [expr {double($bx) / $dbu}] [expr {double($by) / $dbu}]] -buffer_name LONG_WIRE_BUFFER_ \
+      -net_name long_wire_net_]
+    puts "eco: $pin_name at the end of a long wire ([$net getName]) buffered by [get_full_name $buffer] at\
+      [expr {double($bx) / $dbu}] [expr {double($by) / $dbu}], [llength $loads] loads"
+    incr buffered
+  }
+  return $buffered
+}
+puts "eco: [buffer_long_wires] long wires buffered"
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 0.05
 # hold on the scan paths under the shift mode's constraints, as after the clock tree
@@ -187,6 +290,10 @@ read_sdc $::env(SDC)
 repair_timing -hold -hold_margin 0.05
 set ::env(SIGNOFF_MODE) func
 read_sdc $::env(SDC)
+if {$keep_routes} {
+  rename design_is_routed {}
+  rename eco_design_is_routed design_is_routed
+}
 
 # legalise only new and resized cells: the others are locked over the legaliser, and decap comes out around it
 source flow/decap.tcl
@@ -226,7 +333,12 @@ puts "eco: $added cells added"
 # proof pass), where the incremental global route had put changed nets' guides into a channel that the routed
 # wires fill (met3 along the north edge above u_snap). with the clock wires kept, the detailed router stopped in
 # pin access (DRT-1231) on 62, 16, 3, 45 and 7 pins beside them in five attempts that each took the wires off
-# the clock nets round the last ones (clock guide pass)
+# the clock nets round the last ones (clock guide pass).
+# with ECO_KEEP_ROUTES only the changed nets lose their wires, and the global route gives guides to them alone
+# (it leaves a net with wires as it is); every other net keeps its wires and its guides. from the first round's
+# database of the clean run of 6ffa629, 67 changed nets so routed with no violation in six passes; from the
+# route stage's database, 269 changed nets stopped in pin access (DRT-1231) twice at flops beside resized
+# cells and then stayed at 873 violations for 64 passes, so the first round routes the whole design
 set changed [dict create]
 foreach net [$block getNets] {
   if {![$net isSpecial] && (![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [net_pins $net])} {
@@ -247,8 +359,29 @@ foreach inst [$block getInsts] {
   }
 }
 # every wire and guide has been off since before the repair, so this global route routes every net afresh (a
-# global route over routed nets leaves their guides as they are)
+# global route over routed nets leaves their guides as they are). with ECO_KEEP_ROUTES only the changed nets
+# lose their wires here
+if {$keep_routes} {
+  foreach name [dict keys $changed] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/reports/congestion_$stage.rpt
+set guided_changed 0
+set guided_others 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getGuides]]} {
+    if {[dict exists $changed [$net getName]]} {
+      incr guided_changed
+    } else {
+      incr guided_others
+    }
+  }
+}
+puts "eco: after the global route $guided_changed changed nets and $guided_others others hold guides"
 # detours: the route stage's global route gives some nets guides far longer than their pins need (217
 # nets over 200 um, u_fit_engine.na_sum[13] 1,145 um of guide box for 133 um of pins, at 363 fF from an
 # sdfxtp_4 at sign-off, clock guide pass's second ECO). global routes of that database with every wire and
@@ -344,11 +477,17 @@ proc clear_congested_guides {} {
   puts "eco: $cleared guides marked congested taken as they stand"
 }
 clear_congested_guides
+set routed_kept 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+    if {$keep_routes} {
+      incr routed_kept
+    } else {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
+puts "eco: $routed_kept nets keep their wires"
 write_db $build/${stage}_pre_route.odb
 
 # detailed route with retries

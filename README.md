@@ -214,7 +214,7 @@ sky130 SRAM macros under `$PDK_ROOT`. `build/` holds everything that is made.
 | `make cts` / `make global_route` / `make route` / `make finish` | clock tree with hold repair in both modes; global routing; antenna repair and detailed routing; fill and the final database |
 | `make views` | the hand-off views: GDS with the SRAMs, LEF abstract with the reserved met4 tracks open, Liberty models at ss, tt and ff, the netlists, SPEF and an SDC per mode |
 | `make check_views` / `make views_test` | each view against the database it came from; the check's own test on bad copies of the views |
-| `make eco` / `make eco2` | first ECO round: setup, hold and slew repair on the route's extraction with the kit's rules, sizing again on estimates, then global and detailed routing of the whole design again (fresh guides for detoured nets) with antenna repair and buffers at SRAM inputs that break the antenna rule with diodes; second round: the same on the first round's own extraction; `make finish` builds on the second |
+| `make eco` / `make eco2` / `make eco3` | first ECO round: setup, hold and slew repair on the route's extraction with the kit's rules (changed nets on placement estimates, a buffer midway on routed wires that still miss the slew limit), then global and detailed routing of the whole design again (fresh guides for detoured nets) with antenna repair and buffers at SRAM inputs that break the antenna rule with diodes; second and third rounds: the same repair on the round before's own extraction, routing only the nets that they change and keeping every other wire; `make finish` builds on the third |
 | `scripts/guide_detours.tcl`, `scripts/guide_picture.py` | signal nets whose global-route guides reach far beyond their pins, with a picture of their guides (run with the flow's environment; see the scripts' heads) |
 | `make clock_report` | insertion delay and skew over every sink at each corner, on the extracted design |
 | `make rules` / `make scan_shift` / `make xcheck` | the rule report on the routed design; the scan shift simulation; the four-state simulation |
