@@ -140,19 +140,28 @@ endef
 # with the design routed again; the second from the first round's own extraction, since the nets that the
 # first round changes are timed on estimates until they are routed and extracted, and it routes only the nets
 # that it changes (ECO_KEEP_ROUTES), so that every other net keeps the wires that its extraction timed
+# a round that stops in pin access writes its database and ends with code 3, and goes on in a new session
+# (flow/eco.tcl, route_detail); six sessions at most
+define eco_round
+	rm -f $(BUILD)/logs/$(1).log $(BUILD)/logs/$(1).time; resume=0; for session in 1 2 3 4 5 6; do \
+	  /usr/bin/time -a -f '%e s' -o $(BUILD)/logs/$(1).time env THREADS=$(ROUTE_THREADS) $(2) ECO_RESUME=$$resume \
+	    $(OPENROAD) flow/eco.tcl >> $(BUILD)/logs/$(1).log; status=$$?; [ $$status -eq 3 ] || break; resume=1; \
+	done; exit $$status
+endef
+
 $(BUILD)/eco.odb: $(STAMPS)/eco | $(BUILD)/route.odb $(BUILD)/route_slow.spef
-	/usr/bin/time -f '%e s' -o $(BUILD)/logs/eco.time env THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/eco.log
+	$(call eco_round,eco,)
 
 ECO2_ENV := ECO_STAGE=eco2 ECO_FROM=eco ECO_KEPT_DIODES=ECO_ANTENNA_ ECO_KEEP_ROUTES=1
 $(BUILD)/eco2.odb: $(STAMPS)/eco2 | $(BUILD)/eco.odb $(BUILD)/eco_slow.spef
-	/usr/bin/time -f '%e s' -o $(BUILD)/logs/eco2.time env THREADS=$(ROUTE_THREADS) $(ECO2_ENV) $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/eco2.log
+	$(call eco_round,eco2,$(ECO2_ENV))
 
 # a third round, as the second, from the second round's extraction: the nets that the second round changes
 # are timed on estimates until they are routed, and on the first round's database of the clean run of
 # 6ffa629 a second round alone left one of them 0.010 ns over the slew limit at sign-off
 ECO3_ENV := ECO_STAGE=eco3 ECO_FROM=eco2 ECO_KEPT_DIODES=ECO2_ANTENNA_ ECO_KEEP_ROUTES=1
 $(BUILD)/eco3.odb: $(STAMPS)/eco3 | $(BUILD)/eco2.odb $(BUILD)/eco2_slow.spef
-	/usr/bin/time -f '%e s' -o $(BUILD)/logs/eco3.time env THREADS=$(ROUTE_THREADS) $(ECO3_ENV) $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/eco3.log
+	$(call eco_round,eco3,$(ECO3_ENV))
 
 $(BUILD)/$(DESIGN).gds: $(STAMPS)/gds | $(BUILD)/final.odb $(MACRO_LEFS)
 	/usr/bin/time -f '%e s' -o $(BUILD)/logs/gds.time $(PYTHON_EXE) scripts/stream_gds.py --def $(BUILD)/final.def --top $(TOP) \

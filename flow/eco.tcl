@@ -26,6 +26,61 @@ set keep_routes [expr {[info exists ::env(ECO_KEEP_ROUTES)] ? $::env(ECO_KEEP_RO
 if {$keep_routes} {
   set reguide_um 0
 }
+# ECO_RESUME: set by the makefile when the round stopped in pin access (DRT-1231) and wrote its database as
+# $build/ECO_STAGE_resume.odb; the round goes on from there in a new session, with the detailed route and the
+# antenna rounds (see route_detail below)
+set resume [expr {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME)}]
+
+# legalise only new and resized cells: the others are locked over the legaliser, and decap comes out around it
+source flow/decap.tcl
+proc legalise_new {} {
+  remove_decap
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::placed_before $name] && [lindex [dict get $::placed_before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  insert_decap
+}
+# the global router marks guides through GCells over capacity as congested, and the detailed router then
+# refuses to start (DRT-0352). the new guides are few, so the marks are taken off, and the detailed router's
+# violations are counted below and at sign-off
+proc clear_congested_guides {} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+      if {[$guide isCongested]} {
+        set new [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+        $new setIsConnectedToTerm [$guide isConnectedToTerm]
+        $new setIsJumper [$guide isJumper]
+        odb::dbGuide_destroy $guide
+        incr cleared
+      }
+    }
+  }
+  puts "eco: $cleared guides marked congested taken as they stand"
+}
+if {$resume} {
+  read_db $build/${stage}_resume.odb
+  set block [ord::get_db_block]
+  source flow/padding.tcl
+  source flow/dont_use.tcl
+  source flow/routing_layers.tcl
+  set placed_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  puts "eco: $stage resumed from ${stage}_resume.odb in a new session"
+} else {
 read_db $build/$from.odb
 
 set block [ord::get_db_block]
@@ -295,26 +350,6 @@ if {$keep_routes} {
   rename eco_design_is_routed design_is_routed
 }
 
-# legalise only new and resized cells: the others are locked over the legaliser, and decap comes out around it
-source flow/decap.tcl
-proc legalise_new {} {
-  remove_decap
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $::placed_before $name] && [lindex [dict get $::placed_before $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
-  insert_decap
-}
 legalise_new
 set added 0
 foreach inst [$block getInsts] {
@@ -458,24 +493,6 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $changed] changed nets take new guides, $restored nets the route stage's"
 
-# the global router marks guides through GCells over capacity as congested, and the detailed router then
-# refuses to start (DRT-0352). the new guides are few, so the marks are taken off, and the detailed router's
-# violations are counted below and at sign-off
-proc clear_congested_guides {} {
-  set cleared 0
-  foreach net [[ord::get_db_block] getNets] {
-    foreach guide [$net getGuides] {
-      if {[$guide isCongested]} {
-        set new [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
-        $new setIsConnectedToTerm [$guide isConnectedToTerm]
-        $new setIsJumper [$guide isJumper]
-        odb::dbGuide_destroy $guide
-        incr cleared
-      }
-    }
-  }
-  puts "eco: $cleared guides marked congested taken as they stand"
-}
 clear_congested_guides
 set routed_kept 0
 foreach net [$block getNets] {
@@ -489,6 +506,7 @@ foreach net [$block getNets] {
 }
 puts "eco: $routed_kept nets keep their wires"
 write_db $build/${stage}_pre_route.odb
+}
 
 # detailed route with retries
 # where a pin has no access point (DRT-1231) the router stops, so the nets of its cell and the clock nets round
@@ -608,6 +626,13 @@ proc route_detail {stage report {end_iter ""}} {
         }
       }
     }
+    # the router keeps state from the stopped run: in the same session the next detailed route of the second
+    # round (flow of 101a576, clean run's folder) stopped at 185 violations for 62 passes, twice, where a new
+    # session routed the same database with no violation in six passes. so the round writes its database and
+    # ends with code 3, and the makefile starts it again from there (ECO_RESUME)
+    write_db $::build/${::stage}_resume.odb
+    puts "eco: $stage written to ${::stage}_resume.odb, to go on in a new session"
+    exit 3
   }
 }
 route_detail ${stage}_route ${stage}_drc.rpt
