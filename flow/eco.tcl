@@ -631,7 +631,7 @@ proc route_detail {stage report {end_iter ""}} {
     # session routed the same database with no violation in six passes. so the round writes its database and
     # ends with code 3, and the makefile starts it again from there (ECO_RESUME)
     write_db $::build/${::stage}_resume.odb
-    puts "eco: $stage written to ${::stage}_resume.odb, to go on in a new session"
+    puts "eco: ${::stage} written to ${::stage}_resume.odb, to go on in a new session"
     exit 3
   }
 }

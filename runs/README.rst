@@ -193,3 +193,12 @@ Runs
      - 0 in the global route stage
      - not run; no router violation left in the route stage or the first ECO round
      - 100,070 synthesized cells
+   * - `kept-wire ECO <2026-12-25-kept-wire-eco.rst>`_
+     - a2aa170 RTL; the clean run's first round, then two kept-wire rounds by hand with the round script of 101a576; `make signoff` of 101a576 and fcfe37d from the first round on in the clean run's folder
+     - hand-built database: full `signoff run`, 29 checks passed, record failed (no --record); under make: first round of 101a576 routed and antennas clean, second round stalled after DRT-1231 in the same session
+     - +0.057 (sign-off, hand-built database); -0.025 (first round of 101a576, its extraction)
+     - 0 (sign-off, hand-built database); -0.040 (first round of 101a576, its extraction)
+     - +0.051 (sign-off, hand-built database)
+     - 0 in the global route stage
+     - sign-off drc, routing and antenna pass on the hand-built database; 185 router violations left in the stalled second round under make
+     - 100,070 synthesized cells

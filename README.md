@@ -86,6 +86,26 @@ Since then (runs/2026-12-25-routing-resources.rst):
   Each round's full reroute moves setup by about 0.1 ns against the
   round's own estimate, so the last misses need a step that keeps the
   routing it does not touch.
+- ECO rounds that keep the wires they do not change
+  (runs/2026-12-25-kept-wire-eco.rst). Most of the gap between a round's
+  estimate and its extraction came from the repair itself: the estimator
+  had no source until the repair on estimates, so the rebuffer removal left
+  the nets it joined with the extraction of one part (the route stage's
+  repair started at -0.515 ns on 77 endpoints; with the nets estimated,
+  -0.538 ns on 155), and repair_timing times every changed net on global
+  routes once every net has wires, which crashed the clean run's second
+  round. 101a576 sets the source to placement before the first change,
+  buffers routed wires that still miss the slew limit midway, and makes
+  the second and a new third round route only the nets they change.
+  Built by hand from the clean run's first round with that round script
+  twice, a database passes every sign-off check but record (29 passed,
+  4 with nothing to judge; setup +0.057 ns, hold +0.051 ns, no slew or
+  capacitance miss, drc, lvs, rtl, antenna and routing clean); it is not a
+  make build of one commit. Under make, the first round of 101a576 reads
+  -0.025 ns (TNS -0.040 ns) on its extraction, and the second round stopped
+  in pin access (DRT-1231) and then stalled in the same session; fcfe37d
+  goes on in a new session instead, where the same database routed clean
+  in six passes.
 
 | target | limit | measured | from |
 |---|---|---|---|
