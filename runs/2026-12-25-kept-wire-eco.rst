@@ -168,3 +168,51 @@ aside, and `make signoff` from 15:07.
   that stopped. fcfe37d makes such a round write its database and end with
   code 3, and make starts it again from there in a new session
   (ECO_RESUME, six sessions at most).
+
+The flow of fcfe37d under make
+------------------------------
+
+The same folder, `make adopt_stamps` again (the first round's outputs of
+101a576 taken on: fcfe37d changes only what a round does after DRT-1231,
+which that round never met), the second round's outputs removed, and
+`make signoff` from 17:19.
+
+* Second round: the same repair as under 101a576 (22 slew lines, 7
+  resized, 1 buffer in 15 nets; both long wires buffered; setup on 18
+  endpoints to +0.053 ns, 9 resized, 4 pin swaps; 3 cells added, 62
+  changed nets). Its route stopped in pin access at the same flop (450 s),
+  wrote eco2_resume.odb and ended with code 3; make started it again, and
+  the new session routed 494, 79, 53, 4, 4, 0. Antennas: 1 net, which took
+  diodes (123, 66, 59, 20, 10, 1, 1, 0); none left. 893 s. On its
+  extraction: setup +0.037 ns, TNS 0, hold +0.051 ns, 6 slew lines on two
+  nets that the round had changed (0.79 and 0.77 ns).
+* Third round: 14 slew lines, 2 resized; setup on 1 endpoint within the
+  margin, 2 resized, 1 pin swap; no cell added; 15 changed nets, routed
+  75, 9, 6, 0 at the first attempt; no antenna. 512 s.
+* `signoff run --only slack,electrical,clocks -j 4` on the third round's
+  database, filled in a scratch folder: **slack pass** (setup +0.035 ns,
+  hold +0.051 ns, 45 of 45 items), **electrical pass** (19 of 19),
+  **clocks pass** (16 of 16).
+* The project's clock report on the final database: clk insertion 3.211
+  ns at ss with skew 0.483 ns, pass at every corner. The rule report fails:
+  21,889 trunk shapes on met1 and met2 beyond pin access (30,857 um, 2,085
+  trunk nets) and 37 met4 shapes beside reserved tracks; padding clean.
+* `make signoff` went on to fill, views and the full sign-off (`signoff
+  run -j 8`, 17:58 to 18:50): **27 checks passed** (drc 2,488 s, lvs,
+  rtl, routing, antenna, clocks, ir at 0.320%, gatesim, mutants and the
+  rest); slack and electrical **failed only on their pending rows**
+  ("nothing fails under the pending row: remove the row"; removed with
+  this record); record failed on cell area (1.327 against 1.300 mm2), wire
+  length (6.35 against 6.54 m) and excepted endpoints (14,402 against
+  14,626), since no --record was given; 4 had nothing to judge. The own
+  checks beside it: clock report, scan shift (17 chains, 12,665 flops),
+  four-state simulation, carrier loop and view check passed; the rule
+  report failed as above. Figures: setup +0.035 ns, hold +0.051 ns,
+  clock-pin slew 130 ps, 128,509 placed cells, 147.8 mW.
+
+This make run took on its stages to the first ECO round from earlier
+runs, so it is not the clean run of one commit that release 1.0 needs.
+
+Layout of its final database (scripts/layout_picture.py on final.def):
+
+.. image:: img/final_2026-12-25-kept-wire.png

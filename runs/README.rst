@@ -194,11 +194,11 @@ Runs
      - not run; no router violation left in the route stage or the first ECO round
      - 100,070 synthesized cells
    * - `kept-wire ECO <2026-12-25-kept-wire-eco.rst>`_
-     - a2aa170 RTL; the clean run's first round, then two kept-wire rounds by hand with the round script of 101a576; `make signoff` of 101a576 and fcfe37d from the first round on in the clean run's folder
-     - hand-built database: full `signoff run`, 29 checks passed, record failed (no --record); under make: first round of 101a576 routed and antennas clean, second round stalled after DRT-1231 in the same session
-     - +0.057 (sign-off, hand-built database); -0.025 (first round of 101a576, its extraction)
-     - 0 (sign-off, hand-built database); -0.040 (first round of 101a576, its extraction)
-     - +0.051 (sign-off, hand-built database)
+     - a2aa170 RTL; the clean run's first round, then two kept-wire rounds by hand with the round script of 101a576; `make signoff` of 101a576 and then fcfe37d from the first round on in the clean run's folder
+     - hand-built database: full `signoff run`, 29 checks passed, record failed (no --record); make run of fcfe37d: full `signoff run`, 27 passed, slack and electrical failed only on their pending rows (removed), record failed (no --record)
+     - +0.057 (sign-off, hand-built database); +0.035 (sign-off, make run of fcfe37d)
+     - 0 (sign-off, both)
+     - +0.051 (sign-off, both)
      - 0 in the global route stage
-     - sign-off drc, routing and antenna pass on the hand-built database; 185 router violations left in the stalled second round under make
+     - sign-off drc, routing and antenna pass on both; the second round under 101a576 stalled at 185 router violations after DRT-1231 in the same session
      - 100,070 synthesized cells

@@ -10,10 +10,10 @@ phase. Symbol and fit records leave on the east edge; soft symbols,
 residuals and tap snapshots are captured in eight OpenRAM SRAMs and read over
 APB4. It is one level, `dubhe_vma`, on sky130hd at 80 MHz.
 
-![routed layout](runs/img/final_2026-12-24-second-eco.png)
+![routed layout](runs/img/final_2026-12-25-kept-wire.png)
 
-Routed layout of the latest signed-off database (scripts/layout_picture.py
-on the final DEF of the second ECO round, attempt A). Blue: feedforward
+Routed layout of the latest database with a full sign-off
+(scripts/layout_picture.py on the final DEF of the make run of fcfe37d). Blue: feedforward
 lanes, green: feedback lanes, light blue: the rest of the equalizer,
 orange: input stage, NCO and derotator, red: slicer and fit engine,
 purple: capture, registers, APB bridge and output stage. Grey cells carry
@@ -26,14 +26,19 @@ doc/interface.rst and the design review is doc/design_review.rst.
 ## Status
 
 Not signed off. The RTL is frozen (doc/plan.rst, RTL freeze) at commit
-a2aa170. The latest complete database with a full sign-off is still the
-second ECO round pass, attempt A (runs/2026-12-24-second-eco-round.rst):
-the clock guide pass's flow to the first ECO round (f2f2ce3 and dccfcf9),
-then a second ECO round with the flow of 40a65a4. `signoff run -j 8
---record` on it ends with every check passed but slack (setup -0.154 ns on
-5 endpoints at ss) and electrical (188 slew and 3 capacitance pins at ss),
-which signoff/pending lists. Figures in the table come from that run unless
-a row names another; the commit that adds its record holds them.
+a2aa170. The latest complete database with a full sign-off is the make
+run of fcfe37d in the clean run's build folder
+(runs/2026-12-25-kept-wire-eco.rst): synthesis to the route stage's
+extraction from the clean run of 6ffa629 and the first ECO round of
+101a576, taken on by their stage stamps, then the second and third ECO
+rounds, fill, views and `make signoff` of fcfe37d. `signoff run -j 8` on
+it passed 27 checks; slack (setup +0.035 ns, hold +0.051 ns) and electrical
+(no slew or capacitance miss) failed only on their pending rows, now
+removed; record failed on three figures moved by more than 2% (no
+--record given); four had nothing to judge. The project's rule report
+fails (below). It is not a clean make of one commit from an empty build
+folder, which release 1.0 needs. Figures in the table come from that run
+(commit 20d5e5e and later hold its record) unless a row names another.
 
 Since then (runs/2026-12-25-routing-resources.rst):
 
@@ -112,25 +117,25 @@ Since then (runs/2026-12-25-routing-resources.rst):
 | throughput | 7 cycles per symbol | 7 | bench `case=workload`, 55d56b3 and a2aa170 |
 | symbol latency | at most 25 cycles, fixed | 13, constant in every run | bench, 55d56b3 and a2aa170 |
 | fit latency | at most 25 cycles, fixed | 23, constant in every run | bench, 55d56b3 and a2aa170 |
-| core clock at ss with OCV | 12.5 ns | setup -0.154 ns, 5 of 26,951 endpoints, TNS -0.296 ns (fail); hold +0.064 ns, met in both modes at every corner | sign-off slack, this pass |
-| size | about 40,000 placed cells | 100,070 synthesized cells (sign-off count); 129,243 placed cells besides fill, taps and decap, 1.30 mm2 of cells | sign-off size and placement, this pass |
-| outline | 2:1, 46% starting utilization | die 3472.08 x 1736.04 um (6,027,670 um2), core 3450.00 x 1713.60 um, 46.39% | this pass |
-| clock insertion, skew | 3.5 ns, 0.6 ns | clk 3.260 and 0.535 ns at ss, 1.873 and 0.278 at tt, 1.281 and 0.191 at ff (pass); pclk 0.883 ns at most | `make clock_report` on the final database, this pass |
-| clock-pin slew, port skew | 150 ps at tt, 0.5 ns | met (sign-off clocks, 16 of 16) | this pass |
-| slew, capacitance | Liberty and 0.75 ns | 188 pins over the slew limit and 3 over capacitance at ss, 26 and 1 at tt, 8 and 1 at ff (fail, sign-off electrical) | this pass |
-| global route | no overflow | 0 in the global route stage; in each ECO round the changed nets take guides from a global route of the design with no guide marked congested, the rest keep the route stage's | this pass |
-| detailed route | no violation | none after 15 passes in the route stage, 29 in the first ECO round and 15 in the second, and none after each antenna round; routing check passes (no open, no short) | this pass |
-| DRC | no violation | no marker in the kit's KLayout deck, SRAMs as black boxes, density not checked (pass, 2,887 s) | sign-off drc, this pass |
-| LVS | clean | every cell and port compared, 12 of 12 items (pass) | sign-off lvs, this pass |
-| rtl proof | netlist equal to the RTL | 7 of 7 items (pass) | sign-off rtl, this pass |
-| antennas | none | none (the check failed only on its pending row, now removed) | sign-off antenna, this pass |
+| core clock at ss with OCV | 12.5 ns | setup +0.035 ns, hold +0.051 ns, met in both modes at every corner (sign-off slack; it failed only on its pending row, now removed) | sign-off slack, make run of fcfe37d |
+| size | about 40,000 placed cells | 100,070 synthesized cells (sign-off count); 128,509 placed cells besides fill, taps and decap, 1.33 mm2 of cells | sign-off size and placement, make run of fcfe37d |
+| outline | 2:1, 46% starting utilization | die 3472.08 x 1736.04 um (6,027,670 um2), core 3450.00 x 1713.60 um, 46.39% | make run of fcfe37d |
+| clock insertion, skew | 3.5 ns, 0.6 ns | clk 3.211 and 0.483 ns at ss, 1.846 and 0.250 at tt, 1.261 and 0.172 at ff (pass); pclk 0.885 ns at most | `make clock_report` on the final database, make run of fcfe37d |
+| clock-pin slew, port skew | 150 ps at tt, 0.5 ns | met, clock-pin slew 130 ps (sign-off clocks, 16 of 16) | make run of fcfe37d |
+| slew, capacitance | Liberty and 0.75 ns | no miss at any corner (sign-off electrical; it failed only on its pending row, now removed) | make run of fcfe37d |
+| global route | no overflow | 0 in the global route stage; in the first ECO round the changed nets take guides from a global route of the design, the rest keep the route stage's; the kept-wire rounds give guides to their changed nets alone | make run of fcfe37d |
+| detailed route | no violation | none after 22 passes in the route stage, at the first attempt of every route of the first ECO round, after a new session in the second (pin access) and at the first attempt in the third; routing check passes (no open, no short) | make run of fcfe37d |
+| DRC | no violation | no marker in the kit's KLayout deck, SRAMs as black boxes, density not checked (pass, 2,488 s) | sign-off drc, make run of fcfe37d |
+| LVS | clean | every cell and port compared, 12 of 12 items (pass) | sign-off lvs, make run of fcfe37d |
+| rtl proof | netlist equal to the RTL | 7 of 7 items (pass) | sign-off rtl, make run of fcfe37d |
+| antennas | none | none (pass) | sign-off antenna, make run of fcfe37d |
 | decap | in the whitespace before routing | 222,447 cells, 8.16 nF at tt (7.30 nF at ss) | runs/2026-12-24-pin-access-pass.rst |
-| static IR drop | 3% per rail | 0.320% (5.76 mV) at 147.3 mW, 32.5 mW of it the SRAM allowance (pass) | sign-off ir and power, this pass |
-| rule report (clock trunks, padding, reserved tracks) | zero | 22,448 trunk shapes on met1/met2 beyond pin access on 2,084 nets, no padding miss, 48 reserved-track shapes at SRAM pin edges (fail) | `make rules`, this pass |
-| scan chains | 16 on clk, 1 on pclk | SCAN SHIFT PASS, 17 chains, 12,665 flops | `make scan_shift` on the final netlist, this pass |
-| four-state simulation | no control output unknown after reset | XCHECK PASS | `make xcheck` (RTL of a2aa170), run again with this pass |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (pass); of the three control survivors, 103 and 107 fail unit benches (`make units`) and 105 is proved equal (`make proofs`) | sign-off, this pass |
-| coverage | 90% lines and branches | 100% lines, 99.05% branches (pass) | sign-off, this pass |
+| static IR drop | 3% per rail | 0.320% (5.76 mV) at 147.8 mW (pass) | sign-off ir and power, make run of fcfe37d |
+| rule report (clock trunks, padding, reserved tracks) | zero | 21,889 trunk shapes on met1/met2 beyond pin access on 2,085 nets, no padding miss, 37 reserved-track shapes at SRAM pin edges (fail) | `make rules`, make run of fcfe37d |
+| scan chains | 16 on clk, 1 on pclk | SCAN SHIFT PASS, 17 chains, 12,665 flops | `make scan_shift` on the final netlist, make run of fcfe37d |
+| four-state simulation | no control output unknown after reset | XCHECK PASS | `make xcheck` (RTL of a2aa170), make run of fcfe37d |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (pass); of the three control survivors, 103 and 107 fail unit benches (`make units`) and 105 is proved equal (`make proofs`) | sign-off, make run of fcfe37d |
+| coverage | 90% lines and branches | 100% lines, 99.05% branches (pass) | sign-off, make run of fcfe37d |
 
 Closed: specification, interface, review table, reference model, full RTL
 at 84 feedback taps, frozen RTL, the proof of the netlist against the RTL,
@@ -149,23 +154,22 @@ carrier loop's jitter and static phase error (`make nco_loop`), and one
 power-up reset in the bench.
 
 Open (signoff/pending lists each sign-off miss):
-- Setup -0.154 ns at ss on 5 endpoints (fit engine), 188 slew and 3
-  capacitance pins at ss, on the signed-off database (attempt A). Attempt
-  C's routed database meets setup and hold but has 157 slew pins at ss on
-  the nets into u_snap; see Status.
-- No database of the present flow is signed off, and release 1.0 waits
-  for a clean `make signoff` from 6c7d162 or later that ends in SIGNOFF
-  PASS (about five hours before the own checks and sign-off). The clean
-  run of 6ffa629 passed the first ECO round's antenna step, which had
-  stopped attempt C and the resources pass; its second round crashed (see
-  Status).
+- Release 1.0 waits for a clean `make signoff SIGNOFF_ARGS="--record
+  --release"` of one commit from an empty build folder that ends in
+  SIGNOFF PASS (about 4.5 hours before the sign-off, which runs about 50
+  minutes beside the own checks). The make run of fcfe37d took on its
+  stages to the first ECO round from earlier runs.
+- A kept-wire round stopped in pin access (DRT-1231) at an untouched flop
+  in 2 of 5 rounds tried; the round now goes on in a new session, which
+  routed the second round clean in six passes (one case seen).
 - Timing on global-route parasitics after the stage's repair is 0.52 ns
   worse than on the route's extraction (-1.269 against -0.753 ns in the
   clean run), against about 0.2 ns aimed at.
-- Rule report: 22,448 clock trunk shapes on met1 and met2 beyond pin
-  access (the detailed router's pin-access stacks; it takes no layer range
-  by net) and 48 met4 shapes beside reserved tracks at SRAM pin edges.
-- Size: 100,070 synthesized cells (sign-off size, this pass) against a plan
+- Rule report: 21,889 clock trunk shapes on met1 and met2 beyond pin
+  access (the detailed router's pin-access stacks and jogs; it takes no
+  layer range by net) and 37 met4 shapes beside reserved tracks at SRAM pin
+  edges (make run of fcfe37d).
+- Size: 100,070 synthesized cells (sign-off size, make run of fcfe37d) against a plan
   of about 40,000 (the feedforward lanes, the fit engine and the derotator;
   runs/2026-12-22-first-synthesis.rst).
 - The three mutant survivors of the seed-1 draw. Sign-off still counts them
