@@ -186,12 +186,12 @@ $(BUILD)/reports/views_$(1).txt: $(STAMPS)/reference_$(1) | $(BUILD)/final.odb $
 
 model_$(1).after := extract
 model_$(1).output := $(BUILD)/$(DESIGN)__$(1).lib
-model_$(1).reads := flow/timing_model.tcl $(SDC) $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib $(SRAM_LIB_SOURCES)
+model_$(1).reads := flow/timing_model.tcl flow/view_sdc.tcl $(SDC) $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib $(SRAM_LIB_SOURCES)
 model_$(1).settings := TOP THREADS OPENROAD_VERSION SRAM_LIB_FILTER
 
 reference_$(1).after := extract
 reference_$(1).output := $(BUILD)/reports/views_$(1).txt
-reference_$(1).reads := scripts/view_reference.tcl $(SDC) $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib $(SRAM_LIB_SOURCES)
+reference_$(1).reads := scripts/view_reference.tcl flow/view_sdc.tcl $(SDC) $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib $(SRAM_LIB_SOURCES)
 reference_$(1).settings := TOP THREADS OPENROAD_VERSION SRAM_LIB_FILTER
 endef
 $(foreach corner,$(MODEL_CORNERS),$(eval $(call corner_views,$(corner))))
