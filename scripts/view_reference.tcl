@@ -11,7 +11,7 @@ read_db $build/final.odb
 read_spef $build/$::env(TOP).spef
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE func
-source [file join [file dirname [file normalize [info script]]] .. flow view_sdc.tcl]
+source flow/view_sdc.tcl
 read_view_sdc $::env(SDC) $build
 
 # nominal delays
