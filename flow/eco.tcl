@@ -665,6 +665,21 @@ proc antenna_nets {file} {
 # SRAM's gate area is 0.06 um2. with ECO_PIN_BUFFERS, each such pin gets a buf_8 (0.7425 um2 of gate) just
 # outside the macro's halo in front of the pin, so that the long wire ends at the buffer and only a short one
 # reaches the pin; the two nets get guides from an incremental global route
+proc macro_input_pins {net_names} {
+  set count 0
+  foreach net_name $net_names {
+    set net [[ord::get_db_block] findNet $net_name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal]} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
 proc buffer_macro_pins {net_names} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -733,7 +748,16 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   set buffered 0
   if {$pin_buffers} {
-    set buffered [buffer_macro_pins [antenna_nets $build/reports/${stage}_antenna_$round.rpt]]
+    set nets [antenna_nets $build/reports/${stage}_antenna_$round.rpt]
+    # after the first round's antenna repair and routes, insert_buffer in the same session stopped with
+    # EST-0104 (inconsistent parasitics state) on an SRAM's addr0[2] (first ECO round of the run of 631e5d0), so
+    # only the first round buffers macro pins; a pin left for a later round gets diodes here, and the next ECO
+    # round's first antenna round buffers it if it still breaks the rule
+    if {$round == 1} {
+      set buffered [buffer_macro_pins $nets]
+    } elseif {[macro_input_pins $nets] > 0} {
+      puts "eco: antenna round $round leaves [macro_input_pins $nets] macro pins unbuffered"
+    }
   }
   set with_diodes 0
   set diodes 0
