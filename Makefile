@@ -42,9 +42,9 @@ STAMPS := $(BUILD)/stamps_dry_run
 STAMP_OPTIONS := --dir $(STAMPS) --from $(BUILD)/stamps
 endif
 # the stage whose database finish.tcl reads
-FINISH_FROM := eco3
+FINISH_FROM := eco4
 
-.PHONY: all synth scan floorplan global_place stitch place cts global_route route eco eco2 eco3 finish views check_views views_test clock_report rules rules_test taps proofs units scan_shift xcheck nco_loop signoff congestion check early ci kit adopt_stamps clean
+.PHONY: all synth scan floorplan global_place stitch place cts global_route route eco eco2 eco3 eco4 finish views check_views views_test clock_report rules rules_test taps proofs units scan_shift xcheck nco_loop signoff congestion check early ci kit adopt_stamps clean
 all: views check
 
 synth: $(BUILD)/synth.v
@@ -59,6 +59,7 @@ route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
 eco2: $(BUILD)/eco2.odb
 eco3: $(BUILD)/eco3.odb
+eco4: $(BUILD)/eco4.odb
 finish: $(BUILD)/final.odb
 
 # hand-off views: the kit's corner names for the timing models, and the two modes
@@ -162,6 +163,13 @@ $(BUILD)/eco2.odb: $(STAMPS)/eco2 | $(BUILD)/eco.odb $(BUILD)/eco_slow.spef
 ECO3_ENV := ECO_STAGE=eco3 ECO_FROM=eco2 ECO_KEPT_DIODES=ECO2_ANTENNA_ ECO_KEEP_ROUTES=1
 $(BUILD)/eco3.odb: $(STAMPS)/eco3 | $(BUILD)/eco2.odb $(BUILD)/eco2_slow.spef
 	$(call eco_round,eco3,$(ECO3_ENV))
+
+# a fourth round from the third round's extraction: on the release run's final database sign-off read 14
+# pins over the slew limit at ss (worst _159060_/B at 1.302 ns) on nets that the third round changed and
+# routed after its repair on estimates
+ECO4_ENV := ECO_STAGE=eco4 ECO_FROM=eco3 ECO_KEPT_DIODES=ECO3_ANTENNA_ ECO_KEEP_ROUTES=1
+$(BUILD)/eco4.odb: $(STAMPS)/eco4 | $(BUILD)/eco3.odb $(BUILD)/eco3_slow.spef
+	$(call eco_round,eco4,$(ECO4_ENV))
 
 $(BUILD)/$(DESIGN).gds: $(STAMPS)/gds | $(BUILD)/final.odb $(MACRO_LEFS)
 	/usr/bin/time -f '%e s' -o $(BUILD)/logs/gds.time $(PYTHON_EXE) scripts/stream_gds.py --def $(BUILD)/final.def --top $(TOP) \
@@ -373,6 +381,7 @@ route.settings := ROUTE_THREADS SIGNOFF_MODE $(SETUP_SETTINGS)
 $(eval $(call kit_extract,route))
 $(eval $(call kit_extract,eco))
 $(eval $(call kit_extract,eco2))
+$(eval $(call kit_extract,eco3))
 
 eco.after := route_extract
 eco.output := $(BUILD)/eco.odb
@@ -388,6 +397,11 @@ eco3.after := eco2_extract
 eco3.output := $(BUILD)/eco3.odb
 eco3.reads := $(eco.reads)
 eco3.settings := ROUTE_THREADS SIGNOFF_MODE ECO3_ENV $(SETUP_SETTINGS)
+
+eco4.after := eco3_extract
+eco4.output := $(BUILD)/eco4.odb
+eco4.reads := $(eco.reads)
+eco4.settings := ROUTE_THREADS SIGNOFF_MODE ECO4_ENV $(SETUP_SETTINGS)
 
 finish.after := $(FINISH_FROM)
 finish.output := $(BUILD)/final.odb
@@ -410,7 +424,7 @@ abstract.output := $(BUILD)/$(DESIGN).lef
 abstract.reads := flow/abstract.tcl scripts/abstract_lef.py $(TECH_LEF)
 abstract.settings := THREADS OPENROAD_VERSION
 
-STAGES := kit synth scan floorplan global_place stitch place cts global_route route route_extract eco eco_extract eco2 eco2_extract eco3 finish extract gds \
+STAGES := kit synth scan floorplan global_place stitch place cts global_route route route_extract eco eco_extract eco2 eco2_extract eco3 eco3_extract eco4 finish extract gds \
   abstract $(foreach corner,$(MODEL_CORNERS),model_$(corner) reference_$(corner)) $(foreach mode,$(MODES),sdc_$(mode))
 quote = '$(subst ','\'',$(1))'
 stage_arguments = --stage $(1) $(if $($(1).after),--after $($(1).after)) --output $($(1).output) --read $($(1).reads) \
