@@ -11,31 +11,18 @@ memories are reached over APB4 on the south edge. What the ports and registers
 do is specified in the interface document (Dubhe-VMA interface), and the
 clocks, resets and floorplan in the specification (Dubhe-VMA specification).
 
-The block is not signed off (see Status). Measured figures come from the pin
-access pass, recorded in the run record "Pass with SRAM pin access and the
-designed clock tree", and are read from its build folder (build/dubhe_vma).
-The sign-off run on that folder (build/signoff/dubhe_vma) was not complete
-when the figures were read, so the tables that rest on sign-off checks still
-give the full pass on the frozen RTL (run record "Frozen RTL: full pass,
-sign-off in full"), and their captions say so. Each table names the report
-that it was read from. The last section lists how every figure is read again
-from a newer run.
-
-The later pass recorded in "Pass with every RTL register kept" keeps 408
-more flops (12,665) and did not reach a final database, so no views were
-built from it. The pass after it, recorded in "Pass with clock guides and
-the ECO in the chain", did: build/dubhe_vma now holds its views, and
-``make check_views`` passes on them. The tables below were not read again
-from it. Its figures that differ most from those below: clk insertion
-3.261 ns and skew 0.545 ns at ss, 1.874 ns and 0.284 ns at tt, 1.279 ns and
-0.190 ns at ff (``make clock_report`` on its final database); 12,665 flops
-in 17 scan chains (``make scan_shift``). The "Second ECO round" record adds a
-second ECO round to it; on that round's first version (attempt A) the views
-were built again and ``make check_views`` passed, and the clock report read
-clk 3.260 ns and skew 0.535 ns at ss, 1.873 and 0.278 at tt, 1.281 and 0.191
-at ff. Its outline is the same die
-(3472.08 x 1736.04 um); its pins and straps were not compared with the
-tables below.
+The block is not signed off (see Status). Every measured figure below
+comes from the release run, recorded in the run record "Release run", and is
+read from that run's build folder (build/dubhe_vma, with its sign-off under
+build/signoff/dubhe_vma). The release run is ``make signoff
+SIGNOFF_ARGS=--release`` started at commit 631e5d0 from a fresh clone with an
+empty build folder. Its first ECO round stopped with EST-0104 in its second
+antenna round, and make was started again in the same build folder at
+e13ffab, which changes only flow/eco.tcl, so synthesis to the route stage's
+extraction come from 631e5d0 and the ECO rounds, fill, the views and the
+sign-off from e13ffab. Each table names the report that it was read from, and
+the last section gives the file behind every figure, so that a newer run can
+be read the same way. Earlier passes are recorded in runs/.
 
 Outline
 -------
@@ -45,7 +32,7 @@ The outline is a rectangle with its origin at the lower left corner (LEF
 unrotated (N), because the pin edges, the supply straps and the reserved
 tracks below are given for that orientation.
 
-.. list-table:: Outline, pin access pass (final.def, floorplan log)
+.. list-table:: Outline, release run (final.def, floorplan log)
    :header-rows: 1
 
    * - item
@@ -55,7 +42,7 @@ tracks below are given for that orientation.
    * - core
      - (11.04, 10.88) to (3461.04, 1724.48) um, 3450.00 x 1713.60 um
    * - utilization
-     - 46.01% at the floorplan (cells after scan replacement and macros, over the core)
+     - 46.39% at the floorplan (cells after scan replacement and macros, over the core)
    * - rows
      - ``unithd``, 2.72 um
    * - layers drawn
@@ -69,7 +56,7 @@ change with a rebuild.
 The eight SRAMs stand in two rows along the north and south edges. The north
 row is mirrored so that every read port faces the logic band between the rows.
 
-.. list-table:: SRAM placement, pin access pass (final.def)
+.. list-table:: SRAM placement, release run (final.def, SRAM LEFs)
    :header-rows: 1
 
    * - instance
@@ -139,9 +126,9 @@ those on the north and south edges on met2. The rules are:
 
 Pin positions can move when the block is rebuilt, so the chip must take them
 from the abstract of the build it receives. The spans below are those of the
-pin access pass, given as pin centres.
+release run, given as pin centres.
 
-.. list-table:: Pins by edge, pin access pass (final.def)
+.. list-table:: Pins by edge, release run (final.def)
    :header-rows: 1
 
    * - edge
@@ -155,13 +142,13 @@ pin access pass, given as pin centres.
      - 25
      - met3
      - 0.80 x 0.30
-     - y 566.10 to 783.70
+     - y 458.66 to 695.30
    * - east
      - ``sym_*``, ``fit_*``
      - 114
      - met3
      - 0.80 x 0.30
-     - y 621.86 to 1367.14
+     - y 718.42 to 1428.34
    * - south
      - ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``paddr``,
        ``pwdata``, ``pstrb``, ``pprot``, ``prdata``, ``pready``, ``pslverr``
@@ -174,13 +161,13 @@ pin access pass, given as pin centres.
      - 34
      - met2
      - 0.14 x 0.49
-     - x 55.43 to 3219.31
+     - x 56.81 to 3130.99
    * - north
      - ``rst_n``, ``test_mode``, ``scan_en``
      - 3
      - met2
      - 0.14 x 0.485
-     - x 2683.41 to 3021.05
+     - x 2652.13 to 3066.13
    * - north
      - ``clk``
      - 1
@@ -239,33 +226,34 @@ every minimum is 0 ns.
 Clocks
 ------
 
-``clk`` enters on the north met4 pin at x = 2058.50 um and ``pclk`` on the
-south met2 pin at x = 1080.77 um. A ``buf_16`` beside each pin drives the
-wire to its tree. The ``clk`` tree is the designed tree of the specification
-(Dubhe-VMA specification, Clock trees). Every sink is six stages from the
-pin: the root buffer, three levels of ``buf_16`` trunk drivers that merge the
-core's regions two by two, a ``buf_16`` tap for each group of leaf drivers,
-and a leaf level of clock gates (``sdlclkp_4``) and ``clkbuf_8`` buffers. A
-balancing step and the setup repair put some early sinks behind a
-``clkbuf_8`` of their own, and these sinks have one stage more.
+On the release run, ``clk`` enters on the north met4 pin at
+x = 2058.50 um and ``pclk`` on the south met2 pin at x = 1080.77 um. A
+``buf_16`` beside each pin drives the wire to its tree. The ``clk`` tree is
+the designed tree of the specification (Dubhe-VMA specification, Clock
+trees). Every sink is six stages from the pin: the root buffer, three levels
+of ``buf_16`` trunk drivers that merge the core's regions two by two, a
+``buf_16`` tap for each group of leaf drivers, and a leaf level of clock gates
+(``sdlclkp_4``) and ``clkbuf_8`` buffers. A balancing step and the setup
+repair put some early sinks behind a ``clkbuf_8`` of their own, and these
+sinks have one stage more.
 
-.. list-table:: Clock trees, pin access pass (cts log, clock reports)
+.. list-table:: Clock trees, release run (cts log, clock reports)
    :header-rows: 1
 
    * - item
      - ``clk``
      - ``pclk``
    * - sinks
-     - 12,178 (12,162 flops and 16 SRAM clock pins)
+     - 12,586 (12,570 flops and 16 SRAM clock pins)
      - 95 flops
    * - leaf level
-     - 1,371 clock gates and 1,288 ``clkbuf_8``
-     - 8 ``clkbuf_8``
+     - 1,381 clock gates and 1,299 ``clkbuf_8``
+     - 9 ``clkbuf_8``
    * - taps
-     - 492 in 27 regions
-     - 1
+     - 463 in 27 regions
+     - 2 in 1 region
    * - trunk drivers
-     - 90, 9 and 2 ``buf_16``
+     - 79, 12 and 2 ``buf_16``
      - none
 
 The two clocks are asynchronous, and every path between them ends on a
@@ -273,16 +261,11 @@ synchronizer or starts from a register that is held while the handshake is
 up. The ``clk`` pin is on met4, so the chip's clock route can reach it on met3
 and met4 alone.
 
-The limits are 3.5 ns of insertion delay and 0.6 ns of skew. Two databases of
-the pin access pass were measured. The routed database before the ECO
-(route.odb with route.spef) meets both limits at every corner. The ECO then
-repairs timing and routes the whole design again, and in that reroute three
-``clk`` trunk nets took detours (``clk_root_level_1_60_net`` grew from 843 um
-to 4,394 um, 2.1 mm of it on met1 and met2, and two others grew by 1.8 mm and
-0.8 mm). The final database, which is the one handed over, therefore misses
-the skew limit at every corner and the insertion limit at ss.
+The limits are 3.5 ns of insertion delay and 0.6 ns of skew. The final
+database of the release run, which is the one handed over, meets both
+at every corner.
 
-.. list-table:: Insertion delay and skew over all sinks, pin access pass, final database (make clock_report on final.odb and dubhe_vma.spef, no derates)
+.. list-table:: Insertion delay and skew over all sinks, release run, final database (make clock_report on final.odb and dubhe_vma.spef, no derates)
    :header-rows: 1
 
    * - corner
@@ -292,77 +275,52 @@ the skew limit at every corner and the insertion limit at ss.
      - ``pclk`` latest
      - ``pclk`` skew
    * - ss, 1.60 V, 100 C
-     - 4.702 ns (fail)
-     - 2.802 ns
-     - 1.900 ns (fail)
-     - 0.898 ns
-     - 0.023 ns
+     - 3.221 ns
+     - 2.734 ns
+     - 0.487 ns
+     - 0.886 ns
+     - 0.064 ns
    * - tt, 1.80 V, 25 C
-     - 2.923 ns
-     - 1.642 ns
-     - 1.282 ns (fail)
-     - 0.525 ns
-     - 0.015 ns
+     - 1.852 ns
+     - 1.599 ns
+     - 0.253 ns
+     - 0.518 ns
+     - 0.041 ns
    * - ff, 1.95 V, -40 C
-     - 2.096 ns
-     - 1.116 ns
-     - 0.980 ns (fail)
-     - 0.366 ns
-     - 0.011 ns
-
-.. list-table:: ``clk`` insertion delay and skew, pin access pass, routed database before the ECO (clock report script on route.odb and route.spef, from the run record)
-   :header-rows: 1
-
-   * - corner
-     - ``clk`` insertion
-     - ``clk`` skew
-   * - ss, 1.60 V, 100 C
-     - 3.368 ns
-     - 0.525 ns
-   * - tt, 1.80 V, 25 C
-     - 1.984 ns
-     - 0.301 ns
-   * - ff, 1.95 V, -40 C
-     - 1.373 ns
-     - 0.214 ns
-
-On the routed database before the ECO, ``pclk`` stays under 0.9 ns with
-0.023 ns of skew.
+     - 1.270 ns
+     - 1.091 ns
+     - 0.180 ns
+     - 0.360 ns
+     - 0.031 ns
 
 The latency to plan for is the mean arrival at the port registers, because the
 budgets above count from it. The chip's clock tree should treat the ``clk``
 pin as a sink with that insertion delay and balance the neighbours' registers
 to it, and likewise for ``pclk``. A rebuilt tree changes these figures.
 
-The sign-off clock check on the pin access pass had not reported when this
-table was read, so it still gives the frozen-RTL pass. That pass had an
-older tree of about ten buffer stages, so its figures do not describe the
-present database and must be read again before the chip's tree is balanced
-to the block.
-
-.. list-table:: Clock latency at the port registers, frozen-RTL pass (sign-off clocks, per-corner extraction)
+.. list-table:: Clock latency at the port registers, release run (sign-off clocks, per-corner extraction)
    :header-rows: 1
 
    * - corner
-     - ``clk`` mean (171 registers)
+     - ``clk`` mean (170 registers)
      - ``clk`` largest distance from the mean
-     - ``pclk`` mean (60 registers)
+     - ``pclk`` mean (59 registers)
      - ``pclk`` largest distance from the mean
    * - ss, 1.60 V, 100 C
-     - 4.560 ns
-     - 0.280 ns
-     - 0.960 ns
-     - 0.007 ns
+     - 3.060 ns
+     - 0.214 ns
+     - 0.883 ns
+     - 0.049 ns
    * - tt, 1.80 V, 25 C
-     - 2.573 ns
-     - 0.139 ns
-     - 0.549 ns
-     - 0.004 ns
+     - 1.719 ns
+     - 0.109 ns
+     - 0.510 ns
+     - 0.030 ns
    * - ff, 1.95 V, -40 C
-     - 1.716 ns
-     - 0.088 ns
-     - 0.376 ns
-     - 0.003 ns
+     - 1.125 ns
+     - 0.066 ns
+     - 0.349 ns
+     - 0.021 ns
 
 Resets
 ------
@@ -437,29 +395,29 @@ synchronizer. The RTL ties the scan outputs low, so the chains exist only in
 the netlist, and their order is listed in build/dubhe_vma/reports/scan_chains.txt
 (written by the stitch stage).
 
-.. list-table:: Scan chains, pin access pass (scan_chains.txt, make scan_shift on final.v)
+.. list-table:: Scan chains, release run (scan_chains.txt, make scan_shift on final.v)
    :header-rows: 1
 
    * - chains
      - shift clock
      - ports
      - flops per chain
-   * - 0, 1
+   * - 0 to 9
      - ``clk``
-     - ``scan_in[1:0]``, ``scan_out[1:0]``
-     - 761
-   * - 2 to 15
+     - ``scan_in[9:0]``, ``scan_out[9:0]``
+     - 786
+   * - 10 to 15
      - ``clk``
-     - ``scan_in[15:2]``, ``scan_out[15:2]``
-     - 760
+     - ``scan_in[15:10]``, ``scan_out[15:10]``
+     - 785
    * - 16
      - ``pclk``
      - ``scan_in[16]``, ``scan_out[16]``
      - 95
 
-The 17 chains hold 12,257 flops. ``make scan_shift`` shifts a pattern
-through every chain of the final netlist and checks the output and the order
-of every flop. It gave SCAN SHIFT PASS on the pin access pass.
+On the release run the 17 chains hold 12,665 flops. ``make scan_shift``
+shifts a pattern through every chain of the final netlist and checks the
+output and the order of every flop, and it gave SCAN SHIFT PASS on that run.
 
 Power
 -----
@@ -470,7 +428,7 @@ block. The straps are the block's supply pins. The chip's met5 joins them
 through via4 wherever a met5 stripe of the chip crosses a strap of its own
 net, because the block draws neither met5 nor via4.
 
-.. list-table:: Supply straps, pin access pass (dubhe_vma.lef)
+.. list-table:: Supply straps, release run (dubhe_vma.lef)
    :header-rows: 1
 
    * - item
@@ -520,7 +478,7 @@ segment at the supply, so the figures below assume that the chip's met5 joins
 every segment. A chip grid that joins fewer segments must be analysed with its
 own feed points.
 
-.. list-table:: Static IR drop, frozen-RTL pass (sign-off ir)
+.. list-table:: Static IR drop, release run (sign-off ir)
    :header-rows: 1
 
    * - net
@@ -528,11 +486,11 @@ own feed points.
      - share of 1.80 V
      - worst place
    * - ``VPWR``
-     - 5.75 mV
-     - 0.319%
+     - 5.76 mV
+     - 0.320%
      - ``u_capture.u_snap.u_macro`` at (1117.54, 1454.03) um
    * - ``VGND``
-     - 5.52 mV
+     - 5.53 mV
      - 0.307%
      - ``u_capture.u_snap.u_macro`` at (1117.54, 1454.03) um
 
@@ -544,29 +502,29 @@ Workload power
 
 The workload is the testbench's sustained run (``case=workload``) on the final
 netlist with extracted parasitics, in func mode at tt, 1.80 V, 25 C, with
-``clk`` at 12.5 ns and ``pclk`` at 20 ns. It lasts 1,101,412.5 ns and
-annotates the activity of 100% of 393,934 pins.
+``clk`` at 12.5 ns and ``pclk`` at 20 ns. On the release run it lasts
+1,101,175 ns and annotates the activity of 100% of 425,931 pins.
 
-.. list-table:: Workload power, frozen-RTL pass (sign-off power)
+.. list-table:: Workload power, release run (sign-off power)
    :header-rows: 1
 
    * - group
      - power
    * - clock network
-     - 34.25 mW
+     - 50.62 mW
    * - sequential cells
-     - 30.52 mW
+     - 31.71 mW
    * - combinational cells
-     - 27.34 mW
+     - 32.95 mW
    * - SRAMs
      - 32.51 mW
    * - total
-     - 124.6 mW
+     - 147.8 mW
 
 The SRAM figure holds the 4 mW allowance for each of the eight macros
 (32.0 mW) and 0.51 mW from their typical models. Without the allowance the
-power is 54.57 mW internal, 37.95 mW switching and 0.10 mW leakage. The energy
-over the run is 137,258 nJ.
+power is 71.97 mW internal, 43.72 mW switching and 0.10 mW leakage. The energy
+over the run is 162,744 nJ.
 
 Reserved met4 tracks
 --------------------
@@ -581,7 +539,7 @@ obstruct met4 over nearly their whole area with their pins, rings and
 obstructions, so a track over a macro row is usable by the chip only outside
 that row.
 
-.. list-table:: Reserved tracks by x range, pin access pass (scripts/reserved_tracks.py on final.def)
+.. list-table:: Reserved tracks by x range, release run (scripts/reserved_tracks.py on final.def)
    :header-rows: 1
 
    * - x (um)
@@ -647,14 +605,15 @@ that row.
 
 Of the 944 tracks, 273 are free of block metal over the full height and 671
 are crossed by SRAM met4. The y ranges in the table span every macro shape
-within spacing of any track of the range. On 15 of the crossed tracks the
-block's own met4 also comes within spacing of the track, at the via3s that
-reach SRAM pins at the macros' pin edges, at most 0.125 um beyond the macro
-outline. These shapes break the reserved-track rule (28 shapes in the rule
-report, ``make rules``, 15 vias and 13 wires), and the script lists each such
-track with its nets and y ranges. No block wire lies on a free track.
+within spacing of any track of the range. On 20 of the crossed tracks the
+block's own met4 also comes within spacing of the track, at the via3s and
+short met4 wires that reach SRAM pins at the macros' pin edges, at most
+0.125 um beyond the macro outline. These shapes break the reserved-track rule
+(35 shapes in the rule report, ``make rules``, 20 vias and 15 wires), and the
+script lists each such track with its nets and y ranges. No block wire lies
+on a free track.
 
-.. list-table:: Tracks crossed by block wiring, pin access pass (scripts/reserved_tracks.py on final.def)
+.. list-table:: Tracks crossed by block wiring, release run (scripts/reserved_tracks.py on final.def)
    :header-rows: 1
 
    * - macro row
@@ -664,15 +623,15 @@ track with its nets and y ranges. No block wire lies on a free track.
      - 406, 546, 686
      - 519.37 to 520.02
    * - south, at ``u_soft1``
-     - 842, 849
+     - 771, 774, 781, 798, 815, 825, 832
      - 489.45 to 490.06
    * - north, at ``u_buf0`` and ``u_buf1``
      - 443, 459, 470, 483, 486, 606, 622, 630, 633, 646
      - 1661.77 to 1662.42
 
 The table is made by the command below, which reads the routed DEF, the
-platform's LEFs and the run-time SRAM LEFs under the build folder, and takes
-about a minute. It stops with RESERVED TRACKS FAIL when an input is missing or
+platform's LEFs and the run-time SRAM LEFs under the build folder, and runs
+in under a minute. It stops with RESERVED TRACKS FAIL when an input is missing or
 holds no placed macro.
 
 ::
@@ -683,9 +642,9 @@ The LEF abstract obstructs every layer up to met3 over the whole outline, and
 met4 everywhere except along the reserved tracks. Each reserved track is left
 open over a width of 0.90 um (the track and its spacing on both sides)
 wherever the block has no met4 within spacing of it, and the abstract holds
-nothing on met5. In the abstract of the pin access pass, 273 tracks are open
-over the full height, and the other 671 are closed only over the SRAM rows
-and the block shapes listed above (for example k = 406 up to y = 520.025 um).
+nothing on met5. In the abstract of the release run, 273 tracks are open
+over the full height, and the other 671 are closed only over the SRAM rows and
+the block shapes listed above (for example k = 406 up to y = 520.025 um).
 The view check reads 944 of 944 reserved tracks open for 1,138,419 um of the
 1,638,822 um of track length. A chip router that reads the abstract can
 therefore use every reserved track outside the macro rows.
@@ -720,16 +679,18 @@ Views
 ``make views`` builds the hand-off views in the build folder (``BUILD``,
 build/dubhe_vma by default) from a clean checkout, with ``PDK_ROOT`` and
 ``FLOW_HOME`` set for the installed kit and flow. It runs every stage from
-synthesis. On the pin access pass the stages behind the views logged about
-8,000 s of run time in all, 2,910 s of it in the ECO (the run record gives
-each stage's time).
+synthesis. In the build folder of the release run the stages behind the
+views logged 11,662 s of run time in all, 6,907 s of it in the three ECO
+rounds. This is a sum of stage times and not the length of the build, and it
+leaves out the first ECO round started at 631e5d0, which stopped and was run
+again at e13ffab.
 
-.. list-table:: Hand-off views, pin access pass
+.. list-table:: Hand-off views, release run
    :header-rows: 1
 
    * - view
      - file in the build folder
-     - pin access pass
+     - release run
    * - GDS
      - dubhe_vma.gds
      - built, with the SRAMs' own GDS from the kit (8 macros placed)
@@ -740,7 +701,7 @@ each stage's time).
      - dubhe_vma__ss_100C_1v60.lib, dubhe_vma__tt_025C_1v80.lib,
        dubhe_vma__ff_n40C_1v95.lib
      - built from the final database and its SPEF, with nominal delays and
-       checks
+       checks, and with no port driver (see below)
    * - final netlist
      - final.v
      - built
@@ -760,10 +721,19 @@ Their input and output delays count from the clock as it reaches the block's
 registers, as in Boundary timing. Sign-off extracts parasitics again for each
 corner, under build/signoff/dubhe_vma/parasitics.
 
-``make check_views`` compares every view with the database it came from. On
-the pin access pass it gave VIEW CHECK PASS.
+The Liberty models carry no port driver, and the chip's own drivers take its
+place. flow/timing_model.tcl and the view check's references
+(scripts/view_reference.tcl) read the SDC through flow/view_sdc.tcl, which
+leaves out its ``set_driving_cell`` line, because write_timing_model counts a
+port's driving cell into every arc from that port, the clock ports included,
+and the models would then give a later clock-to-output and a later input hold
+than the block has. The models and the view check of the release run were
+written this way. The SDC views keep the driving cell of the constraints.
 
-.. list-table:: View check, pin access pass (reports/views.txt)
+``make check_views`` compares every view with the database it came from. On
+the release run it gave VIEW CHECK PASS.
+
+.. list-table:: View check, views of the release run, models with no port driver (reports/views.txt)
    :header-rows: 1
 
    * - view
@@ -772,9 +742,9 @@ the pin access pass it gave VIEW CHECK PASS.
      - 271 pins, none moved, 3472.08 x 1736.04 um, 944 of 944 reserved
        tracks open
    * - Liberty at ss, tt and ff
-     - 271 pins, 148 sampled arcs, largest difference 0.5, 0.3 and 0.2 ps
+     - 271 pins, 148 sampled arcs, largest difference 0.4, 0.3 and 0.2 ps
    * - final.v, final_power.v
-     - 269 and 271 ports, 467,292 cells of 245 masters
+     - 269 and 271 ports, 463,795 cells of 240 masters
    * - GDS
      - top cell ``dubhe_vma``, 8 of 8 SRAM instances
    * - SPEF
@@ -787,16 +757,43 @@ the pin access pass it gave VIEW CHECK PASS.
 Status
 ------
 
-The block is not signed off. The sign-off run on the pin access pass was not
-complete when this manual was brought up to date. Its timing check in func
-mode reads setup at -1.839 ns at ss (42 endpoints) and hold at -1.514 ns at
-ss and -0.548 ns at ff (64 and 96 endpoints), and most of these misses follow
-from the clock trunk detours described in Clocks. The project's clock report
-fails on the final database (``clk`` insertion 4.702 ns and skew 1.900 ns at
-ss), and the rule report fails with 28,183 clock trunk shapes on met1 and met2
-beyond pin access and the 28 reserved-track shapes at the SRAM pin edges.
-Each open item stands with its figure in signoff/pending, and the README sets
-the targets against the results.
+The block is not signed off. On the release run, ``signoff run --release``
+passed 29 checks, found nothing to judge in four (frozen, rebuilt, levels and
+faults) and failed one, electrical. Electrical failed on the 0.75 ns slew
+limit alone, in both modes. At ss, 14 pins on the output nets of three cells
+exceed it, the worst being ``_159060_/B`` at 1.302 ns on the net that the
+``xnor2_4`` ``_159059_`` drives. At tt the three pins of that net exceed it
+(0.777 ns), and at ff every pin meets it. No pin misses its capacitance or
+fanout limit at any corner. Setup slack is +0.045 ns (ss, func) and hold
+slack +0.055 ns (ff), with no violating endpoint in either mode at any
+corner. Record passed, with every figure within its tolerance of the recorded
+one.
+
+The project's own checks on that run:
+
+.. list-table:: Own checks, release run
+   :header-rows: 1
+
+   * - check
+     - result
+   * - clock report (``make clock_report``)
+     - pass at every corner (see Clocks)
+   * - scan shift (``make scan_shift``)
+     - SCAN SHIFT PASS, 17 chains, 12,665 flops
+   * - four-state simulation (``make xcheck``)
+     - XCHECK PASS
+   * - carrier loop (``make nco_loop``)
+     - NCO LOOP PASS
+   * - view check (``make check_views``)
+     - VIEW CHECK PASS
+   * - rule report (``make rules``)
+     - RULE REPORT FAIL, with 21,877 clock trunk shapes on met1 and met2
+       beyond pin access (30,737.65 um on 2,084 of the 4,779 clock nets) and
+       35 met4 shapes within spacing of a reserved track at the SRAM pin
+       edges (20 vias and 15 wires). Padding is clean (2,577 padded cells
+       checked).
+
+The rule report's misses stand with their figures in signoff/pending.
 
 Refreshing the figures
 ----------------------
@@ -813,6 +810,9 @@ full pass the same commands give the new figures.
    * - outline, core, SRAM placement, pin spans
      - build/dubhe_vma/final.def
      - ``make views``
+   * - SRAM sizes
+     - the run-time SRAM LEFs, build/dubhe_vma/kit/sky130_sram_*.lef
+     - ``make kit``
    * - strap positions and segments, reserved-track openings of the abstract
      - build/dubhe_vma/dubhe_vma.lef
      - ``make views``
@@ -825,10 +825,6 @@ full pass the same commands give the new figures.
    * - insertion delay and skew, final database
      - build/dubhe_vma/reports/clock_slow.txt, clock_typical.txt, clock_fast.txt
      - ``make clock_report``
-   * - insertion delay and skew, routed database before the ECO
-     - the run record of the pass (the clock report's script on route.odb and
-       route.spef)
-     - ``make route``, then the clock report's script
    * - latency at the port registers
      - build/signoff/dubhe_vma/report.json, check clocks (figures
        ``clock_arrival_*`` and items ``port_skew/func/*``)
@@ -842,17 +838,29 @@ full pass the same commands give the new figures.
      - ``make signoff``
    * - workload power
      - build/signoff/dubhe_vma/report.json, check power (figures
-       ``*_power_mw``, ``workload_ns``, ``workload_energy_nj``)
+       ``*_power_mw``, ``workload_ns``, ``workload_energy_nj`` and item
+       ``annotated``)
      - ``make signoff``
    * - reserved tracks
      - output of scripts/reserved_tracks.py
      - the command in Reserved met4 tracks
-   * - reserved-track and clock trunk shapes of the rule report
+   * - reserved-track and clock trunk shapes, padding (rule report)
      - build/dubhe_vma/reports/rules.txt
      - ``make rules``
    * - view check
      - build/dubhe_vma/reports/views.txt
      - ``make check_views``
+   * - run time of the stages behind the views
+     - build/dubhe_vma/logs/\*.time, every stage's file but the view
+       references'
+     - ``make views``
+   * - checks of ``signoff run`` and their items (Status)
+     - build/signoff/dubhe_vma/report.json (``checks``), printed in
+       build/dubhe_vma/logs/signoff.log
+     - ``make signoff``
    * - setup and hold at sign-off (Status)
      - build/signoff/dubhe_vma/timing/func/<corner>/sta.tsv
      - ``make signoff``
+   * - four-state simulation, carrier loop (Status)
+     - build/xcheck/xcheck.log, the output of ``make nco_loop``
+     - ``make xcheck``, ``make nco_loop``

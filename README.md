@@ -10,167 +10,105 @@ phase. Symbol and fit records leave on the east edge; soft symbols,
 residuals and tap snapshots are captured in eight OpenRAM SRAMs and read over
 APB4. It is one level, `dubhe_vma`, on sky130hd at 80 MHz.
 
-![routed layout](runs/img/final_2026-12-25-kept-wire.png)
+![routed layout](runs/img/release_run_2026-12-25.png)
 
-Routed layout of the latest database with a full sign-off
-(scripts/layout_picture.py on the final DEF of the make run of fcfe37d). Blue: feedforward
-lanes, green: feedback lanes, light blue: the rest of the equalizer,
-orange: input stage, NCO and derotator, red: slicer and fit engine,
-purple: capture, registers, APB bridge and output stage. Grey cells carry
-synthesized names that name no unit. The eight black outlines are the
-SRAMs.
+Routed layout of the release run (scripts/layout_picture.py on its final
+DEF). Blue: feedforward lanes, green: feedback lanes, light
+blue: the rest of the equalizer, orange: input stage, NCO and derotator,
+red: slicer and fit engine, purple: capture, registers, APB bridge and
+output stage. Grey cells carry synthesized names that name no unit. The
+eight black outlines are the SRAMs.
 
 The specification is doc/plan.rst, the ports and registers are in
-doc/interface.rst and the design review is doc/design_review.rst.
+doc/interface.rst, the design review is doc/design_review.rst and the chip
+team's reference is doc/integration.rst.
 
-## Status
+## Release 1.0
 
-Not signed off. The RTL is frozen (doc/plan.rst, RTL freeze) at commit
-a2aa170. The latest complete database with a full sign-off is the make
-run of fcfe37d in the clean run's build folder
-(runs/2026-12-25-kept-wire-eco.rst): synthesis to the route stage's
-extraction from the clean run of 6ffa629 and the first ECO round of
-101a576, taken on by their stage stamps, then the second and third ECO
-rounds, fill, views and `make signoff` of fcfe37d. `signoff run -j 8` on
-it passed 27 checks; slack (setup +0.035 ns, hold +0.051 ns) and electrical
-(no slew or capacitance miss) failed only on their pending rows, now
-removed; record failed on three figures moved by more than 2% (no
---record given); four had nothing to judge. The project's rule report
-fails (below). It is not a clean make of one commit from an empty build
-folder, which release 1.0 needs. Figures in the table come from that run
-(commit 20d5e5e and later hold its record) unless a row names another.
+Release 1.0 is not made yet. It needs one `make signoff
+SIGNOFF_ARGS=--release` of one commit from an empty build folder that ends
+in SIGNOFF PASS.
 
-Since then (runs/2026-12-25-routing-resources.rst):
+The release run (runs/2026-12-25-release-run.rst) came closest: a fresh
+clone with an empty build folder, synthesis to the route stage's
+extraction at 631e5d0, then, after a fix to the ECO round that had stopped
+(e13ffab), the three ECO rounds, fill, views and the sign-off in the same
+build folder. `signoff run --release` passed 29 checks, had nothing to
+judge in 4, and failed electrical: 14 pins over the 0.75 ns slew limit at
+ss on three nets (worst `_159060_/B` at 1.302 ns, on a net that the third
+ECO round had changed). 92db00b adds a fourth ECO round from the third round's
+extraction; its run in the release run's build folder
+had not ended when these figures were written. Figures below are those of
+the release run at e13ffab.
 
-- Attempt C of the second round (flow of 80265e5, sizing again on estimates
-  and fresh guides for detoured nets) meets setup and hold in both modes at
-  every corner on its routed database before the antenna rounds (`signoff
-  run --only slack,electrical,clocks` on that database, filled in a scratch
-  folder: setup +0.003 ns, hold +0.054 ns; 157 slew pins over at ss, worst
-  1.267 ns, on the nets into u_snap's data inputs, against 7.433 ns in A).
-  Its antenna round then stopped: the route after the round's diodes left 2
-  to 11 violations in four attempts, all in one 26 x 24 um window near x
-  1,285 um, y 860 um that holds about 60 diodes from the earlier stages.
-  It has no final database.
-- Global routing now keeps every met3 and met4 track (flow/routing_layers.tcl,
-  f3df7b2): on the global route stage's database the signal nets routed over
-  200 um beyond their pins' box fall from 295 to 174 (excess 117,506 to
-  57,511 um), wire from 8.73 to 8.36 m, and slew and capacitance violators
-  on global-route parasitics after the stage's repair from 287 to 32 lines.
-  A pass with it from the clock tree's database (the resources pass) routed
-  with no violation in 28 passes and timed -0.584 ns, TNS -18.2 ns on its
-  extraction (-0.511 and -25.9 ns before); its first ECO round routed with
-  no violation in 22 passes, and its antenna step stopped in the same window
-  as attempt C's.
-- The window's diodes sit on long nets (300 to 600 um, many from buf_16
-  wire buffers) into a group of a222oi multiplexer cells. The global route
-  stage now cuts nets at 300 um before routing: judged at global routing,
-  the route stage's antenna repair then places 5,281 diodes instead of
-  10,269, 34 in the window instead of 118, and timing on global-route
-  parasitics after the stage's repair is about as before (WNS -1.269 ns,
-  TNS -47.3 ns).
-- A clean `make signoff` of 6ffa629 (the flow of 608fe05: wire-length
-  bound, new adjustments, the ECO options on in both rounds), from a fresh
-  clone with an empty build folder (runs/2026-12-25-clean-run.rst):
-  synthesis to global placement equal byte for byte to the earlier build;
-  route stage 22 passes to no violation with 4,295 diodes (35 in the
-  window that had stalled C); its extraction -0.753 ns, TNS -9.3 ns. The
-  first ECO round routed with no violation and its antenna step converged
-  at the first attempt of every route, with no antenna left; on its
-  extraction setup reads -0.075 ns (TNS -0.46 ns) and 2 slew lines, in the
-  flow's report. The second round then crashed in OpenROAD (signal 11 in
-  the global router's dirty-net callback under the setup repair's first
-  resize). The round now takes every wire and guide off before its repair
-  (6c7d162), which it did before its own routing anyway; with that the
-  repair runs to its end. That run has no final database. Its second
-  round, run by hand with the change, routed with no violation in 13
-  passes, and on its routed database before the antenna
-  rounds sign-off reads setup -0.129 ns on 11 endpoints at ss (fourth
-  feedforward lane), hold +0.041 ns, 72 slew pins at ss (worst 1.607 ns,
-  on long nets carrying the first round's diodes) and clocks passing.
-  Each round's full reroute moves setup by about 0.1 ns against the
-  round's own estimate, so the last misses need a step that keeps the
-  routing it does not touch.
-- ECO rounds that keep the wires they do not change
-  (runs/2026-12-25-kept-wire-eco.rst). Most of the gap between a round's
-  estimate and its extraction came from the repair itself: the estimator
-  had no source until the repair on estimates, so the rebuffer removal left
-  the nets it joined with the extraction of one part (the route stage's
-  repair started at -0.515 ns on 77 endpoints; with the nets estimated,
-  -0.538 ns on 155), and repair_timing times every changed net on global
-  routes once every net has wires, which crashed the clean run's second
-  round. 101a576 sets the source to placement before the first change,
-  buffers routed wires that still miss the slew limit midway, and makes
-  the second and a new third round route only the nets they change.
-  Built by hand from the clean run's first round with that round script
-  twice, a database passes every sign-off check but record (29 passed,
-  4 with nothing to judge; setup +0.057 ns, hold +0.051 ns, no slew or
-  capacitance miss, drc, lvs, rtl, antenna and routing clean); it is not a
-  make build of one commit. Under make, the first round of 101a576 reads
-  -0.025 ns (TNS -0.040 ns) on its extraction, and the second round stopped
-  in pin access (DRT-1231) and then stalled in the same session; fcfe37d
-  goes on in a new session instead, where the same database routed clean
-  in six passes.
+## Results
+
+Figures of the release run unless a row names another.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| throughput | 7 cycles per symbol | 7 | bench `case=workload`, 55d56b3 and a2aa170 |
-| symbol latency | at most 25 cycles, fixed | 13, constant in every run | bench, 55d56b3 and a2aa170 |
-| fit latency | at most 25 cycles, fixed | 23, constant in every run | bench, 55d56b3 and a2aa170 |
-| core clock at ss with OCV | 12.5 ns | setup +0.035 ns, hold +0.051 ns, met in both modes at every corner (sign-off slack; it failed only on its pending row, now removed) | sign-off slack, make run of fcfe37d |
-| size | about 40,000 placed cells | 100,070 synthesized cells (sign-off count); 128,509 placed cells besides fill, taps and decap, 1.33 mm2 of cells | sign-off size and placement, make run of fcfe37d |
-| outline | 2:1, 46% starting utilization | die 3472.08 x 1736.04 um (6,027,670 um2), core 3450.00 x 1713.60 um, 46.39% | make run of fcfe37d |
-| clock insertion, skew | 3.5 ns, 0.6 ns | clk 3.211 and 0.483 ns at ss, 1.846 and 0.250 at tt, 1.261 and 0.172 at ff (pass); pclk 0.885 ns at most | `make clock_report` on the final database, make run of fcfe37d |
-| clock-pin slew, port skew | 150 ps at tt, 0.5 ns | met, clock-pin slew 130 ps (sign-off clocks, 16 of 16) | make run of fcfe37d |
-| slew, capacitance | Liberty and 0.75 ns | no miss at any corner (sign-off electrical; it failed only on its pending row, now removed) | make run of fcfe37d |
-| global route | no overflow | 0 in the global route stage; in the first ECO round the changed nets take guides from a global route of the design, the rest keep the route stage's; the kept-wire rounds give guides to their changed nets alone | make run of fcfe37d |
-| detailed route | no violation | none after 22 passes in the route stage, at the first attempt of every route of the first ECO round, after a new session in the second (pin access) and at the first attempt in the third; routing check passes (no open, no short) | make run of fcfe37d |
-| DRC | no violation | no marker in the kit's KLayout deck, SRAMs as black boxes, density not checked (pass, 2,488 s) | sign-off drc, make run of fcfe37d |
-| LVS | clean | every cell and port compared, 12 of 12 items (pass) | sign-off lvs, make run of fcfe37d |
-| rtl proof | netlist equal to the RTL | 7 of 7 items (pass) | sign-off rtl, make run of fcfe37d |
-| antennas | none | none (pass) | sign-off antenna, make run of fcfe37d |
-| decap | in the whitespace before routing | 222,447 cells, 8.16 nF at tt (7.30 nF at ss) | runs/2026-12-24-pin-access-pass.rst |
-| static IR drop | 3% per rail | 0.320% (5.76 mV) at 147.8 mW (pass) | sign-off ir and power, make run of fcfe37d |
-| rule report (clock trunks, padding, reserved tracks) | zero | 21,889 trunk shapes on met1/met2 beyond pin access on 2,085 nets, no padding miss, 37 reserved-track shapes at SRAM pin edges (fail) | `make rules`, make run of fcfe37d |
-| scan chains | 16 on clk, 1 on pclk | SCAN SHIFT PASS, 17 chains, 12,665 flops | `make scan_shift` on the final netlist, make run of fcfe37d |
-| four-state simulation | no control output unknown after reset | XCHECK PASS | `make xcheck` (RTL of a2aa170), make run of fcfe37d |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (pass); of the three control survivors, 103 and 107 fail unit benches (`make units`) and 105 is proved equal (`make proofs`) | sign-off, make run of fcfe37d |
-| coverage | 90% lines and branches | 100% lines, 99.05% branches (pass) | sign-off, make run of fcfe37d |
+| throughput | 7 cycles per symbol | 7 | bench `case=workload`, sign-off bench |
+| symbol latency | at most 25 cycles, fixed | 13, constant in every run | sign-off bench |
+| fit latency | at most 25 cycles, fixed | 23, constant in every run | sign-off bench |
+| core clock at ss with OCV | 12.5 ns | setup +0.045 ns (ss), hold +0.055 ns (ff), met in both modes at every corner (sign-off slack, 45 of 45) | release run |
+| size | about 40,000 placed cells | 100,070 synthesized cells, 93,732 of them logic (sign-off size); 128,644 placed cells besides fill, taps and decap, 1.327 mm2 of cells | release run |
+| outline | 2:1, 46% starting utilization | die 3472.08 x 1736.04 um, core 3450.00 x 1713.60 um, 46.39% at the floorplan | release run |
+| clock insertion, skew | 3.5 ns, 0.6 ns | clk 3.221 and 0.487 ns at ss, 1.852 and 0.253 at tt, 1.270 and 0.180 at ff (pass); pclk 0.886 ns at most | `make clock_report`, release run |
+| clock-pin slew, port skew | 150 ps at tt, 0.5 ns | clock-pin slew 129 ps, port skew 0.214 ns (sign-off clocks, 16 of 16) | release run |
+| slew, capacitance | Liberty and 0.75 ns | 14 pins over the slew limit at ss and 3 at tt, on three nets (worst 1.302 ns); no capacitance or fanout miss (sign-off electrical fails) | release run |
+| global route | no overflow | none in the global route stage | release run |
+| detailed route | no violation | none: route stage 20 passes, ECO rounds 29, 7 (after a new session) and 6; routing check passes (no open, no short) | release run |
+| DRC | no violation | no marker in the kit's KLayout deck, SRAMs as black boxes, density not checked (pass, 2,573 s) | sign-off drc, release run |
+| LVS | clean | 12 of 12 items (pass) | sign-off lvs, release run |
+| rtl proof | netlist equal to the RTL | 7 of 7 items (pass) | sign-off rtl, release run |
+| antennas | none | none (pass) | sign-off antenna, release run |
+| static IR drop | 3% per rail | 0.320% (5.76 mV) at 147.8 mW (pass) | sign-off ir and power, release run |
+| rule report (clock trunks, padding, reserved tracks) | zero | 21,877 trunk shapes on met1/met2 beyond pin access on 2,084 nets, no padding miss, 35 reserved-track shapes at SRAM pin edges (fail) | `make rules`, release run |
+| scan chains | 16 on clk, 1 on pclk | SCAN SHIFT PASS, 17 chains, 12,665 flops | `make scan_shift`, release run |
+| four-state simulation | no control output unknown after reset | XCHECK PASS | `make xcheck`, release run |
+| carrier loop | jitter and static phase error within bounds | NCO LOOP PASS | `make nco_loop`, release run |
+| hand-off views | each equal to its database | VIEW CHECK PASS | `make check_views`, release run |
+| mutants | 85% of 30, 70% of 20 | 30 of 30, 17 of 20 (pass) | sign-off mutants, release run |
+| coverage | 90% lines and branches | 100% lines, 99.05% branches (pass) | sign-off coverage, release run |
+
+## Closed and open
 
 Closed: specification, interface, review table, reference model, full RTL
 at 84 feedback taps, frozen RTL, the proof of the netlist against the RTL,
 self-checking bench, mutant and coverage bars, constraints for both modes,
-floorplan, power grid, placement with no electrical miss, scan stitching
-and the shift simulation on the routed netlist, clock gate cloning, the
-designed clock tree, global routing without overflow, repair on global
-routes, detailed routing with no router violation, routing and parasitics
-checks, SRAM pin access, decap cells ahead of routing, padding, fill, GDS
-with the macros in place, LEF, SPEF, the project's clock report, rule
-report and four-state simulation, stage stamps on the content of each
-stage's inputs, the hand-off views with their check (`make views`, `make
-check_views`, on the pin access pass), the integration manual
-(doc/integration.rst), the bench at 84, 126 and 140 feedback taps, the
-carrier loop's jitter and static phase error (`make nco_loop`), and one
-power-up reset in the bench.
+floorplan, power grid, placement, scan stitching and the shift simulation
+on the routed netlist, clock gate cloning, the designed clock tree,
+global routing without overflow, repair on global routes, detailed routing
+with no router violation, ECO rounds on the extracted design, SRAM pin
+access, decap cells ahead of routing, padding, fill, GDS with the macros in
+place, the hand-off views with their check, the integration manual, the
+project's clock report, four-state simulation and carrier-loop check,
+stage stamps on the content of each stage's inputs, the bench at 84, 126
+and 140 feedback taps, and one power-up reset in the bench.
 
-Open (signoff/pending lists each sign-off miss):
-- Release 1.0 waits for a clean `make signoff SIGNOFF_ARGS="--record
-  --release"` of one commit from an empty build folder that ends in
-  SIGNOFF PASS (about 4.5 hours before the sign-off, which runs about 50
-  minutes beside the own checks). The make run of fcfe37d took on its
-  stages to the first ECO round from earlier runs.
-- A kept-wire round stopped in pin access (DRT-1231) at an untouched flop
-  in 2 of 5 rounds tried; the round now goes on in a new session, which
-  routed the second round clean in six passes (one case seen).
-- Timing on global-route parasitics after the stage's repair is 0.52 ns
-  worse than on the route's extraction (-1.269 against -0.753 ns in the
-  clean run), against about 0.2 ns aimed at.
-- Rule report: 21,889 clock trunk shapes on met1 and met2 beyond pin
-  access (the detailed router's pin-access stacks and jogs; it takes no
-  layer range by net) and 37 met4 shapes beside reserved tracks at SRAM pin
-  edges (make run of fcfe37d).
-- Size: 100,070 synthesized cells (sign-off size, make run of fcfe37d) against a plan
-  of about 40,000 (the feedforward lanes, the fit engine and the derotator;
+Open (signoff/pending lists what the project's own checks still miss):
+- Rule report: 21,877 clock trunk shapes on met1 and met2 beyond pin
+  access on 2,084 nets and 35 met4 shapes beside reserved tracks (release
+  run).The detailed router takes no layer range by net, so
+  it reaches clock pins over short met1 and met2 runs beyond the pin-access
+  stacks that the report allows, and the SRAMs' pin edges bring block met4
+  within spacing of some reserved tracks.
+- Detailed placement does not repeat exactly at 8 threads: in the release
+  run its mirroring step turned 47,229 cells where the earlier build of the
+  same inputs turned 47,230, and every later stage differs from that build.
+  Sign-off's record holds the excepted endpoints to the exact count, which
+  moves with the layout (14,402 in the make run of fcfe37d, 14,410 in the
+  release run), so a clean run ends in SIGNOFF PASS only where the record
+  was written from its own layout.
+- Timing on global-route parasitics after the stage's repair is about
+  0.5 ns worse than on the route's extraction (-1.269 against -0.742 ns in the release run), against about
+  0.2 ns aimed at.
+- A kept-wire ECO round can stop in pin access (DRT-1231) at a cell that it
+  did not touch; the round then goes on in a new session. A macro pin that
+  breaks the antenna rule after the first antenna round is left to the next
+  ECO round (EST-0104 in the same session).
+- Size: 100,070 synthesized cells (sign-off size) against a plan of about
+  40,000 (the feedforward lanes, the fit engine and the derotator;
   runs/2026-12-22-first-synthesis.rst).
 - The three mutant survivors of the seed-1 draw. Sign-off still counts them
   as survivors (17 of 20 control mutants caught), since its benches run the
@@ -222,6 +160,22 @@ Open (signoff/pending lists each sign-off miss):
   the RTL and the model). The integral term rounds down, which accounts for
   +0.76 and +3.37 degrees of it. The cause of the rest is not traced.
 
+## Hand-off views
+
+`make views` builds them from a clean checkout (every stage from synthesis),
+and `make check_views` compares each with the database it came from. None is
+committed. All are in `build/dubhe_vma`:
+
+| view | file |
+|---|---|
+| GDS with the SRAMs in place | dubhe_vma.gds |
+| LEF abstract, met1 to met3 obstructed, met4 obstructed where the block has metal, reserved met4 tracks open | dubhe_vma.lef |
+| Liberty models in func mode at ss, tt and ff, from the routed and extracted design, without port drivers | dubhe_vma__ss_100C_1v60.lib, dubhe_vma__tt_025C_1v80.lib, dubhe_vma__ff_n40C_1v95.lib |
+| final netlist and the power-aware netlist that LVS compares | final.v, final_power.v |
+| SPEF of the routed design | dubhe_vma.spef |
+| SDC for each mode as the chip reads it | dubhe_vma_func.sdc, dubhe_vma_shift.sdc |
+| routed database | final.odb, final.def |
+
 ## Building and testing
 
 The project needs the installed `signoff` command (its sign-off), Yosys with
@@ -238,7 +192,7 @@ sky130 SRAM macros under `$PDK_ROOT`. `build/` holds everything that is made.
 | `make cts` / `make global_route` / `make route` / `make finish` | clock tree with hold repair in both modes; global routing; antenna repair and detailed routing; fill and the final database |
 | `make views` | the hand-off views: GDS with the SRAMs, LEF abstract with the reserved met4 tracks open, Liberty models at ss, tt and ff, the netlists, SPEF and an SDC per mode |
 | `make check_views` / `make views_test` | each view against the database it came from; the check's own test on bad copies of the views |
-| `make eco` / `make eco2` / `make eco3` | first ECO round: setup, hold and slew repair on the route's extraction with the kit's rules (changed nets on placement estimates, a buffer midway on routed wires that still miss the slew limit), then global and detailed routing of the whole design again (fresh guides for detoured nets) with antenna repair and buffers at SRAM inputs that break the antenna rule with diodes; second and third rounds: the same repair on the round before's own extraction, routing only the nets that they change and keeping every other wire; `make finish` builds on the third |
+| `make eco` / `make eco2` / `make eco3` / `make eco4` | first ECO round: setup, hold and slew repair on the route's extraction with the kit's rules (changed nets on placement estimates, a buffer midway on routed wires that still miss the slew limit), then global and detailed routing of the whole design again (fresh guides for detoured nets) with antenna repair and buffers at SRAM inputs that break the antenna rule with diodes; second to fourth rounds: the same repair on the round before's own extraction, routing only the nets that they change and keeping every other wire; only each round's first antenna round buffers macro pins; `make finish` builds on the fourth |
 | `scripts/guide_detours.tcl`, `scripts/guide_picture.py` | signal nets whose global-route guides reach far beyond their pins, with a picture of their guides (run with the flow's environment; see the scripts' heads) |
 | `make clock_report` | insertion delay and skew over every sink at each corner, on the extracted design |
 | `make rules` / `make scan_shift` / `make xcheck` | the rule report on the routed design; the scan shift simulation; the four-state simulation |
