@@ -11,16 +11,20 @@ memories are reached over APB4 on the south edge. What the ports and registers
 do is specified in the interface document (Dubhe-VMA interface), and the
 clocks, resets and floorplan in the specification (Dubhe-VMA specification).
 
-The block is not signed off (see Status). Every measured figure below
+The block is signed off (see Status). Every measured figure below
 comes from the release run, recorded in the run record "Release run", and is
 read from that run's build folder (build/dubhe_vma, with its sign-off under
 build/signoff/dubhe_vma). The release run is ``make signoff
 SIGNOFF_ARGS=--release`` started at commit 631e5d0 from a fresh clone with an
 empty build folder. Its first ECO round stopped with EST-0104 in its second
 antenna round, and make was started again in the same build folder at
-e13ffab, which changes only flow/eco.tcl, so synthesis to the route stage's
-extraction come from 631e5d0 and the ECO rounds, fill, the views and the
-sign-off from e13ffab. Each table names the report that it was read from, and
+e13ffab, which changes only flow/eco.tcl. Sign-off of that database found 14
+pins over the slew limit, and 92db00b adds a fourth ECO round, which make
+ran in the same build folder with fill and the views, followed by the
+sign-off at e216897. So synthesis to the route stage's extraction come from
+631e5d0, the first three ECO rounds from e13ffab, and the fourth round, fill,
+the views and the sign-off from 92db00b and e216897, which change nothing
+that the earlier stages read. Each table names the report that it was read from, and
 the last section gives the file behind every figure, so that a newer run can
 be read the same way. Earlier passes are recorded in runs/.
 
@@ -503,7 +507,7 @@ Workload power
 The workload is the testbench's sustained run (``case=workload``) on the final
 netlist with extracted parasitics, in func mode at tt, 1.80 V, 25 C, with
 ``clk`` at 12.5 ns and ``pclk`` at 20 ns. On the release run it lasts
-1,101,175 ns and annotates the activity of 100% of 425,931 pins.
+1,101,175 ns and annotates the activity of 100% of 425,936 pins.
 
 .. list-table:: Workload power, release run (sign-off power)
    :header-rows: 1
@@ -515,7 +519,7 @@ netlist with extracted parasitics, in func mode at tt, 1.80 V, 25 C, with
    * - sequential cells
      - 31.71 mW
    * - combinational cells
-     - 32.95 mW
+     - 32.96 mW
    * - SRAMs
      - 32.51 mW
    * - total
@@ -523,8 +527,8 @@ netlist with extracted parasitics, in func mode at tt, 1.80 V, 25 C, with
 
 The SRAM figure holds the 4 mW allowance for each of the eight macros
 (32.0 mW) and 0.51 mW from their typical models. Without the allowance the
-power is 71.97 mW internal, 43.72 mW switching and 0.10 mW leakage. The energy
-over the run is 162,744 nJ.
+power is 71.98 mW internal, 43.72 mW switching and 0.10 mW leakage. The energy
+over the run is 162,747 nJ.
 
 Reserved met4 tracks
 --------------------
@@ -680,10 +684,10 @@ Views
 build/dubhe_vma by default) from a clean checkout, with ``PDK_ROOT`` and
 ``FLOW_HOME`` set for the installed kit and flow. It runs every stage from
 synthesis. In the build folder of the release run the stages behind the
-views logged 11,662 s of run time in all, 6,907 s of it in the three ECO
+views logged 12,889 s of run time in all, 8,032 s of it in the four ECO
 rounds. This is a sum of stage times and not the length of the build, and it
 leaves out the first ECO round started at 631e5d0, which stopped and was run
-again at e13ffab.
+again at e13ffab, and the fill and views built on the third round.
 
 .. list-table:: Hand-off views, release run
    :header-rows: 1
@@ -744,7 +748,7 @@ the release run it gave VIEW CHECK PASS.
    * - Liberty at ss, tt and ff
      - 271 pins, 148 sampled arcs, largest difference 0.4, 0.3 and 0.2 ps
    * - final.v, final_power.v
-     - 269 and 271 ports, 463,795 cells of 240 masters
+     - 269 and 271 ports, 463,799 cells of 240 masters
    * - GDS
      - top cell ``dubhe_vma``, 8 of 8 SRAM instances
    * - SPEF
@@ -757,17 +761,13 @@ the release run it gave VIEW CHECK PASS.
 Status
 ------
 
-The block is not signed off. On the release run, ``signoff run --release``
-passed 29 checks, found nothing to judge in four (frozen, rebuilt, levels and
-faults) and failed one, electrical. Electrical failed on the 0.75 ns slew
-limit alone, in both modes. At ss, 14 pins on the output nets of three cells
-exceed it, the worst being ``_159060_/B`` at 1.302 ns on the net that the
-``xnor2_4`` ``_159059_`` drives. At tt the three pins of that net exceed it
-(0.777 ns), and at ff every pin meets it. No pin misses its capacitance or
-fanout limit at any corner. Setup slack is +0.045 ns (ss, func) and hold
+The block is signed off on the release run's database: ``signoff run
+--release`` passed 30 checks and found nothing to judge in four (frozen,
+rebuilt, levels and faults). Setup slack is +0.051 ns (ss, func) and hold
 slack +0.055 ns (ff), with no violating endpoint in either mode at any
-corner. Record passed, with every figure within its tolerance of the recorded
-one.
+corner, and no pin misses its slew, capacitance or fanout limit at any
+corner. The database of the third ECO round had failed electrical on 14
+pins at ss, which the fourth round repaired (run record "Release run").
 
 The project's own checks on that run:
 
@@ -787,8 +787,8 @@ The project's own checks on that run:
    * - view check (``make check_views``)
      - VIEW CHECK PASS
    * - rule report (``make rules``)
-     - RULE REPORT FAIL, with 21,877 clock trunk shapes on met1 and met2
-       beyond pin access (30,737.65 um on 2,084 of the 4,779 clock nets) and
+     - RULE REPORT FAIL, with 21,876 clock trunk shapes on met1 and met2
+       beyond pin access (30,752.33 um on 2,084 of the 4,779 clock nets) and
        35 met4 shapes within spacing of a reserved track at the SRAM pin
        edges (20 vias and 15 wires). Padding is clean (2,577 padded cells
        checked).

@@ -9,10 +9,12 @@ round with EST-0104 (below). e13ffab changes only flow/eco.tcl, and make was
 started again at e13ffab in the same clone and build folder: the stage
 stamps of synthesis to the route stage's extraction matched, so those
 stages were kept, and the three ECO rounds, fill, the views and the
-sign-off ran at e13ffab. A sign-off of the same database's excepted
-endpoints alone (below) moved the record, which 2267af8 writes, and the
-checkout was brought to 92db00b before the full sign-off reached its record
-check, so that check read the new record.
+sign-off ran at e13ffab. That sign-off failed electrical on 14 slew pins,
+and 92db00b adds a fourth ECO round, which make ran in the same build
+folder with fill and the views; the sign-off of that database, `make
+signoff SIGNOFF_ARGS=--release` at e216897, ends in SIGNOFF PASS. The
+record of 2267af8, written from the layout's own excepted endpoints, is the
+one both sign-offs compared with.
 
 Stages and times
 ----------------
@@ -98,7 +100,24 @@ Stages and times
      - e13ffab
      - 16, 43, 20, 40, 40 a corner for models and for references, 4 a mode
      - 4
-     -
+     - sign-off failed electrical (below)
+   * - third round's extraction
+     - 92db00b
+     - 86
+     - 4
+     - setup +0.045 ns, hold +0.055 ns; the same 14 slew pins as sign-off
+   * - fourth ECO round
+     - 92db00b
+     - 1,124
+     - 14
+     - 2 cells resized, ``_159060_/B`` and ``_159061_/B`` behind a buf_8 on
+       the long wire (LONG_WIRE_BUFFER_21090), 12 changed nets, 6 passes to
+       no violation, antennas clean after one round
+   * - fill, extraction, GDS, abstract, models, SDC
+     - 92db00b
+     - as above
+     - 4
+     - sign-off at e216897: SIGNOFF PASS
 
 First ECO round: violations after each pass::
 
@@ -200,20 +219,76 @@ legaliser then moved the larger cell from (468.28, 263.84) to
 net, routed again, read 1.30 ns at sign-off. Repairs on estimates are judged only after the next extraction,
 so 92db00b adds a fourth round from the third round's extraction.
 
-The fourth round's run in this build folder had not ended when this
-record was written.
+Fourth round and sign-off
+-------------------------
 
-Layout of the final database (scripts/layout_picture.py on final.def):
+The third round's extraction read exactly the 14 pins that sign-off had
+found (``_159060_/B`` 1.30 ns, ``_089890_/A1`` 0.84 ns and the rest), and the
+fourth round's design repair and long-wire buffer took them off. Its
+routing changed 12 nets and kept every other wire. ``make signoff
+SIGNOFF_ARGS=--release`` at e216897 then reran only the sign-off and the
+project's own checks, since every stage's stamp matched::
+
+   PASS  electrical   19 of 19 items passed, 478 s
+   PASS  slack        45 of 45 items passed, 485 s
+   PASS  drc          3 of 3 items passed, 2663 s
+   PASS  lvs          12 of 12 items passed, 1309 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS dubhe_vma: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fourth round (e216897)
+     - third round (e13ffab)
+   * - setup slack, ss (ns)
+     - +0.051
+     - +0.045
+   * - hold slack, ff (ns)
+     - +0.055
+     - +0.055
+   * - slew pins over at ss
+     - 0
+     - 14
+   * - placed cells
+     - 128,647
+     - 128,644
+   * - wire (m)
+     - 6.339
+     - 6.339
+   * - power (mW)
+     - 147.8
+     - 147.8
+   * - excepted endpoints
+     - 14,410
+     - 14,410
+   * - rule report: trunk shapes, reserved-track shapes
+     - 21,876, 35
+     - 21,877, 35
+
+The project's own checks on the final database: clock report pass (``clk``
+3.221 ns and 0.487 ns at ss, 1.852 and 0.253 at tt, 1.270 and 0.180 at ff),
+SCAN SHIFT PASS (17 chains, 12,665 flops), XCHECK PASS, NCO LOOP PASS, VIEW
+CHECK PASS (463,799 cells of 240 masters in the netlists) and RULE REPORT
+FAIL (21,876 trunk shapes on met1 and met2 beyond pin access on 2,084 nets,
+35 reserved-track shapes, padding clean). make ends with an error because
+of the rule report.
+
+Layout of the final database, after the fourth round (scripts/layout_picture.py
+on final.def):
 
 .. image:: img/release_run_2026-12-25.png
 
 Not done or not checked
 -----------------------
 
-* The run is not one make of one commit: its first stages ran at 631e5d0
-  and the rest at e13ffab, with equal stage stamps for the stages it kept,
-  and its sign-off's record check read the record of 2267af8, written
-  from its own database.
+* The run is not one make of one commit: its first stages ran at 631e5d0,
+  the first three ECO rounds at e13ffab and the fourth round, fill and views
+  at 92db00b, each later commit keeping the earlier stages by equal stamps,
+  and the sign-off at e216897. Release 1.0 still needs that single make.
+* The first sign-off (at e13ffab) had its record check read the record of
+  2267af8: the checkout was brought to 92db00b while it ran.
 * Detailed placement does not repeat exactly, so the next clean run of the
   same commit will give another layout and, most likely, another count of
   excepted endpoints.

@@ -203,11 +203,11 @@ Runs
      - sign-off drc, routing and antenna pass on both; the second round under 101a576 stalled at 185 router violations after DRT-1231 in the same session
      - 100,070 synthesized cells
    * - `release run <2026-12-25-release-run.rst>`_
-     - a2aa170 RTL; fresh clone and empty build folder, stages to the route stage's extraction at 631e5d0, ECO rounds, fill, views and sign-off at e13ffab
-     - full `signoff run --release`: 29 checks passed, electrical failed (14 slew pins at ss on three nets)
-     - +0.045 (sign-off)
+     - a2aa170 RTL; fresh clone and empty build folder, stages to the route stage's extraction at 631e5d0, three ECO rounds at e13ffab, the fourth round, fill and views at 92db00b, sign-off at e216897
+     - full `signoff run --release`: SIGNOFF PASS, 30 checks passed, 4 with nothing to judge (after the third round: 29 passed, electrical failed on 14 slew pins)
+     - +0.051 (sign-off)
      - 0 (sign-off)
      - +0.055 (sign-off)
      - 0 in the global route stage
      - sign-off drc, lvs, routing and antenna pass
-     - 100,070 synthesized cells, 128,644 placed, 1.327 mm2 of cells
+     - 100,070 synthesized cells, 128,647 placed, 1.327 mm2 of cells

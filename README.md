@@ -25,45 +25,51 @@ team's reference is doc/integration.rst.
 
 ## Release 1.0
 
-Release 1.0 is not made yet. It needs one `make signoff
-SIGNOFF_ARGS=--release` of one commit from an empty build folder that ends
-in SIGNOFF PASS.
+The release run's database is signed off: `signoff run --release` ends in
+SIGNOFF PASS (30 checks passed, 4 with nothing to judge) under `make
+signoff SIGNOFF_ARGS=--release` at e216897 (runs/2026-12-25-release-run.rst).
+The project's own checks pass but for the rule report (below), so that make
+ends with an error.
 
-The release run (runs/2026-12-25-release-run.rst) came closest: a fresh
-clone with an empty build folder, synthesis to the route stage's
-extraction at 631e5d0, then, after a fix to the ECO round that had stopped
-(e13ffab), the three ECO rounds, fill, views and the sign-off in the same
-build folder. `signoff run --release` passed 29 checks, had nothing to
-judge in 4, and failed electrical: 14 pins over the 0.75 ns slew limit at
-ss on three nets (worst `_159060_/B` at 1.302 ns, on a net that the third
-ECO round had changed). 92db00b adds a fourth ECO round from the third round's
-extraction; its run in the release run's build folder
-had not ended when these figures were written. Figures below are those of
-the release run at e13ffab.
+Release 1.0 is not declared yet, since it needs one make of one commit from
+an empty build folder, and this run is not that. It started from a fresh
+clone with an empty build folder at 631e5d0 and ran synthesis to the route
+stage's extraction there. Its first ECO round stopped with EST-0104, and
+e13ffab, which changes only flow/eco.tcl, ran the three ECO rounds, fill,
+views and a sign-off in the same build folder. That sign-off failed
+electrical on 14 pins over the 0.75 ns slew limit at ss (worst
+`_159060_/B` at 1.302 ns, on a net that the third round had changed), and
+92db00b adds a fourth ECO round from the third round's extraction, which
+make ran in the same build folder before the sign-off at e216897. Every
+stage kept from an earlier commit had the same stage stamp at the later
+one. The sign-off record of 2267af8 holds the excepted endpoints of the third
+round's database (14,410), which the record compares exactly; the fourth
+round's database has the same count.
 
 ## Results
 
-Figures of the release run unless a row names another.
+Figures of the release run's final database (fourth ECO round, sign-off
+at e216897) unless a row names another.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | throughput | 7 cycles per symbol | 7 | bench `case=workload`, sign-off bench |
 | symbol latency | at most 25 cycles, fixed | 13, constant in every run | sign-off bench |
 | fit latency | at most 25 cycles, fixed | 23, constant in every run | sign-off bench |
-| core clock at ss with OCV | 12.5 ns | setup +0.045 ns (ss), hold +0.055 ns (ff), met in both modes at every corner (sign-off slack, 45 of 45) | release run |
-| size | about 40,000 placed cells | 100,070 synthesized cells, 93,732 of them logic (sign-off size); 128,644 placed cells besides fill, taps and decap, 1.327 mm2 of cells | release run |
+| core clock at ss with OCV | 12.5 ns | setup +0.051 ns (ss), hold +0.055 ns (ff), met in both modes at every corner (sign-off slack, 45 of 45) | release run |
+| size | about 40,000 placed cells | 100,070 synthesized cells, 93,732 of them logic (sign-off size); 128,647 placed cells besides fill, taps and decap, 1.327 mm2 of cells | release run |
 | outline | 2:1, 46% starting utilization | die 3472.08 x 1736.04 um, core 3450.00 x 1713.60 um, 46.39% at the floorplan | release run |
 | clock insertion, skew | 3.5 ns, 0.6 ns | clk 3.221 and 0.487 ns at ss, 1.852 and 0.253 at tt, 1.270 and 0.180 at ff (pass); pclk 0.886 ns at most | `make clock_report`, release run |
 | clock-pin slew, port skew | 150 ps at tt, 0.5 ns | clock-pin slew 129 ps, port skew 0.214 ns (sign-off clocks, 16 of 16) | release run |
-| slew, capacitance | Liberty and 0.75 ns | 14 pins over the slew limit at ss and 3 at tt, on three nets (worst 1.302 ns); no capacitance or fanout miss (sign-off electrical fails) | release run |
+| slew, capacitance | Liberty and 0.75 ns | no miss at any corner (sign-off electrical, 19 of 19) | release run |
 | global route | no overflow | none in the global route stage | release run |
-| detailed route | no violation | none: route stage 20 passes, ECO rounds 29, 7 (after a new session) and 6; routing check passes (no open, no short) | release run |
-| DRC | no violation | no marker in the kit's KLayout deck, SRAMs as black boxes, density not checked (pass, 2,573 s) | sign-off drc, release run |
+| detailed route | no violation | none: route stage 20 passes, ECO rounds 29, 7 (after a new session), 6 and 6; routing check passes (no open, no short) | release run |
+| DRC | no violation | no marker in the kit's KLayout deck, SRAMs as black boxes, density not checked (pass, 2,663 s) | sign-off drc, release run |
 | LVS | clean | 12 of 12 items (pass) | sign-off lvs, release run |
 | rtl proof | netlist equal to the RTL | 7 of 7 items (pass) | sign-off rtl, release run |
 | antennas | none | none (pass) | sign-off antenna, release run |
 | static IR drop | 3% per rail | 0.320% (5.76 mV) at 147.8 mW (pass) | sign-off ir and power, release run |
-| rule report (clock trunks, padding, reserved tracks) | zero | 21,877 trunk shapes on met1/met2 beyond pin access on 2,084 nets, no padding miss, 35 reserved-track shapes at SRAM pin edges (fail) | `make rules`, release run |
+| rule report (clock trunks, padding, reserved tracks) | zero | 21,876 trunk shapes on met1/met2 beyond pin access on 2,084 nets, no padding miss, 35 reserved-track shapes at SRAM pin edges (fail) | `make rules`, release run |
 | scan chains | 16 on clk, 1 on pclk | SCAN SHIFT PASS, 17 chains, 12,665 flops | `make scan_shift`, release run |
 | four-state simulation | no control output unknown after reset | XCHECK PASS | `make xcheck`, release run |
 | carrier loop | jitter and static phase error within bounds | NCO LOOP PASS | `make nco_loop`, release run |
@@ -84,15 +90,18 @@ access, decap cells ahead of routing, padding, fill, GDS with the macros in
 place, the hand-off views with their check, the integration manual, the
 project's clock report, four-state simulation and carrier-loop check,
 stage stamps on the content of each stage's inputs, the bench at 84, 126
-and 140 feedback taps, and one power-up reset in the bench.
+and 140 feedback taps, one power-up reset in the bench, and sign-off of
+the release run's database (SIGNOFF PASS with --release).
 
 Open (signoff/pending lists what the project's own checks still miss):
-- Rule report: 21,877 clock trunk shapes on met1 and met2 beyond pin
+- Release 1.0: one `make signoff SIGNOFF_ARGS=--release` of one commit
+  from an empty build folder that ends in SIGNOFF PASS (see Release 1.0).
+- Rule report: 21,876 clock trunk shapes on met1 and met2 beyond pin
   access on 2,084 nets and 35 met4 shapes beside reserved tracks (release
-  run).The detailed router takes no layer range by net, so
-  it reaches clock pins over short met1 and met2 runs beyond the pin-access
-  stacks that the report allows, and the SRAMs' pin edges bring block met4
-  within spacing of some reserved tracks.
+  run). The detailed router takes no layer range by net, so it reaches
+  clock pins over met1 and met2 runs, most of them 3 to 20 um long (make
+  run of fcfe37d), that go beyond the pin-access stacks that the report allows, and the SRAMs' pin edges bring
+  block met4 within spacing of some reserved tracks.
 - Detailed placement does not repeat exactly at 8 threads: in the release
   run its mirroring step turned 47,229 cells where the earlier build of the
   same inputs turned 47,230, and every later stage differs from that build.
