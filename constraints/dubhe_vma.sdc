@@ -104,10 +104,14 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # asynchronous resets
 set reset_inputs [get_ports {rst_n presetn}]
+# both bounds end at the clocked checks of the registers that the resets reach (recovery and removal, and the
+# one data pin of the bridge's reset synchronizer in shift mode). without -to they also ended on unclocked pins:
+# the antenna diodes that routing puts on the reset nets (81 in shift mode on the release run's database) and
+# two gate inputs that case analysis blocks in func mode, so that what they covered moved with each layout
 # rst_n and presetn assert at any time and release through two-flop synchronizers, so they are bounded at one core period
-set_max_delay -ignore_clock_latency 12.5 -from $reset_inputs
+set_max_delay -ignore_clock_latency 12.5 -from $reset_inputs -to [get_clocks {clk pclk}]
 # the reset pins have no hold relation to either clock
-set_false_path -hold -from $reset_inputs
+set_false_path -hold -from $reset_inputs -to [get_clocks {clk pclk}]
 
 # sram read ports
 foreach macro [get_cells -hierarchical *u_macro] {

@@ -7,7 +7,7 @@ dubhe_vma,bench_traffic_start_ns,681
 dubhe_vma,cell_area_um2,1.32671e+06
 dubhe_vma,core_area_um2,5.91192e+06
 dubhe_vma,die_area_um2,6.02767e+06
-dubhe_vma,excepted_endpoints,14410
+dubhe_vma,excepted_endpoints,14244
 dubhe_vma,exceptions,10
 dubhe_vma,hold_slack_ns,0.063903
 dubhe_vma,max_delays_ns,12.5

@@ -42,9 +42,14 @@ electrical on 14 pins over the 0.75 ns slew limit at ss (worst
 92db00b adds a fourth ECO round from the third round's extraction, which
 make ran in the same build folder before the sign-off at e216897. Every
 stage kept from an earlier commit had the same stage stamp at the later
-one. The sign-off record of 2267af8 holds the excepted endpoints of the third
-round's database (14,410), which the record compares exactly; the fourth
-round's database has the same count.
+one. The record compares the excepted endpoints exactly, and the count
+moved with each layout (14,402 in the make run of fcfe37d, 14,410 in this
+run), since the reset bounds ended on every pin that the resets reach: 81
+of the endpoints in shift mode were antenna diodes on the reset nets, and
+two in func mode were gate inputs that case analysis blocks. The bounds
+now end at the two clocks' checks (constraints/dubhe_vma.sdc, asynchronous
+resets), and the record holds 14,244, written by `signoff run --only
+exceptions --record` on this run's final database with that SDC.
 
 ## Results
 
@@ -105,10 +110,8 @@ Open (signoff/pending lists what the project's own checks still miss):
 - Detailed placement does not repeat exactly at 8 threads: in the release
   run its mirroring step turned 47,229 cells where the earlier build of the
   same inputs turned 47,230, and every later stage differs from that build.
-  Sign-off's record holds the excepted endpoints to the exact count, which
-  moves with the layout (14,402 in the make run of fcfe37d, 14,410 in the
-  release run), so a clean run ends in SIGNOFF PASS only where the record
-  was written from its own layout.
+  The excepted endpoints no longer depend on the layout (see Release 1.0),
+  but the slack and the other recorded figures of a rerun are its own.
 - Timing on global-route parasitics after the stage's repair is about
   0.5 ns worse than on the route's extraction (-1.269 against -0.742 ns in the release run), against about
   0.2 ns aimed at.
