@@ -211,3 +211,12 @@ Runs
      - 0 in the global route stage
      - sign-off drc, lvs, routing and antenna pass
      - 100,070 synthesized cells, 128,647 placed, 1.327 mm2 of cells
+   * - `release 1.0 run <2026-12-26-release-1.0.rst>`_
+     - 7ce66c6; one make from a fresh clone with an empty build folder
+     - full `signoff run --release`: SIGNOFF PASS, 30 checks passed, 4 with nothing to judge; rule report fails
+     - +0.063 (sign-off)
+     - 0 (sign-off)
+     - +0.051 (sign-off)
+     - 0 in the global route stage
+     - sign-off drc, lvs, routing and antenna pass
+     - 100,070 synthesized cells, 128,509 placed, 1.327 mm2 of cells

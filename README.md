@@ -10,10 +10,10 @@ phase. Symbol and fit records leave on the east edge; soft symbols,
 residuals and tap snapshots are captured in eight OpenRAM SRAMs and read over
 APB4. It is one level, `dubhe_vma`, on sky130hd at 80 MHz.
 
-![routed layout](runs/img/release_run_2026-12-25.png)
+![routed layout](runs/img/release_1.0_2026-12-26.png)
 
-Routed layout of the release run (scripts/layout_picture.py on its final
-DEF). Blue: feedforward lanes, green: feedback lanes, light
+Routed layout of release 1.0 (scripts/layout_picture.py on the final DEF
+of its run). Blue: feedforward lanes, green: feedback lanes, light
 blue: the rest of the equalizer, orange: input stage, NCO and derotator,
 red: slicer and fit engine, purple: capture, registers, APB bridge and
 output stage. Grey cells carry synthesized names that name no unit. The
@@ -25,62 +25,55 @@ team's reference is doc/integration.rst.
 
 ## Release 1.0
 
-The release run's database is signed off: `signoff run --release` ends in
-SIGNOFF PASS (30 checks passed, 4 with nothing to judge) under `make
-signoff SIGNOFF_ARGS=--release` at e216897 (runs/2026-12-25-release-run.rst).
-The project's own checks pass but for the rule report (below), so that make
-ends with an error.
+Release 1.0 is commit 7ce66c6. `make signoff SIGNOFF_ARGS=--release` at
+that commit, from a fresh clone with an empty build folder, built every
+stage from synthesis to the fourth ECO round, fill and the hand-off views
+in one make (4 h 11 min on 15 cores), and its `signoff run --release` ends
+in SIGNOFF PASS: 30 checks passed and 4 had nothing to judge (run record
+"Release 1.0 run", runs/2026-12-26-release-1.0.rst). The project's own
+checks in the same make pass but for the rule report (Closed and open),
+so make ends with an error.
 
-Release 1.0 is not declared yet, since it needs one make of one commit from
-an empty build folder, and this run is not that. It started from a fresh
-clone with an empty build folder at 631e5d0 and ran synthesis to the route
-stage's extraction there. Its first ECO round stopped with EST-0104, and
-e13ffab, which changes only flow/eco.tcl, ran the three ECO rounds, fill,
-views and a sign-off in the same build folder. That sign-off failed
-electrical on 14 pins over the 0.75 ns slew limit at ss (worst
-`_159060_/B` at 1.302 ns, on a net that the third round had changed), and
-92db00b adds a fourth ECO round from the third round's extraction, which
-make ran in the same build folder before the sign-off at e216897. Every
-stage kept from an earlier commit had the same stage stamp at the later
-one. The record compares the excepted endpoints exactly, and the count
-moved with each layout (14,402 in the make run of fcfe37d, 14,410 in this
-run), since the reset bounds ended on every pin that the resets reach: 81
-of the endpoints in shift mode were antenna diodes on the reset nets, and
-two in func mode were gate inputs that case analysis blocks. The bounds
-now end at the two clocks' checks (constraints/dubhe_vma.sdc, asynchronous
-resets), and the record holds 14,244, written by `signoff run --only
-exceptions --record` on this run's final database with that SDC.
+The two commits before it hold the record to figures that do not move
+with the layout. The reset bounds in the SDC end at the clocked checks of
+`clk` and `pclk` (constraints/dubhe_vma.sdc, asynchronous resets). Before,
+they also ended on the antenna diodes of the reset nets and on two gate
+inputs that case analysis blocks, so the excepted endpoints, which
+sign-off compares exactly, moved with each layout (14,402 and 14,410 in
+the two earlier full runs, 14,244 now). The recorded slack is that of the
+earlier release run's database (+0.051 ns), which leaves a rerun 0.25 ns
+of room on either side.
 
 ## Results
 
-Figures of the release run's final database (fourth ECO round, sign-off
-at e216897) unless a row names another.
+Figures of the release 1.0 run at 7ce66c6 (its final database and the
+make that built it) unless a row names another.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | throughput | 7 cycles per symbol | 7 | bench `case=workload`, sign-off bench |
 | symbol latency | at most 25 cycles, fixed | 13, constant in every run | sign-off bench |
 | fit latency | at most 25 cycles, fixed | 23, constant in every run | sign-off bench |
-| core clock at ss with OCV | 12.5 ns | setup +0.051 ns (ss), hold +0.055 ns (ff), met in both modes at every corner (sign-off slack, 45 of 45) | release run |
-| size | about 40,000 placed cells | 100,070 synthesized cells, 93,732 of them logic (sign-off size); 128,647 placed cells besides fill, taps and decap, 1.327 mm2 of cells | release run |
-| outline | 2:1, 46% starting utilization | die 3472.08 x 1736.04 um, core 3450.00 x 1713.60 um, 46.39% at the floorplan | release run |
-| clock insertion, skew | 3.5 ns, 0.6 ns | clk 3.221 and 0.487 ns at ss, 1.852 and 0.253 at tt, 1.270 and 0.180 at ff (pass); pclk 0.886 ns at most | `make clock_report`, release run |
-| clock-pin slew, port skew | 150 ps at tt, 0.5 ns | clock-pin slew 129 ps, port skew 0.214 ns (sign-off clocks, 16 of 16) | release run |
-| slew, capacitance | Liberty and 0.75 ns | no miss at any corner (sign-off electrical, 19 of 19) | release run |
-| global route | no overflow | none in the global route stage | release run |
-| detailed route | no violation | none: route stage 20 passes, ECO rounds 29, 7 (after a new session), 6 and 6; routing check passes (no open, no short) | release run |
-| DRC | no violation | no marker in the kit's KLayout deck, SRAMs as black boxes, density not checked (pass, 2,663 s) | sign-off drc, release run |
-| LVS | clean | 12 of 12 items (pass) | sign-off lvs, release run |
-| rtl proof | netlist equal to the RTL | 7 of 7 items (pass) | sign-off rtl, release run |
-| antennas | none | none (pass) | sign-off antenna, release run |
-| static IR drop | 3% per rail | 0.320% (5.76 mV) at 147.8 mW (pass) | sign-off ir and power, release run |
-| rule report (clock trunks, padding, reserved tracks) | zero | 21,876 trunk shapes on met1/met2 beyond pin access on 2,084 nets, no padding miss, 35 reserved-track shapes at SRAM pin edges (fail) | `make rules`, release run |
-| scan chains | 16 on clk, 1 on pclk | SCAN SHIFT PASS, 17 chains, 12,665 flops | `make scan_shift`, release run |
-| four-state simulation | no control output unknown after reset | XCHECK PASS | `make xcheck`, release run |
-| carrier loop | jitter and static phase error within bounds | NCO LOOP PASS | `make nco_loop`, release run |
-| hand-off views | each equal to its database | VIEW CHECK PASS | `make check_views`, release run |
-| mutants | 85% of 30, 70% of 20 | 30 of 30, 17 of 20 (pass) | sign-off mutants, release run |
-| coverage | 90% lines and branches | 100% lines, 99.05% branches (pass) | sign-off coverage, release run |
+| core clock at ss with OCV | 12.5 ns | setup +0.063 ns (ss), hold +0.051 ns (ff), met in both modes at every corner (sign-off slack, 45 of 45) | release 1.0 run |
+| size | about 40,000 placed cells | 100,070 synthesized cells, 93,732 of them logic (sign-off size); 128,509 placed cells besides fill, taps and decap, 1.327 mm2 of cells | release 1.0 run |
+| outline | 2:1, 46% starting utilization | die 3472.08 x 1736.04 um, core 3450.00 x 1713.60 um, 46.39% at the floorplan | release 1.0 run |
+| clock insertion, skew | 3.5 ns, 0.6 ns | clk 3.211 and 0.483 ns at ss, 1.846 and 0.250 at tt, 1.261 and 0.172 at ff (pass); pclk 0.885 ns at most | `make clock_report`, release 1.0 run |
+| clock-pin slew, port skew | 150 ps at tt, 0.5 ns | clock-pin slew 130 ps, port skew 0.205 ns (sign-off clocks, 16 of 16) | release 1.0 run |
+| slew, capacitance | Liberty and 0.75 ns | no miss at any corner (sign-off electrical, 19 of 19) | release 1.0 run |
+| global route | no overflow | none in the global route stage | release 1.0 run |
+| detailed route | no violation | none: route stage 22 passes, ECO rounds 22, 6 (after a new session), 4 and 1; routing check passes (no open, no short) | release 1.0 run |
+| DRC | no violation | no marker in the kit's KLayout deck, SRAMs as black boxes, density not checked (pass, 2,871 s) | sign-off drc, release 1.0 run |
+| LVS | clean | 12 of 12 items (pass) | sign-off lvs, release 1.0 run |
+| rtl proof | netlist equal to the RTL | 7 of 7 items (pass) | sign-off rtl, release 1.0 run |
+| antennas | none | none (pass) | sign-off antenna, release 1.0 run |
+| static IR drop | 3% per rail | 0.320% (5.76 mV) at 147.8 mW (pass) | sign-off ir and power, release 1.0 run |
+| rule report (clock trunks, padding, reserved tracks) | zero | 21,889 trunk shapes on met1/met2 beyond pin access on 2,085 nets, no padding miss, 37 reserved-track shapes at SRAM pin edges (fail) | `make rules`, release 1.0 run |
+| scan chains | 16 on clk, 1 on pclk | SCAN SHIFT PASS, 17 chains, 12,665 flops | `make scan_shift`, release 1.0 run |
+| four-state simulation | no control output unknown after reset | XCHECK PASS | `make xcheck`, release 1.0 run |
+| carrier loop | jitter and static phase error within bounds | NCO LOOP PASS | `make nco_loop`, release 1.0 run |
+| hand-off views | each equal to its database | VIEW CHECK PASS | `make check_views`, release 1.0 run |
+| mutants | 85% of 30, 70% of 20 | 30 of 30, 17 of 20 (pass) | sign-off mutants, release 1.0 run |
+| coverage | 90% lines and branches | 100% lines, 99.05% branches (pass) | sign-off coverage, release 1.0 run |
 
 ## Closed and open
 
@@ -95,26 +88,25 @@ access, decap cells ahead of routing, padding, fill, GDS with the macros in
 place, the hand-off views with their check, the integration manual, the
 project's clock report, four-state simulation and carrier-loop check,
 stage stamps on the content of each stage's inputs, the bench at 84, 126
-and 140 feedback taps, one power-up reset in the bench, and sign-off of
-the release run's database (SIGNOFF PASS with --release).
+and 140 feedback taps, one power-up reset in the bench, and release 1.0
+(one clean make of 7ce66c6 ending in SIGNOFF PASS with --release).
 
 Open (signoff/pending lists what the project's own checks still miss):
-- Release 1.0: one `make signoff SIGNOFF_ARGS=--release` of one commit
-  from an empty build folder that ends in SIGNOFF PASS (see Release 1.0).
-- Rule report: 21,876 clock trunk shapes on met1 and met2 beyond pin
-  access on 2,084 nets and 35 met4 shapes beside reserved tracks (release
-  run). The detailed router takes no layer range by net, so it reaches
+- Rule report: 21,889 clock trunk shapes on met1 and met2 beyond pin
+  access on 2,085 nets and 37 met4 shapes beside reserved tracks (release
+  1.0 run). The detailed router takes no layer range by net, so it reaches
   clock pins over met1 and met2 runs, most of them 3 to 20 um long (make
-  run of fcfe37d), that go beyond the pin-access stacks that the report allows, and the SRAMs' pin edges bring
-  block met4 within spacing of some reserved tracks.
-- Detailed placement does not repeat exactly at 8 threads: in the release
-  run its mirroring step turned 47,229 cells where the earlier build of the
-  same inputs turned 47,230, and every later stage differs from that build.
-  The excepted endpoints no longer depend on the layout (see Release 1.0),
-  but the slack and the other recorded figures of a rerun are its own.
+  run of fcfe37d), that go beyond the pin-access stacks that the report
+  allows, and the SRAMs' pin edges bring block met4 within spacing of some
+  reserved tracks.
+- The placement stage repeats only as one of two results: from the same
+  inputs its mirroring step turned 47,229 cells in two runs and 47,230 in
+  two others (the release 1.0 run among them), and every later stage
+  follows that placement. A rerun of 7ce66c6 can therefore give the earlier
+  release run's layout, whose slack and other recorded figures are its own.
 - Timing on global-route parasitics after the stage's repair is about
-  0.5 ns worse than on the route's extraction (-1.269 against -0.742 ns in the release run), against about
-  0.2 ns aimed at.
+  0.5 ns worse than on the route's extraction (-1.269 against -0.753 ns in
+  the release 1.0 run), against about 0.2 ns aimed at.
 - A kept-wire ECO round can stop in pin access (DRT-1231) at a cell that it
   did not touch; the round then goes on in a new session. A macro pin that
   breaks the antenna rule after the first antenna round is left to the next
