@@ -11,22 +11,13 @@ memories are reached over APB4 on the south edge. What the ports and registers
 do is specified in the interface document (Dubhe-VMA interface), and the
 clocks, resets and floorplan in the specification (Dubhe-VMA specification).
 
-The block is signed off (see Status). Every measured figure below
-comes from the release run, recorded in the run record "Release run", and is
-read from that run's build folder (build/dubhe_vma, with its sign-off under
-build/signoff/dubhe_vma). The release run is ``make signoff
-SIGNOFF_ARGS=--release`` started at commit 631e5d0 from a fresh clone with an
-empty build folder. Its first ECO round stopped with EST-0104 in its second
-antenna round, and make was started again in the same build folder at
-e13ffab, which changes only flow/eco.tcl. Sign-off of that database found 14
-pins over the slew limit, and 92db00b adds a fourth ECO round, which make
-ran in the same build folder with fill and the views, followed by the
-sign-off at e216897. So synthesis to the route stage's extraction come from
-631e5d0, the first three ECO rounds from e13ffab, and the fourth round, fill,
-the views and the sign-off from 92db00b and e216897, which change nothing
-that the earlier stages read. Each table names the report that it was read from, and
-the last section gives the file behind every figure, so that a newer run can
-be read the same way. Earlier passes are recorded in runs/.
+The block is signed off (see Status). Every measured figure below comes from
+the release 1.0 run, ``make signoff SIGNOFF_ARGS=--release`` at commit 7ce66c6
+from a fresh clone with an empty build folder, recorded in the run record
+"Release 1.0 run". The figures are read from that run's build folder
+(build/dubhe_vma, with its sign-off under build/signoff/dubhe_vma). Each table
+names the report that it was read from, and the last section gives the file
+behind every figure. Earlier passes are recorded in runs/.
 
 Outline
 -------
@@ -36,7 +27,7 @@ The outline is a rectangle with its origin at the lower left corner (LEF
 unrotated (N), because the pin edges, the supply straps and the reserved
 tracks below are given for that orientation.
 
-.. list-table:: Outline, release run (final.def, floorplan log)
+.. list-table:: Outline, release 1.0 run (final.def, floorplan log)
    :header-rows: 1
 
    * - item
@@ -60,7 +51,7 @@ change with a rebuild.
 The eight SRAMs stand in two rows along the north and south edges. The north
 row is mirrored so that every read port faces the logic band between the rows.
 
-.. list-table:: SRAM placement, release run (final.def, SRAM LEFs)
+.. list-table:: SRAM placement, release 1.0 run (final.def, SRAM LEFs)
    :header-rows: 1
 
    * - instance
@@ -130,9 +121,9 @@ those on the north and south edges on met2. The rules are:
 
 Pin positions can move when the block is rebuilt, so the chip must take them
 from the abstract of the build it receives. The spans below are those of the
-release run, given as pin centres.
+release 1.0 run, given as pin centres.
 
-.. list-table:: Pins by edge, release run (final.def)
+.. list-table:: Pins by edge, release 1.0 run (final.def)
    :header-rows: 1
 
    * - edge
@@ -230,7 +221,7 @@ every minimum is 0 ns.
 Clocks
 ------
 
-On the release run, ``clk`` enters on the north met4 pin at
+On the release 1.0 run, ``clk`` enters on the north met4 pin at
 x = 2058.50 um and ``pclk`` on the south met2 pin at x = 1080.77 um. A
 ``buf_16`` beside each pin drives the wire to its tree. The ``clk`` tree is
 the designed tree of the specification (Dubhe-VMA specification, Clock
@@ -241,7 +232,7 @@ of ``buf_16`` trunk drivers that merge the core's regions two by two, a
 repair put some early sinks behind a ``clkbuf_8`` of their own, and these
 sinks have one stage more.
 
-.. list-table:: Clock trees, release run (cts log, clock reports)
+.. list-table:: Clock trees, release 1.0 run (cts log, clock reports)
    :header-rows: 1
 
    * - item
@@ -266,10 +257,10 @@ up. The ``clk`` pin is on met4, so the chip's clock route can reach it on met3
 and met4 alone.
 
 The limits are 3.5 ns of insertion delay and 0.6 ns of skew. The final
-database of the release run, which is the one handed over, meets both
+database of the release 1.0 run, which is the one handed over, meets both
 at every corner.
 
-.. list-table:: Insertion delay and skew over all sinks, release run, final database (make clock_report on final.odb and dubhe_vma.spef, no derates)
+.. list-table:: Insertion delay and skew over all sinks, release 1.0 run, final database (make clock_report on final.odb and dubhe_vma.spef, no derates)
    :header-rows: 1
 
    * - corner
@@ -279,21 +270,21 @@ at every corner.
      - ``pclk`` latest
      - ``pclk`` skew
    * - ss, 1.60 V, 100 C
-     - 3.221 ns
-     - 2.734 ns
-     - 0.487 ns
-     - 0.886 ns
-     - 0.064 ns
+     - 3.211 ns
+     - 2.728 ns
+     - 0.483 ns
+     - 0.885 ns
+     - 0.063 ns
    * - tt, 1.80 V, 25 C
-     - 1.852 ns
-     - 1.599 ns
-     - 0.253 ns
-     - 0.518 ns
-     - 0.041 ns
+     - 1.846 ns
+     - 1.596 ns
+     - 0.250 ns
+     - 0.517 ns
+     - 0.040 ns
    * - ff, 1.95 V, -40 C
-     - 1.270 ns
-     - 1.091 ns
-     - 0.180 ns
+     - 1.261 ns
+     - 1.089 ns
+     - 0.172 ns
      - 0.360 ns
      - 0.031 ns
 
@@ -302,7 +293,7 @@ budgets above count from it. The chip's clock tree should treat the ``clk``
 pin as a sink with that insertion delay and balance the neighbours' registers
 to it, and likewise for ``pclk``. A rebuilt tree changes these figures.
 
-.. list-table:: Clock latency at the port registers, release run (sign-off clocks, per-corner extraction)
+.. list-table:: Clock latency at the port registers, release 1.0 run (sign-off clocks, per-corner extraction)
    :header-rows: 1
 
    * - corner
@@ -311,18 +302,18 @@ to it, and likewise for ``pclk``. A rebuilt tree changes these figures.
      - ``pclk`` mean (59 registers)
      - ``pclk`` largest distance from the mean
    * - ss, 1.60 V, 100 C
-     - 3.060 ns
-     - 0.214 ns
+     - 3.049 ns
+     - 0.205 ns
      - 0.883 ns
      - 0.049 ns
    * - tt, 1.80 V, 25 C
-     - 1.719 ns
-     - 0.109 ns
+     - 1.713 ns
+     - 0.104 ns
      - 0.510 ns
-     - 0.030 ns
+     - 0.029 ns
    * - ff, 1.95 V, -40 C
-     - 1.125 ns
-     - 0.066 ns
+     - 1.121 ns
+     - 0.064 ns
      - 0.349 ns
      - 0.021 ns
 
@@ -399,7 +390,7 @@ synchronizer. The RTL ties the scan outputs low, so the chains exist only in
 the netlist, and their order is listed in build/dubhe_vma/reports/scan_chains.txt
 (written by the stitch stage).
 
-.. list-table:: Scan chains, release run (scan_chains.txt, make scan_shift on final.v)
+.. list-table:: Scan chains, release 1.0 run (scan_chains.txt, make scan_shift on final.v)
    :header-rows: 1
 
    * - chains
@@ -419,7 +410,7 @@ the netlist, and their order is listed in build/dubhe_vma/reports/scan_chains.tx
      - ``scan_in[16]``, ``scan_out[16]``
      - 95
 
-On the release run the 17 chains hold 12,665 flops. ``make scan_shift``
+On the release 1.0 run the 17 chains hold 12,665 flops. ``make scan_shift``
 shifts a pattern through every chain of the final netlist and checks the
 output and the order of every flop, and it gave SCAN SHIFT PASS on that run.
 
@@ -432,7 +423,7 @@ block. The straps are the block's supply pins. The chip's met5 joins them
 through via4 wherever a met5 stripe of the chip crosses a strap of its own
 net, because the block draws neither met5 nor via4.
 
-.. list-table:: Supply straps, release run (dubhe_vma.lef)
+.. list-table:: Supply straps, release 1.0 run (dubhe_vma.lef)
    :header-rows: 1
 
    * - item
@@ -482,7 +473,7 @@ segment at the supply, so the figures below assume that the chip's met5 joins
 every segment. A chip grid that joins fewer segments must be analysed with its
 own feed points.
 
-.. list-table:: Static IR drop, release run (sign-off ir)
+.. list-table:: Static IR drop, release 1.0 run (sign-off ir)
    :header-rows: 1
 
    * - net
@@ -506,10 +497,10 @@ Workload power
 
 The workload is the testbench's sustained run (``case=workload``) on the final
 netlist with extracted parasitics, in func mode at tt, 1.80 V, 25 C, with
-``clk`` at 12.5 ns and ``pclk`` at 20 ns. On the release run it lasts
-1,101,175 ns and annotates the activity of 100% of 425,936 pins.
+``clk`` at 12.5 ns and ``pclk`` at 20 ns. On the release 1.0 run it lasts
+1,101,175 ns and annotates the activity of 100% of 425,796 pins.
 
-.. list-table:: Workload power, release run (sign-off power)
+.. list-table:: Workload power, release 1.0 run (sign-off power)
    :header-rows: 1
 
    * - group
@@ -517,7 +508,7 @@ netlist with extracted parasitics, in func mode at tt, 1.80 V, 25 C, with
    * - clock network
      - 50.62 mW
    * - sequential cells
-     - 31.71 mW
+     - 31.70 mW
    * - combinational cells
      - 32.96 mW
    * - SRAMs
@@ -527,8 +518,8 @@ netlist with extracted parasitics, in func mode at tt, 1.80 V, 25 C, with
 
 The SRAM figure holds the 4 mW allowance for each of the eight macros
 (32.0 mW) and 0.51 mW from their typical models. Without the allowance the
-power is 71.98 mW internal, 43.72 mW switching and 0.10 mW leakage. The energy
-over the run is 162,747 nJ.
+power is 71.97 mW internal, 43.71 mW switching and 0.10 mW leakage. The energy
+over the run is 162,739 nJ.
 
 Reserved met4 tracks
 --------------------
@@ -543,7 +534,7 @@ obstruct met4 over nearly their whole area with their pins, rings and
 obstructions, so a track over a macro row is usable by the chip only outside
 that row.
 
-.. list-table:: Reserved tracks by x range, release run (scripts/reserved_tracks.py on final.def)
+.. list-table:: Reserved tracks by x range, release 1.0 run (scripts/reserved_tracks.py on final.def)
    :header-rows: 1
 
    * - x (um)
@@ -613,11 +604,11 @@ within spacing of any track of the range. On 20 of the crossed tracks the
 block's own met4 also comes within spacing of the track, at the via3s and
 short met4 wires that reach SRAM pins at the macros' pin edges, at most
 0.125 um beyond the macro outline. These shapes break the reserved-track rule
-(35 shapes in the rule report, ``make rules``, 20 vias and 15 wires), and the
+(37 shapes in the rule report, ``make rules``, 20 vias and 17 wires), and the
 script lists each such track with its nets and y ranges. No block wire lies
 on a free track.
 
-.. list-table:: Tracks crossed by block wiring, release run (scripts/reserved_tracks.py on final.def)
+.. list-table:: Tracks crossed by block wiring, release 1.0 run (scripts/reserved_tracks.py on final.def)
    :header-rows: 1
 
    * - macro row
@@ -646,7 +637,7 @@ The LEF abstract obstructs every layer up to met3 over the whole outline, and
 met4 everywhere except along the reserved tracks. Each reserved track is left
 open over a width of 0.90 um (the track and its spacing on both sides)
 wherever the block has no met4 within spacing of it, and the abstract holds
-nothing on met5. In the abstract of the release run, 273 tracks are open
+nothing on met5. In the abstract of the release 1.0 run, 273 tracks are open
 over the full height, and the other 671 are closed only over the SRAM rows and
 the block shapes listed above (for example k = 406 up to y = 520.025 um).
 The view check reads 944 of 944 reserved tracks open for 1,138,419 um of the
@@ -683,18 +674,16 @@ Views
 ``make views`` builds the hand-off views in the build folder (``BUILD``,
 build/dubhe_vma by default) from a clean checkout, with ``PDK_ROOT`` and
 ``FLOW_HOME`` set for the installed kit and flow. It runs every stage from
-synthesis. In the build folder of the release run the stages behind the
-views logged 12,889 s of run time in all, 8,032 s of it in the four ECO
-rounds. This is a sum of stage times and not the length of the build, and it
-leaves out the first ECO round started at 631e5d0, which stopped and was run
-again at e13ffab, and the fill and views built on the third round.
+synthesis. In the build folder of the release 1.0 run the stages behind the
+views logged 12,194 s of run time in all, 7,547 s of it in the four ECO
+rounds. This is a sum of stage times and not the length of the build.
 
-.. list-table:: Hand-off views, release run
+.. list-table:: Hand-off views, release 1.0 run
    :header-rows: 1
 
    * - view
      - file in the build folder
-     - release run
+     - release 1.0 run
    * - GDS
      - dubhe_vma.gds
      - built, with the SRAMs' own GDS from the kit (8 macros placed)
@@ -731,13 +720,13 @@ place. flow/timing_model.tcl and the view check's references
 leaves out its ``set_driving_cell`` line, because write_timing_model counts a
 port's driving cell into every arc from that port, the clock ports included,
 and the models would then give a later clock-to-output and a later input hold
-than the block has. The models and the view check of the release run were
+than the block has. The models and the view check of the release 1.0 run were
 written this way. The SDC views keep the driving cell of the constraints.
 
 ``make check_views`` compares every view with the database it came from. On
-the release run it gave VIEW CHECK PASS.
+the release 1.0 run it gave VIEW CHECK PASS.
 
-.. list-table:: View check, views of the release run, models with no port driver (reports/views.txt)
+.. list-table:: View check, views of the release 1.0 run, models with no port driver (reports/views.txt)
    :header-rows: 1
 
    * - view
@@ -748,7 +737,7 @@ the release run it gave VIEW CHECK PASS.
    * - Liberty at ss, tt and ff
      - 271 pins, 148 sampled arcs, largest difference 0.4, 0.3 and 0.2 ps
    * - final.v, final_power.v
-     - 269 and 271 ports, 463,799 cells of 240 masters
+     - 269 and 271 ports, 463,681 cells of 240 masters
    * - GDS
      - top cell ``dubhe_vma``, 8 of 8 SRAM instances
    * - SPEF
@@ -761,17 +750,16 @@ the release run it gave VIEW CHECK PASS.
 Status
 ------
 
-The block is signed off on the release run's database: ``signoff run
+The block is signed off on the release 1.0 run's database: ``signoff run
 --release`` passed 30 checks and found nothing to judge in four (frozen,
-rebuilt, levels and faults). Setup slack is +0.051 ns (ss, func) and hold
-slack +0.055 ns (ff), with no violating endpoint in either mode at any
+rebuilt, levels and faults). Setup slack is +0.063 ns (ss, func) and hold
+slack +0.051 ns (ff), with no violating endpoint in either mode at any
 corner, and no pin misses its slew, capacitance or fanout limit at any
-corner. The database of the third ECO round had failed electrical on 14
-pins at ss, which the fourth round repaired (run record "Release run").
+corner.
 
 The project's own checks on that run:
 
-.. list-table:: Own checks, release run
+.. list-table:: Own checks, release 1.0 run
    :header-rows: 1
 
    * - check
@@ -787,13 +775,13 @@ The project's own checks on that run:
    * - view check (``make check_views``)
      - VIEW CHECK PASS
    * - rule report (``make rules``)
-     - RULE REPORT FAIL, with 21,876 clock trunk shapes on met1 and met2
-       beyond pin access (30,752.33 um on 2,084 of the 4,779 clock nets) and
-       35 met4 shapes within spacing of a reserved track at the SRAM pin
-       edges (20 vias and 15 wires). Padding is clean (2,577 padded cells
+     - RULE REPORT FAIL, with 21,889 clock trunk shapes on met1 and met2
+       beyond pin access (30,856.64 um on 2,085 of the 4,780 clock nets) and
+       37 met4 shapes within spacing of a reserved track at the SRAM pin
+       edges (20 vias and 17 wires). Padding is clean (2,577 padded cells
        checked).
 
-The rule report's misses stand with their figures in signoff/pending.
+The rule report's misses stand as a pending row in signoff/pending.
 
 Refreshing the figures
 ----------------------
