@@ -191,7 +191,17 @@ Not done or not checked
   excepted endpoints the same.
 * The timing on global-route parasitics after the stage's repair is 0.52 ns
   worse than on the route's extraction (-1.269 against -0.753 ns), against
-  about 0.2 ns aimed at.
+  about 0.2 ns aimed at. A probe outside the flow timed the 2,000 worst
+  ``clk`` endpoints of this run's global_route.odb (global route run again
+  with the flow's layers and slow-corner layer RC) and of route.odb with
+  route_slow.spef, at ss in func mode. On the 1,405 endpoints in both
+  lists the global-route slack is 0.140 ns worse in the median (0.148 ns
+  in the mean). The 0.53 ns at the worst endpoint,
+  ``u_fit_engine.p3[11]_reg/D``, comes from a chain of 32 buf_1 cells
+  (rebuffer16438 to rebuffer16469) that the placement stage's timing repair
+  left on its path: the worst path crosses the chain in 6.58 ns (rising)
+  on global routes and in 5.74 ns (falling) extracted. The first ECO round removes such chains (175 cells in this
+  run), the stages before it do not.
 * The second ECO round stopped once in pin access (DRT-1231) at a register
   whose nets it had not changed, and went on in a new session, as the
   flow provides.

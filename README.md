@@ -106,7 +106,11 @@ Open (signoff/pending lists what the project's own checks still miss):
   release run's layout, whose slack and other recorded figures are its own.
 - Timing on global-route parasitics after the stage's repair is about
   0.5 ns worse than on the route's extraction (-1.269 against -0.753 ns in
-  the release 1.0 run), against about 0.2 ns aimed at.
+  the release 1.0 run), against about 0.2 ns aimed at. Over the worst
+  endpoints the median gap is 0.14 ns; the worst endpoint's path runs
+  through a chain of 32 buf_1 cells that the placement stage's timing
+  repair left, and only the first ECO round removes such chains (run
+  record "Release 1.0 run").
 - A kept-wire ECO round can stop in pin access (DRT-1231) at a cell that it
   did not touch; the round then goes on in a new session. A macro pin that
   breaks the antenna rule after the first antenna round is left to the next
