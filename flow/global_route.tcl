@@ -6,6 +6,18 @@ read_sdc $::env(SDC)
 source flow/padding.tcl
 source flow/dont_use.tcl
 
+# rebuffer chains
+# the placement's setup repair leaves single-fanout buf_1 chains of its own (rebuffer*), and the repair below
+# works around them: on the clock tree's database of the release 1.0 run a chain of 32 held the worst path,
+# u_fit_engine.p3[11]_reg, at -1.269 ns after this stage's repair. with the chains taken off first (166 cells)
+# the repair ended at -0.129 ns, TNS -1.44 ns against -27.5
+source flow/rebuffer_chains.tcl
+set chained [rebuffer_chains]
+puts "global route: [llength $chained] rebuffer cells in chains removed"
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+}
+
 # routing resources
 source flow/routing_layers.tcl
 

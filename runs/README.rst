@@ -220,3 +220,12 @@ Runs
      - 0 in the global route stage
      - sign-off drc, lvs, routing and antenna pass
      - 100,070 synthesized cells, 128,509 placed, 1.327 mm2 of cells
+   * - `rebuffer chains before the global-route repair <2026-12-26-rebuffer-chains-trial.rst>`_ (trial)
+     - the commit that adds it, from the clock tree database of the release 1.0 run
+     - route stage's extraction
+     - -0.516 (route extraction), -0.129 (global route after repair)
+     - -6.035 (route extraction)
+     - not read
+     - 0 in the global route stage
+     - not run; 20 detailed-route passes to no violation
+     - 100,070 synthesized cells

@@ -32,7 +32,8 @@ in one make (4 h 11 min on 15 cores), and its `signoff run --release` ends
 in SIGNOFF PASS: 30 checks passed and 4 had nothing to judge (run record
 "Release 1.0 run", runs/2026-12-26-release-1.0.rst). The project's own
 checks in the same make pass but for the rule report (Closed and open),
-so make ends with an error.
+so make ends with an error. Commits after 7ce66c6 change the global route
+stage (Closed and open); the figures below are those of 7ce66c6.
 
 The two commits before it hold the record to figures that do not move
 with the layout. The reset bounds in the SDC end at the clocked checks of
@@ -109,8 +110,13 @@ Open (signoff/pending lists what the project's own checks still miss):
   the release 1.0 run), against about 0.2 ns aimed at. Over the worst
   endpoints the median gap is 0.14 ns; the worst endpoint's path runs
   through a chain of 32 buf_1 cells that the placement stage's timing
-  repair left, and only the first ECO round removes such chains (run
-  record "Release 1.0 run").
+  repair left, and only the first ECO round removed such chains (run
+  record "Release 1.0 run"). The global route stage now takes them off
+  before its repair: on a trial from the release 1.0 run's clock tree,
+  global-route WNS after the repair went from -1.269 to -0.129 ns and the
+  route's extraction from -0.753 to -0.516 ns (runs/2026-12-26-rebuffer-chains-trial.rst).
+  The worst paths are then long wires that global routes estimate about
+  0.4 to 0.7 ns short, and no full run has this change yet.
 - A kept-wire ECO round can stop in pin access (DRT-1231) at a cell that it
   did not touch; the round then goes on in a new session. A macro pin that
   breaks the antenna rule after the first antenna round is left to the next
