@@ -281,7 +281,7 @@ signoff: views
 	cat $(BUILD)/logs/signoff.log; \
 	exit $$status
 
-congestion: $(BUILD)/place.odb flow/congestion.tcl
+congestion: $(BUILD)/place.odb flow/congestion.tcl flow/routing_layers.tcl
 	/usr/bin/time -f '%e s' -o $(BUILD)/logs/congestion.time env THREADS=$(THREADS) $(OPENROAD) flow/congestion.tcl > $(BUILD)/logs/congestion.log
 
 check: $(BUILD)/place.odb
