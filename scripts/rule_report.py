@@ -36,7 +36,7 @@ class InputError(Exception):
 
 
 def read_lef(paths):
-    """Layers (width, spacing), fixed vias and macros (class, size, origin, pins with their shapes)."""
+    """Layers (width, spacing), fixed vias and macros (class, size, origin, pins with their shapes, obstructions)."""
     layers = {}
     vias = {}
     masters = {}
@@ -61,7 +61,7 @@ def read_lef(paths):
                     elif key == "VIA":
                         vias[name] = []
                     elif key == "MACRO":
-                        master = {"class": "", "size": None, "origin": (0.0, 0.0), "pins": {}}
+                        master = {"class": "", "size": None, "origin": (0.0, 0.0), "pins": {}, "obstructions": []}
                         masters[name] = master
                 elif key in ("UNITS", "PROPERTYDEFINITIONS"):
                     block, name = key, key
@@ -86,7 +86,7 @@ def read_lef(paths):
                 elif key == "END" and pin is not None and len(words) > 1 and words[1] == pin["name"]:
                     pin = None
                 elif key == "OBS":
-                    pin = {"name": None, "shapes": []}
+                    pin = {"name": None, "shapes": master["obstructions"]}
                 elif key == "END" and pin is not None and pin["name"] is None and len(words) == 1:
                     pin = None
                 elif pin is not None and key == "DIRECTION":
@@ -95,7 +95,7 @@ def read_lef(paths):
                     pin["use"] = words[1]
                 elif pin is not None and key == "LAYER":
                     layer = words[1]
-                elif pin is not None and key in ("RECT", "POLYGON") and pin["name"] is not None:
+                elif pin is not None and key in ("RECT", "POLYGON"):
                     pin["shapes"].append((layer, rect_of(words[1:])))
                 elif pin is None and key == "CLASS":
                     master["class"] = " ".join(words[1:])
@@ -415,11 +415,21 @@ class Design:
         self.cuts = {name for name, layer in self.layers.items() if layer.get("type") != "ROUTING"}
 
     def master_rects(self, component, pin_name):
+        shapes = self.masters[component["master"]]["pins"].get(pin_name, {}).get("shapes", [])
+        return self.placed(component, shapes)
+
+    def master_metal(self, component, layer_name):
+        """Every pin and obstruction shape of the component's master on one layer, placed."""
+        master = self.masters[component["master"]]
+        shapes = [shape for pin in master["pins"].values() for shape in pin["shapes"]] + master["obstructions"]
+        return self.placed(component, [shape for shape in shapes if shape[0] == layer_name])
+
+    def placed(self, component, shapes):
         master = self.masters[component["master"]]
         width, height = master["size"]
         origin_x, origin_y = master["origin"]
         rects = []
-        for layer, rect in master["pins"].get(pin_name, {}).get("shapes", []):
+        for layer, rect in shapes:
             box = tuple(v * self.units for v in (rect[0] + origin_x, rect[1] + origin_y, rect[2] + origin_x, rect[3] + origin_y))
             rects.append((layer, place_rect(box, component["x"], component["y"], width * self.units, height * self.units,
                                             component["orient"])))
@@ -717,6 +727,8 @@ class ReservedTracks:
         self.reach = None
         self.shapes = 0
         self.hits = []
+        self.closed = {}
+        self.macros = 0
 
     def start(self, design):
         layer = design.layers.get(RESERVED_LAYER, {})
@@ -729,14 +741,18 @@ class ReservedTracks:
         self.pitch = RESERVED_PITCH_UM * design.units
         self.count = int((design.die[2] - self.offset) // self.pitch) + 1
 
-    def track(self, box):
+    def indices(self, box):
         first = max(0, math.ceil((box[0] - self.reach - self.offset) / self.pitch))
         last = min(self.count - 1, math.floor((box[2] + self.reach - self.offset) / self.pitch))
-        for index in range(first, last + 1):
-            centre = self.offset + index * self.pitch
-            if box[0] < centre + self.reach and box[2] > centre - self.reach:
-                return centre
-        return None
+        return [index for index in range(first, last + 1)
+                if box[0] < self.centre(index) + self.reach and box[2] > self.centre(index) - self.reach]
+
+    def centre(self, index):
+        return self.offset + index * self.pitch
+
+    def track(self, box):
+        indices = self.indices(box)
+        return self.centre(indices[0]) if indices else None
 
     def add(self, design, net, shape, origin):
         layer, box, kind, _ = shape
@@ -749,8 +765,46 @@ class ReservedTracks:
         if centre is not None:
             self.hits.append((net, box, kind if origin != "special" else "special " + kind, centre))
 
+    def close(self, design):
+        """Tracks with met4 of a placed macro within spacing, by track index, with each macro's y spans."""
+        missing = sorted({c["master"] for c in design.components.values() if c["master"] not in design.masters})
+        if missing:
+            raise InputError(f"masters not in the LEFs: {' '.join(missing[:5])}")
+        for name, component in design.components.items():
+            if component["x"] is None or not design.masters[component["master"]]["class"].startswith("BLOCK"):
+                continue
+            self.macros += 1
+            for _, box in design.master_metal(component, RESERVED_LAYER):
+                for index in self.indices(box):
+                    self.closed.setdefault(index, {}).setdefault(name, []).append((box[1], box[3]))
+
+    def closures(self, design):
+        """One line for each run of neighbouring tracks closed by the same macros."""
+        units = design.units
+        runs = []
+        for index in sorted(self.closed):
+            names = sorted(self.closed[index])
+            if runs and runs[-1][0] == names and runs[-1][2] == index - 1:
+                runs[-1][2] = index
+            else:
+                runs.append([names, index, index])
+        lines = []
+        for names, first, last in runs:
+            spans = []
+            for name in names:
+                ys = [span for index in range(first, last + 1) for span in self.closed[index][name]]
+                spans.append(f"{name} {RESERVED_LAYER} at y {min(low for low, _ in ys) / units:.2f} to "
+                             f"{max(high for _, high in ys) / units:.2f} um")
+            if first == last:
+                where = f"track k {first} at x {self.centre(first) / units:.2f} um"
+            else:
+                where = (f"tracks k {first} to {last} at x {self.centre(first) / units:.2f} to "
+                         f"{self.centre(last) / units:.2f} um")
+            lines.append(f"{where} closed by {' and '.join(spans)}")
+        return lines
+
     def offenders(self, design):
-        """Hits outside the met4 pin shapes of the macros on their own net."""
+        """Hits outside the met4 pin shapes of the macros on their own net, with the tracks they take."""
         windows = {}
         for net, connections in design.nets.items():
             for instance, pin in connections:
@@ -765,17 +819,19 @@ class ReservedTracks:
         offenders = []
         covered = 0
         kinds = {}
+        taken = set()
         order = ("wire", "via", "rect", "special wire", "special rect", "special via", "pin")
         for net, box, kind, centre in sorted(self.hits, key=lambda hit: order.index(hit[2]) if hit[2] in order else 0):
             if any(w[0] <= box[0] and w[1] <= box[1] and box[2] <= w[2] and box[3] <= w[3] for w in windows.get(net, ())):
                 covered += 1
                 continue
             kinds[kind] = kinds.get(kind, 0) + 1
+            taken.update(self.indices(box))
             gap = max(box[0] - centre, centre - box[2]) / units - self.width / 2
             where = "over" if gap < 0 else f"{gap:.3f} um beside"
             offenders.append(f"{net} {kind} ({box[0] / units:.3f}, {box[1] / units:.3f}) ({box[2] / units:.3f}, "
                              f"{box[3] / units:.3f}) {where} the track at x {centre / units:.2f} um")
-        return offenders, covered, sorted(kinds.items())
+        return offenders, covered, sorted(kinds.items()), taken
 
 
 def main():
@@ -875,18 +931,26 @@ def main():
                                f"({checked} cells of {masters_padded} padded masters checked, fill and decap left out)")
 
     # reserved tracks
-    # the via from met3 to a macro pin on a reserved track lies inside the pin shape, which is the macro's metal
+    # a via into a macro pin on a reserved track lies inside the pin shape, so it is left to the pin. the pin is
+    # macro metal all the same and closes the track for the chip, as the macro's obstructions do
     try:
         if reserved.reach is None:
             reserved.start(design)
-        problems, covered, kinds = reserved.offenders(design)
-        count = len(problems)
+        reserved.close(design)
+        offenders, covered, kinds, taken = reserved.offenders(design)
+        closed = len(reserved.closed)
+        alone = len(taken - set(reserved.closed))
+        free = reserved.count - closed - alone
+        problems = reserved.closures(design) + offenders
         if unrouted:
             problems.insert(0, "no routed net in the DEF (give --placed for a placed DEF)")
-        report(names[2], problems, f"{count} {RESERVED_LAYER} shapes closer than {reserved.spacing:.2f} um to a "
-                                   f"reserved track {reserved.width:.2f} um wide ({reserved.count} tracks, "
-                                   f"{reserved.shapes} shapes checked, {covered} inside their own macro pin"
-                                   f"{''.join(f', {number} {kind}' for kind, number in kinds)})")
+        macros = f"{reserved.macros} placed macro{'' if reserved.macros == 1 else 's'}"
+        report(names[2], problems, f"{reserved.count} tracks {reserved.width:.2f} um wide, {closed} closed by macro "
+                                   f"{RESERVED_LAYER} (every pin and obstruction shape of {macros}, pins that the "
+                                   f"block connects to included), {alone} by block {RESERVED_LAYER} alone, {free} "
+                                   f"cross the block free, {len(offenders)} block {RESERVED_LAYER} shapes closer than "
+                                   f"{reserved.spacing:.2f} um to a track ({reserved.shapes} checked, {covered} inside "
+                                   f"their own macro pin{''.join(f', {number} {kind}' for kind, number in kinds)})")
     except (InputError, ValueError, IndexError, KeyError) as error:
         report(names[2], [f"cannot run: {error}"], "input missing or unreadable")
 
