@@ -603,10 +603,8 @@ are crossed by SRAM met4. The y ranges in the table span every macro shape
 within spacing of any track of the range. On 20 of the crossed tracks the
 block's own met4 also comes within spacing of the track, at the via3s and
 short met4 wires that reach SRAM pins at the macros' pin edges, at most
-0.125 um beyond the macro outline. These shapes break the reserved-track rule
-(37 shapes in the rule report, ``make rules``, 20 vias and 17 wires), and the
-script lists each such track with its nets and y ranges. No block wire lies
-on a free track.
+0.125 um beyond the macro outline. The script lists each such track with its
+nets and y ranges. No block wire lies on a free track.
 
 .. list-table:: Tracks crossed by block wiring, release 1.0 run (scripts/reserved_tracks.py on final.def)
    :header-rows: 1
@@ -632,6 +630,19 @@ holds no placed macro.
 ::
 
     python3 scripts/reserved_tracks.py --build build/dubhe_vma
+
+The rule report (``make rules``) fails its reserved-track check on every
+track closed by macro met4 and on every block met4 shape within spacing of a
+track. A track is closed when the met4 of a placed macro comes within spacing
+of it anywhere along its length. The macro's met4 is every pin and
+obstruction shape of its LEF, placed and oriented as in the DEF, so a used
+SRAM pin on a reserved track closes that track. The via3 and met4 of the
+pin's own net inside the pin shape are not counted as block shapes. The check
+gives the number of reserved tracks, the number closed by macro met4, the
+number closed by block met4 alone and the number that cross the block free,
+followed by the block shapes. The rule report of the release 1.0 run was made
+before the check read macro met4, and it gives the block shapes only (37
+shapes, 20 vias and 17 wires).
 
 The LEF abstract obstructs every layer up to met3 over the whole outline, and
 met4 everywhere except along the reserved tracks. Each reserved track is left
