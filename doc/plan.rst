@@ -392,22 +392,63 @@ error of the slicer, is registered and broadcast to every lane:
 
 ::
 
-    feedforward k:  w_i[k] = sat_24(w_i[k] - ((e * x_i[s-2-k]) >>> MU_FFE))
-                    w_q[k] = sat_24(w_q[k] + ((e * x_q[s-2-k]) >>> MU_FFE))
-    feedback k:     v[k]   = sat_22(v[k] - ((e * d[s-2-k] * 4096) >>> MU_DFE))
+    feedforward k:  w_i[k] = sat_24(w_i[k] - round(e * x_i[s-2-k], MU_FFE) - l_i[k])
+                    w_q[k] = sat_24(w_q[k] + round(e * x_q[s-2-k], MU_FFE) - l_q[k])
+    feedback k:     v[k]   = sat_22(v[k] - sgn(d[s-2-k]) * ((e * |d[s-2-k]| * 4096) >>> MU_DFE))
+
+    leakage:        l_q[k] = round(w_q[k], MU_FFE + 7)
+                    l_i[k] = round(w_i[k], MU_FFE + 7) for k /= 4, l_i[4] = 0
+
+    round(v, n) = (v + 2^(n-1)) >>> n for n >= 1, round(v, 0) = v
 
 Data before symbol 0 are 0, and ``e_i`` of symbols before 0 is 0. ``ADAPT``,
 ``MU_FFE`` and ``MU_DFE`` for slot s are taken in cycle 6 after the arrival of
 symbol s, the cycle before the slot, because a feedback lane writes its tap
 in the visit cycle itself. No update
-takes place in a slot when ``CONTROL.ADAPT`` is 0 or a snapshot drain holds
-adaptation. The sample line therefore holds 30 samples and the decision line
-``DFE_TAPS+2`` decisions, in segments of 9 entries, one per lane.
+takes place in a slot when ``CONTROL.ADAPT`` is 0, when a snapshot drain holds
+adaptation, or before the carrier has been found (below). The sample line
+therefore holds 30 samples and the decision line ``DFE_TAPS+2`` decisions, in
+segments of 9 entries, one per lane.
+
+Rounding and leakage. On an 8-VSB input the error fixes the taps only up to
+directions that are nearly free. The post-cursor feedforward taps act on past
+symbols, which the feedback taps also cancel, and their DC gain acts on the
+pilot, which ``p`` also removes (see Slicer). The quadrature taps act on
+``x_q``, which is close to the Hilbert transform of ``x_i``, so they can take
+over part of the main tap, and that lowers the noise slightly. A floor shift
+moves a tap down by half an LSB per update on average, and along such a
+direction nothing pulls it back, so the main tap and ``p`` would drift until
+the equalizer leaves its solution. The feedforward gradient is therefore
+rounded to nearest, the sign of the decision is applied after the feedback
+shift, so that the feedback floor moves a tap up as often as down, and every
+feedforward tap but the in-phase main tap leaks toward 0 by ``2^-(MU_FFE+7)``
+of its value per update, which holds the free directions near 0. On the
+channels of the bench cases the leak raises the main tap by 2.4 to 3.3% and
+the rms error by 0.4 to 0.6 LSB after 50,000 symbols.
+
+Carrier search. Taps that adapt while the carrier loop still turns the input
+can settle, at some start phases, in a state that decision-directed updates
+never leave. The equalizer therefore sums ``x_i`` and ``x_q`` over each block
+(``A`` and ``B``, exact). A block with ``A > 2 |B|`` carries the pilot within
+26.6 degrees of the in-phase axis, and the taps adapt only in slots after the
+last symbol of the fourth such block in a row, which is symbol 1,023 at the
+earliest. One or two blocks in a row are not enough, because a loop that
+pulls in from near 180 degrees can pass the axis before it settles. The
+condition holds until the next core reset. With ``CONTROL.NCO_LOOP`` at 0
+there is no search, and the taps adapt as ``ADAPT`` says.
+
+Step sizes. On a clean channel with a single-sideband quadrature (the
+stimulus of the loop measurement with the quadrature a VSB transmitter gives,
+a Nyquist slope of 310 kHz at the pilot), a carrier offset of 1e-5 cycles per
+symbol and an SNR of 35 dB, ``MU_FFE`` 6 to 10 with ``MU_DFE`` 12 to 15, and
+``MU_FFE`` 5 with ``MU_DFE`` 13 to 15, converge and keep their solution over
+500,000 symbols. ``MU_FFE`` 3 and 4 and ``MU_DFE`` 10 and 11 do not converge.
 
 A feedforward update runs four cycles behind its visit: the gradient rows of
 ``e * x`` are formed in visit+1, added in visit+2 and shifted by ``MU_FFE``
-in visit+3, when the old tap value is also fetched; visit+4 adds and
-saturates, and the tap is written at its end. ``e`` is held and ``MU_FFE``
+in visit+3, when the old tap value is also fetched and shifted for the leak;
+visit+4 adds the three terms and saturates, and the tap is written at its
+end. ``e`` is held and ``MU_FFE``
 is carried along with each update, so the values taken in cycle 6 apply to
 every visit of the slot. The tap is next read for the product of the
 following slot, in visit+6 at the earliest, so it is always in place.
@@ -511,13 +552,17 @@ A field-sync segment follows the segment sync with PN511 (positions 4 to
 514), three PN63 (515 to 577, 578 to 640, 641 to 703; the middle one is
 inverted on alternate fields), 24 mode symbols (704 to 727), 92 reserved
 symbols (728 to 819) and 12 precode symbols (820 to 831). A bit value 1 is
-+5 and 0 is -5.
++5 and 0 is -5. The sequences are those of ATSC A/53 Part 2, section 5.3.2,
+with the generators x^9+x^7+x^6+x^4+x^3+x+1 and x^6+x+1:
 
 * PN511: a 9-bit shift register ``g`` preloaded with 9'b010000000 gives
-  ``g[8]``, then shifts ``g = {g[7:0], g[8]^g[6]^g[5]^g[3]^g[2]^g[0]}``.
-* PN63: a 6-bit register preloaded with 6'b100111 gives ``g[5]``, then
-  shifts ``g = {g[4:0], g[5]^g[0]}``.
-* Mode symbols: the 24 bits of 24'h0F5A5A, most significant first.
+  ``g[0]``, then shifts ``g = {g[0]^g[1]^g[3]^g[4]^g[6]^g[7], g[8:1]}``. The
+  sequence begins 0000000101111111110010101010111001100110.
+* PN63: a 6-bit register preloaded with 6'b100111 gives ``g[0]``, then
+  shifts ``g = {g[0]^g[1], g[5:1]}``. The sequence begins
+  1110010010110111011001101010111111000001.
+* Mode symbols of 8-VSB: the 24 bits of 24'h0A5F5A, most significant first
+  (0000 1010 0101 1111 0101 1010).
 
 While locked, the tracker counts, over positions 4 to 66, the raw decisions
 whose sign matches PN511. At the end of position 66, 56 or more matches mark

@@ -3,6 +3,8 @@ FFE_LANES = 4
 TAPS_PER_LANE = 7
 MAIN_TAP = 4
 MAIN_TAP_RESET = 5242880
+LEAK_SHIFT = 7
+PILOT_BLOCKS = 4
 NEWEST_TAPS = (0, 7, 14, 21)
 
 
@@ -10,6 +12,13 @@ def sat(value, bits):
     high = (1 << (bits - 1)) - 1
     low = -(1 << (bits - 1))
     return max(low, min(high, value))
+
+
+# shift right, rounding to nearest with halves up
+def rounded(value, shift):
+    if shift == 0:
+        return value
+    return (value + (1 << (shift - 1))) >> shift
 
 
 class Equalizer:
@@ -27,6 +36,10 @@ class Equalizer:
         self.x_q = []
         self.d = []
         self.e = []
+        self.pilot_sum_i = 0
+        self.pilot_sum_q = 0
+        self.pilot_run = 0
+        self.pilot_seen = False
         self.older_i = 0
         self.older_q = 0
         self.feedback_sum = 0
@@ -72,7 +85,7 @@ class Equalizer:
         held = self.drain_slots_left > 0
         self.slot = dict(
             last=last,
-            update=bool(self.regs.adapt) and not held,
+            update=bool(self.regs.adapt) and (self.pilot_seen or not self.regs.nco_loop) and not held,
             mu_ffe=self.regs.mu_ffe & 15,
             mu_dfe=self.regs.mu_dfe & 15,
             drain_lane=self.drain_lane if held else None,
@@ -80,6 +93,19 @@ class Equalizer:
         if held:
             self.drain_slots_left -= 1
             self.drain_lane += 1
+
+        # the taps adapt from the slot after the fourth successive block that carries the pilot in phase
+        self.pilot_sum_i += x_i
+        self.pilot_sum_q += x_q
+        if last:
+            if self.pilot_sum_i > 2 * abs(self.pilot_sum_q):
+                self.pilot_run += 1
+                if self.pilot_run == PILOT_BLOCKS:
+                    self.pilot_seen = True
+            else:
+                self.pilot_run = 0
+            self.pilot_sum_i = 0
+            self.pilot_sum_q = 0
 
         # newest products, with the taps as they stand after slot s-1
         acc_i = self.older_i + 256 * self.feedback_sum
@@ -137,13 +163,18 @@ class Equalizer:
         # delayed lms, error and data of symbol s-2
         if slot["update"]:
             e = self.error(s - 2)
+            mu = slot["mu_ffe"]
+            leak = mu + LEAK_SHIFT
             for k in range(FFE_TAPS):
                 sample_i, sample_q = self.sample(s - 2 - k)
-                self.w_i[k] = sat(self.w_i[k] - ((e * sample_i) >> slot["mu_ffe"]), 24)
-                self.w_q[k] = sat(self.w_q[k] + ((e * sample_q) >> slot["mu_ffe"]), 24)
+                leak_i = 0 if k == MAIN_TAP else rounded(self.w_i[k], leak)
+                leak_q = rounded(self.w_q[k], leak)
+                self.w_i[k] = sat(self.w_i[k] - rounded(e * sample_i, mu) - leak_i, 24)
+                self.w_q[k] = sat(self.w_q[k] + rounded(e * sample_q, mu) - leak_q, 24)
             for k in range(1, self.dfe_taps + 1):
-                term = (e * self.decision(s - 2 - k) * 4096) >> slot["mu_dfe"]
-                self.v[k] = sat(self.v[k] - term, 22)
+                d = self.decision(s - 2 - k)
+                term = (e * abs(d) * 4096) >> slot["mu_dfe"]
+                self.v[k] = sat(self.v[k] - (term if d > 0 else -term), 22)
 
         # a block's last slot starts the drain of its snapshot
         if slot["last"]:

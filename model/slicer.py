@@ -4,7 +4,7 @@ SYNC_PATTERN = (5, -5, -5, 5)
 PN511_PRELOAD = 0b010000000
 PN63_PRELOAD = 0b100111
 PN63_STARTS = (515, 578, 641)
-MODE_WORD = 0x0F5A5A
+MODE_WORD = 0x0A5F5A
 FIELD_COUNT_END = 66
 FIELD_THRESHOLD = 56
 
@@ -14,14 +14,15 @@ def sat(value, bits):
     return max(-high - 1, min(high, value))
 
 
+# ATSC A/53 Part 2, section 5.3.2: bit 0 is the output, and the register shifts toward it
 def pn511_step(state):
-    feedback = (state >> 8) ^ (state >> 6) ^ (state >> 5) ^ (state >> 3) ^ (state >> 2) ^ state
-    return ((state << 1) | (feedback & 1)) & 0x1FF
+    feedback = state ^ (state >> 1) ^ (state >> 3) ^ (state >> 4) ^ (state >> 6) ^ (state >> 7)
+    return (state >> 1) | ((feedback & 1) << 8)
 
 
 def pn63_step(state):
-    feedback = (state >> 5) ^ state
-    return ((state << 1) | (feedback & 1)) & 0x3F
+    feedback = state ^ (state >> 1)
+    return (state >> 1) | ((feedback & 1) << 5)
 
 
 def level(bit):
@@ -49,9 +50,9 @@ class SyncTracker:
             return 'known', SYNC_PATTERN[pos]
         if self.field_sync:
             if 67 <= pos <= 514:
-                return 'known', level(self.pn511 >> 8 & 1)
+                return 'known', level(self.pn511 & 1)
             if 515 <= pos <= 577 or 641 <= pos <= 703:
-                return 'known', level(self.pn63 >> 5 & 1)
+                return 'known', level(self.pn63 & 1)
             if 704 <= pos <= 727:
                 return 'known', level(MODE_WORD >> (23 - (pos - 704)) & 1)
             if 578 <= pos <= 640 or 728 <= pos <= 819:
@@ -64,7 +65,7 @@ class SyncTracker:
         pos = self.pos
 
         if 4 <= pos <= FIELD_COUNT_END:
-            agree = int((raw > 0) == bool(self.pn511 >> 8 & 1))
+            agree = int((raw > 0) == bool(self.pn511 & 1))
             self.count = agree if pos == 4 else self.count + agree
 
         field_sync = self.field_sync

@@ -10,7 +10,7 @@ DATA_LEVELS = (-7, -5, -3, -1, 1, 3, 5, 7)
 PILOT_LEVEL = 1.25
 LSB_PER_LEVEL = 128
 SAMPLE_BITS = 12
-MODE_WORD = 0x0F5A5A
+MODE_WORD = 0x0A5F5A
 HILBERT_SPAN = 31
 
 # field-sync segment positions
@@ -23,13 +23,14 @@ PRECODE_START = 820
 PRECODE_LENGTH = 12
 
 
+# ATSC A/53 Part 2, section 5.3.2
 def pn511():
     state = 0b010000000
     bits = []
     for _ in range(511):
-        bits.append(state >> 8 & 1)
-        feedback = (state >> 8) ^ (state >> 6) ^ (state >> 5) ^ (state >> 3) ^ (state >> 2) ^ state
-        state = ((state << 1) | (feedback & 1)) & 0x1FF
+        bits.append(state & 1)
+        feedback = state ^ (state >> 1) ^ (state >> 3) ^ (state >> 4) ^ (state >> 6) ^ (state >> 7)
+        state = (state >> 1) | ((feedback & 1) << 8)
     return bits
 
 
@@ -37,9 +38,9 @@ def pn63():
     state = 0b100111
     bits = []
     for _ in range(63):
-        bits.append(state >> 5 & 1)
-        feedback = (state >> 5) ^ state
-        state = ((state << 1) | (feedback & 1)) & 0x3F
+        bits.append(state & 1)
+        feedback = state ^ (state >> 1)
+        state = (state >> 1) | ((feedback & 1) << 5)
     return bits
 
 

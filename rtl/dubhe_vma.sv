@@ -196,6 +196,7 @@ module dubhe_vma #(
     .dec_level  (dec_level),
     .err_i      (err_i),
     .adapt      (adapt),
+    .nco_loop   (nco_loop),
     .mu_ffe     (mu_ffe),
     .mu_dfe     (mu_dfe),
     .y_valid    (y_valid),

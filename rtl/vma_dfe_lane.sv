@@ -7,7 +7,6 @@ module vma_dfe_lane (
   input  logic              decision_valid,
   input  logic [3:0]        head,
   input  logic [3:0][22:0]  gradient,
-  input  logic              exact,
   output logic [3:0]        tail,
   output logic [1:0][21:0]  total,
   output logic [15:0]       coefficient
@@ -155,15 +154,15 @@ module vma_dfe_lane (
     end
   end
 
-  // v - ((e * d * 4096) >>> mu) from the slot's gradients for |d| = 1, 3, 5, 7, formed a cycle
-  // ahead; a negative d rounds the other way, hence the carry-in from the exact flag;
-  // the carry-in rides below the addend lsb against a constant one, so the update is one plain sum
+  // v - sgn(d) ((e * |d| * 4096) >>> mu) from the slot's gradients for |d| = 1, 3, 5, 7, formed a cycle
+  // ahead; the sign goes on after the shift, so that the floor moves no tap one way more than the other;
+  // the carry-in of the inversion rides below the addend lsb against a constant one, so the update is one plain sum
   assign lms_zero = ~lms_next[0];
   assign lms_negative = lms_next[3];
   assign lms_magnitude = lms_next[2:1] ^ {2{lms_next[3]}};
   assign selected = gradient[lms_magnitude];
   assign addend_next = lms_zero ? 24'd0 : 24'(signed'(selected ^ {23{~lms_negative}}));
-  assign carry_next = ~lms_zero && (~lms_negative || ~exact);
+  assign carry_next = ~lms_zero && ~lms_negative;
 
   always_ff @(posedge clk) begin
     addend <= addend_next;

@@ -12,6 +12,7 @@ module vma_equalizer #(
   input  logic [3:0]  dec_level,
   input  logic [11:0] err_i,
   input  logic        adapt,
+  input  logic        nco_loop,
   input  logic [3:0]  mu_ffe,
   input  logic [3:0]  mu_dfe,
   output logic        y_valid,
@@ -50,6 +51,13 @@ module vma_equalizer #(
   logic signed [11:0] error_recent;
   logic signed [11:0] error_older;
   logic        between_slots;
+  logic signed [21:0] pilot_sum_i;
+  logic signed [21:0] pilot_sum_q;
+  logic [21:0] pilot_magnitude_q;
+  logic        pilot_in_phase;
+  logic        block_summed;
+  logic [1:0]  pilot_run;
+  logic        pilot_seen;
   logic signed [11:0] error_slot;
   logic [3:0]  ffe_step_slot;
   logic        update;
@@ -57,9 +65,6 @@ module vma_equalizer #(
   logic [3:0][22:0] gradient;
   logic [3:0][22:0] gradient_next;
   logic [3:0][22:0] gradient_ahead;
-  logic        exact;
-  logic        exact_next;
-  logic        exact_ahead;
   logic signed [11:0] ffe_error;
   logic [3:0]  ffe_step;
   logic [3:0]  ffe_step_held;
@@ -197,11 +202,34 @@ module vma_equalizer #(
     end
   end
 
-  always_comb begin
-    exact_next = 1'b1;
-    for (int b = 0; b < 3; b++) begin
-      if (mu_dfe > 4'(12 + b) && error_older[b]) begin
-        exact_next = 1'b0;
+  // carrier search: the taps adapt only after four successive blocks whose samples carry the pilot within
+  // 26.6 degrees of the in-phase axis, because taps that adapt while the carrier loop still turns the input
+  // can settle in a wrong solution that decision-directed updates never leave, and a loop that pulls in from
+  // far off can pass the axis in one or two blocks before it settles
+  assign pilot_magnitude_q = pilot_sum_q[21] ? 22'd0 - pilot_sum_q : pilot_sum_q;
+  assign pilot_in_phase = $signed({{2{pilot_sum_i[21]}}, pilot_sum_i}) > $signed({1'b0, pilot_magnitude_q, 1'b0});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pilot_sum_i <= '0;
+      pilot_sum_q <= '0;
+      block_summed <= 1'b0;
+      pilot_run <= '0;
+      pilot_seen <= 1'b0;
+    end else begin
+      block_summed <= x_valid && x_last;
+      if (x_valid) begin
+        pilot_sum_i <= pilot_sum_i + 22'($signed(x_i));
+        pilot_sum_q <= pilot_sum_q + 22'($signed(x_q));
+      end else if (block_summed) begin
+        pilot_sum_i <= '0;
+        pilot_sum_q <= '0;
+      end
+      if (block_summed) begin
+        pilot_run <= pilot_in_phase ? pilot_run + 2'd1 : 2'd0;
+        if (pilot_in_phase && pilot_run == 2'd3) begin
+          pilot_seen <= 1'b1;
+        end
       end
     end
   end
@@ -217,19 +245,16 @@ module vma_equalizer #(
       ffe_step_slot <= '0;
       update <= 1'b0;
       gradient <= '0;
-      exact <= 1'b1;
     end else if (between_slots) begin
       error_slot <= error_older;
       ffe_step_slot <= mu_ffe;
-      update <= adapt && !draining_next;
+      update <= adapt && (pilot_seen || !nco_loop) && !draining_next;
       gradient <= gradient_next;
-      exact <= exact_next;
     end
   end
 
   // the feedback lanes form each update a cycle ahead, from the slot constants as they will stand
   assign gradient_ahead = between_slots ? gradient_next : gradient;
-  assign exact_ahead = between_slots ? exact_next : exact;
 
   // feedforward lms runs four cycles behind its visit
   always_ff @(posedge clk or negedge rst_n) begin
@@ -297,7 +322,6 @@ module vma_equalizer #(
       .decision_valid (dec_valid),
       .head           (dfe_head[l]),
       .gradient       (gradient_ahead),
-      .exact          (exact_ahead),
       .tail           (dfe_head[l+1]),
       .total          (feedback_total[l]),
       .coefficient    (dfe_coefficient[l])

@@ -13,10 +13,11 @@ module vma_sync_tracker (
   output logic locked
 );
 
+  // field-sync sequences of ATSC A/53 Part 2, section 5.3.2: each generator gives g[0] first and shifts right
   localparam logic [8:0] PN511_PRELOAD = 9'b010000000;
   localparam logic [5:0] PN63_PRELOAD = 6'b100111;
-  // mode symbols left-aligned, so that pos[4:0] indexes them from position 704
-  localparam logic [31:0] MODE_WORD = 32'h0F5A5A00;
+  // 8-VSB mode symbols left-aligned, so that pos[4:0] indexes them from position 704
+  localparam logic [31:0] MODE_WORD = 32'h0A5F5A00;
 
   logic [9:0] pos;
   logic [1:0] conf;
@@ -57,9 +58,9 @@ module vma_sync_tracker (
       known = in_pn511 || in_pn63 || in_mode;
       binary = in_binary;
       if (in_pn511) begin
-        known_positive = pn511[8];
+        known_positive = pn511[0];
       end else if (in_pn63) begin
-        known_positive = pn63[5];
+        known_positive = pn63[0];
       end else begin
         known_positive = mode_bit;
       end
@@ -68,7 +69,7 @@ module vma_sync_tracker (
 
   // state update after each symbol
   assign sync_match = plus_history[2] && minus_history[1] && minus_history[0] && raw_plus_five;
-  assign pn_agree = raw_positive == pn511[8];
+  assign pn_agree = raw_positive == pn511[0];
   assign next_count = pos == 10'd4 ? {5'd0, pn_agree} : match_count + {5'd0, pn_agree};
 
   always_comb begin
@@ -119,13 +120,13 @@ module vma_sync_tracker (
       if (next_pos == 10'd4) begin
         pn511 <= PN511_PRELOAD;
       end else begin
-        pn511 <= {pn511[7:0], pn511[8] ^ pn511[6] ^ pn511[5] ^ pn511[3] ^ pn511[2] ^ pn511[0]};
+        pn511 <= {pn511[0] ^ pn511[1] ^ pn511[3] ^ pn511[4] ^ pn511[6] ^ pn511[7], pn511[8:1]};
       end
 
       if (next_pos == 10'd515 || next_pos == 10'd578 || next_pos == 10'd641) begin
         pn63 <= PN63_PRELOAD;
       end else begin
-        pn63 <= {pn63[4:0], pn63[5] ^ pn63[0]};
+        pn63 <= {pn63[0] ^ pn63[1], pn63[5:1]};
       end
     end
   end

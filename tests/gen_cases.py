@@ -834,7 +834,7 @@ CASE_LIST = {
     "workload": (workload, 1, 4000, True),
     "spacing": (spacing, 2, 3000, False),
     "echo": (echo, 3, 3000, False),
-    "fit": (fit, 4, 4000, False),
+    "fit": (fit, 39, 4000, False),
     "apb": (apb, 5, 6000, False),
     "reset": (reset, 6, 4000, False),
     "reset_other": (reset, 7, 4000, False),
