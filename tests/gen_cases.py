@@ -651,16 +651,20 @@ def saturation(case):
     case.test_mode(False)
 
     # LMS shifts of 0 saturate the taps within a few symbols, and the reset shifts then move them off the limits in
-    # small steps
+    # small steps; the taps adapt only from symbol 1,040, after the carrier search
     case.assert_reset(CORE)
     case.wait_resets()
     case.idle(8)
     samples, _ = stream(case.rng, ["data"] * 3, 500, transmitter_channel())
-    case.send(samples[:900])
+    case.send(samples[:1100])
     case.write(MU, 0x0000)
-    case.send(samples[900:940])
+    case.send(samples[1100:1140])
+    case.advance()
+    equalizer = case.model.equalizer
+    limits = {-(1 << 23), (1 << 23) - 1, -(1 << 21), (1 << 21) - 1}
+    assert limits & set(equalizer.w_i + equalizer.w_q + equalizer.v), "no tap at a limit"
     case.write(MU, 0x0E06)
-    case.send(samples[940:1700])
+    case.send(samples[1140:1900])
     case.quiet()
     case.read_registers()
     case.read_snapshots()
