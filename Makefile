@@ -44,7 +44,7 @@ endif
 # the stage whose database finish.tcl reads
 FINISH_FROM := eco4
 
-.PHONY: all synth scan floorplan global_place stitch place cts global_route route eco eco2 eco3 eco4 finish views check_views views_test clock_report rules rules_test taps proofs units scan_shift xcheck nco_loop signoff congestion check early ci kit adopt_stamps clean
+.PHONY: all synth scan floorplan global_place stitch place cts global_route route eco eco2 eco3 eco4 finish views check_views views_test clock_report rules rules_test taps proofs units scan_shift xcheck nco_loop vsb_input signoff congestion check early ci kit adopt_stamps clean
 all: views check
 
 synth: $(BUILD)/synth.v
@@ -267,6 +267,11 @@ xcheck:
 nco_loop:
 	python3 scripts/nco_loop.py --work $(BUILD)/nco_loop
 
+# field-sync segments of the standard, and equalizer and pilot convergence on a vsb transmitter's signal, in rtl
+# simulation of the whole block at 84 and 140 feedback taps
+vsb_input:
+	python3 scripts/vsb_input.py --work $(BUILD)/vsb_input
+
 # everything to GDS, then the sign-off command in full beside the project's own checks, which run one after
 # another while it runs (about 25 and 50 minutes; run in turn they took about 75)
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
@@ -276,7 +281,7 @@ signoff: views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN) > $(BUILD)/logs/signoff.log 2>&1 & \
 	signoff_pid=$$!; \
-	for check in clock_report rules scan_shift xcheck nco_loop check_views; do $(MAKE) $$check || { echo "$$check: FAILED"; status=1; }; done; \
+	for check in clock_report rules scan_shift xcheck nco_loop vsb_input check_views; do $(MAKE) $$check || { echo "$$check: FAILED"; status=1; }; done; \
 	wait $$signoff_pid || status=1; \
 	cat $(BUILD)/logs/signoff.log; \
 	exit $$status
