@@ -56,12 +56,6 @@ NOISE_LEVELS = math.sqrt(DATA_POWER / 10 ** (SNR_DB / 10))
 RECORD_FIELDS = dict(soft=(32, 14), quad=(20, 12), error=(8, 12), level=(4, 4), known=(3, 1), segment_sync=(2, 1),
                      field_sync=(1, 1), locked=(0, 1))
 
-# bounds
-# a main tap of 2/K in 2^-14 maps the input's 128 K LSB per level onto the output's 256
-MAIN_TAP_NOMINAL = round(2 * 2 ** 14 / CORDIC_GAIN)
-PILOT_NOMINAL = round(PILOT_LEVEL * 256 * 256)
-CONVERGED_FROM = 12000
-
 
 # field sync, from the standard
 def printed_bits(text):
@@ -225,7 +219,7 @@ def build(taps, work):
     return folder / "obj" / "bench"
 
 
-def simulate(bench, folder, in_i, in_q, read_every=0):
+def simulate(bench, taps, folder, in_i, in_q, read_every=0):
     folder.mkdir(parents=True, exist_ok=True)
     symbols = folder / "symbols.hex"
     symbols.write_text("".join(f"{i & 0xFFF:03x}{q & 0xFFF:03x}\n" for i, q in zip(in_i.tolist(), in_q.tolist())))
@@ -237,8 +231,8 @@ def simulate(bench, folder, in_i, in_q, read_every=0):
     done = [line for line in result.stdout.splitlines() if line.startswith("VSB BENCH DONE")]
     if result.returncode != 0 or not done:
         return None, f"the simulation did not finish, see {folder / 'run.log'}"
-    sent, seen, late, errors = (int(word) for word in re.findall(r"\d+", done[0].replace(" 13 cycles", "")))
-    if sent != len(in_i) or seen != len(in_i) or late or errors:
+    sent, seen, late, errors, built = (int(word) for word in re.findall(r"\d+", done[0].replace(" 13 cycles", "")))
+    if sent != len(in_i) or seen != len(in_i) or late or errors or built != taps:
         return None, done[0]
     fields = {name: [] for name in RECORD_FIELDS}
     for line in records.read_text().split():
@@ -274,7 +268,7 @@ def expected_field_flags(kind, position):
 
 def check_field_sync(taps, bench, work):
     in_i, in_q, stream = field_sync_samples(FIELD_PLAN, FIELD_SEED)
-    result, problem = simulate(bench, work / f"field_sync_{taps}", in_i, in_q)
+    result, problem = simulate(bench, taps, work / f"field_sync_{taps}", in_i, in_q)
     if problem:
         return False, [f"FAIL field sync, {taps} taps: {problem}"]
     records = result["records"]
@@ -294,7 +288,8 @@ def check_field_sync(taps, bench, work):
         segment, position = divmod(sent, SEGMENT_LENGTH)
         kind = FIELD_PLAN[segment]
         known, field_sync = expected_field_flags(kind, position)
-        expected = dict(level=stream[sent], known=known, field_sync=field_sync, segment_sync=int(position < 4), locked=1)
+        expected = dict(level=stream[sent], known=known, field_sync=field_sync, segment_sync=int(position < 4),
+                        locked=1)
         got = {name: int(records[name][n]) for name in expected}
         if kind == "field" and position == DETECTED_FROM:
             fields += 1
@@ -307,8 +302,8 @@ def check_field_sync(taps, bench, work):
     checked = len(stream) - locked[0]
     passed = first is None and detected == fields
     verdict = "pass" if passed else "FAIL"
-    lines.append(f"{verdict} field sync, {taps} taps: locked from symbol {locked[0]}, {detected} of {fields} field-sync "
-                 f"segments detected, {checked} records checked, wrong: " +
+    lines.append(f"{verdict} field sync, {taps} taps: locked from symbol {locked[0]}, {detected} of {fields} "
+                 f"field-sync segments detected, {checked} records checked, wrong: " +
                  ", ".join(f"{name} {count}" for name, count in wrong.items()))
     if first is not None:
         n, segment, position, name, got, value = first
@@ -328,6 +323,7 @@ SLOW_PHASE = 20.0
 SLOW_SYMBOLS = 240000
 READ_EVERY = 10000
 VSB_SEED = 11
+CONVERGED_FROM = 12000
 
 # the reset loop gains leave about 3.2 degrees rms of phase jitter, which turns the quadrature (4.4 levels rms) into
 # about 62 LSB rms of in-phase error, so a converged equalizer still decides 0.2 to 0.4% of these symbols wrong
@@ -336,6 +332,9 @@ WRONG_WITH_QUADRATURE = 0.01
 # without quadrature the converged error is 22.5 LSB rms, and a wrong decision needs 256 LSB
 WRONG_WITHOUT_QUADRATURE = 0.0
 
+# a main tap of 2/K in 2^-14 maps the input's 128 K LSB per level onto the output's 256 LSB
+MAIN_TAP_NOMINAL = round(2 * 2 ** 14 / CORDIC_GAIN)
+
 # the main tap scatters by 20 to 30 LSB rms about its trend, and 2% of its nominal value (398 LSB) leaves room for
 # the static phase error and the misadjustment as well
 MAIN_TAP_FROM = 20000
@@ -343,6 +342,7 @@ MAIN_TAP_BAND = 0.02
 
 # p is a first-order loop of 256 symbols on e_i, so it scatters by about sqrt(128) times the error rms, which is 0.9%
 # of the pilot at 66 LSB rms, and 5% is over five times that
+PILOT_NOMINAL = round(PILOT_LEVEL * 256 * 256)
 PILOT_FROM = 30000
 PILOT_EVERY = 30000
 PILOT_BAND = 0.05
@@ -364,7 +364,7 @@ def rms(values):
 
 def check_start_phase(taps, bench, work, phase):
     in_i, in_q, stream = vsb_samples(FAST_SYMBOLS, FAST_OFFSET, phase, True, VSB_SEED)
-    result, problem = simulate(bench, work / f"start_phase_{taps}_{phase}", in_i, in_q)
+    result, problem = simulate(bench, taps, work / f"start_phase_{taps}_{phase}", in_i, in_q)
     if problem:
         return False, [f"FAIL start phase {phase}, {taps} taps: {problem}"]
     records = result["records"]
@@ -383,7 +383,7 @@ def check_long_run(taps, bench, work, with_quadrature):
     name = "long run" if with_quadrature else "long run, no quadrature"
     label = "quadrature" if with_quadrature else "no_quadrature"
     in_i, in_q, stream = vsb_samples(SLOW_SYMBOLS, SLOW_OFFSET, SLOW_PHASE, with_quadrature, VSB_SEED)
-    result, problem = simulate(bench, work / f"long_run_{label}_{taps}", in_i, in_q, READ_EVERY)
+    result, problem = simulate(bench, taps, work / f"long_run_{label}_{taps}", in_i, in_q, READ_EVERY)
     if problem:
         return False, [f"FAIL {name}, {taps} taps: {problem}"]
     records = result["records"]
@@ -399,12 +399,14 @@ def check_long_run(taps, bench, work, with_quadrature):
     lines.append(f"{'pass' if ok else 'FAIL'} {name}, {taps} taps: symbols {CONVERGED_FROM} to {SLOW_SYMBOLS - 1}, "
                  f"{wrong} of {span} decisions wrong (at most {allowed:.0f}), {unlocked} unlocked")
 
-    # a read sequence starts after every READ_EVERY symbols and takes about two symbols to reach PILOT
+    # a read sequence starts after every READ_EVERY symbols and takes about two symbols to reach PILOT, and the
+    # snapshot that it reads must be of one of the last two blocks
     scheduled = [READ_EVERY * (k + 1) for k in range(SLOW_SYMBOLS // READ_EVERY)]
     if len(reads) != len(scheduled) or any(read["complete"] != 1 or not 0 <= read["symbol"] - at <= 4
+                                           or not 0 <= at - 256 * (read["block"] + 1) < 512
                                            for read, at in zip(reads, scheduled)):
         return False, lines + [f"FAIL {name}, {taps} taps: {len(reads)} register reads of {len(scheduled)}, late, or "
-                               f"from an incomplete snapshot"]
+                               f"from an incomplete or old snapshot"]
     for read, at in zip(reads, scheduled):
         read["at"] = at
     table = " ".join(f"{read['at']}:{read['main_tap']}/{read['pilot']}" for read in reads)
@@ -470,7 +472,8 @@ def main():
         benches = dict(zip(arguments.taps, pool.map(lambda taps: build(taps, work), arguments.taps)))
         for taps, bench in benches.items():
             if bench is None:
-                sys.exit(f"VSB INPUT FAIL: the bench does not build at {taps} taps, see {work / f'taps{taps}' / 'build.log'}")
+                sys.exit(f"VSB INPUT FAIL: the bench does not build at {taps} taps, see "
+                         f"{work / f'taps{taps}' / 'build.log'}")
         built = time.time()
 
         runs = []

@@ -22,6 +22,7 @@ module vma_vsb_input_tb;
   localparam logic [13:0] SNAP_BLOCK0 = 14'h001C;
   localparam logic [13:0] PILOT = 14'h0028;
   localparam logic [13:0] SYMBOL_COUNT = 14'h002C;
+  localparam logic [13:0] DFE_TAPS_REGISTER = 14'h0030;
   localparam logic [13:0] SNAP_BASE = 14'h3000;
   localparam int MAIN_TAP = 4;
 
@@ -116,6 +117,7 @@ module vma_vsb_input_tb;
   int late_records = 0;
   int reads_pending = 0;
   int apb_errors = 0;
+  logic [31:0] taps_register;
   longint cycle = 0;
   longint arrivals[$];
   realtime last_clk_rise = 0;
@@ -230,10 +232,12 @@ module vma_vsb_input_tb;
     clk_phase = $realtime - last_clk_rise;
     pclk_phase = $realtime - last_pclk_rise;
     for (int k = 0; k <= 2; k++) begin
-      if (clk_phase - k * CLK_PERIOD_NS / 2.0 < EDGE_MARGIN_NS && clk_phase - k * CLK_PERIOD_NS / 2.0 > -EDGE_MARGIN_NS) begin
-        return 1'b1;
-      end
-      if (pclk_phase - k * PCLK_PERIOD_NS / 2.0 < EDGE_MARGIN_NS && pclk_phase - k * PCLK_PERIOD_NS / 2.0 > -EDGE_MARGIN_NS) begin
+      real clk_distance;
+      real pclk_distance;
+      clk_distance = clk_phase - k * CLK_PERIOD_NS / 2.0;
+      pclk_distance = pclk_phase - k * PCLK_PERIOD_NS / 2.0;
+      if ((clk_distance < EDGE_MARGIN_NS && clk_distance > -EDGE_MARGIN_NS) ||
+          (pclk_distance < EDGE_MARGIN_NS && pclk_distance > -EDGE_MARGIN_NS)) begin
         return 1'b1;
       end
     end
@@ -282,6 +286,7 @@ module vma_vsb_input_tb;
     rst_n = 1'b1;
     presetn = 1'b1;
     repeat (16) @(posedge clk);
+    apb_read(DFE_TAPS_REGISTER, taps_register);
 
     while (sent < count) begin
       @(posedge clk);
@@ -311,8 +316,8 @@ module vma_vsb_input_tb;
     wait (reads_pending == 0);
     repeat (4 * SYMBOL_LATENCY) @(posedge clk);
     $fclose(records_file);
-    $display("VSB BENCH DONE %0d symbols, %0d records, %0d not 13 cycles after their symbol, %0d read errors", sent,
-             records, late_records, apb_errors);
+    $display("VSB BENCH DONE %0d symbols, %0d records, %0d not 13 cycles after their symbol, %0d read errors, %0d taps",
+             sent, records, late_records, apb_errors, taps_register[7:0]);
     $finish;
   end
 
