@@ -327,6 +327,7 @@ CONVERGED_FROM = 12000
 
 # the reset loop gains leave about 3.2 degrees rms of phase jitter, which turns the quadrature (4.4 levels rms) into
 # about 62 LSB rms of in-phase error, so a converged equalizer still decides 0.2 to 0.4% of these symbols wrong
+# (1.0 to 1.2% for the derotated in-phase alone at the right gain) and one that has left its solution 65 to 75%
 WRONG_WITH_QUADRATURE = 0.01
 
 # without quadrature the converged error is 22.5 LSB rms, and a wrong decision needs 256 LSB
