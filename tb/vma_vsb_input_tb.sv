@@ -4,7 +4,7 @@ module vma_vsb_input_tb;
 
   parameter int DFE_TAPS = 84;
 
-  localparam int DEPTH = 262144;
+  localparam int DEPTH = 1048576;
   localparam int SYMBOL_CYCLES = 7;
   localparam int SYMBOL_LATENCY = 13;
   localparam int TRANSFER_LIMIT = 500;

@@ -211,7 +211,7 @@ sky130 SRAM macros under `$PDK_ROOT`. `build/` holds everything that is made.
 | `make clock_report` | insertion delay and skew over every sink at each corner, on the extracted design |
 | `make rules` / `make scan_shift` / `make xcheck` | the rule report on the routed design; the scan shift simulation; the four-state simulation |
 | `make nco_loop` | the carrier loop's jitter and static phase error in RTL simulation and in the model, against their bounds |
-| `make vsb_input` | the block in RTL simulation at 84 and 140 feedback taps on inputs that the script makes itself: field-sync segments as the ATSC Digital Television Standard (Part 2, RF/Transmission System Characteristics, section 5.3.2) gives them, and a VSB transmitter's signal with its single-sideband quadrature, for convergence from start phases around the circle and for the taps and PILOT over 240,000 symbols (about a minute on 8 cores) |
+| `make vsb_input` | the block in RTL simulation at 84 and 140 feedback taps on inputs that the script makes itself: field-sync segments as the ATSC Digital Television Standard (Part 2, RF/Transmission System Characteristics, section 5.3.2) gives them, and a VSB transmitter's signal with its single-sideband quadrature, for convergence from start phases around the circle and for the taps and PILOT over 720,000 symbols (about two minutes on 8 cores) |
 | `make signoff` | everything to GDS and the hand-off views, then `signoff run` in full (8 jobs, output in `build/dubhe_vma/logs/signoff.log`, printed at the end) while the clock report, rule report, scan shift, four-state, carrier loop and VSB input simulations and the view check run one after another |
 | `make check` | the floorplan and scan check on the placed database |
 | `make adopt_stamps` | takes on a build folder made before the stage stamps, for use only when it was built from exactly the present inputs and settings |
