@@ -336,13 +336,13 @@ WRONG_WITHOUT_QUADRATURE = 0.0
 # a main tap of 2/K in 2^-14 maps the input's 128 K LSB per level onto the output's 256 LSB
 MAIN_TAP_NOMINAL = round(2 * 2 ** 14 / CORDIC_GAIN)
 
-# the main tap scatters by 20 to 30 LSB rms about its trend, and 2% of its nominal value (398 LSB) leaves room for
-# the static phase error and the misadjustment as well
+# the main tap scatters by 15 to 30 LSB rms, and 2% of its nominal value (398 LSB) also leaves room for a settled
+# offset of about 1%
 MAIN_TAP_FROM = 20000
 MAIN_TAP_BAND = 0.02
 
-# p is a first-order loop of 256 symbols on e_i, so it scatters by about sqrt(128) times the error rms, which is 0.9%
-# of the pilot at 66 LSB rms, and 5% is over five times that
+# p is a first-order loop of 256 symbols on e_i, so it scatters by about sqrt(128) times the error rms, which is about
+# 1% of the pilot at 66 LSB rms, and 5% is about five times that
 PILOT_NOMINAL = round(PILOT_LEVEL * 256 * 256)
 PILOT_FROM = 30000
 PILOT_EVERY = 30000
