@@ -379,6 +379,15 @@ static phase error, which gives the full conditions and the bounds):
 A larger KI adds to the static error, because the integral term rounds
 down (+6.32 degrees at 0x0604).
 
+Adaptation. After a core reset the taps keep their reset values until the
+carrier loop has held the pilot on the in-phase axis for four blocks in a
+row (Dubhe-VMA specification, LMS, carrier search). Four blocks in a row
+without it, as when the signal goes, hold the taps again until the pilot is
+back for four blocks. The first update after a reset is in the slot of
+symbol 1,028 + ``DFE_TAPS``/7 at the earliest (1,040 at 84 feedback taps),
+since the snapshot drain of the fourth block holds adaptation too. With
+``CONTROL.NCO_LOOP`` clear the taps adapt whenever ``CONTROL.ADAPT`` is set.
+
 Transfers
 ---------
 

@@ -421,28 +421,85 @@ direction nothing pulls it back, so the main tap and ``p`` would drift until
 the equalizer leaves its solution. The feedforward gradient is therefore
 rounded to nearest, the sign of the decision is applied after the feedback
 shift, so that the feedback floor moves a tap up as often as down, and every
-feedforward tap but the in-phase main tap leaks toward 0 by ``2^-(MU_FFE+7)``
-of its value per update, which holds the free directions near 0. On the
-channels of the bench cases the leak raises the main tap by 2.4 to 3.3% and
-the rms error by 0.4 to 0.6 LSB after 50,000 symbols.
+feedforward tap but the in-phase main tap leaks toward 0 by
+``2^-(MU_FFE+7)`` of its value per update, which holds the free directions
+near 0. A rounded leak leaves a coefficient ``c`` smaller than
+``2^(MU_FFE-2)`` alone.
+
+The leak costs some accuracy where the feedforward taps carry a real
+response. On the channels of the bench cases (workload, echo and fit, three
+streams each, in the transcription named under Step sizes), after 50,000 symbols, it raises the main tap
+by 5.9 to 7.2% and the rms in-phase error by 1.1 to 1.6 LSB against the same
+arithmetic without it.
 
 Carrier search. Taps that adapt while the carrier loop still turns the input
 can settle, at some start phases, in a state that decision-directed updates
 never leave. The equalizer therefore sums ``x_i`` and ``x_q`` over each block
-(``A`` and ``B``, exact). A block with ``A > 2 |B|`` carries the pilot within
-26.6 degrees of the in-phase axis, and the taps adapt only in slots after the
-last symbol of the fourth such block in a row, which is symbol 1,023 at the
-earliest. One or two blocks in a row are not enough, because a loop that
-pulls in from near 180 degrees can pass the axis before it settles. The
-condition holds until the next core reset. With ``CONTROL.NCO_LOOP`` at 0
-there is no search, and the taps adapt as ``ADAPT`` says.
+(``A`` and ``B``, exact, whatever ``CONTROL.NCO_LOOP`` says). A block passes
+when ``A > 2 |B|`` and ``A >= 2^14``, that is with the pilot within
+26.6 degrees of the in-phase axis and at a quarter of its nominal size
+(256 x 263.5) or more, so that a DC offset or noise alone does not pass. The
+search state, clear after reset, changes at the end of the fourth successive
+block that disagrees with it: four passing blocks in a row set it and four
+failing blocks in a row clear it. One block is not enough, because a loop
+that pulls in from far off can pass the axis before it settles, and the
+data make a locked loop fail the test now and then (1 of 1,308 blocks after
+symbol 8,192 on three 120,000-symbol inputs of the kind that ``make
+vsb_input`` sends, derotated by the model's front end). Slot s
+adapts when ``CONTROL.ADAPT`` is 1 and either the search state is set or
+``CONTROL.NCO_LOOP`` is 0, both taken in cycle 6 of symbol s. The state is
+first set at the end of symbol 1,023, and the drain of that block's snapshot
+then holds the first update to the slot of symbol 1,028 + ``DFE_TAPS``/7.
 
-Step sizes. On a clean channel with a single-sideband quadrature (the
-stimulus of the loop measurement with the quadrature a VSB transmitter gives,
-a Nyquist slope of 310 kHz at the pilot), a carrier offset of 1e-5 cycles per
-symbol and an SNR of 35 dB, ``MU_FFE`` 6 to 10 with ``MU_DFE`` 12 to 15, and
-``MU_FFE`` 5 with ``MU_DFE`` 13 to 15, converge and keep their solution over
-500,000 symbols. ``MU_FFE`` 3 and 4 and ``MU_DFE`` 10 and 11 do not converge.
+Step sizes. The figures below come from a transcription of the reference
+model in C, equal to it bit for bit over 20,000 to 30,000 symbols of each
+kind of input and not kept in the repository, which makes runs of millions
+of symbols practical. ``make vsb_input`` repeats shorter versions of the
+first two on the RTL. The input is a clean
+channel at an SNR of 35 dB, as in the loop measurement (Loop jitter and
+static phase error), but with the quadrature that a VSB transmitter gives,
+the Hilbert transform shaped by a raised-cosine Nyquist slope of 310 kHz at
+the pilot. From start phases of 0
+to 359 degrees at carrier offsets of 0, 1 and 2 kHz (1,296 starts, three
+seeds), every start converges at the reset step sizes, with at most 61 of
+12,000 decisions wrong in symbols 12,000 to 23,999 and the segment lock held.
+At an offset of 1e-5 cycles per symbol, over 2.5 million symbols (three
+seeds), the main tap stays between 19,647 and 19,780 and ``p`` between
+79,891 and 83,918 (the pilot is 81,920). Counted as stable when the wrong
+decisions after symbol 20,000 stay below 1%, the lock holds, the main tap
+stays within 3% of its value at symbol 50,000 and ``p`` within 10% of the
+pilot:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``MU_FFE``
+     - ``MU_DFE``
+     - result
+   * - 6 to 9
+     - 12 to 15
+     - converge and stay
+   * - 5
+     - 13 to 15
+     - converge and stay
+   * - 5
+     - 12
+     - converges, then collapses
+   * - 10
+     - 12 to 15
+     - converges, then ``p`` drifts more than 10% by 2.5 million symbols
+   * - 3, 4
+     - any
+     - no convergence
+   * - any
+     - 10, 11
+     - no convergence
+
+Step sizes outside ``MU_FFE`` 3 to 10 and ``MU_DFE`` 10 to 15 were not run.
+The wrong decisions that remain come with an in-phase error of about
+67 LSB rms. Without the quadrature the same input gives none and 22 LSB,
+which points to the loop's jitter at the reset gains (3.5 degrees rms)
+turning part of the quadrature (4.5 levels rms) into the in-phase signal.
 
 A feedforward update runs four cycles behind its visit: the gradient rows of
 ``e * x`` are formed in visit+1, added in visit+2 and shifted by ``MU_FFE``
@@ -455,15 +512,13 @@ following slot, in visit+6 at the earliest, so it is always in place.
 
 A feedback update is formed in the cycle before its visit. The slot's four
 gradients ``(e * m * 4096) >>> MU_DFE`` for m = 1, 3, 5, 7, clamped to 23
-bits, stand ready; the decision of the visit selects one by its magnitude
-and inverts it for a positive decision (in the cycle before visit 0 the
-gradients are taken as they are being loaded for the slot). The clamp
-changes no result, since a term beyond 22 bits saturates the 22-bit tap in
-any case. The floor shift of a negative decision needs a carry of 1 when the
-shift drops nonzero bits, and a positive decision needs 1 for the
-inversion; this carry rides below the LSB, so the visit makes one
-two-operand add, saturated from the top bits of the sum, and writes the tap
-at its end.
+bits, stand ready; the decision of the visit selects one by its magnitude,
+adds it for a negative decision and inverts it for a positive one (in the
+cycle before visit 0 the gradients are taken as they are being loaded for
+the slot). The clamp changes no result, since a term beyond 22 bits
+saturates the 22-bit tap in any case. The inversion needs a carry of 1,
+which rides below the LSB, so the visit makes one two-operand add,
+saturated from the top bits of the sum, and writes the tap at its end.
 
 The quadrature output is not referenced: in 8-VSB it carries the Hilbert
 transform of the data, which needs future symbols. Using it as an error would
@@ -1056,7 +1111,21 @@ figures); it has not yet been placed and routed. The outline above is the
 one that this netlist gives. A later RTL change needs a reason from a
 report, a review or a failing test, and is recorded with it.
 
-The RTL has not changed since. The proof of the netlist against the RTL
+Two later changes, each for a failing test, touch the slicer and the
+equalizer:
+
+* Field sync. A field-sync segment built from the sequences of ATSC A/53
+  Part 2, section 5.3.2, typed in from the standard, was never detected,
+  because each generator gave its output from the wrong end and the mode
+  symbols were not those of 8-VSB (Sync tracking above).
+* Adaptation. On a VSB transmitter's signal with its single-sideband
+  quadrature, the equalizer failed to converge from start phases of about 120
+  to 240 degrees at a 2 kHz carrier offset, and on a stationary input PILOT
+  and the main tap drifted away from their solution. The carrier search, the
+  rounding of the feedforward update, the sign of the feedback update taken
+  after its shift and the feedforward leakage (LMS above) mend this.
+
+The outline does not change. The proof of the netlist against the RTL
 (sign-off rtl) found 122 registers of the RTL without a partner in the
 netlist, which left 3,236 next states unproved. Synthesis had merged 38
 groups of registers that load equal values (``slot_cycle`` into lane 11's

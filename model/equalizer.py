@@ -5,6 +5,7 @@ MAIN_TAP = 4
 MAIN_TAP_RESET = 5242880
 LEAK_SHIFT = 7
 PILOT_BLOCKS = 4
+PILOT_SUM_LEAST = 1 << 14
 NEWEST_TAPS = (0, 7, 14, 21)
 
 
@@ -94,14 +95,16 @@ class Equalizer:
             self.drain_slots_left -= 1
             self.drain_lane += 1
 
-        # the taps adapt from the slot after the fourth successive block that carries the pilot in phase
+        # carrier search: four successive blocks that disagree with the state change it
         self.pilot_sum_i += x_i
         self.pilot_sum_q += x_q
         if last:
-            if self.pilot_sum_i > 2 * abs(self.pilot_sum_q):
+            in_phase = self.pilot_sum_i > 2 * abs(self.pilot_sum_q) and self.pilot_sum_i >= PILOT_SUM_LEAST
+            if in_phase != self.pilot_seen:
                 self.pilot_run += 1
                 if self.pilot_run == PILOT_BLOCKS:
-                    self.pilot_seen = True
+                    self.pilot_seen = in_phase
+                    self.pilot_run = 0
             else:
                 self.pilot_run = 0
             self.pilot_sum_i = 0

@@ -202,12 +202,14 @@ module vma_equalizer #(
     end
   end
 
-  // carrier search: the taps adapt only after four successive blocks whose samples carry the pilot within
-  // 26.6 degrees of the in-phase axis, because taps that adapt while the carrier loop still turns the input
-  // can settle in a wrong solution that decision-directed updates never leave, and a loop that pulls in from
-  // far off can pass the axis in one or two blocks before it settles
+  // carrier search: the taps adapt only while the blocks carry the pilot within 26.6 degrees of the in-phase
+  // axis and at a quarter of its nominal size or more, because taps that adapt while the carrier loop still
+  // turns the input can settle in a wrong solution that decision-directed updates never leave; four successive
+  // blocks change the state either way, since a loop that pulls in from far off can pass the axis in one or
+  // two blocks, and the data make a locked one miss the test now and then
   assign pilot_magnitude_q = pilot_sum_q[21] ? 22'd0 - pilot_sum_q : pilot_sum_q;
-  assign pilot_in_phase = $signed({{2{pilot_sum_i[21]}}, pilot_sum_i}) > $signed({1'b0, pilot_magnitude_q, 1'b0});
+  assign pilot_in_phase = $signed({{2{pilot_sum_i[21]}}, pilot_sum_i}) > $signed({1'b0, pilot_magnitude_q, 1'b0})
+      && !pilot_sum_i[21] && |pilot_sum_i[20:14];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -226,9 +228,13 @@ module vma_equalizer #(
         pilot_sum_q <= '0;
       end
       if (block_summed) begin
-        pilot_run <= pilot_in_phase ? pilot_run + 2'd1 : 2'd0;
-        if (pilot_in_phase && pilot_run == 2'd3) begin
-          pilot_seen <= 1'b1;
+        if (pilot_in_phase != pilot_seen) begin
+          pilot_run <= pilot_run + 2'd1;
+          if (pilot_run == 2'd3) begin
+            pilot_seen <= pilot_in_phase;
+          end
+        end else begin
+          pilot_run <= '0;
         end
       end
     end
