@@ -3,7 +3,8 @@ Dubhe-VMA design review
 
 The architecture was reviewed against the requirements alone, before design
 work, by working concrete cases through it. A second review of the same kind
-followed. Each fault below has its failing case, its severity, the fix now in
+followed, and a third covered the changes to the LMS and the field-sync
+sequences after the RTL freeze. Each fault below has its failing case, its severity, the fix now in
 the specification and the test or run that covers it. The last column says
 what has actually been run; a test that is written but not yet passing is
 marked so.
@@ -147,7 +148,13 @@ Second review
      - Every tap adapts from the in-phase error alone; the quadrature error
        feeds only the phase sum. Feedback taps are therefore real.
      - stimulus with the quadrature formed by a Hilbert filter in every bench
-       run; every snapshot word compared with the model, passing
+       run; every snapshot word compared with the model, passing. That
+       stimulus and the short runs did not show that the fix still leaves a
+       correct equalizer drifting off its solution on a VSB transmitter's
+       signal, nor the start phases from which it never converged; the LMS
+       mend of the third review's changes covers both, and ``make
+       vsb_input`` (single-sideband quadrature, start phases 0 to 330
+       degrees, 720,000-symbol runs) passes on it
    * - S2
      - SRAM read data launch after the falling edge and were captured 6.25 ns
        later. With a typical access time only derated by 10%, a macro that is
@@ -181,3 +188,64 @@ Second review
        has a complete bit and a block number.
      - ``case=apb`` (hold, complete bits read during drains, slot named by
        ``fit_slot``), passing
+
+Third review
+------------
+
+The reviewer had the requirements and the specification after the change
+(field-sync generators, feedforward rounding and leakage, the sign of the
+feedback update taken after its shift, and the carrier search in its first
+form, which counted four passing blocks once and then held).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The paragraph on the feedback datapath still added a carry for a
+       negative decision whose shift drops nonzero bits, the old
+       sign-before-shift arithmetic. With e = 1, d = -1, MU_DFE = 14 and
+       v = 0 the equation gives 0 and the paragraph 1; over errors of -300
+       to 300, 37.5% of updates differ and the mean step is +0.374 LSB.
+     - serious
+     - The paragraph now describes the equation: the gradient is added for a
+       negative decision and inverted with a carry of 1 for a positive one.
+       The RTL already did so.
+     - every bench case compares each record and snapshot word of the RTL
+       with the model, passing
+   * - T2
+     - The search tested only the angle of the block sums and, once set,
+       held until a core reset. A constant input of 4 + 0j derotates to
+       6 - 1j and set it at symbol 1,023; noise alone set it in 18 of 20
+       runs (median about 0.4 million symbols). A signal that then arrives
+       at an unfavourable phase adapts while the loop pulls in, the failure
+       the search exists to prevent.
+     - serious
+     - A block passes only with ``A >= 2^14`` as well (a quarter of the
+       nominal pilot sum), and four successive blocks that disagree with
+       the search state change it either way, so four failing blocks hold
+       the taps again.
+     - bench cases (RTL against the model, passing) and ``make vsb_input``,
+       passing; no bench case sends a DC offset or noise alone before the
+       signal
+   * - T3
+     - The text did not say whether the search counts blocks while
+       ``CONTROL.NCO_LOOP`` is 0, nor in which cycle ``NCO_LOOP`` gates a
+       slot, so a model and an RTL could differ after a toggle.
+     - minor
+     - The sums and the state run whatever ``NCO_LOOP`` says, and
+       ``NCO_LOOP`` is taken with ``ADAPT`` in cycle 6 of the slot's symbol.
+     - ``case=fit`` and ``case=saturation`` toggle ``NCO_LOOP`` with the
+       RTL compared against the model, passing
+   * - T4
+     - The freeze record spoke of rounding both updates, while the feedback
+       update keeps its floor shift and only takes the sign after it.
+     - minor
+     - The record names the two changes apart.
+     - not a test matter
+
