@@ -318,7 +318,8 @@ ci: kit
 	tests/proofs/run.sh
 	tests/divider/run.sh
 	tests/bridge/run.sh
-	@echo "ci: 9 passed, 0 failed"
+	python3 scripts/vsb_input.py --work $(BUILD)/vsb_input
+	@echo "ci: 10 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)

@@ -198,7 +198,7 @@ sky130 SRAM macros under `$PDK_ROOT`. `build/` holds everything that is made.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage, mutants, flow through global placement, early sign-off, floorplan check, the rule report's own test, the bench at three tap counts, the mutant proofs, the unit benches |
+| `make ci` | the test command: bench, coverage, mutants, flow through global placement, early sign-off, floorplan check, the rule report's own test, the bench at three tap counts, the mutant proofs, the unit benches, the VSB input simulations |
 | `make taps` | the bench built at 84, 126 and 140 feedback taps, each on its own case (about 35 s a size) |
 | `make proofs` | the proofs on the capture read-address, bridge write-data and fit divider digit mutants |
 | `make units` | unit benches of the fit divider and the APB bridge, each passing on the RTL and failing on its mutant |
