@@ -280,6 +280,28 @@ def main():
                            for line in settings),
           f"flow routes signals on met1 to met4 and clocks on met3 and met4 ({len(settings)} settings)")
 
+    # global-routing resources come from one script (a trial may still override them from the environment), and
+    # each global route writes a congestion report of its own
+    adjusted = []
+    unshared = []
+    reports = {}
+    for path in sorted(glob.glob(f"{arguments.flow}/*.tcl")):
+        name = os.path.basename(path)
+        text = open(path).read()
+        if name != "routing_layers.tcl" and re.search(r"^\s*set_global_routing_layer_adjustment\s+\S+\s+[0-9.]+\s*$",
+                                                      text, re.M):
+            adjusted.append(name)
+        if re.search(r"^\s*global_route\b", text, re.M) and name != "routing_layers.tcl" \
+                and not re.search(r"^\s*source flow/routing_layers.tcl", text, re.M):
+            unshared.append(name)
+        for report in re.findall(r"-congestion_report_file\s+(\S+)", text):
+            reports.setdefault(report, []).append(name)
+    shared = [f"{report} ({', '.join(names)})" for report, names in reports.items() if len(names) > 1]
+    check(not adjusted and not unshared,
+          f"global routes take their layer adjustments from routing_layers.tcl only"
+          f" (own adjustments: {', '.join(adjusted) or 'none'}; not sourcing it: {', '.join(unshared) or 'none'})")
+    check(not shared, f"each congestion report has one writer ({'; '.join(shared) or 'none shared'})")
+
     # reserved tracks
     met4 = layers.get("met4", {})
     reach = met4.get("width", 0.3) / 2 + met4.get("spacing", 0.3) - 0.001
