@@ -348,15 +348,47 @@ Registers
      - 0
      - fit records sent since the core reset
 
-Register writes honour ``pstrb`` byte by byte. A write takes effect in the
-core in the cycle the core accepts the request; a read returns the value in
-that cycle. ``STATUS.SEG_LOCK`` is the locked flag of the last symbol record.
-``SNAP_HELD_SLOT`` follows ``SNAP_LAST_SLOT`` while the hold is clear and
-freezes while it is set. ``SNAP_BLOCK0`` and ``SNAP_BLOCK1`` load when a drain
-into the slot starts, together with the clearing of its complete bit.
+Unused bits read 0 and ignore writes. Register writes honour ``pstrb`` byte
+by byte. A write takes effect in the core in the cycle the core accepts the
+request, and a read returns the value in that cycle.
+
+Some registers follow the symbols. The table gives the cycle from which a read
+sees the change, in the specification's numbering (cycle 0 is the arrival of
+the symbol).
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - change
+     - from cycle
+   * - ``SYMBOL_COUNT``
+     - counts the symbol
+     - 2
+   * - ``NCO_FREQ``
+     - takes the update that follows the symbol
+     - 3
+   * - ``PILOT``
+     - takes the symbol's update
+     - 13
+   * - ``STATUS.SEG_LOCK``
+     - takes the locked flag of the symbol's record
+     - 13
+   * - ``FIT_COUNT``
+     - counts the fit record of a block, one cycle before the record appears
+     - 22 of the block's last symbol
+
+``SNAP_LAST_SLOT`` changes in the cycle after a drain ends. While the hold is
+clear, ``SNAP_HELD_SLOT`` takes its value one cycle later, so a read in the
+cycle of the change sees the two differ. A hold written before
+``SNAP_LAST_SLOT`` changes holds the slot completed before, and one written in
+the cycle of the change or later holds the new slot. While the hold is set,
+``SNAP_HELD_SLOT`` does not change. ``SNAP_BLOCK0`` and ``SNAP_BLOCK1`` load
+when a drain into the slot starts, together with the clearing of its complete
+bit.
 
 Loop gains. ``NCO_GAIN`` resets to KP 2, KI 3, which acquires the carrier
-(within about 1,600 symbols at a 2 kHz offset in the model). After that,
+(the lock time is given in Dubhe-VMA specification, The NCO). After that,
 software can narrow the loop by writing 0x0504 (KP 4, KI 5). The phase error
 of the derotated symbols then measures as follows, for a 2 kHz carrier offset
 at an SNR of 35 dB on a clean channel, over 26,000 symbols at the reset gains
