@@ -416,16 +416,40 @@ Transfers
 
 ``pready`` and ``pslverr`` are one-cycle pulses at the end of a transfer.
 ``prdata`` loads at every completion (0 on writes and errors) and then holds.
-A transfer takes about 11 ``pclk`` cycles: the input registers, two
-synchronizer crossings and the core's access, and for a memory read the
-two-cycle SRAM read.
 
-Capture arming. The arm takes effect in the core cycle in which the core
-accepts the write of ``CAPTURE.START`` (strobe 0 set). ``CAPTURE_BLOCK`` loads
-then with ``k0``, the number of the first block that starts after that cycle.
-An arm while a capture is busy changes nothing. The window's residuals are
-written during the block after ``k0+11``; ``CAPTURE_DONE`` sets about 520
-cycles after the fit record of block ``k0+11``.
+The length of a transfer, counted in ``pclk`` cycles from its setup phase to
+the cycle of ``pready`` inclusive, comes from the input registers, two
+synchronizer crossings, the core's access and, for a memory read, the
+two-cycle SRAM read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - transfer
+     - ``pclk`` at 50 MHz
+     - ``pclk`` below 50 MHz
+   * - register access, or an access that the address map answers with
+       PSLVERR
+     - 7 to 10 cycles
+     - 6 to 10 cycles
+   * - read of a soft, residual or snapshot word
+     - 11 to 14 cycles
+     - 6 to 14 cycles
+   * - any access that starts while the core is in reset
+     - 3 cycles
+     - 3 cycles
+
+The longer figures in each range occur when a transfer starts before the
+bridge has seen the acknowledge of the one before it fall.
+
+Capture arming. The arm takes effect in the cycle after the core accepts the
+write of ``CAPTURE.START`` (strobe 0 set). ``CAPTURE_BLOCK`` then loads with
+``k0``, the number of the first block that starts after that cycle. A block
+starts in cycle 12 after the arrival of its first symbol, so an arm before
+symbol 0 gives ``k0`` = 0. An arm while a capture is busy changes nothing. The
+window's residuals are written during the block after ``k0+11``, and
+``CAPTURE_DONE`` sets 516 cycles after the first cycle of the fit record of
+block ``k0+11``.
 
 Requests that meet
 ------------------
