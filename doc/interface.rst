@@ -465,13 +465,19 @@ Requests that meet
      - words already drained are new, the others old; the complete bit of the
        slot is clear until the drain ends
    * - setting ``SNAP_HOLD`` while a drain runs
-     - the running drain completes; the held slot is the one completed last
+     - the running drain completes; the held slot is the one completed before
+       that drain
    * - a transfer meeting ``rst_n`` (core reset)
-     - completes with PSLVERR; the core's registers take their reset values
-   * - a write meeting ``presetn`` after the core has synchronized its request
-     - the write takes effect in the core; the bridge does not complete it
-   * - a write meeting ``presetn`` before the core has synchronized its request
-     - no effect
+     - completes with PSLVERR, or with OKAY and its data when ``rst_n``
+       asserts in the cycle of ``pready`` or in one of the 3 ``pclk`` cycles
+       before it. The core's registers take their reset values.
+   * - a write meeting ``presetn``
+     - the bridge does not complete it. It has no effect when ``presetn``
+       asserts before its first access cycle ends. It takes effect in the
+       core when ``presetn`` asserts at least 3 ``pclk`` cycles after its
+       setup phase starts, at least 8 after the ``pready`` of the transfer
+       before it and at least 8 after the end of the last ``presetn``. Between
+       these, either outcome can occur.
    * - an access in the first ``pclk`` cycle after ``presetn`` ends
      - held until the bridge has seen the acknowledge low, then served
    * - an access within about 3 ``pclk`` cycles after ``rst_n`` ends
