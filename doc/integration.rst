@@ -334,13 +334,13 @@ Resets
      - north
      - asynchronous, active low
      - two-flop synchronizer on ``clk`` (``u_core_reset``)
-     - 8 ``pclk`` cycles (160 ns)
+     - 8 ``pclk`` cycles (160 ns at 50 MHz)
    * - ``presetn``
      - APB (``pclk``)
      - south
      - asynchronous, active low
      - two-flop synchronizer on ``pclk`` (``u_bus_reset``)
-     - 8 ``pclk`` cycles (160 ns)
+     - 8 ``pclk`` cycles (160 ns at 50 MHz)
 
 The minimum length covers the other side's synchronizer, the handshake
 returning to idle and the core's longest answer (Dubhe-VMA specification,
@@ -375,7 +375,7 @@ Test
      - 80 MHz
      - 20 MHz
    * - ``pclk``
-     - 50 MHz
+     - up to 50 MHz
      - 20 MHz
 
 ``scan_en`` and ``test_mode`` are static within a mode, and the constraints

@@ -165,7 +165,7 @@ next to its pin.
      - in
      -
      - south
-     - APB clock, 50 MHz
+     - APB clock, up to 50 MHz, asynchronous to ``clk``
    * - ``presetn``
      - 1
      - in

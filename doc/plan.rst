@@ -830,10 +830,14 @@ Clocks, resets, modes and test
      - 50 ns
      - 0.6 ns, 0.05 ns
 
+``pclk`` may run at any frequency up to 50 MHz, with no phase relation to
+``clk``. The constraints time it at 50 MHz.
+
 Resets. ``rst_n`` (core) and ``presetn`` (APB) assert asynchronously and
 release through a two-flop synchronizer in their own domain. Each must be
-held for at least 8 ``pclk`` cycles (160 ns), which covers the other side's
-synchronizer, the handshake returning to idle and the core's longest answer.
+held for at least 8 ``pclk`` cycles (160 ns at 50 MHz), which covers the other
+side's synchronizer, the handshake returning to idle and the core's longest
+answer.
 Registers on gated clocks (the equalizer's taps and its sample and decision
 segments) see no clock edge during reset, because their gate enables are
 held low, and are cleared by the asynchronous clear alone. In a two-state
