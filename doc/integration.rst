@@ -657,12 +657,14 @@ replaces the 10% that sign-off asks for on instances with only a typical view,
 and it is the larger of the two.
 
 Each SRAM port's clock is gated to one pulse per access. Read data leave the
-macro after the falling edge of that pulse and are captured at the second
-rising edge after the access edge, a two-cycle path in the constraints, so the
-macro's slow-corner access time has 21.9 ns rather than 6.25 ns. A wrapper
-never reads in two consecutive cycles. The run-time copy of each SRAM Liberty
-file drops its 0.04 ns input slew limit, which no cell meets, and the
-constraints hold every net, SRAM inputs included, to 0.75 ns.
+macro after the falling edge of that pulse, 6.25 ns after the access edge, and
+are captured at the second rising edge, 25 ns after it (a two-cycle path in
+the constraints). The macro's slow-corner access time therefore has 18.75 ns,
+less the read register's setup and the clock uncertainty, where a capture at
+the next rising edge would leave 6.25 ns. A wrapper never reads in two
+consecutive cycles. The run-time copy of each SRAM Liberty file drops its
+0.04 ns input slew limit, which no cell meets, and the constraints hold every
+net, SRAM inputs included, to 0.75 ns.
 
 The Liberty views of the block carry the macros' typical models at every
 corner without this derate, and none of the sign-off's on-chip variation, so

@@ -798,11 +798,13 @@ Port 0 (1RW) only writes and port 1 (1R) only reads, in every macro.
      - residual former
 
 Each port's clock is gated, one pulse per access. Read data leave the macro
-after the falling edge of that pulse and are captured by the wrapper's read
-register at the second rising edge after the access edge (a two-cycle path),
-so the macro's slow-corner access time, which the typical-only model does not
-give, has 21.9 ns rather than 6.25 ns. No port of a wrapper accepts reads in
-two consecutive cycles; an assertion in the wrapper checks this.
+after the falling edge of that pulse, 6.25 ns after the access edge, and are
+captured by the wrapper's read register at the second rising edge, 25 ns after
+the access edge (a two-cycle path in the constraints). The macro's slow-corner
+access time, which the typical-only model does not give, therefore has
+18.75 ns, less the register's setup and the clock uncertainty, where a capture
+at the next rising edge would leave 6.25 ns. No port of a wrapper accepts reads
+in two consecutive cycles; an assertion in the wrapper checks this.
 
 A read that meets a write to the same word returns either the old or the new
 word; the order is free. Address and data registers of the SRAM ports have no
