@@ -735,16 +735,19 @@ the next block, and block k+2 overwrites the buffer only afterwards.
 Capture unit
 ------------
 
-A capture is armed by writing 1 to ``CAPTURE.START``. The window starts at
-the first block boundary after the arm takes effect in the core and covers
-12 blocks (3,072 symbols): block ``k0`` to ``k0+11``, where ``k0`` is shown in
-``CAPTURE_BLOCK``. Window symbol ``r`` (0 to 3071) is symbol ``256 k0 + r``.
+A capture is armed by writing 1 to ``CAPTURE.START``. The arm takes effect in
+the cycle after the core accepts the write. The window covers 12 blocks
+(3,072 symbols), block ``k0`` to ``k0+11``, where ``k0`` is the first block
+that starts after the arm takes effect and is shown in ``CAPTURE_BLOCK``. A
+block starts in cycle 12 after the arrival of its first symbol, so an arm
+before symbol 0 gives ``k0`` = 0. Window symbol ``r`` (0 to 3071) is symbol
+``256 k0 + r``.
 
-* Soft symbols: ``soft = sat_10(r_soft >>> 3)`` (LSB 1/32 of a level) of
-  window symbols 3w, 3w+1 and 3w+2 are packed into word w as bits 9:0, 19:10
-  and 29:20, with bits 31:30 zero. Words 0 to 511 go to soft 0 and 512 to
-  1023 to soft 1, at address w mod 512. The word is written after its third
-  symbol.
+* Soft symbols: the soft symbols of window symbols 3w, 3w+1 and 3w+2, as
+  sent in ``sym_soft``, are stored as ``sat_10(sym_soft >>> 3)`` (LSB 1/32 of
+  a level) in bits 9:0, 19:10 and 29:20 of word w, with bits 31:30 zero.
+  Words 0 to 511 go to soft 0 and 512 to 1023 to soft 1, at address w mod
+  512. The word is written after its third symbol.
 * Residuals: the residual of window symbol r goes to residual bank (r mod 3)
   at address (r div 3).
 * The window ends when the residuals of block k0+11 are written, one block
