@@ -176,8 +176,12 @@ jitter. The figures below hold for a clean channel (unit gain, no filter or
 echo) with a carrier offset of 2 kHz (1.8587e-4 cycles per symbol at
 10.76 Msym/s), a start phase of 130 degrees and noise at an SNR of 35 dB
 (data power of 21 level^2 over the noise power of each component). The
-stimulus is 80,000 symbols of data segments from seed 11. The loop runs at
-the reset gains from symbol 0 and at KP 4, KI 5 from symbol 30,000.
+stimulus is 80,000 symbols of data segments from seed 11. Each symbol carries
+its level plus the pilot of 1.25 levels in phase, and in quadrature the data
+through the odd-tap Hilbert filter ``2 / (pi n)``, weighted by
+``0.54 + 0.46 cos(pi n / 32)``, for ``|n|`` up to 31. The figures depend on
+this quadrature, since the detector sees it as noise. The loop runs at the
+reset gains from symbol 0 and at KP 4, KI 5 from symbol 30,000.
 
 .. list-table::
    :header-rows: 1
