@@ -162,9 +162,13 @@ symbols at least two cycles apart, and they are at least seven apart. With
 the loop disabled (``CONTROL.NCO_LOOP`` = 0), ``u`` is taken as 0, so the
 phase advances by the held frequency. ``NCO_KP`` and ``NCO_KI`` are 4-bit
 shifts from the NCO_GAIN register, reset to 2 and 3.
-With these gains the model locks to a carrier offset of up to 2 kHz within
-about 1,600 symbols (90th percentile over random start phases). Software
-can narrow the loop after lock with KP 4 and KI 5 (NCO_GAIN = 0x0504).
+With these gains the model locks to a carrier offset of 2 kHz within 1,280
+symbols for 90% of 1,000 random start phases. The lock symbol is the first
+symbol from which every 64-symbol window has a mean phase error within
+10 degrees. The figure comes from the stimulus of Loop jitter and static phase
+error (below), with the start phase drawn at random, over its first 30,000
+symbols. Software can narrow the loop after lock with KP 4 and KI 5
+(NCO_GAIN = 0x0504).
 
 Loop jitter and static phase error
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
