@@ -480,5 +480,6 @@ Requests that meet
        these, either outcome can occur.
    * - an access in the first ``pclk`` cycle after ``presetn`` ends
      - held until the bridge has seen the acknowledge low, then served
-   * - an access within about 3 ``pclk`` cycles after ``rst_n`` ends
+   * - an access whose setup phase is in the ``pclk`` cycle in which
+       ``rst_n`` rises or in one of the 2 cycles after it
      - may complete with PSLVERR, since the bridge still sees the core in reset
