@@ -167,7 +167,13 @@ symbols for 90% of 1,000 random start phases. The lock symbol is the first
 symbol from which every 64-symbol window has a mean phase error within
 10 degrees. The figure comes from the stimulus of Loop jitter and static phase
 error (below), with the start phase drawn at random, over its first 30,000
-symbols. Software can narrow the loop after lock with KP 4 and KI 5
+symbols. After lock, the 64-symbol mean varies about the static error with a
+standard deviation of about 2 degrees and can leave the 10-degree band for a
+few windows. On this stimulus that happens near symbol 13,000 for 21 of the
+phases, which sets their lock symbol near 13,040, and the latest lock of the
+other phases is at symbol 2,118. With other data and noise seeds it happens
+more often, and the criterion then gives later lock symbols.
+Software can narrow the loop after lock with KP 4 and KI 5
 (NCO_GAIN = 0x0504).
 
 Loop jitter and static phase error
