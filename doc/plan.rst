@@ -170,11 +170,10 @@ error (below), with the start phase drawn at random, over its first 30,000
 symbols. After lock, the 64-symbol mean varies about the static error with a
 standard deviation of about 2 degrees and can leave the 10-degree band for a
 few windows. On this stimulus that happens near symbol 13,000 for 21 of the
-phases, which sets their lock symbol near 13,040, and the latest lock of the
-other phases is at symbol 2,118. With other data and noise seeds it happens
-more often, and the criterion then gives later lock symbols.
-Software can narrow the loop after lock with KP 4 and KI 5
-(NCO_GAIN = 0x0504).
+phases, which puts their lock symbol at 13,024 to 13,044. The latest lock of
+the other phases is at symbol 2,118. With other data and noise seeds it
+happens more often, and the criterion then gives later lock symbols. Software
+can narrow the loop after lock with KP 4 and KI 5 (NCO_GAIN = 0x0504).
 
 Loop jitter and static phase error
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
