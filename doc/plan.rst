@@ -290,9 +290,12 @@ All words are 21 bits and wrap.
 Cycle 6 resolves both pairs: ``x_out = sat_14(((S + C) mod 2^21, as signed)
 >>> 4)``, likewise y. The sample is ``x = x_out + j y_out``.
 
-At this width the rotated value differs from an exact rotation by at most 2.35
-LSB of the 14-bit sample over 100,000 random inputs and angles. At 20 bits,
-words wrap and the error reaches thousands of LSB.
+At this width the sample differs from the exact rotation of the input by
+``-phi``, scaled by K, by at most 2.84 LSB of the 14-bit sample in either
+component and 2.96 LSB as a distance. These are the largest errors over every
+12-bit input and 16-bit angle, with K taken as the product of
+``sqrt(1 + 2^-2i)`` for i = 0 to 14 (1.6467603). With 19-bit words, words
+wrap and the error reaches thousands of LSB.
 
 Equalizer
 ---------
