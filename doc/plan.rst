@@ -294,8 +294,8 @@ At this width the sample differs from the exact rotation of the input by
 ``-phi``, scaled by K, by at most 2.84 LSB of the 14-bit sample in either
 component and 2.96 LSB as a distance. These are the largest errors over every
 12-bit input and 16-bit angle, with K taken as the product of
-``sqrt(1 + 2^-2i)`` for i = 0 to 14 (1.6467603). With 19-bit words, words
-wrap and the error reaches thousands of LSB.
+``sqrt(1 + 2^-2i)`` for i = 0 to 14 (1.6467603). At 19 bits the words wrap
+and the error reaches thousands of LSB.
 
 Equalizer
 ---------
