@@ -164,16 +164,14 @@ phase advances by the held frequency. ``NCO_KP`` and ``NCO_KI`` are 4-bit
 shifts from the NCO_GAIN register, reset to 2 and 3.
 With these gains the model locks to a carrier offset of 2 kHz within 1,280
 symbols for 90% of 1,000 random start phases. The lock symbol is the first
-symbol from which every 64-symbol window has a mean phase error within
-10 degrees. The figure comes from the stimulus of Loop jitter and static phase
-error (below), with the start phase drawn at random, over its first 30,000
-symbols. After lock, the 64-symbol mean varies about the static error with a
-standard deviation of about 2 degrees and can leave the 10-degree band for a
-few windows. On this stimulus that happens near symbol 13,000 for 21 of the
-phases, which puts their lock symbol at 13,024 to 13,044. The latest lock of
-the other phases is at symbol 2,118. With other data and noise seeds it
-happens more often, and the criterion then gives later lock symbols. Software
-can narrow the loop after lock with KP 4 and KI 5 (NCO_GAIN = 0x0504).
+from which every 64-symbol window has a mean phase error within 10 degrees,
+over the first 30,000 symbols of the stimulus of Loop jitter and static phase
+error (below) with the start phase drawn at random. After lock the 64-symbol
+mean has a standard deviation of about 2 degrees and can leave the band for a
+few windows. This puts the lock symbol of 21 phases at 13,024 to 13,044 (the
+latest of the others is 2,118), and other data and noise seeds give later
+figures. Software can narrow the loop after lock with KP 4 and KI 5
+(NCO_GAIN = 0x0504).
 
 Loop jitter and static phase error
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
