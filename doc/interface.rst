@@ -165,7 +165,7 @@ next to its pin.
      - in
      -
      - south
-     - APB clock, 50 MHz
+     - APB clock, up to 50 MHz, asynchronous to ``clk``
    * - ``presetn``
      - 1
      - in
@@ -348,15 +348,47 @@ Registers
      - 0
      - fit records sent since the core reset
 
-Register writes honour ``pstrb`` byte by byte. A write takes effect in the
-core in the cycle the core accepts the request; a read returns the value in
-that cycle. ``STATUS.SEG_LOCK`` is the locked flag of the last symbol record.
-``SNAP_HELD_SLOT`` follows ``SNAP_LAST_SLOT`` while the hold is clear and
-freezes while it is set. ``SNAP_BLOCK0`` and ``SNAP_BLOCK1`` load when a drain
-into the slot starts, together with the clearing of its complete bit.
+Unused bits read 0 and ignore writes. Register writes honour ``pstrb`` byte
+by byte. A write takes effect in the core in the cycle the core accepts the
+request, and a read returns the value in that cycle.
+
+Some registers follow the symbols. The table gives the cycle from which a read
+sees the change, in the specification's numbering (cycle 0 is the arrival of
+the symbol).
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - change
+     - from cycle
+   * - ``SYMBOL_COUNT``
+     - counts the symbol
+     - 2
+   * - ``NCO_FREQ``
+     - takes the update that follows the symbol
+     - 3
+   * - ``PILOT``
+     - takes the symbol's update
+     - 13
+   * - ``STATUS.SEG_LOCK``
+     - takes the locked flag of the symbol's record
+     - 13
+   * - ``FIT_COUNT``
+     - counts the fit record of a block, one cycle before the record appears
+     - 22 of the block's last symbol
+
+``SNAP_LAST_SLOT`` changes in the cycle after a drain ends. While the hold is
+clear, ``SNAP_HELD_SLOT`` takes its value one cycle later, so a read in the
+cycle of the change sees the two differ. A hold written before
+``SNAP_LAST_SLOT`` changes holds the slot completed before, and one written in
+the cycle of the change or later holds the new slot. While the hold is set,
+``SNAP_HELD_SLOT`` does not change. ``SNAP_BLOCK0`` and ``SNAP_BLOCK1`` load
+when a drain into the slot starts, together with the clearing of its complete
+bit.
 
 Loop gains. ``NCO_GAIN`` resets to KP 2, KI 3, which acquires the carrier
-(within about 1,600 symbols at a 2 kHz offset in the model). After that,
+(the lock time is given in Dubhe-VMA specification, The NCO). After that,
 software can narrow the loop by writing 0x0504 (KP 4, KI 5). The phase error
 of the derotated symbols then measures as follows, for a 2 kHz carrier offset
 at an SNR of 35 dB on a clean channel, over 26,000 symbols at the reset gains
@@ -393,16 +425,40 @@ Transfers
 
 ``pready`` and ``pslverr`` are one-cycle pulses at the end of a transfer.
 ``prdata`` loads at every completion (0 on writes and errors) and then holds.
-A transfer takes about 11 ``pclk`` cycles: the input registers, two
-synchronizer crossings and the core's access, and for a memory read the
-two-cycle SRAM read.
 
-Capture arming. The arm takes effect in the core cycle in which the core
-accepts the write of ``CAPTURE.START`` (strobe 0 set). ``CAPTURE_BLOCK`` loads
-then with ``k0``, the number of the first block that starts after that cycle.
-An arm while a capture is busy changes nothing. The window's residuals are
-written during the block after ``k0+11``; ``CAPTURE_DONE`` sets about 520
-cycles after the fit record of block ``k0+11``.
+The length of a transfer, counted in ``pclk`` cycles from its setup phase to
+the cycle of ``pready`` inclusive, comes from the input registers, two
+synchronizer crossings, the core's access and, for a memory read, the
+two-cycle SRAM read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - transfer
+     - ``pclk`` at 50 MHz
+     - ``pclk`` below 50 MHz
+   * - register access, or an access that the address map answers with
+       PSLVERR
+     - 7 to 10 cycles
+     - 6 to 10 cycles
+   * - read of a soft, residual or snapshot word
+     - 11 to 14 cycles
+     - 6 to 14 cycles
+   * - any access that starts while the core is in reset
+     - 3 cycles
+     - 3 cycles
+
+The longer figures in each range occur when a transfer starts before the
+bridge has seen the acknowledge of the one before it fall.
+
+Capture arming. The arm takes effect in the cycle after the core accepts the
+write of ``CAPTURE.START`` (strobe 0 set). ``CAPTURE_BLOCK`` then loads with
+``k0``, the number of the first block that starts after that cycle. A block
+starts in cycle 12 after the arrival of its first symbol, so an arm before
+symbol 0 gives ``k0`` = 0. An arm while a capture is busy changes nothing. The
+window's residuals are written during the block after ``k0+11``, and
+``CAPTURE_DONE`` sets 516 cycles after the first cycle of the fit record of
+block ``k0+11``.
 
 Requests that meet
 ------------------
@@ -418,14 +474,21 @@ Requests that meet
      - words already drained are new, the others old; the complete bit of the
        slot is clear until the drain ends
    * - setting ``SNAP_HOLD`` while a drain runs
-     - the running drain completes; the held slot is the one completed last
+     - the running drain completes; the held slot is the one completed before
+       that drain
    * - a transfer meeting ``rst_n`` (core reset)
-     - completes with PSLVERR; the core's registers take their reset values
-   * - a write meeting ``presetn`` after the core has synchronized its request
-     - the write takes effect in the core; the bridge does not complete it
-   * - a write meeting ``presetn`` before the core has synchronized its request
-     - no effect
+     - completes with PSLVERR, or with OKAY and its data when ``rst_n``
+       asserts in the cycle of ``pready`` or in one of the 3 ``pclk`` cycles
+       before it. The core's registers take their reset values.
+   * - a write meeting ``presetn``
+     - the bridge does not complete it. It has no effect when ``presetn``
+       asserts before its first access cycle ends. It takes effect in the
+       core when ``presetn`` asserts at least 3 ``pclk`` cycles after its
+       setup phase starts, at least 8 after the ``pready`` of the transfer
+       before it and at least 8 after the end of the last ``presetn``. Between
+       these, either outcome can occur.
    * - an access in the first ``pclk`` cycle after ``presetn`` ends
      - held until the bridge has seen the acknowledge low, then served
-   * - an access within about 3 ``pclk`` cycles after ``rst_n`` ends
+   * - an access whose setup phase is in the ``pclk`` cycle in which
+       ``rst_n`` rises or in one of the 2 cycles after it
      - may complete with PSLVERR, since the bridge still sees the core in reset

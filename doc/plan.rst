@@ -162,9 +162,16 @@ symbols at least two cycles apart, and they are at least seven apart. With
 the loop disabled (``CONTROL.NCO_LOOP`` = 0), ``u`` is taken as 0, so the
 phase advances by the held frequency. ``NCO_KP`` and ``NCO_KI`` are 4-bit
 shifts from the NCO_GAIN register, reset to 2 and 3.
-With these gains the model locks to a carrier offset of up to 2 kHz within
-about 1,600 symbols (90th percentile over random start phases). Software
-can narrow the loop after lock with KP 4 and KI 5 (NCO_GAIN = 0x0504).
+With these gains the model locks to a carrier offset of 2 kHz within 1,280
+symbols for 90% of 1,000 random start phases. The lock symbol is the first
+from which every 64-symbol window has a mean phase error within 10 degrees,
+over the first 30,000 symbols of the stimulus of Loop jitter and static phase
+error (below) with the start phase drawn at random. After lock the 64-symbol
+mean has a standard deviation of about 2 degrees and can leave the band for a
+few windows. This puts the lock symbol of 21 phases at 13,024 to 13,044 (the
+latest of the others is 2,118), and other data and noise seeds give later
+figures. Software can narrow the loop after lock with KP 4 and KI 5
+(NCO_GAIN = 0x0504).
 
 Loop jitter and static phase error
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -176,8 +183,12 @@ jitter. The figures below hold for a clean channel (unit gain, no filter or
 echo) with a carrier offset of 2 kHz (1.8587e-4 cycles per symbol at
 10.76 Msym/s), a start phase of 130 degrees and noise at an SNR of 35 dB
 (data power of 21 level^2 over the noise power of each component). The
-stimulus is 80,000 symbols of data segments from seed 11. The loop runs at
-the reset gains from symbol 0 and at KP 4, KI 5 from symbol 30,000.
+stimulus is 80,000 symbols of data segments from seed 11. Each symbol carries
+its level plus the pilot of 1.25 levels in phase, and in quadrature the data
+through the odd-tap Hilbert filter ``2 / (pi n)``, weighted by
+``0.54 + 0.46 cos(pi n / 32)``, for ``|n|`` up to 31. The figures depend on
+this quadrature, since the detector sees it as noise. The loop runs at the
+reset gains from symbol 0 and at KP 4, KI 5 from symbol 30,000.
 
 .. list-table::
    :header-rows: 1
@@ -277,9 +288,12 @@ All words are 21 bits and wrap.
 Cycle 6 resolves both pairs: ``x_out = sat_14(((S + C) mod 2^21, as signed)
 >>> 4)``, likewise y. The sample is ``x = x_out + j y_out``.
 
-At this width the rotated value differs from an exact rotation by at most 2.35
-LSB of the 14-bit sample over 100,000 random inputs and angles. At 20 bits,
-words wrap and the error reaches thousands of LSB.
+At this width the sample differs from the exact rotation of the input by
+``-phi``, scaled by K, by at most 2.84 LSB of the 14-bit sample in either
+component and 2.96 LSB as a distance. These are the largest errors over every
+12-bit input and 16-bit angle, with K taken as the product of
+``sqrt(1 + 2^-2i)`` for i = 0 to 14 (1.6467603). At 19 bits the words wrap
+and the error reaches thousands of LSB.
 
 Equalizer
 ---------
@@ -835,16 +849,19 @@ the next block, and block k+2 overwrites the buffer only afterwards.
 Capture unit
 ------------
 
-A capture is armed by writing 1 to ``CAPTURE.START``. The window starts at
-the first block boundary after the arm takes effect in the core and covers
-12 blocks (3,072 symbols): block ``k0`` to ``k0+11``, where ``k0`` is shown in
-``CAPTURE_BLOCK``. Window symbol ``r`` (0 to 3071) is symbol ``256 k0 + r``.
+A capture is armed by writing 1 to ``CAPTURE.START``. The arm takes effect in
+the cycle after the core accepts the write. The window covers 12 blocks
+(3,072 symbols), block ``k0`` to ``k0+11``, where ``k0`` is the first block
+that starts after the arm takes effect and is shown in ``CAPTURE_BLOCK``. A
+block starts in cycle 12 after the arrival of its first symbol, so an arm
+before symbol 0 gives ``k0`` = 0. Window symbol ``r`` (0 to 3071) is symbol
+``256 k0 + r``.
 
-* Soft symbols: ``soft = sat_10(r_soft >>> 3)`` (LSB 1/32 of a level) of
-  window symbols 3w, 3w+1 and 3w+2 are packed into word w as bits 9:0, 19:10
-  and 29:20, with bits 31:30 zero. Words 0 to 511 go to soft 0 and 512 to
-  1023 to soft 1, at address w mod 512. The word is written after its third
-  symbol.
+* Soft symbols: the soft symbols of window symbols 3w, 3w+1 and 3w+2, as
+  sent in ``sym_soft``, are stored as ``sat_10(sym_soft >>> 3)`` (LSB 1/32 of
+  a level) in bits 9:0, 19:10 and 29:20 of word w, with bits 31:30 zero.
+  Words 0 to 511 go to soft 0 and 512 to 1023 to soft 1, at address w mod
+  512. The word is written after its third symbol.
 * Residuals: the residual of window symbol r goes to residual bank (r mod 3)
   at address (r div 3).
 * The window ends when the residuals of block k0+11 are written, one block
@@ -898,11 +915,13 @@ Port 0 (1RW) only writes and port 1 (1R) only reads, in every macro.
      - residual former
 
 Each port's clock is gated, one pulse per access. Read data leave the macro
-after the falling edge of that pulse and are captured by the wrapper's read
-register at the second rising edge after the access edge (a two-cycle path),
-so the macro's slow-corner access time, which the typical-only model does not
-give, has 21.9 ns rather than 6.25 ns. No port of a wrapper accepts reads in
-two consecutive cycles; an assertion in the wrapper checks this.
+after the falling edge of that pulse, 6.25 ns after the access edge, and are
+captured by the wrapper's read register at the second rising edge, 25 ns after
+the access edge (a two-cycle path in the constraints). The macro's slow-corner
+access time, which the typical-only model does not give, therefore has
+18.75 ns, less the register's setup and the clock uncertainty, where a capture
+at the next rising edge would leave 6.25 ns. No port of a wrapper accepts reads
+in two consecutive cycles; an assertion in the wrapper checks this.
 
 A read that meets a write to the same word returns either the old or the new
 word; the order is free. Address and data registers of the SRAM ports have no
@@ -930,10 +949,14 @@ Clocks, resets, modes and test
      - 50 ns
      - 0.6 ns, 0.05 ns
 
+``pclk`` may run at any frequency up to 50 MHz, with no phase relation to
+``clk``. The constraints time it at 50 MHz.
+
 Resets. ``rst_n`` (core) and ``presetn`` (APB) assert asynchronously and
 release through a two-flop synchronizer in their own domain. Each must be
-held for at least 8 ``pclk`` cycles (160 ns), which covers the other side's
-synchronizer, the handshake returning to idle and the core's longest answer.
+held for at least 8 ``pclk`` cycles (160 ns at 50 MHz), which covers the other
+side's synchronizer, the handshake returning to idle and the core's longest
+answer.
 Registers on gated clocks (the equalizer's taps and its sample and decision
 segments) see no clock edge during reset, because their gate enables are
 held low, and are cleared by the asynchronous clear alone. In a two-state
