@@ -12,7 +12,7 @@ symbols, residuals and tap snapshots are captured in SRAM and read over APB4.
 
 The block is one level, ``dubhe_vma``, on sky130hd with eight OpenRAM 1RW+1R
 macros. The core clock ``clk`` runs at 80 MHz (12.5 ns) at ss, 1.60 V, 100 C,
-and the APB clock ``pclk`` at 50 MHz, asynchronous to it.
+and the APB clock ``pclk`` at up to 50 MHz, asynchronous to it.
 
 This document is the reference for the RTL, the reference model and the
 testbench. Every arithmetic step is defined exactly, so that the model and
