@@ -71,6 +71,17 @@ read_sdc $::env(SDC)
 # timing repair
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 50 -max_passes 20
+
+# the repair leaves single-fanout buf_1 chains of its own (rebuffer*); on the RTL with the carrier search one
+# of 50 held the worst path, ffe lane 0's tap update, at -5.44 ns after the repair (a 3 ns path), and the clock
+# tree stage's repair then ran for over 30 minutes at -6.2 ns without a pass; they come off before the cells
+# are legalized
+source flow/rebuffer_chains.tcl
+set chained [rebuffer_chains]
+puts "place: [llength $chained] rebuffer cells in chains removed"
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose
