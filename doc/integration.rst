@@ -702,7 +702,9 @@ rounds. This is a sum of stage times and not the length of the build.
      - built, with the SRAMs' own GDS from the kit (8 macros placed)
    * - LEF abstract
      - dubhe_vma.lef
-     - built, with the reserved met4 tracks open (see Reserved met4 tracks)
+     - built, with the reserved met4 tracks open where no SRAM or block met4
+       reaches them: 273 of 944 over the full height, the other 671 closed
+       over the SRAM rows (see Reserved met4 tracks)
    * - Liberty, func mode
      - dubhe_vma__ss_100C_1v60.lib, dubhe_vma__tt_025C_1v80.lib,
        dubhe_vma__ff_n40C_1v95.lib
@@ -745,8 +747,8 @@ the release 1.0 run it gave VIEW CHECK PASS.
    * - view
      - result
    * - LEF
-     - 271 pins, none moved, 3472.08 x 1736.04 um, 944 of 944 reserved
-       tracks open
+     - 271 pins, none moved, 3472.08 x 1736.04 um, each of the 944 reserved
+       tracks open over part of its length (273 over all of it)
    * - Liberty at ss, tt and ff
      - 271 pins, 148 sampled arcs, largest difference 0.4, 0.3 and 0.2 ps
    * - final.v, final_power.v
