@@ -226,8 +226,8 @@ form, which counted four passing blocks once and then held).
        at an unfavourable phase adapts while the loop pulls in, the failure
        the search exists to prevent.
      - serious
-     - A block passes only with ``A >= 2^14`` as well (a quarter of the
-       nominal pilot sum), and four successive blocks that disagree with
+     - A block passes only with ``A >= 2^14`` as well (about a quarter
+       of the nominal pilot sum), and four successive blocks that disagree with
        the search state change it either way, so four failing blocks hold
        the taps again.
      - bench cases (RTL against the model, passing) and ``make vsb_input``,

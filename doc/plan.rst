@@ -417,12 +417,11 @@ error of the slicer, is registered and broadcast to every lane:
 
 Data before symbol 0 are 0, and ``e_i`` of symbols before 0 is 0. ``ADAPT``,
 ``MU_FFE`` and ``MU_DFE`` for slot s are taken in cycle 6 after the arrival of
-symbol s, the cycle before the slot, because a feedback lane writes its tap
-in the visit cycle itself. No update
-takes place in a slot when ``CONTROL.ADAPT`` is 0, when a snapshot drain holds
-adaptation, or before the carrier has been found (below). The sample line
-therefore holds 30 samples and the decision line ``DFE_TAPS+2`` decisions, in
-segments of 9 entries, one per lane.
+symbol s, the cycle before the slot, because a feedback lane writes its tap in
+the visit cycle itself. No update takes place in a slot when ``CONTROL.ADAPT``
+is 0, when a snapshot drain holds adaptation, or before the carrier has been
+found (below). The sample line therefore holds 30 samples and the decision
+line ``DFE_TAPS+2`` decisions, in segments of 9 entries, one per lane.
 
 Rounding and leakage. On an 8-VSB input the error fixes the taps only up to
 directions that are nearly free. The post-cursor feedforward taps act on past
@@ -440,49 +439,47 @@ feedforward tap but the in-phase main tap leaks toward 0 by
 near 0. A rounded leak leaves a coefficient ``c`` smaller than
 ``2^(MU_FFE-2)`` alone.
 
-The leak costs some accuracy where the feedforward taps carry a real
-response. On the channels of the bench cases (workload, echo and fit, three
-streams each, in the transcription named under Step sizes), after 50,000 symbols, it raises the main tap
-by 5.9 to 7.2% and the rms in-phase error by 1.1 to 1.6 LSB against the same
-arithmetic without it.
+The leak costs some accuracy where the feedforward taps carry a real response.
+On the channels of the bench cases (workload, echo and fit, three streams
+each, in the transcription named under Step sizes), after 50,000 symbols, it
+raises the main tap by 5.9 to 7.2% and the rms in-phase error by 1.1 to 1.6
+LSB against the same arithmetic without it.
 
 Carrier search. Taps that adapt while the carrier loop still turns the input
 can settle, at some start phases, in a state that decision-directed updates
 never leave. The equalizer therefore sums ``x_i`` and ``x_q`` over each block
 (``A`` and ``B``, exact, whatever ``CONTROL.NCO_LOOP`` says). A block passes
-when ``A > 2 |B|`` and ``A >= 2^14``, that is with the pilot within
-26.6 degrees of the in-phase axis and at a quarter of its nominal size
-(256 x 263.5) or more, so that a DC offset or noise alone does not pass. The
-search state, clear after reset, changes at the end of the fourth successive
-block that disagrees with it: four passing blocks in a row set it and four
-failing blocks in a row clear it. One block is not enough, because a loop
-that pulls in from far off can pass the axis before it settles, and the
-data make a locked loop fail the test now and then (1 of 1,308 blocks after
-symbol 8,192 on three 120,000-symbol inputs of the kind that ``make
-vsb_input`` sends, derotated by the model's front end). Slot s
-adapts when ``CONTROL.ADAPT`` is 1 and either the search state is set or
-``CONTROL.NCO_LOOP`` is 0, both taken in cycle 6 of symbol s. The state is
-first set at the end of symbol 1,023, and the drain of that block's snapshot
-then holds the first update to the slot of symbol 1,028 + ``DFE_TAPS``/7.
+when ``A > 2 |B|`` and ``A >= 2^14``, that is with the pilot within 26.6
+degrees of the in-phase axis and at about a quarter of its nominal sum
+(256 x 263.5 = 67,456) or more, so that a DC offset or noise alone does not pass. The search
+state, clear after reset, changes at the end of the fourth successive block
+that disagrees with it: four passing blocks in a row set it and four failing
+blocks in a row clear it. One block is not enough, because a loop that pulls
+in from far off can pass the axis before it settles, and the data make a
+locked loop fail the test now and then (1 of 1,308 blocks after symbol 8,192
+on three 120,000-symbol inputs of the kind that ``make vsb_input`` sends,
+derotated by the model's front end). Slot s adapts when ``CONTROL.ADAPT`` is 1
+and either the search state is set or ``CONTROL.NCO_LOOP`` is 0, both taken in
+cycle 6 of symbol s. The state is first set at the end of symbol 1,023 at the
+earliest, and the drain of that block's snapshot then holds the first update
+to the slot of symbol 1,028 + ``DFE_TAPS``/7.
 
-Step sizes. The figures below come from a transcription of the reference
-model in C, equal to it bit for bit over 20,000 to 30,000 symbols of each
-kind of input and not kept in the repository, which makes runs of millions
-of symbols practical. ``make vsb_input`` repeats shorter versions of the
-first two on the RTL. The input is a clean
-channel at an SNR of 35 dB, as in the loop measurement (Loop jitter and
-static phase error), but with the quadrature that a VSB transmitter gives,
-the Hilbert transform shaped by a raised-cosine Nyquist slope of 310 kHz at
-the pilot. From start phases of 0
-to 359 degrees at carrier offsets of 0, 1 and 2 kHz (1,296 starts, three
-seeds), every start converges at the reset step sizes, with at most 61 of
-12,000 decisions wrong in symbols 12,000 to 23,999 and the segment lock held.
-At an offset of 1e-5 cycles per symbol, over 2.5 million symbols (three
-seeds), the main tap stays between 19,647 and 19,780 and ``p`` between
-79,891 and 83,918 (the pilot is 81,920). Counted as stable when the wrong
-decisions after symbol 20,000 stay below 1%, the lock holds, the main tap
-stays within 3% of its value at symbol 50,000 and ``p`` within 10% of the
-pilot:
+Step sizes. The figures below come from a transcription of the reference model
+in C, equal to it bit for bit over 20,000 to 30,000 symbols of each kind of
+input and not kept in the repository, which makes runs of millions of symbols
+practical. ``make vsb_input`` repeats shorter versions of the first two on the
+RTL. The input is a clean channel at an SNR of 35 dB, as in the loop
+measurement (Loop jitter and static phase error), but with the quadrature that
+a VSB transmitter gives, the Hilbert transform shaped by a raised-cosine
+Nyquist slope of 310 kHz at the pilot. From start phases of 0 to 359 degrees
+at carrier offsets of 0, 1 and 2 kHz (1,296 starts, three seeds), every start
+converges at the reset step sizes, with at most 61 of 12,000 decisions wrong
+in symbols 12,000 to 23,999 and the segment lock held. At an offset of 1e-5
+cycles per symbol, over 2.5 million symbols (three seeds), the main tap stays
+between 19,647 and 19,780 and ``p`` between 79,891 and 83,918 (the pilot is
+81,920). Counted as stable when the wrong decisions after symbol 20,000 stay
+below 1%, the lock holds, the main tap stays within 3% of its value at symbol
+50,000 and ``p`` within 10% of the pilot:
 
 .. list-table::
    :header-rows: 1
@@ -516,12 +513,12 @@ which points to the loop's jitter at the reset gains (3.5 degrees rms)
 turning part of the quadrature (4.5 levels rms) into the in-phase signal.
 
 A feedforward update runs four cycles behind its visit: the gradient rows of
-``e * x`` are formed in visit+1, added in visit+2 and shifted by ``MU_FFE``
-in visit+3, when the old tap value is also fetched and shifted for the leak;
-visit+4 adds the three terms and saturates, and the tap is written at its
-end. ``e`` is held and ``MU_FFE``
-is carried along with each update, so the values taken in cycle 6 apply to
-every visit of the slot. The tap is next read for the product of the
+``e * x`` are formed in visit+1, added in visit+2 and shifted by ``MU_FFE`` in
+visit+3, when the old tap value is also fetched and shifted for the leak;
+visit+4 adds the old value, the gradient term and the leak with their rounding
+bits, saturates, and the tap is written at its end. ``e`` is held and
+``MU_FFE`` is carried along with each update, so the values taken in cycle 6
+apply to every visit of the slot. The tap is next read for the product of the
 following slot, in visit+6 at the earliest, so it is always in place.
 
 A feedback update is formed in the cycle before its visit. The slot's four
