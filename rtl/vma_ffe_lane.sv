@@ -69,18 +69,14 @@ module vma_ffe_lane #(
   logic signed [25:0] gradient_sum_q;
   logic signed [25:0] term_i;
   logic signed [25:0] term_q;
-  logic               term_round_i;
-  logic               term_round_q;
   logic signed [23:0] fetched_i;
   logic signed [23:0] fetched_q;
-  logic signed [23:0] old_i;
-  logic signed [23:0] old_q;
+  logic signed [23:0] kept_i;
+  logic signed [23:0] kept_q;
   logic [4:0]         leak_step;
   logic               main_fetch;
   logic signed [23:0] leak_i;
   logic signed [23:0] leak_q;
-  logic               leak_round_i;
-  logic               leak_round_q;
   logic [26:0]        updated_i;
   logic [26:0]        updated_q;
   logic [23:0]        new_i;
@@ -303,13 +299,11 @@ module vma_ffe_lane #(
     gradient_q <= gradient_sum_q;
   end
 
-  // gradient rounded to nearest: the floor shift and the bit below the kept lsb, added with the tap,
-  // because a floor shift alone moves every tap down by half an lsb per update
+  // gradient rounded to nearest, the floor shift plus the bit below the kept lsb, because a floor shift
+  // alone moves every tap down by half an lsb per update
   always_ff @(posedge clk) begin
-    term_i <= gradient_i >>> step;
-    term_q <= gradient_q >>> step;
-    term_round_i <= step != 4'd0 && gradient_i[step - 4'd1];
-    term_round_q <= step != 4'd0 && gradient_q[step - 4'd1];
+    term_i <= (gradient_i >>> step) + ((step != 4'd0 && gradient_i[step - 4'd1]) ? 26'sd1 : 26'sd0);
+    term_q <= (gradient_q >>> step) + ((step != 4'd0 && gradient_q[step - 4'd1]) ? 26'sd1 : 26'sd0);
   end
 
   // tap update, one lane adder pair shared by the seven taps; the old value is read a cycle
@@ -323,26 +317,24 @@ module vma_ffe_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    old_i <= fetched_i;
-    old_q <= fetched_q;
-  end
-
   // leakage toward zero on every tap but the in-phase main tap: the post-cursor taps are nearly redundant
   // with the feedback taps and the quadrature taps with the in-phase ones, so without it they walk under
   // the floor shifts and carry the main tap and the pilot estimate along
   assign leak_step = 5'(step) + LEAK_SHIFT;
   assign main_fetch = LANE == 0 && fetch[4];
 
+  // the tap less its rounded leak is formed with the fetch, which moves it toward 0 and so cannot overflow,
+  // and leaves one two-operand add for the write cycle
+  assign leak_i = main_fetch ? 24'sd0 : (fetched_i >>> leak_step) + (fetched_i[leak_step - 5'd1] ? 24'sd1 : 24'sd0);
+  assign leak_q = (fetched_q >>> leak_step) + (fetched_q[leak_step - 5'd1] ? 24'sd1 : 24'sd0);
+
   always_ff @(posedge clk) begin
-    leak_i <= main_fetch ? 24'sd0 : fetched_i >>> leak_step;
-    leak_q <= fetched_q >>> leak_step;
-    leak_round_i <= !main_fetch && fetched_i[leak_step - 5'd1];
-    leak_round_q <= fetched_q[leak_step - 5'd1];
+    kept_i <= fetched_i - leak_i;
+    kept_q <= fetched_q - leak_q;
   end
 
-  assign updated_i = 27'(old_i) - 27'(term_i) - 27'(term_round_i) - 27'(leak_i) - 27'(leak_round_i);
-  assign updated_q = 27'(old_q) + 27'(term_q) + 27'(term_round_q) - 27'(leak_q) - 27'(leak_round_q);
+  assign updated_i = 27'(kept_i) - 27'(term_i);
+  assign updated_q = 27'(kept_q) + 27'(term_q);
 
   always_comb begin
     if (updated_i[26:23] == 4'b0000 || updated_i[26:23] == 4'b1111) begin
