@@ -1033,7 +1033,7 @@ full pass, on the RTL before the last change, had a die of 3466.56 x
 1733.28 um. The floorplan script sets this die directly. The synthesis
 that keeps every register of the RTL (RTL freeze, below) gives 897,816 um2
 of cells after scan replacement, 46.39% of the same core, and the RTL after
-the later changes for field sync and adaptation gives 928,875 um2, 46.92%.
+the later changes for field sync and adaptation gives 925,549 um2, 46.86%.
 The outline stays, and the floorplan check lists that figure as a miss
 against its bound of 46% with 0.5 points either way.
 

@@ -229,3 +229,12 @@ Runs
      - 0 in the global route stage
      - not run; 20 detailed-route passes to no violation
      - 100,070 synthesized cells
+   * - `mended RTL run <2026-12-26-mended-rtl-run.rst>`_
+     - 16300bf, then 1c4a312 and 8d6f332 in the same build folder
+     - clock tree stage (each start stopped there; no sign-off)
+     - -3.680 (placement of 8d6f332)
+     - -1,455.8 (placement of 8d6f332)
+     - not read
+     - not run
+     - not run
+     - 104,160 synthesized cells, 46.86% starting utilization

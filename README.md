@@ -23,7 +23,26 @@ The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the design review is doc/design_review.rst and the chip
 team's reference is doc/integration.rst.
 
-## Release 1.0
+## Status
+
+The RTL here differs from release 1.0 in the slicer's field-sync sequences,
+which now follow ATSC A/53 Part 2, section 5.3.2, and in the equalizer's
+adaptation: a carrier search holds the taps until the pilot sits on the
+in-phase axis, the feedforward gradient is rounded, the feedback update
+takes the decision's sign after its shift and the feedforward taps but the
+main one leak (specification, LMS and RTL freeze). Each change answers a
+failing test or a review finding, and the bench, coverage, mutants and the VSB
+input simulations pass on it (CI of 8d6f332).
+
+This RTL has no signed-off layout yet. `make signoff` was started on it
+from an empty build folder and went on twice in the same folder after a
+fix, and it got no further than the clock tree stage (run record "Mended
+RTL run", runs/2026-12-26-mended-rtl-run.rst): the placement's timing
+repair left chains of rebuffer cells, now taken off in the placement stage,
+and the leak made first the feedforward tap's write cycle and then its
+fetch cycle too long (-3.680 ns at the placement of 8d6f332). The layout
+figures below are those of release 1.0, built from the RTL before these
+changes.
 
 Release 1.0 is commit 7ce66c6. `make signoff SIGNOFF_ARGS=--release` at
 that commit, from a fresh clone with an empty build folder, built every
@@ -31,33 +50,26 @@ stage from synthesis to the fourth ECO round, fill and the hand-off views
 in one make (4 h 11 min on 15 cores), and its `signoff run --release` ends
 in SIGNOFF PASS: 30 checks passed and 4 had nothing to judge (run record
 "Release 1.0 run", runs/2026-12-26-release-1.0.rst). The project's own
-checks in the same make pass but for the rule report (Closed and open),
-so make ends with an error. Commits after 7ce66c6 change the global route
-stage (Closed and open); the figures below are those of 7ce66c6.
-
-The two commits before it hold the record to figures that do not move
-with the layout. The reset bounds in the SDC end at the clocked checks of
-`clk` and `pclk` (constraints/dubhe_vma.sdc, asynchronous resets). Before,
-they also ended on the antenna diodes of the reset nets and on two gate
-inputs that case analysis blocks, so the excepted endpoints, which
-sign-off compares exactly, moved with each layout (14,402 and 14,410 in
-the two earlier full runs, 14,244 now). The recorded slack is that of the
-earlier release run's database (+0.051 ns), which leaves a rerun 0.25 ns
-of room on either side.
+checks in the same make pass but for the rule report, so make ends with an
+error.
 
 ## Results
 
 Figures of the release 1.0 run at 7ce66c6 (its final database and the
-make that built it) unless a row names another.
+make that built it, on the RTL before the field-sync and LMS changes)
+unless a row names another. "CI" is the CI run of 8d6f332 on the
+present RTL.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| throughput | 7 cycles per symbol | 7 | bench `case=workload`, sign-off bench |
-| symbol latency | at most 25 cycles, fixed | 13, constant in every run | sign-off bench |
-| fit latency | at most 25 cycles, fixed | 23, constant in every run | sign-off bench |
+| throughput | 7 cycles per symbol | 7 | bench `case=workload`, sign-off bench, release 1.0 run and CI |
+| symbol latency | at most 25 cycles, fixed | 13, constant in every run | sign-off bench, release 1.0 run and CI |
+| fit latency | at most 25 cycles, fixed | 23, constant in every run | sign-off bench, release 1.0 run and CI |
 | core clock at ss with OCV | 12.5 ns | setup +0.063 ns (ss), hold +0.051 ns (ff), met in both modes at every corner (sign-off slack, 45 of 45) | release 1.0 run |
 | size | about 40,000 placed cells | 100,070 synthesized cells, 93,732 of them logic (sign-off size); 128,509 placed cells besides fill, taps and decap, 1.327 mm2 of cells | release 1.0 run |
+| size, present RTL | about 40,000 placed cells | 104,160 synthesized cells | synthesis of the run of 8d6f332 |
 | outline | 2:1, 46% starting utilization | die 3472.08 x 1736.04 um, core 3450.00 x 1713.60 um, 46.39% at the floorplan | release 1.0 run |
+| starting utilization, present RTL | 46%, outline fixed at RTL freeze | 46.86% in the same outline (listed miss, own:floorplan_utilization) | floorplan of the run of 8d6f332, floorplan check in CI |
 | clock insertion, skew | 3.5 ns, 0.6 ns | clk 3.211 and 0.483 ns at ss, 1.846 and 0.250 at tt, 1.261 and 0.172 at ff (pass); pclk 0.885 ns at most | `make clock_report`, release 1.0 run |
 | clock-pin slew, port skew | 150 ps at tt, 0.5 ns | clock-pin slew 130 ps, port skew 0.205 ns (sign-off clocks, 16 of 16) | release 1.0 run |
 | slew, capacitance | Liberty and 0.75 ns | no miss at any corner (sign-off electrical, 19 of 19) | release 1.0 run |
@@ -68,13 +80,15 @@ make that built it) unless a row names another.
 | rtl proof | netlist equal to the RTL | 7 of 7 items (pass) | sign-off rtl, release 1.0 run |
 | antennas | none | none (pass) | sign-off antenna, release 1.0 run |
 | static IR drop | 3% per rail | 0.320% (5.76 mV) at 147.8 mW (pass) | sign-off ir and power, release 1.0 run |
-| rule report (clock trunks, padding, reserved tracks) | zero | 21,889 trunk shapes on met1/met2 beyond pin access on 2,085 nets, no padding miss, 37 reserved-track shapes at SRAM pin edges (fail) | `make rules`, release 1.0 run |
+| rule report (clock trunks, padding, reserved tracks) | zero | 21,889 trunk shapes on met1/met2 beyond pin access on 2,085 nets, no padding miss, 37 block met4 shapes on reserved tracks at SRAM pin edges (fail) | `make rules`, release 1.0 run |
+| reserved met4 tracks across the block | one in four reserved for chip routes | 944 reserved tracks, 671 closed by the SRAMs' own met4 over the two macro rows, 273 cross the block free (fail) | the rule report on the floorplan of the run of 16300bf, whose macro placement is release 1.0's |
 | scan chains | 16 on clk, 1 on pclk | SCAN SHIFT PASS, 17 chains, 12,665 flops | `make scan_shift`, release 1.0 run |
 | four-state simulation | no control output unknown after reset | XCHECK PASS | `make xcheck`, release 1.0 run |
 | carrier loop | jitter and static phase error within bounds | NCO LOOP PASS | `make nco_loop`, release 1.0 run |
+| field sync and convergence on a VSB transmitter's signal | standard field-sync segments detected, convergence from any start phase, taps and PILOT held | VSB INPUT PASS, 40 checks at 84 and 140 feedback taps (4 of 4 field-sync segments, at most 46 of 12,000 decisions wrong from 13 start phases, main tap and PILOT within their bands over 720,000 symbols) | `make vsb_input` in CI |
 | hand-off views | each equal to its database | VIEW CHECK PASS | `make check_views`, release 1.0 run |
-| mutants | 85% of 30, 70% of 20 | 30 of 30, 17 of 20 (pass) | sign-off mutants, release 1.0 run |
-| coverage | 90% lines and branches | 100% lines, 99.05% branches (pass) | sign-off coverage, release 1.0 run |
+| mutants | 85% of 30, 70% of 20 | 30 of 30, 17 of 20 (pass) | sign-off mutants, release 1.0 run and CI |
+| coverage | 90% lines and branches | 100% lines, 99.05% branches (pass); 100% and 99.07% on the present RTL | sign-off coverage, release 1.0 run; CI |
 
 ## Closed and open
 
@@ -89,17 +103,40 @@ access, decap cells ahead of routing, padding, fill, GDS with the macros in
 place, the hand-off views with their check, the integration manual, the
 project's clock report, four-state simulation and carrier-loop check,
 stage stamps on the content of each stage's inputs, the bench at 84, 126
-and 140 feedback taps, one power-up reset in the bench, and release 1.0
-(one clean make of 7ce66c6 ending in SIGNOFF PASS with --release).
+and 140 feedback taps, one power-up reset in the bench, release 1.0
+(one clean make of 7ce66c6 ending in SIGNOFF PASS with --release), the
+field-sync sequences of the standard, convergence from any start phase and
+taps and PILOT that hold on a VSB transmitter's signal (VSB input
+simulations), a congestion trial on the flow's own routing-layer settings
+with a report of its own, and a rule report that counts the SRAMs' met4 on
+reserved tracks.
 
 Open (signoff/pending lists what the project's own checks still miss):
+- The present RTL has no signed-off layout. The feedforward tap update needs its
+leak's shift amount from a register of each lane and the shifted value a
+cycle before the subtraction (run record "Mended RTL run"), and then a full
+`make signoff SIGNOFF_ARGS=--record`, since this RTL moves the recorded
+figures (synthesized cells, power, excepted endpoints).
+- Reserved met4 tracks: of the 944 reserved tracks, 671 are closed over the
+  two SRAM rows by the macros' own met4 (their abstracts obstruct met4 over
+  most of each macro), and only 273 cross the block. Any placement of the
+  eight macros closes the tracks over their width; the present floorplan,
+  which the data flow sets, closes 71% of them. A chip route planned on the
+  reserved tracks must avoid a band about 2.5 mm wide.
 - Rule report: 21,889 clock trunk shapes on met1 and met2 beyond pin
-  access on 2,085 nets and 37 met4 shapes beside reserved tracks (release
-  1.0 run). The detailed router takes no layer range by net, so it reaches
-  clock pins over met1 and met2 runs, most of them 3 to 20 um long (make
-  run of fcfe37d), that go beyond the pin-access stacks that the report
-  allows, and the SRAMs' pin edges bring block met4 within spacing of some
-  reserved tracks.
+  access on 2,085 nets and 37 block met4 shapes on reserved tracks (release
+  1.0 run), besides the 671 closed tracks. The detailed router takes no
+  layer range by net, so it reaches clock pins over met1 and met2 runs,
+  most of them 3 to 20 um long (make run of fcfe37d), that go beyond the
+  pin-access stacks that the report allows, and the SRAMs' pin edges bring
+  block met4 within spacing of some reserved tracks.
+- Starting utilization: 46.86% of the core on the present RTL, whose
+  outline is the one fixed at RTL freeze (46.39% on release 1.0's RTL); the
+  floorplan check lists it as own:floorplan_utilization.
+- The leak that holds the feedforward taps on a VSB signal costs accuracy
+  where they carry a real response: on the bench channels it raises the
+  main tap by 5.9 to 7.2% and the rms error by 1.1 to 1.6 LSB after 50,000
+  symbols (specification, LMS).
 - The placement stage repeats only as one of two results: from the same
   inputs its mirroring step turned 47,229 cells in two runs and 47,230 in
   two others (the release 1.0 run among them), and every later stage
@@ -114,25 +151,28 @@ Open (signoff/pending lists what the project's own checks still miss):
   record "Release 1.0 run"). The global route stage now takes them off
   before its repair: on a trial from the release 1.0 run's clock tree,
   global-route WNS after the repair went from -1.269 to -0.129 ns and the
-  route's extraction from -0.753 to -0.516 ns (runs/2026-12-26-rebuffer-chains-trial.rst).
-  The worst paths are then long wires that global routes estimate about
-  0.4 to 0.7 ns short, and no full run has this change yet.
+  route's extraction from -0.753 to -0.516 ns
+  (runs/2026-12-26-rebuffer-chains-trial.rst). The worst paths are then
+  long wires that global routes estimate about 0.4 to 0.7 ns short. The
+  placement stage now also takes its own chains off (453 cells at
+  8d6f332). No full run has either change yet.
 - A kept-wire ECO round can stop in pin access (DRT-1231) at a cell that it
   did not touch; the round then goes on in a new session. A macro pin that
   breaks the antenna rule after the first antenna round is left to the next
   ECO round (EST-0104 in the same session).
-- Size: 100,070 synthesized cells (sign-off size) against a plan of about
-  40,000 (the feedforward lanes, the fit engine and the derotator;
-  runs/2026-12-22-first-synthesis.rst).
-- The three mutant survivors of the seed-1 draw. Sign-off still counts them
+- Size: 100,070 synthesized cells (sign-off size, release 1.0) and 104,160
+  on the present RTL against a plan of about 40,000 (the feedforward lanes,
+  the fit engine and the derotator; runs/2026-12-22-first-synthesis.rst).
+- The three mutant survivors of the seed-1 draw (numbered as in the CI of
+  8d6f332; the numbers move with the RTL). Sign-off still counts them
   as survivors (17 of 20 control mutants caught), since its benches run the
   top with no path delay; `make units` catches two of them at unit level
   and `make proofs` proves the third equal.
-  - Capture read address (105): no output and no enabled memory port
+  - Capture read address (107): no output and no enabled memory port
     differs, proved with no bound (abc pdr, about 10 s) from reset with the
     bridge's requests free. The same proof finds a copy whose address loads
     with the read enables, a cycle late, and reaches a read of each memory.
-  - Bridge write data (107): the mutant reloads the held word from the pins
+  - Bridge write data (109): the mutant reloads the held word from the pins
     in every `pclk` cycle. A master changes them during a transfer only when
     `presetn` cuts it, and new pins reach the word two `pclk` edges (40 ns)
     after `req` rises. With no path delay the core takes the word within
@@ -149,7 +189,7 @@ Open (signoff/pending lists what the project's own checks still miss):
     the RTL writes the word sent in all 10; with 4 ns it shows once, with
     0, 2 or 3 ns never. The proof's crossing task finds it with `req` 10 ns
     late as well.
-  - Fit divider digit (103): q + 1 goes wrong only after +1 digits from the
+  - Fit divider digit (105): q + 1 goes wrong only after +1 digits from the
     start of a converted group through the last digit, with a negative
     dividend and a positive remainder. tests/divider reaches it through the
     first digit: a start pair whose fractions below the estimate's bits add
@@ -178,12 +218,13 @@ Open (signoff/pending lists what the project's own checks still miss):
 
 `make views` builds them from a clean checkout (every stage from synthesis),
 and `make check_views` compares each with the database it came from. None is
-committed. All are in `build/dubhe_vma`:
+committed. The views of release 1.0 are of the RTL before the field-sync and
+LMS changes; the present RTL has no routed database yet. All are in `build/dubhe_vma`:
 
 | view | file |
 |---|---|
 | GDS with the SRAMs in place | dubhe_vma.gds |
-| LEF abstract, met1 to met3 obstructed, met4 obstructed where the block has metal, reserved met4 tracks open | dubhe_vma.lef |
+| LEF abstract, met1 to met3 obstructed, met4 obstructed where the block or an SRAM has metal, so that the reserved met4 tracks are open only where neither reaches them (273 of the 944 cross the block; the SRAMs' met4 closes the other 671) | dubhe_vma.lef |
 | Liberty models in func mode at ss, tt and ff, from the routed and extracted design, without port drivers | dubhe_vma__ss_100C_1v60.lib, dubhe_vma__tt_025C_1v80.lib, dubhe_vma__ff_n40C_1v95.lib |
 | final netlist and the power-aware netlist that LVS compares | final.v, final_power.v |
 | SPEF of the routed design | dubhe_vma.spef |
