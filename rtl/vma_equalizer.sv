@@ -69,6 +69,7 @@ module vma_equalizer #(
   logic [3:0]  ffe_step;
   logic [3:0]  ffe_step_held;
   logic [3:0]  ffe_step_shift;
+  logic [FFE_LANES-1:0][4:0] ffe_leak_copy;
   logic [6:0]  ffe_write;
 
   logic        draining;
@@ -269,6 +270,7 @@ module vma_equalizer #(
       ffe_step <= '0;
       ffe_step_held <= '0;
       ffe_step_shift <= '0;
+      ffe_leak_copy <= '0;
       write_lms <= '0;
       write_sum <= '0;
       write_shift <= '0;
@@ -280,6 +282,9 @@ module vma_equalizer #(
       end
       ffe_step_held <= ffe_step;
       ffe_step_shift <= ffe_step_held;
+      for (int l = 0; l < FFE_LANES; l++) begin
+        ffe_leak_copy[l] <= 5'(ffe_step) + 5'd7;
+      end
       write_lms <= visit & {7{update}};
       write_sum <= write_lms;
       write_shift <= write_sum;
@@ -299,12 +304,13 @@ module vma_equalizer #(
       .scan_en     (scan_en),
       .visit       ({ffe_slot_copy[l], x_valid}),
       .visit_lms   (ffe_lms_copy[l]),
-      .fetch       (write_shift),
+      .fetch       (write_sum),
       .write       (ffe_write),
       .head_i      (ffe_head_i[l]),
       .head_q      (ffe_head_q[l]),
       .error       (ffe_error),
       .step        (ffe_step_shift),
+      .leak_step   (ffe_leak_copy[l]),
       .tail_i      (ffe_head_i[l+1]),
       .tail_q      (ffe_head_q[l+1]),
       .newest_i    (newest_i[l]),

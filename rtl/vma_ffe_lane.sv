@@ -12,6 +12,7 @@ module vma_ffe_lane #(
   input  logic [13:0]       head_q,
   input  logic [11:0]       error,
   input  logic [3:0]        step,
+  input  logic [4:0]        leak_step,
   output logic [13:0]       tail_i,
   output logic [13:0]       tail_q,
   output logic [2:0][30:0]  newest_i,
@@ -22,7 +23,6 @@ module vma_ffe_lane #(
 );
 
   localparam logic signed [23:0] MAIN_TAP_RESET = 24'sd5242880;
-  localparam logic [4:0] LEAK_SHIFT = 5'd7;
   localparam longint ROW_OFFSETS = (4 ** 7 - 1) / 3 * 2 ** 16;
   localparam logic [32:0] EMPTY_TOTAL = 33'(12 * ROW_OFFSETS);
 
@@ -71,10 +71,13 @@ module vma_ffe_lane #(
   logic signed [25:0] term_q;
   logic signed [23:0] fetched_i;
   logic signed [23:0] fetched_q;
+  logic signed [23:0] early_i;
+  logic signed [23:0] early_q;
   logic signed [23:0] kept_i;
   logic signed [23:0] kept_q;
-  logic [4:0]         leak_step;
   logic               main_fetch;
+  logic signed [23:0] leak_next_i;
+  logic signed [23:0] leak_next_q;
   logic signed [23:0] leak_i;
   logic signed [23:0] leak_q;
   logic [26:0]        updated_i;
@@ -306,7 +309,7 @@ module vma_ffe_lane #(
     term_q <= (gradient_q >>> step) + ((step != 4'd0 && gradient_q[step - 4'd1]) ? 26'sd1 : 26'sd0);
   end
 
-  // tap update, one lane adder pair shared by the seven taps; the old value is read a cycle
+  // tap update, one lane adder pair shared by the seven taps; the old value is read two cycles
   // ahead, which is safe because a tap changes only at its own write
   always_comb begin
     fetched_i = '0;
@@ -319,18 +322,21 @@ module vma_ffe_lane #(
 
   // leakage toward zero on every tap but the in-phase main tap: the post-cursor taps are nearly redundant
   // with the feedback taps and the quadrature taps with the in-phase ones, so without it they walk under
-  // the floor shifts and carry the main tap and the pilot estimate along
-  assign leak_step = 5'(step) + LEAK_SHIFT;
+  // the floor shifts and carry the main tap and the pilot estimate along; the rounded leak is shifted in
+  // the fetch cycle and taken off the tap in the next, which moves it toward 0 and so cannot overflow,
+  // so the write cycle keeps one two-operand add
   assign main_fetch = LANE == 0 && fetch[4];
-
-  // the tap less its rounded leak is formed with the fetch, which moves it toward 0 and so cannot overflow,
-  // and leaves one two-operand add for the write cycle
-  assign leak_i = main_fetch ? 24'sd0 : (fetched_i >>> leak_step) + (fetched_i[leak_step - 5'd1] ? 24'sd1 : 24'sd0);
-  assign leak_q = (fetched_q >>> leak_step) + (fetched_q[leak_step - 5'd1] ? 24'sd1 : 24'sd0);
+  assign leak_next_i = main_fetch ? 24'sd0
+      : (fetched_i >>> leak_step) + (fetched_i[leak_step - 5'd1] ? 24'sd1 : 24'sd0);
+  assign leak_next_q = (fetched_q >>> leak_step) + (fetched_q[leak_step - 5'd1] ? 24'sd1 : 24'sd0);
 
   always_ff @(posedge clk) begin
-    kept_i <= fetched_i - leak_i;
-    kept_q <= fetched_q - leak_q;
+    early_i <= fetched_i;
+    early_q <= fetched_q;
+    leak_i <= leak_next_i;
+    leak_q <= leak_next_q;
+    kept_i <= early_i - leak_i;
+    kept_q <= early_q - leak_q;
   end
 
   assign updated_i = 27'(kept_i) - 27'(term_i);
