@@ -513,13 +513,16 @@ which points to the loop's jitter at the reset gains (3.5 degrees rms)
 turning part of the quadrature (4.5 levels rms) into the in-phase signal.
 
 A feedforward update runs four cycles behind its visit: the gradient rows of
-``e * x`` are formed in visit+1, added in visit+2 and shifted by ``MU_FFE`` in
-visit+3, when the old tap value is also fetched and shifted for the leak;
-visit+4 adds the old value, the gradient term and the leak with their rounding
-bits, saturates, and the tap is written at its end. ``e`` is held and
-``MU_FFE`` is carried along with each update, so the values taken in cycle 6
-apply to every visit of the slot. The tap is next read for the product of the
-following slot, in visit+6 at the earliest, so it is always in place.
+``e * x`` are formed in visit+1, added in visit+2 and shifted by ``MU_FFE``
+and rounded in visit+3. The old tap value is fetched in visit+2, when its
+leak is also shifted by ``MU_FFE`` + 7 (a register of each lane, loaded with
+the slot's step) and rounded; visit+3 takes the leak off, and visit+4 adds
+the gradient term, saturates, and writes the tap at its end. A tap changes
+only at its own write, so the early fetch reads the value that the update
+must start from. ``e`` is held and ``MU_FFE`` is carried along with each
+update, so the values taken in cycle 6 apply to every visit of the slot. The
+tap is next read for the product of the following slot, in visit+6 at the
+earliest, so it is always in place.
 
 A feedback update is formed in the cycle before its visit. The slot's four
 gradients ``(e * m * 4096) >>> MU_DFE`` for m = 1, 3, 5, 7, clamped to 23
@@ -1033,7 +1036,7 @@ full pass, on the RTL before the last change, had a die of 3466.56 x
 1733.28 um. The floorplan script sets this die directly. The synthesis
 that keeps every register of the RTL (RTL freeze, below) gives 897,816 um2
 of cells after scan replacement, 46.39% of the same core, and the RTL after
-the later changes for field sync and adaptation gives 925,549 um2, 46.86%.
+the later changes for field sync and adaptation gives 937,628 um2, 47.07%.
 The outline stays, and the floorplan check lists that figure as a miss
 against its bound of 46% with 0.5 points either way.
 

@@ -5,12 +5,13 @@ Mended RTL run
 an empty build folder (a link to a new folder under /var/cache), on the RTL
 with the ATSC A/53 field-sync sequences, the carrier search, the rounded
 feedforward update, the sign of the feedback update taken after its shift
-and the feedforward leakage. It was stopped twice in the clock tree stage,
-each time for a cause that the next commit mends, and the same make went
-on in the same build folder: at 1c4a312, which changes only the placement
-stage, so that the stage stamps kept synthesis to global placement, and at
-8d6f332, which changes the RTL and reran every stage. None of the three
-reached sign-off in the session (Third start, below).
+and the feedforward leakage. It was stopped three times in the clock tree
+stage, each time for a cause that the next commit mends, and the same make
+went on in the same build folder: at 1c4a312, which changes only the
+placement stage, so that the stage stamps kept synthesis to global
+placement, and at 8d6f332 and 3b216e4, which change the RTL and reran every
+stage. None of the four starts reached sign-off in the session (Fourth
+start, below).
 
 Synthesis and floorplan
 -----------------------
@@ -18,9 +19,9 @@ Synthesis and floorplan
 At 16300bf synthesis gives 104,662 cells (100,070 on release 1.0's RTL),
 and after scan replacement 928,875 um2 of cells against 897,816, 46.92% of
 the core of the outline fixed at RTL freeze (46.39%). At 8d6f332 the
-figures are 104,160 cells, 925,549 um2 and 46.86%. The floorplan check lists that figure
-(own:floorplan_utilization). The rule report on the floorplan DEF, which
-now counts the SRAMs' met4, reads::
+figures are 104,160 cells, 925,549 um2 and 46.86%. The floorplan check
+lists that figure (own:floorplan_utilization). The rule report on the
+floorplan DEF, which now counts the SRAMs' met4, reads::
 
     FAIL  reserved tracks: 944 tracks 0.30 um wide, 671 closed by macro met4
     (every pin and obstruction shape of 8 placed macros, pins that the block
@@ -99,12 +100,22 @@ register of the slot (``ffe_step_shift``) fans out to the leak shifter's
 selects of all four lanes through buffers (1.7 ns in one buf_1 that the
 placement left at 2.17 ns of slew, 1.1 ns in the clkbuf_8 after it), and
 the shift, its rounding bit and the subtraction from the tap follow in the
-same cycle. The fetch cycle therefore holds too much as well. The next
-step is to take the leak's shift amount from a register of each lane, set
-with the slot's step, and to form the shifted value a cycle before the
-subtraction; this was not done in the session.
+same cycle. The clock tree stage's setup repair started at -2.652 ns on
+2,807 endpoints (worst in feedforward lane 3).
 
-SIGNOFF_FILL_STAGE
+Fourth start
+------------
+
+3b216e4 fetches the tap and shifts its rounded leak two cycles before the
+write, with the shift amount (``MU_FFE`` + 7) from a register of each lane
+loaded with the slot's step, takes the leak off in the next cycle and adds
+the gradient in the write cycle. The arithmetic is the same (bench 15 of 15
+with the cases unchanged, ``make vsb_input`` passes). Synthesis gives
+104,745 cells and the floorplan 937,628 um2 of cells, 47.07% of the core.
+The placement's setup repair started at -6.068 ns on 3,129 endpoints (worst
+in feedforward lane 2). That repair was still running when this record was
+written, and the end of the session stops it, so the three-cycle update has
+no timing past its placement estimate before repair.
 
 Not run or not checked
 ----------------------

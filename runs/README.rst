@@ -230,11 +230,11 @@ Runs
      - not run; 20 detailed-route passes to no violation
      - 100,070 synthesized cells
    * - `mended RTL run <2026-12-26-mended-rtl-run.rst>`_
-     - 16300bf, then 1c4a312 and 8d6f332 in the same build folder
-     - clock tree stage (each start stopped there; no sign-off)
+     - 16300bf, then 1c4a312, 8d6f332 and 3b216e4 in the same build folder
+     - clock tree stage at most (three starts stopped there, the fourth still placing; no sign-off)
      - -3.680 (placement of 8d6f332)
      - -1,455.8 (placement of 8d6f332)
      - not read
      - not run
      - not run
-     - 104,160 synthesized cells, 46.86% starting utilization
+     - 104,745 synthesized cells, 47.07% starting utilization (3b216e4)

@@ -32,17 +32,19 @@ in-phase axis, the feedforward gradient is rounded, the feedback update
 takes the decision's sign after its shift and the feedforward taps but the
 main one leak (specification, LMS and RTL freeze). Each change answers a
 failing test or a review finding, and the bench, coverage, mutants and the VSB
-input simulations pass on it (CI of 8d6f332).
+input simulations pass on it (CI of 3b216e4).
 
 This RTL has no signed-off layout yet. `make signoff` was started on it
-from an empty build folder and went on twice in the same folder after a
-fix, and it got no further than the clock tree stage (run record "Mended
-RTL run", runs/2026-12-26-mended-rtl-run.rst): the placement's timing
-repair left chains of rebuffer cells, now taken off in the placement stage,
-and the leak made first the feedforward tap's write cycle and then its
-fetch cycle too long (-3.680 ns at the placement of 8d6f332). The layout
-figures below are those of release 1.0, built from the RTL before these
-changes.
+from an empty build folder and went on three times in the same folder after
+a fix, and no start got past the clock tree stage in the session (run
+record "Mended RTL run", runs/2026-12-26-mended-rtl-run.rst). The
+placement's timing repair left chains of rebuffer cells, which the
+placement stage now takes off, and the leak made the feedforward tap update
+too long, first in its write cycle and then in its fetch cycle (-3.680 ns
+at the placement of 8d6f332). At 3b216e4 the update takes three cycles, and
+that start was still in the placement stage's timing repair at this commit,
+which the end of the session stops. The layout figures below are those of
+release 1.0, built from the RTL before these changes.
 
 Release 1.0 is commit 7ce66c6. `make signoff SIGNOFF_ARGS=--release` at
 that commit, from a fresh clone with an empty build folder, built every
@@ -57,7 +59,7 @@ error.
 
 Figures of the release 1.0 run at 7ce66c6 (its final database and the
 make that built it, on the RTL before the field-sync and LMS changes)
-unless a row names another. "CI" is the CI run of 8d6f332 on the
+unless a row names another. "CI" is the CI run of 3b216e4 on the
 present RTL.
 
 | target | limit | measured | from |
@@ -67,9 +69,9 @@ present RTL.
 | fit latency | at most 25 cycles, fixed | 23, constant in every run | sign-off bench, release 1.0 run and CI |
 | core clock at ss with OCV | 12.5 ns | setup +0.063 ns (ss), hold +0.051 ns (ff), met in both modes at every corner (sign-off slack, 45 of 45) | release 1.0 run |
 | size | about 40,000 placed cells | 100,070 synthesized cells, 93,732 of them logic (sign-off size); 128,509 placed cells besides fill, taps and decap, 1.327 mm2 of cells | release 1.0 run |
-| size, present RTL | about 40,000 placed cells | 104,160 synthesized cells | synthesis of the run of 8d6f332 |
+| size, present RTL | about 40,000 placed cells | 104,745 synthesized cells | synthesis of the run of 3b216e4 |
 | outline | 2:1, 46% starting utilization | die 3472.08 x 1736.04 um, core 3450.00 x 1713.60 um, 46.39% at the floorplan | release 1.0 run |
-| starting utilization, present RTL | 46%, outline fixed at RTL freeze | 46.86% in the same outline (listed miss, own:floorplan_utilization) | floorplan of the run of 8d6f332, floorplan check in CI |
+| starting utilization, present RTL | 46%, outline fixed at RTL freeze | 47.07% in the same outline (listed miss, own:floorplan_utilization) | floorplan of the run of 3b216e4, floorplan check in CI |
 | clock insertion, skew | 3.5 ns, 0.6 ns | clk 3.211 and 0.483 ns at ss, 1.846 and 0.250 at tt, 1.261 and 0.172 at ff (pass); pclk 0.885 ns at most | `make clock_report`, release 1.0 run |
 | clock-pin slew, port skew | 150 ps at tt, 0.5 ns | clock-pin slew 130 ps, port skew 0.205 ns (sign-off clocks, 16 of 16) | release 1.0 run |
 | slew, capacitance | Liberty and 0.75 ns | no miss at any corner (sign-off electrical, 19 of 19) | release 1.0 run |
@@ -112,11 +114,10 @@ with a report of its own, and a rule report that counts the SRAMs' met4 on
 reserved tracks.
 
 Open (signoff/pending lists what the project's own checks still miss):
-- The present RTL has no signed-off layout. The feedforward tap update needs its
-leak's shift amount from a register of each lane and the shifted value a
-cycle before the subtraction (run record "Mended RTL run"), and then a full
-`make signoff SIGNOFF_ARGS=--record`, since this RTL moves the recorded
-figures (synthesized cells, power, excepted endpoints).
+- The present RTL has no signed-off layout. It needs a full `make signoff
+  SIGNOFF_ARGS=--record` of 3b216e4 or later, since it moves the recorded
+  figures (synthesized cells, power, excepted endpoints), and the timing of
+  the three-cycle feedforward tap update is not yet known past placement.
 - Reserved met4 tracks: of the 944 reserved tracks, 671 are closed over the
   two SRAM rows by the macros' own met4 (their abstracts obstruct met4 over
   most of each macro), and only 273 cross the block. Any placement of the
@@ -130,7 +131,7 @@ figures (synthesized cells, power, excepted endpoints).
   most of them 3 to 20 um long (make run of fcfe37d), that go beyond the
   pin-access stacks that the report allows, and the SRAMs' pin edges bring
   block met4 within spacing of some reserved tracks.
-- Starting utilization: 46.86% of the core on the present RTL, whose
+- Starting utilization: 47.07% of the core on the present RTL, whose
   outline is the one fixed at RTL freeze (46.39% on release 1.0's RTL); the
   floorplan check lists it as own:floorplan_utilization.
 - The leak that holds the feedforward taps on a VSB signal costs accuracy
@@ -160,11 +161,11 @@ figures (synthesized cells, power, excepted endpoints).
   did not touch; the round then goes on in a new session. A macro pin that
   breaks the antenna rule after the first antenna round is left to the next
   ECO round (EST-0104 in the same session).
-- Size: 100,070 synthesized cells (sign-off size, release 1.0) and 104,160
+- Size: 100,070 synthesized cells (sign-off size, release 1.0) and 104,745
   on the present RTL against a plan of about 40,000 (the feedforward lanes,
   the fit engine and the derotator; runs/2026-12-22-first-synthesis.rst).
 - The three mutant survivors of the seed-1 draw (numbered as in the CI of
-  8d6f332; the numbers move with the RTL). Sign-off still counts them
+  3b216e4; the numbers move with the RTL). Sign-off still counts them
   as survivors (17 of 20 control mutants caught), since its benches run the
   top with no path delay; `make units` catches two of them at unit level
   and `make proofs` proves the third equal.
