@@ -68,8 +68,11 @@ module vma_equalizer #(
   logic signed [11:0] ffe_error;
   logic [3:0]  ffe_step;
   logic [3:0]  ffe_step_held;
-  logic [3:0]  ffe_step_shift;
-  logic [FFE_LANES-1:0][4:0] ffe_leak_copy;
+  // each lane and component takes the tap fetch selects, the gradient term's step and the leak's step from
+  // registers of its own, which keeps each select's fan-out within one lane's half
+  logic [FFE_LANES-1:0][1:0][6:0] ffe_fetch_copy;
+  logic [FFE_LANES-1:0][1:0][3:0] ffe_step_copy;
+  logic [FFE_LANES-1:0][1:0][4:0] ffe_leak_copy;
   logic [6:0]  ffe_write;
 
   logic        draining;
@@ -269,7 +272,8 @@ module vma_equalizer #(
       ffe_error <= '0;
       ffe_step <= '0;
       ffe_step_held <= '0;
-      ffe_step_shift <= '0;
+      ffe_fetch_copy <= '0;
+      ffe_step_copy <= '0;
       ffe_leak_copy <= '0;
       write_lms <= '0;
       write_sum <= '0;
@@ -281,9 +285,10 @@ module vma_equalizer #(
         ffe_step <= ffe_step_slot;
       end
       ffe_step_held <= ffe_step;
-      ffe_step_shift <= ffe_step_held;
       for (int l = 0; l < FFE_LANES; l++) begin
-        ffe_leak_copy[l] <= 5'(ffe_step) + 5'd7;
+        ffe_fetch_copy[l] <= {2{write_lms}};
+        ffe_step_copy[l] <= {2{ffe_step_held}};
+        ffe_leak_copy[l] <= {2{5'(ffe_step) + 5'd7}};
       end
       write_lms <= visit & {7{update}};
       write_sum <= write_lms;
@@ -304,13 +309,16 @@ module vma_equalizer #(
       .scan_en     (scan_en),
       .visit       ({ffe_slot_copy[l], x_valid}),
       .visit_lms   (ffe_lms_copy[l]),
-      .fetch       (write_sum),
+      .fetch_i     (ffe_fetch_copy[l][0]),
+      .fetch_q     (ffe_fetch_copy[l][1]),
       .write       (ffe_write),
       .head_i      (ffe_head_i[l]),
       .head_q      (ffe_head_q[l]),
       .error       (ffe_error),
-      .step        (ffe_step_shift),
-      .leak_step   (ffe_leak_copy[l]),
+      .step_i      (ffe_step_copy[l][0]),
+      .step_q      (ffe_step_copy[l][1]),
+      .leak_step_i (ffe_leak_copy[l][0]),
+      .leak_step_q (ffe_leak_copy[l][1]),
       .tail_i      (ffe_head_i[l+1]),
       .tail_q      (ffe_head_q[l+1]),
       .newest_i    (newest_i[l]),

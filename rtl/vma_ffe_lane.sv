@@ -6,13 +6,16 @@ module vma_ffe_lane #(
   input  logic              scan_en,
   input  logic [6:0]        visit,
   input  logic [6:0]        visit_lms,
-  input  logic [6:0]        fetch,
+  input  logic [6:0]        fetch_i,
+  input  logic [6:0]        fetch_q,
   input  logic [6:0]        write,
   input  logic [13:0]       head_i,
   input  logic [13:0]       head_q,
   input  logic [11:0]       error,
-  input  logic [3:0]        step,
-  input  logic [4:0]        leak_step,
+  input  logic [3:0]        step_i,
+  input  logic [3:0]        step_q,
+  input  logic [4:0]        leak_step_i,
+  input  logic [4:0]        leak_step_q,
   output logic [13:0]       tail_i,
   output logic [13:0]       tail_q,
   output logic [2:0][30:0]  newest_i,
@@ -305,8 +308,8 @@ module vma_ffe_lane #(
   // gradient rounded to nearest, the floor shift plus the bit below the kept lsb, because a floor shift
   // alone moves every tap down by half an lsb per update
   always_ff @(posedge clk) begin
-    term_i <= (gradient_i >>> step) + ((step != 4'd0 && gradient_i[step - 4'd1]) ? 26'sd1 : 26'sd0);
-    term_q <= (gradient_q >>> step) + ((step != 4'd0 && gradient_q[step - 4'd1]) ? 26'sd1 : 26'sd0);
+    term_i <= (gradient_i >>> step_i) + ((step_i != 4'd0 && gradient_i[step_i - 4'd1]) ? 26'sd1 : 26'sd0);
+    term_q <= (gradient_q >>> step_q) + ((step_q != 4'd0 && gradient_q[step_q - 4'd1]) ? 26'sd1 : 26'sd0);
   end
 
   // tap update, one lane adder pair shared by the seven taps; the old value is read two cycles
@@ -315,8 +318,8 @@ module vma_ffe_lane #(
     fetched_i = '0;
     fetched_q = '0;
     for (int t = 0; t < 7; t++) begin
-      fetched_i |= {24{fetch[t]}} & tap_i[t];
-      fetched_q |= {24{fetch[t]}} & tap_q[t];
+      fetched_i |= {24{fetch_i[t]}} & tap_i[t];
+      fetched_q |= {24{fetch_q[t]}} & tap_q[t];
     end
   end
 
@@ -325,10 +328,10 @@ module vma_ffe_lane #(
   // the floor shifts and carry the main tap and the pilot estimate along; the rounded leak is shifted in
   // the fetch cycle and taken off the tap in the next, which moves it toward 0 and so cannot overflow,
   // so the write cycle keeps one two-operand add
-  assign main_fetch = LANE == 0 && fetch[4];
+  assign main_fetch = LANE == 0 && fetch_i[4];
   assign leak_next_i = main_fetch ? 24'sd0
-      : (fetched_i >>> leak_step) + (fetched_i[leak_step - 5'd1] ? 24'sd1 : 24'sd0);
-  assign leak_next_q = (fetched_q >>> leak_step) + (fetched_q[leak_step - 5'd1] ? 24'sd1 : 24'sd0);
+      : (fetched_i >>> leak_step_i) + (fetched_i[leak_step_i - 5'd1] ? 24'sd1 : 24'sd0);
+  assign leak_next_q = (fetched_q >>> leak_step_q) + (fetched_q[leak_step_q - 5'd1] ? 24'sd1 : 24'sd0);
 
   always_ff @(posedge clk) begin
     early_i <= fetched_i;
