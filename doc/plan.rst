@@ -515,9 +515,12 @@ turning part of the quadrature (4.5 levels rms) into the in-phase signal.
 A feedforward update runs four cycles behind its visit: the gradient rows of
 ``e * x`` are formed in visit+1, added in visit+2 and shifted by ``MU_FFE``
 and rounded in visit+3. The old tap value is fetched in visit+2, when its
-leak is also shifted by ``MU_FFE`` + 7 (a register of each lane, loaded with
-the slot's step) and rounded; visit+3 takes the leak off, and visit+4 adds
-the gradient term, saturates, and writes the tap at its end. A tap changes
+leak is also shifted by ``MU_FFE`` + 7 and rounded; visit+3 takes the leak
+off, and visit+4 adds the gradient term, saturates, and writes the tap at its
+end. The in-phase and the quadrature half of each lane take the fetch
+selects, ``MU_FFE`` and ``MU_FFE`` + 7 from registers of their own
+(``ffe_fetch_copy``, ``ffe_step_copy``, ``ffe_leak_copy``), loaded in the
+same cycles with the same values. A tap changes
 only at its own write, so the early fetch reads the value that the update
 must start from. ``e`` is held and ``MU_FFE`` is carried along with each
 update, so the values taken in cycle 6 apply to every visit of the slot. The
@@ -1150,6 +1153,16 @@ equalizer:
   and the main tap drifted away from their solution. The carrier search, the
   rounding of the feedforward update, the sign of the feedback update taken
   after its shift and the feedforward leakage (LMS above) mend this.
+* Timing of the feedforward update. With the leak and the rounding, the
+  update of commit 1c4a312 had five terms in its write cycle, and its
+  placement left 1,519 feedforward flops failing setup (worst -1.690 ns). The
+  update now takes three cycles (LMS above), with the same arithmetic. On the
+  stitched placement of commit 3b216e4, a single register of the step still
+  drove the term shifters of all four lanes through a 15-stage buffer chain
+  of the synthesis (-8.43 ns on placement parasitics, and the placement's
+  repair started from -6.068 ns there), so each lane's halves now take the
+  fetch selects and both shift amounts from registers of their own (128
+  flops in place of 24).
 
 The outline does not change. The proof of the netlist against the RTL
 (sign-off rtl) found 122 registers of the RTL without a partner in the
