@@ -83,6 +83,8 @@ module vma_ffe_lane #(
   logic signed [23:0] leak_next_q;
   logic signed [23:0] leak_i;
   logic signed [23:0] leak_q;
+  logic               leak_round_i;
+  logic               leak_round_q;
   logic [26:0]        updated_i;
   logic [26:0]        updated_q;
   logic [23:0]        new_i;
@@ -327,19 +329,21 @@ module vma_ffe_lane #(
   // with the feedback taps and the quadrature taps with the in-phase ones, so without it they walk under
   // the floor shifts and carry the main tap and the pilot estimate along; the rounded leak is shifted in
   // the fetch cycle and taken off the tap in the next, which moves it toward 0 and so cannot overflow,
-  // so the write cycle keeps one two-operand add
+  // so the write cycle keeps one two-operand add; the rounding bit is registered beside the shifted tap and
+  // taken off with it, so that the fetch cycle holds no carry chain
   assign main_fetch = LANE == 0 && fetch_i[4];
-  assign leak_next_i = main_fetch ? 24'sd0
-      : (fetched_i >>> leak_step_i) + (fetched_i[leak_step_i - 5'd1] ? 24'sd1 : 24'sd0);
-  assign leak_next_q = (fetched_q >>> leak_step_q) + (fetched_q[leak_step_q - 5'd1] ? 24'sd1 : 24'sd0);
+  assign leak_next_i = main_fetch ? 24'sd0 : fetched_i >>> leak_step_i;
+  assign leak_next_q = fetched_q >>> leak_step_q;
 
   always_ff @(posedge clk) begin
     early_i <= fetched_i;
     early_q <= fetched_q;
     leak_i <= leak_next_i;
     leak_q <= leak_next_q;
-    kept_i <= early_i - leak_i;
-    kept_q <= early_q - leak_q;
+    leak_round_i <= !main_fetch && fetched_i[leak_step_i - 5'd1];
+    leak_round_q <= fetched_q[leak_step_q - 5'd1];
+    kept_i <= early_i - leak_i - 24'(leak_round_i);
+    kept_q <= early_q - leak_q - 24'(leak_round_q);
   end
 
   assign updated_i = 27'(kept_i) - 27'(term_i);
