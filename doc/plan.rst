@@ -515,8 +515,8 @@ turning part of the quadrature (4.5 levels rms) into the in-phase signal.
 A feedforward update runs four cycles behind its visit: the gradient rows of
 ``e * x`` are formed in visit+1, added in visit+2 and shifted by ``MU_FFE``
 and rounded in visit+3. The old tap value is fetched in visit+2, when its
-leak is also shifted by ``MU_FFE`` + 7 and rounded; visit+3 takes the leak
-off, and visit+4 adds the gradient term, saturates, and writes the tap at its
+leak is also shifted by ``MU_FFE`` + 7 and its rounding bit taken; visit+3
+takes the shifted value and the rounding bit off, and visit+4 adds the gradient term, saturates, and writes the tap at its
 end. The in-phase and the quadrature half of each lane take the fetch
 selects, ``MU_FFE`` and ``MU_FFE`` + 7 from registers of their own
 (``ffe_fetch_copy``, ``ffe_step_copy``, ``ffe_leak_copy``), loaded in the
@@ -1162,7 +1162,10 @@ equalizer:
   of the synthesis (-8.43 ns on placement parasitics, and the placement's
   repair started from -6.068 ns there), so each lane's halves now take the
   fetch selects and both shift amounts from registers of their own (128
-  flops in place of 24).
+  flops in place of 24). On that placement (commit 79c3bbf) the fetch
+  cycle's rounding increment made it the worst feedforward path (-5.33 ns
+  on placement parasitics), so the leak's rounding bit is now registered
+  beside the shifted value and taken off with it in the next cycle.
 
 The outline does not change. The proof of the netlist against the RTL
 (sign-off rtl) found 122 registers of the RTL without a partner in the
