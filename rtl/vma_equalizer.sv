@@ -65,11 +65,11 @@ module vma_equalizer #(
   logic [3:0][22:0] gradient;
   logic [3:0][22:0] gradient_next;
   logic [3:0][22:0] gradient_ahead;
-  logic signed [11:0] ffe_error;
   logic [3:0]  ffe_step;
   logic [3:0]  ffe_step_held;
-  // each lane and component takes the tap fetch selects, the gradient term's step and the leak's step from
-  // registers of its own, which keeps each select's fan-out within one lane's half
+  // each lane and component takes the error, the tap fetch selects, the gradient term's step and the leak's
+  // step from registers of its own, which keeps each one's fan-out within one lane's half
+  logic [FFE_LANES-1:0][1:0][11:0] ffe_error_copy;
   logic [FFE_LANES-1:0][1:0][6:0] ffe_fetch_copy;
   logic [FFE_LANES-1:0][1:0][3:0] ffe_step_copy;
   logic [FFE_LANES-1:0][1:0][4:0] ffe_leak_copy;
@@ -269,7 +269,7 @@ module vma_equalizer #(
   // feedforward lms runs four cycles behind its visit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ffe_error <= '0;
+      ffe_error_copy <= '0;
       ffe_step <= '0;
       ffe_step_held <= '0;
       ffe_fetch_copy <= '0;
@@ -281,7 +281,9 @@ module vma_equalizer #(
       ffe_write <= '0;
     end else begin
       if (x_valid) begin
-        ffe_error <= error_slot;
+        for (int l = 0; l < FFE_LANES; l++) begin
+          ffe_error_copy[l] <= {2{error_slot}};
+        end
         ffe_step <= ffe_step_slot;
       end
       ffe_step_held <= ffe_step;
@@ -314,7 +316,8 @@ module vma_equalizer #(
       .write       (ffe_write),
       .head_i      (ffe_head_i[l]),
       .head_q      (ffe_head_q[l]),
-      .error       (ffe_error),
+      .error_i     (ffe_error_copy[l][0]),
+      .error_q     (ffe_error_copy[l][1]),
       .step_i      (ffe_step_copy[l][0]),
       .step_q      (ffe_step_copy[l][1]),
       .leak_step_i (ffe_leak_copy[l][0]),

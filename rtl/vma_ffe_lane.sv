@@ -11,7 +11,8 @@ module vma_ffe_lane #(
   input  logic [6:0]        write,
   input  logic [13:0]       head_i,
   input  logic [13:0]       head_q,
-  input  logic [11:0]       error,
+  input  logic [11:0]       error_i,
+  input  logic [11:0]       error_q,
   input  logic [3:0]        step_i,
   input  logic [3:0]        step_q,
   input  logic [4:0]        leak_step_i,
@@ -272,14 +273,14 @@ module vma_ffe_lane #(
 
   vma_eq_booth #(.MULTIPLICAND_WIDTH(14), .MULTIPLIER_WIDTH(12), .WIDTH(26)) u_gradient_i (
     .multiplicand (lms_i),
-    .multiplier   (error),
+    .multiplier   (error_i),
     .negate       (1'b0),
     .rows         (lms_i_rows)
   );
 
   vma_eq_booth #(.MULTIPLICAND_WIDTH(14), .MULTIPLIER_WIDTH(12), .WIDTH(26)) u_gradient_q (
     .multiplicand (lms_q),
-    .multiplier   (error),
+    .multiplier   (error_q),
     .negate       (1'b0),
     .rows         (lms_q_rows)
   );
