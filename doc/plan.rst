@@ -517,10 +517,10 @@ A feedforward update runs four cycles behind its visit: the gradient rows of
 and rounded in visit+3. The old tap value is fetched in visit+2, when its
 leak is also shifted by ``MU_FFE`` + 7 and its rounding bit taken; visit+3
 takes the shifted value and the rounding bit off, and visit+4 adds the gradient term, saturates, and writes the tap at its
-end. The in-phase and the quadrature half of each lane take the fetch
-selects, ``MU_FFE`` and ``MU_FFE`` + 7 from registers of their own
-(``ffe_fetch_copy``, ``ffe_step_copy``, ``ffe_leak_copy``), loaded in the
-same cycles with the same values. A tap changes
+end. The in-phase and the quadrature half of each lane take ``e``, the
+fetch selects, ``MU_FFE`` and ``MU_FFE`` + 7 from registers of their own
+(``ffe_error_copy``, ``ffe_fetch_copy``, ``ffe_step_copy``,
+``ffe_leak_copy``), loaded in the same cycles with the same values. A tap changes
 only at its own write, so the early fetch reads the value that the update
 must start from. ``e`` is held and ``MU_FFE`` is carried along with each
 update, so the values taken in cycle 6 apply to every visit of the slot. The
@@ -1153,19 +1153,25 @@ equalizer:
   and the main tap drifted away from their solution. The carrier search, the
   rounding of the feedforward update, the sign of the feedback update taken
   after its shift and the feedforward leakage (LMS above) mend this.
-* Timing of the feedforward update. With the leak and the rounding, the
-  update of commit 1c4a312 had five terms in its write cycle, and its
-  placement left 1,519 feedforward flops failing setup (worst -1.690 ns). The
-  update now takes three cycles (LMS above), with the same arithmetic. On the
-  stitched placement of commit 3b216e4, a single register of the step still
-  drove the term shifters of all four lanes through a 15-stage buffer chain
-  of the synthesis (-8.43 ns on placement parasitics, and the placement's
-  repair started from -6.068 ns there), so each lane's halves now take the
-  fetch selects and both shift amounts from registers of their own (128
-  flops in place of 24). On that placement (commit 79c3bbf) the fetch
-  cycle's rounding increment made it the worst feedforward path (-5.33 ns
-  on placement parasitics), so the leak's rounding bit is now registered
-  beside the shifted value and taken off with it in the next cycle.
+* Timing of the feedforward update. With the leak and the rounding, the update
+  of commit 1c4a312 had five terms in its write cycle, and its placement left
+  1,519 feedforward flops failing setup (worst -1.690 ns). The update now
+  takes three cycles (LMS above), with the same arithmetic. On the stitched
+  placement of commit 3b216e4, a single register of the step still drove the
+  term shifters of all four lanes through a 15-stage buffer chain of the
+  synthesis (-8.43 ns on placement parasitics, and the placement's repair
+  started from -6.068 ns there), so each lane's halves now take the fetch
+  selects and both shift amounts from registers of their own (128 flops in
+  place of 24). On the stitched placement of commit 79c3bbf the fetch cycle's
+  rounding increment made it the worst feedforward path (-5.33 ns on placement
+  parasitics), so the leak's rounding bit is now registered beside the shifted
+  value and taken off with it in the next cycle. One register of the error fed
+  the Booth rows of all eight gradient products (each bit reaches their xnor
+  gates through the synthesis' buffer trees), and the global route of commit
+  00ddf69 left an overflow of 267; 109 of the 129 units of overflow in its
+  congestion report lie in one 250 um window round that register and its
+  buffer trees, so each lane's halves now take the error from registers of
+  their own too (96 flops in place of 12).
 
 The outline does not change. The proof of the netlist against the RTL
 (sign-off rtl) found 122 registers of the RTL without a partner in the
