@@ -98,7 +98,13 @@ timing_report global_route_timing_before.txt
 # stay those of global routes. the case analysis on the test controls is lifted for the electrical
 # repair, as in placement. one window only: a second one, opened after the first had closed, lost more
 # slack to the closing reroute than it had won
-global_route -start_incremental
+# global_route sets its options again at every call, and a bare -start_incremental takes 50 overflow passes
+# and allows no congestion: where the full route above leaves overflow, every update of the nets that the
+# repair changes runs rip-up passes over the congested GCells (maze routing under updateDirtyRoutes in a
+# stack sample), and the window ends in GRT-0232. on the clock tree database of 00ddf69, with 267 overflow
+# left, the electrical repair printed no pass in 49 minutes and the stage then stopped so. the window takes
+# the full route's own rule: overflow is left to the detailed router
+global_route -start_incremental -allow_congestion -congestion_iterations 0
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
 read_sdc $::env(SDC)
