@@ -362,6 +362,26 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# nets that the stage before left in a detailed-route violation take the round's own guides as well: their
+# kept guides can be what holds them there. in the route stage of 0475e9b the root clock net kept the guides of
+# the clock route without overflow passes, which cross the SRAM u_fit_engine.u_buf0 on met4 where the macro
+# obstructs it, and it stayed in a met2 short with the macro through the last 21 of 54 passes
+set violating 0
+foreach report [list $build/reports/${from}_drc.rpt $build/reports/${from}_antenna_drc.rpt] {
+  if {![file exists $report]} {
+    continue
+  }
+  set channel [open $report]
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $changed $name]} {
+      dict set changed $name 1
+      incr violating
+    }
+  }
+  close $channel
+}
+puts "eco: $violating nets left in violations by the $from stage take new guides"
 # every wire and guide has been off since before the repair, so this global route routes every net afresh (a
 # global route over routed nets leaves their guides as they are). with ECO_KEEP_ROUTES only the changed nets
 # lose their wires here
