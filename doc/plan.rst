@@ -1039,7 +1039,9 @@ full pass, on the RTL before the last change, had a die of 3466.56 x
 1733.28 um. The floorplan script sets this die directly. The synthesis
 that keeps every register of the RTL (RTL freeze, below) gives 897,816 um2
 of cells after scan replacement, 46.39% of the same core, and the RTL after
-the later changes for field sync and adaptation gives 937,628 um2, 47.07%.
+the later changes for field sync, adaptation and the feedforward update's
+timing gives 945,287 um2, 47.20% (the floorplan of the run of 0475e9b in
+runs/2026-12-26-mended-rtl-run.rst).
 The outline stays, and the floorplan check lists that figure as a miss
 against its bound of 46% with 0.5 points either way.
 

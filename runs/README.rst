@@ -238,3 +238,39 @@ Runs
      - not run
      - not run
      - 104,745 synthesized cells, 47.07% starting utilization (3b216e4)
+   * - `mended RTL run, fifth start <2026-12-26-mended-rtl-run.rst>`_
+     - 79c3bbf
+     - clock tree stage (stopped at the global route stage's start)
+     - -1.727 (clock tree stage)
+     - -7.166 (clock tree stage)
+     - +0.052
+     - not run
+     - not run
+     - 104,758 synthesized cells, 47.11% starting utilization
+   * - `mended RTL run, sixth start <2026-12-26-mended-rtl-run.rst>`_
+     - 00ddf69
+     - global route stage, stopped in its repair window (GRT-0232)
+     - -0.207 (clock tree stage); -4.640 on global routes before repair
+     - -0.533 (clock tree stage)
+     - +0.059
+     - 267 (full global route)
+     - not run
+     - 105,574 synthesized cells, 47.15% starting utilization
+   * - `mended RTL run, seventh start <2026-12-26-mended-rtl-run.rst>`_
+     - 0475e9b, with 393c27a and fcf4e67 before their stages
+     - first ECO round, in its antenna rounds when stopped (no sign-off)
+     - -1.520 (route extraction); -1.543 (global route after repair)
+     - -12.49 (route extraction)
+     - +0.050
+     - 0
+     - 1 short after the route stage (root clock net across an SRAM); none after the first ECO round's route (14 passes)
+     - 105,945 synthesized cells, 47.20% starting utilization
+   * - `synthesis delay target trial <2026-12-27-abc-target-trial.rst>`_ (trial)
+     - fcf4e67, synthesis target changed in the clone only
+     - global route stage
+     - -1.288 (global route after repair)
+     - -11.15 (global route after repair)
+     - +0.054 (global routes)
+     - 0
+     - not run
+     - 105,945 synthesized cells, 47.20% starting utilization

@@ -26,25 +26,30 @@ team's reference is doc/integration.rst.
 ## Status
 
 The RTL here differs from release 1.0 in the slicer's field-sync sequences,
-which now follow ATSC A/53 Part 2, section 5.3.2, and in the equalizer's
-adaptation: a carrier search holds the taps until the pilot sits on the
+which now follow ATSC A/53 Part 2, section 5.3.2, in the equalizer's
+adaptation (a carrier search holds the taps until the pilot sits on the
 in-phase axis, the feedforward gradient is rounded, the feedback update
 takes the decision's sign after its shift and the feedforward taps but the
-main one leak (specification, LMS and RTL freeze). Each change answers a
-failing test or a review finding, and the bench, coverage, mutants and the VSB
-input simulations pass on it (CI of 3b216e4).
+main one leak) and in the feedforward update's timing (it takes three
+cycles, and each lane's halves take the error, the fetch selects and the
+shift amounts from registers of their own); specification, LMS and RTL
+freeze. Each change answers a failing test, a review finding or a timing or
+congestion report. The bench, coverage, mutants and the VSB input
+simulations pass on it (CI of 220ef82, the last RTL change).
 
-This RTL has no signed-off layout yet. `make signoff` was started on it
-from an empty build folder and went on three times in the same folder after
-a fix, and no start got past the clock tree stage in the session (run
-record "Mended RTL run", runs/2026-12-26-mended-rtl-run.rst). The
-placement's timing repair left chains of rebuffer cells, which the
-placement stage now takes off, and the leak made the feedforward tap update
-too long, first in its write cycle and then in its fetch cycle (-3.680 ns
-at the placement of 8d6f332). At 3b216e4 the update takes three cycles, and
-that start was still in the placement stage's timing repair at this commit,
-which the end of the session stops. The layout figures below are those of
-release 1.0, built from the RTL before these changes.
+This RTL has no signed-off layout yet. Seven starts of `make signoff
+SIGNOFF_ARGS=--record` were made on it (run record "Mended RTL run",
+runs/2026-12-26-mended-rtl-run.rst); each of the first six stopped on a
+cause that a later commit mends. The seventh, from 0475e9b with the flow
+changes of 393c27a and fcf4e67 taken into its checkout before their stages
+ran, reached the first ECO round: global route with no overflow, WNS
+-1.543 ns after that stage's repair, -1.520 ns (TNS -12.49 ns) on the
+route's extraction, and the ECO round's detailed route with no violation
+after 14 passes. It was in that round's antenna rounds at this commit, and
+the session's end stops it; the round's setup repair had moved WNS only to
+-1.508 ns, so the remaining rounds are not expected to close timing as they
+stand. The layout figures below are those of release 1.0,
+built from the RTL before these changes.
 
 Release 1.0 is commit 7ce66c6. `make signoff SIGNOFF_ARGS=--release` at
 that commit, from a fresh clone with an empty build folder, built every
@@ -59,7 +64,7 @@ error.
 
 Figures of the release 1.0 run at 7ce66c6 (its final database and the
 make that built it, on the RTL before the field-sync and LMS changes)
-unless a row names another. "CI" is the CI run of 3b216e4 on the
+unless a row names another. "CI" is the CI run of 220ef82 on the
 present RTL.
 
 | target | limit | measured | from |
@@ -69,9 +74,9 @@ present RTL.
 | fit latency | at most 25 cycles, fixed | 23, constant in every run | sign-off bench, release 1.0 run and CI |
 | core clock at ss with OCV | 12.5 ns | setup +0.063 ns (ss), hold +0.051 ns (ff), met in both modes at every corner (sign-off slack, 45 of 45) | release 1.0 run |
 | size | about 40,000 placed cells | 100,070 synthesized cells, 93,732 of them logic (sign-off size); 128,509 placed cells besides fill, taps and decap, 1.327 mm2 of cells | release 1.0 run |
-| size, present RTL | about 40,000 placed cells | 104,745 synthesized cells | synthesis of the run of 3b216e4 |
+| size, present RTL | about 40,000 placed cells | 105,945 synthesized cells | synthesis of the seventh start of the mended RTL run (0475e9b) |
 | outline | 2:1, 46% starting utilization | die 3472.08 x 1736.04 um, core 3450.00 x 1713.60 um, 46.39% at the floorplan | release 1.0 run |
-| starting utilization, present RTL | 46%, outline fixed at RTL freeze | 47.07% in the same outline (listed miss, own:floorplan_utilization) | floorplan of the run of 3b216e4, floorplan check in CI |
+| starting utilization, present RTL | 46%, outline fixed at RTL freeze | 47.20% in the same outline (listed miss, own:floorplan_utilization) | floorplan of the seventh start (0475e9b), floorplan check in CI |
 | clock insertion, skew | 3.5 ns, 0.6 ns | clk 3.211 and 0.483 ns at ss, 1.846 and 0.250 at tt, 1.261 and 0.172 at ff (pass); pclk 0.885 ns at most | `make clock_report`, release 1.0 run |
 | clock-pin slew, port skew | 150 ps at tt, 0.5 ns | clock-pin slew 130 ps, port skew 0.205 ns (sign-off clocks, 16 of 16) | release 1.0 run |
 | slew, capacitance | Liberty and 0.75 ns | no miss at any corner (sign-off electrical, 19 of 19) | release 1.0 run |
@@ -114,10 +119,21 @@ with a report of its own, and a rule report that counts the SRAMs' met4 on
 reserved tracks.
 
 Open (signoff/pending lists what the project's own checks still miss):
-- The present RTL has no signed-off layout. It needs a full `make signoff
-  SIGNOFF_ARGS=--record` of 3b216e4 or later, since it moves the recorded
-  figures (synthesized cells, power, excepted endpoints), and the timing of
-  the three-cycle feedforward tap update is not yet known past placement.
+- The present RTL has no signed-off layout. The seventh start of `make
+  signoff SIGNOFF_ARGS=--record` (Status) must go on to sign-off, since the
+  RTL moves the recorded figures (synthesized cells, power, excepted
+  endpoints). Before that, timing needs about 1.5 ns on a few paths
+  that cross much of the die after an adder that synthesis builds as a
+  chain of maj3 cells: the merge adder into `u_equalizer.y_i` and the
+  NCO's phase adder into `u_nco.theta` (run record "Mended RTL run",
+  seventh start). A tighter synthesis delay target did not remove those
+  chains (runs/2026-12-27-abc-target-trial.rst).
+- The global route stage gives every clock net that its full route takes
+  onto met1 or met2 the guides of its route without overflow passes, even
+  where those cross an SRAM's met4 obstruction; in the seventh start that
+  left the root clock net in a short across u_fit_engine.u_buf0, which the
+  ECO round now reroutes on fresh guides (fcf4e67). The stage itself is not
+  changed for it.
 - Reserved met4 tracks: of the 944 reserved tracks, 671 are closed over the
   two SRAM rows by the macros' own met4 (their abstracts obstruct met4 over
   most of each macro), and only 273 cross the block. Any placement of the
@@ -131,7 +147,7 @@ Open (signoff/pending lists what the project's own checks still miss):
   most of them 3 to 20 um long (make run of fcfe37d), that go beyond the
   pin-access stacks that the report allows, and the SRAMs' pin edges bring
   block met4 within spacing of some reserved tracks.
-- Starting utilization: 47.07% of the core on the present RTL, whose
+- Starting utilization: 47.20% of the core on the present RTL, whose
   outline is the one fixed at RTL freeze (46.39% on release 1.0's RTL); the
   floorplan check lists it as own:floorplan_utilization.
 - The leak that holds the feedforward taps on a VSB signal costs accuracy
@@ -155,17 +171,21 @@ Open (signoff/pending lists what the project's own checks still miss):
   route's extraction from -0.753 to -0.516 ns
   (runs/2026-12-26-rebuffer-chains-trial.rst). The worst paths are then
   long wires that global routes estimate about 0.4 to 0.7 ns short. The
-  placement stage now also takes its own chains off (453 cells at
-  8d6f332). No full run has either change yet.
+  placement stage now also takes its own chains off. The seventh start of
+  the mended RTL run has both changes, and there global-route WNS after the
+  stage's repair (-1.543 ns) and the route's extraction (-1.520 ns) agree
+  within 0.03 ns; its worst paths are adders that synthesis builds as
+  chains of maj3 cells, followed by long wires (run record "Mended RTL
+  run").
 - A kept-wire ECO round can stop in pin access (DRT-1231) at a cell that it
   did not touch; the round then goes on in a new session. A macro pin that
   breaks the antenna rule after the first antenna round is left to the next
   ECO round (EST-0104 in the same session).
-- Size: 100,070 synthesized cells (sign-off size, release 1.0) and 104,745
+- Size: 100,070 synthesized cells (sign-off size, release 1.0) and 105,945
   on the present RTL against a plan of about 40,000 (the feedforward lanes,
   the fit engine and the derotator; runs/2026-12-22-first-synthesis.rst).
 - The three mutant survivors of the seed-1 draw (numbered as in the CI of
-  3b216e4; the numbers move with the RTL). Sign-off still counts them
+  220ef82; the numbers move with the RTL). Sign-off still counts them
   as survivors (17 of 20 control mutants caught), since its benches run the
   top with no path delay; `make units` catches two of them at unit level
   and `make proofs` proves the third equal.
@@ -220,7 +240,7 @@ Open (signoff/pending lists what the project's own checks still miss):
 `make views` builds them from a clean checkout (every stage from synthesis),
 and `make check_views` compares each with the database it came from. None is
 committed. The views of release 1.0 are of the RTL before the field-sync and
-LMS changes; the present RTL has no routed database yet. All are in `build/dubhe_vma`:
+LMS changes; the present RTL has no signed-off routed database and no views yet. All are in `build/dubhe_vma`:
 
 | view | file |
 |---|---|
