@@ -196,6 +196,11 @@ the detailed router.
 Seventh start
 -------------
 
+.. image:: img/mended_rtl_place7_2026-12-27.png
+
+Placement of the seventh start (scripts/layout_picture.py on its
+place.def; colours as in the README's picture).
+
 ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of 0475e9b with
 an empty build folder. Its checkout was fast-forwarded to 393c27a (220ef82,
 a specification text, and 393c27a, the global route stage's window) while

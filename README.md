@@ -35,12 +35,12 @@ cycles, and each lane's halves take the error, the fetch selects and the
 shift amounts from registers of their own); specification, LMS and RTL
 freeze. Each change answers a failing test, a review finding or a timing or
 congestion report. The bench, coverage, mutants and the VSB input
-simulations pass on it (CI of 220ef82, the last RTL change).
+simulations pass on it (CI of 220ef82, whose RTL is that of 0475e9b).
 
 This RTL has no signed-off layout yet. Seven starts of `make signoff
 SIGNOFF_ARGS=--record` were made on it (run record "Mended RTL run",
-runs/2026-12-26-mended-rtl-run.rst); each of the first six stopped on a
-cause that a later commit mends. The seventh, from 0475e9b with the flow
+runs/2026-12-26-mended-rtl-run.rst); the first six were stopped on causes
+that later commits mend, or for a later start that was ahead. The seventh, from 0475e9b with the flow
 changes of 393c27a and fcf4e67 taken into its checkout before their stages
 ran, reached the first ECO round: global route with no overflow, WNS
 -1.543 ns after that stage's repair, -1.520 ns (TNS -12.49 ns) on the
