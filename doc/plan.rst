@@ -157,8 +157,11 @@ is two symbols and the update never waits for the derotator:
 ``u_{-1}`` is 0. The NCO takes the loop enable and gains in cycle 1 of
 symbol n for the update that follows symbol n. In cycle 2 ``freq`` loads and
 ``theta`` plus the proportional term is registered; cycle 3 adds the new
-``freq`` to that sum, and ``theta`` loads at its end. The split sum needs
-symbols at least two cycles apart, and they are at least seven apart. With
+``freq`` to that sum, and ``theta`` loads at its end. The derotator takes
+``phi = theta[23:8]`` from a register of its own, which loads from ``theta``
+in every cycle and so holds the new phase from cycle 5; the derotator reads
+it in cycle 1 of the next symbol. The split sum needs symbols at least two
+cycles apart and the copy at least four, and they are at least seven apart. With
 the loop disabled (``CONTROL.NCO_LOOP`` = 0), ``u`` is taken as 0, so the
 phase advances by the held frequency. ``NCO_KP`` and ``NCO_KI`` are 4-bit
 shifts from the NCO_GAIN register, reset to 2 and 3.
@@ -1174,6 +1177,14 @@ equalizer:
   congestion report lie in one 250 um window round that register and its
   buffer trees, so each lane's halves now take the error from registers of
   their own too (96 flops in place of 12).
+* Timing of the NCO's phase. ``phi`` was ``theta[23:8]`` itself, so the
+  placement of commit 0475e9b put the ``theta`` flops beside the derotator
+  that reads them (``theta[22]`` at x = 289 um) and 1,350 um from the phase
+  adder that loads them, and after the first ECO round of its run the adder
+  into ``theta[22]`` still missed setup by 1.09 ns. The derotator now takes
+  ``phi`` from a register of its own that loads from ``theta`` (NCO above),
+  so the long wire lies between two registers; each symbol is derotated by
+  the same phase as before, since symbols are at least seven cycles apart.
 
 The outline does not change. The proof of the netlist against the RTL
 (sign-off rtl) found 122 registers of the RTL without a partner in the

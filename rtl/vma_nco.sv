@@ -85,6 +85,15 @@ module vma_nco (
     end
   end
 
-  assign phi = theta[23:8];
+  // the derotator's copy of the phase, a cycle behind theta. theta loads at the end of cycle 3 of a symbol
+  // and the derotator takes phi in cycle 1 of the next symbol, at least seven cycles on, so the copy gives
+  // the same phase; theta's adder and the derotator then need not sit side by side
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phi <= 16'd0;
+    end else begin
+      phi <= theta[23:8];
+    end
+  end
 
 endmodule
