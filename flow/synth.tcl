@@ -81,9 +81,13 @@ set constraints [open $build/abc.constr w]
 puts $constraints "set_driving_cell sky130_fd_sc_hd__buf_2"
 puts $constraints "set_load 0.01"
 close $constraints
-# the target is the period less clock-to-q, setup, uncertainty and derate; abc relaxes every path up to
-# its worst one when the target is missed, so a target that it can reach keeps the adders fast
-set target_ps [expr {$period_ps - 2500}]
+# abc maps every path up to its target, or up to its worst path when it misses the target, so the logic of
+# each cycle fills the period less the target's margin, and paths that cross the die need that margin for
+# their wires. at the period less 2,500 ps the run of 0475e9b placed the merge adder into y_i and the
+# NCO's phase adder 900 and 1,350 um from their flops, each after about 9.9 ns of logic, and they missed
+# setup by up to 1.5 ns after the first ECO round. at the period less 4,500 ps the mapping reaches
+# 9,193 ps against 9,923, for the same cell count (run record "Synthesis delay target trial")
+set target_ps [expr {$period_ps - 4500}]
 abc -liberty $slow_lib {*}$dont_use_args -constr $build/abc.constr -D $target_ps
 
 # netlist clean-up
