@@ -1185,6 +1185,13 @@ equalizer:
   ``phi`` from a register of its own that loads from ``theta`` (NCO above),
   so the long wire lies between two registers; each symbol is derotated by
   the same phase as before, since symbols are at least seven cycles apart.
+* Timing of the snapshot drain. The drain's lane selects were decoded from
+  ``drain_lane`` in the cycle that uses them and reached the word selects of
+  all lanes across the die through the decode's buffer trees. On the
+  placement of commit a5000ce the select path from ``drain_lane`` into
+  ``snap_wdata`` was the worst path (-2.36 ns on placement parasitics). Each
+  lane's select is now a register of its own, which loads with
+  ``drain_lane`` and holds the same value as the decode did.
 
 The outline does not change. The proof of the netlist against the RTL
 (sign-off rtl) found 122 registers of the RTL without a partner in the

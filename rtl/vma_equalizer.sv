@@ -78,6 +78,7 @@ module vma_equalizer #(
   logic        draining;
   logic        draining_next;
   logic [4:0]  drain_lane;
+  logic [4:0]  drain_lane_next;
   logic [7:0]  drain_base;
   logic        drain_final;
   logic        snap_final;
@@ -505,8 +506,19 @@ module vma_equalizer #(
     end
   end
 
+  // the lane selects of the drain, as registers: each equals draining && drain_lane == l, since both load
+  // from draining_next and the next lane number in the same cycle. the selects then reach the lanes from
+  // flops of their own, and not through the decode of drain_lane and its buffer trees
+  assign drain_lane_next = slot_last ? 5'd0 : draining ? drain_lane + 5'd1 : drain_lane;
+
   for (genvar l = 0; l < LANES; l++) begin : g_select
-    assign drain_select[l] = draining && drain_lane == 5'(l);
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        drain_select[l] <= 1'b0;
+      end else if (visit[6]) begin
+        drain_select[l] <= draining_next && drain_lane_next == 5'(l);
+      end
+    end
   end
 
   always_comb begin
