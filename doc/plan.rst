@@ -1042,9 +1042,10 @@ full pass, on the RTL before the last change, had a die of 3466.56 x
 1733.28 um. The floorplan script sets this die directly. The synthesis
 that keeps every register of the RTL (RTL freeze, below) gives 897,816 um2
 of cells after scan replacement, 46.39% of the same core, and the RTL after
-the later changes for field sync, adaptation and the feedforward update's
-timing gives 945,287 um2, 47.20% (the floorplan of the run of 0475e9b in
-runs/2026-12-26-mended-rtl-run.rst).
+the later changes for field sync, adaptation and the timing of the
+feedforward update, the NCO's phase and the snapshot drain gives
+948,199 um2, 47.24% (the floorplan of the eighth start, at dafa941, in the
+run record "Placement trials and the eighth start").
 The outline stays, and the floorplan check lists that figure as a miss
 against its bound of 46% with 0.5 points either way.
 
@@ -1179,8 +1180,8 @@ equalizer:
   their own too (96 flops in place of 12).
 * Timing of the NCO's phase. ``phi`` was ``theta[23:8]`` itself, so the
   placement of commit 0475e9b put the ``theta`` flops beside the derotator
-  that reads them (``theta[22]`` at x = 289 um) and 1,350 um from the phase
-  adder that loads them, and after the first ECO round of its run the adder
+  that reads them (``theta[22]`` at x = 132 um) and about 1,500 um from the
+  phase adder that loads them, and after the first ECO round of its run the adder
   into ``theta[22]`` still missed setup by 1.09 ns. The derotator now takes
   ``phi`` from a register of its own that loads from ``theta`` (NCO above),
   so the long wire lies between two registers; each symbol is derotated by

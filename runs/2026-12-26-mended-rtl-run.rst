@@ -258,9 +258,11 @@ after 14 passes (64,331, 28,919, 26,654, 5,006, 1,260, 460, 212, 111, 89,
 52, 44, 42, 42, 0). Four SRAM address pins that broke the antenna rule got
 pin buffers, and the first two antenna rounds (24 and 4 diodes replaced)
 each routed again with no violation on the first attempt. The round was in
-its antenna rounds when this record was written, and the end of the session
-stops the make there, so no extraction of the round, no later ECO round and
-no sign-off exist for the seventh start.
+its antenna rounds when this record was written. The make went on to the
+round's end, its extraction and the second round's detailed route, where
+the session's end stopped it; those figures are in the run record
+"Placement trials and the eighth start". No sign-off exists for the
+seventh start.
 
 Not run or not checked
 ----------------------

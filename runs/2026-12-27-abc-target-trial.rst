@@ -62,3 +62,10 @@ changes.
 
 Not run: the trial stopped after the global route stage; no detailed route,
 extraction or sign-off.
+
+Later: a5000ce adopted this target together with the derotator's own phase
+register (0881de2), after the trials of the run record "Placement trials
+and the eighth start" showed that the placement does not keep those
+registers by their cones. With the phase register the mapping reports
+8,747 ps at this target (9,193 ps without it); which path set either
+figure was not traced.

@@ -258,9 +258,9 @@ Runs
      - 105,574 synthesized cells, 47.15% starting utilization
    * - `mended RTL run, seventh start <2026-12-26-mended-rtl-run.rst>`_
      - 0475e9b, with 393c27a and fcf4e67 before their stages
-     - first ECO round, in its antenna rounds when stopped (no sign-off)
-     - -1.520 (route extraction); -1.543 (global route after repair)
-     - -12.49 (route extraction)
+     - second ECO round's detailed route (no sign-off)
+     - -1.449 (first ECO round's extraction); -1.520 (route extraction); -1.543 (global route after repair)
+     - -13.20 (first ECO round's extraction); -12.49 (route extraction)
      - +0.050
      - 0
      - 1 short after the route stage (root clock net across an SRAM); none after the first ECO round's route (14 passes)
@@ -274,3 +274,39 @@ Runs
      - 0
      - not run
      - 105,945 synthesized cells, 47.20% starting utilization
+   * - `timing-driven global placement <2026-12-27-placement-trials.rst>`_ (trial)
+     - 00421f8 alone, with a5000ce's synthesis target or with 0881de2's phi register, and a5000ce's netlist; global placement changed in the clones only
+     - placement stage (clone with the phi register); global placement (others)
+     - -4.375 (placement, clone with the phi register)
+     - -1,551.1 (placement, clone with the phi register)
+     - not read
+     - not run
+     - not run
+     - global placement 2,514 to 5,497 s; register positions unchanged
+   * - `placement region <2026-12-27-placement-trials.rst>`_ (trial)
+     - a5000ce netlist, region in the clone only
+     - global placement, stopped in GPL-0305
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 1,547 cells in a 200 x 200 um region
+   * - `netlist of a5000ce <2026-12-27-placement-trials.rst>`_
+     - a5000ce (one clone differing in an RTL comment, same netlist and global placement)
+     - global route stage's repair (stopped)
+     - -2.128 (clock tree stage); -5.706 (global routes before repair)
+     - -43.50 (clock tree stage)
+     - +0.051 (clock tree stage)
+     - 0
+     - not run
+     - 105,931 synthesized cells, 47.27% starting utilization
+   * - `eighth start <2026-12-27-placement-trials.rst>`_
+     - dafa941
+     - route stage, running when the session ended
+     - -0.695 (global route after repair); -0.071 (clock tree stage); -0.408 (placement)
+     - -4.751 (global route after repair); -0.089 (clock tree stage); -60.67 (placement)
+     - +0.051 (global routes)
+     - 0 (37.95% usage)
+     - not run
+     - 106,070 synthesized cells, 47.24% starting utilization

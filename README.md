@@ -30,26 +30,36 @@ which now follow ATSC A/53 Part 2, section 5.3.2, in the equalizer's
 adaptation (a carrier search holds the taps until the pilot sits on the
 in-phase axis, the feedforward gradient is rounded, the feedback update
 takes the decision's sign after its shift and the feedforward taps but the
-main one leak) and in the feedforward update's timing (it takes three
-cycles, and each lane's halves take the error, the fetch selects and the
-shift amounts from registers of their own); specification, LMS and RTL
-freeze. Each change answers a failing test, a review finding or a timing or
-congestion report. The bench, coverage, mutants and the VSB input
-simulations pass on it (CI of 220ef82, whose RTL is that of 0475e9b).
+main one leak) and in timing changes with the same function: the
+feedforward update takes three cycles, and each lane's halves take the
+error, the fetch selects and the shift amounts from registers of their own;
+the derotator takes its phase from a register of its own; the snapshot
+drain's lane selects are registers. Specification, LMS and RTL freeze. Each
+change answers a failing test, a review finding or a timing or congestion
+report. The bench, coverage, mutants and the VSB input simulations pass on
+it (CI of dafa941).
 
-This RTL has no signed-off layout yet. Seven starts of `make signoff
-SIGNOFF_ARGS=--record` were made on it (run record "Mended RTL run",
-runs/2026-12-26-mended-rtl-run.rst); the first six were stopped on causes
-that later commits mend, or for a later start that was ahead. The seventh, from 0475e9b with the flow
-changes of 393c27a and fcf4e67 taken into its checkout before their stages
-ran, reached the first ECO round: global route with no overflow, WNS
--1.543 ns after that stage's repair, -1.520 ns (TNS -12.49 ns) on the
-route's extraction, and the ECO round's detailed route with no violation
-after 14 passes. It was in that round's antenna rounds at this commit, and
-the session's end stops it; the round's setup repair had moved WNS only to
--1.508 ns, so the remaining rounds are not expected to close timing as they
-stand. The layout figures below are those of release 1.0,
-built from the RTL before these changes.
+This RTL has no signed-off layout yet. The seventh start of `make signoff
+SIGNOFF_ARGS=--record` (0475e9b, run record "Mended RTL run") ended its
+first ECO round at -1.449 ns WNS and -13.20 ns TNS on that round's
+extraction, with 15 endpoints failing on two paths that cross the die
+after deep logic: the merge adder into `u_equalizer.y_i` and the NCO's
+phase adder into `u_nco.theta`. Trials of timing-driven global placement,
+a placement region and net weights did not move those registers (run record
+"Placement trials and the eighth start",
+runs/2026-12-27-placement-trials.rst). Three commits then changed the
+design: 0881de2 gives the derotator a phase register of its own, a5000ce
+sets the synthesis delay target to the period less 4,500 ps, and dafa941
+makes the snapshot drain's lane selects registers, since the drain's select
+path was the worst on the placement of a5000ce (-2.36 ns). The eighth start,
+from a fresh clone of dafa941 with an empty build folder, read -0.408 ns
+WNS and -60.67 ns TNS after placement, -0.071 and -0.089 ns after the clock
+tree stage (hold +0.052 ns), and -0.695 and -4.751 ns after the global
+route stage's repair (no overflow, hold +0.051 ns). It was in the route
+stage at this commit, and the session's end stops it there; a make in the
+same build folder goes on from the route stage.
+The layout figures below are those of release 1.0, built from the RTL
+before these changes.
 
 Release 1.0 is commit 7ce66c6. `make signoff SIGNOFF_ARGS=--release` at
 that commit, from a fresh clone with an empty build folder, built every
@@ -64,7 +74,7 @@ error.
 
 Figures of the release 1.0 run at 7ce66c6 (its final database and the
 make that built it, on the RTL before the field-sync and LMS changes)
-unless a row names another. "CI" is the CI run of 220ef82 on the
+unless a row names another. "CI" is the CI run of dafa941 on the
 present RTL.
 
 | target | limit | measured | from |
@@ -74,9 +84,9 @@ present RTL.
 | fit latency | at most 25 cycles, fixed | 23, constant in every run | sign-off bench, release 1.0 run and CI |
 | core clock at ss with OCV | 12.5 ns | setup +0.063 ns (ss), hold +0.051 ns (ff), met in both modes at every corner (sign-off slack, 45 of 45) | release 1.0 run |
 | size | about 40,000 placed cells | 100,070 synthesized cells, 93,732 of them logic (sign-off size); 128,509 placed cells besides fill, taps and decap, 1.327 mm2 of cells | release 1.0 run |
-| size, present RTL | about 40,000 placed cells | 105,945 synthesized cells | synthesis of the seventh start of the mended RTL run (0475e9b) |
+| size, present RTL | about 40,000 placed cells | 106,070 synthesized cells | synthesis of the eighth start (dafa941) |
 | outline | 2:1, 46% starting utilization | die 3472.08 x 1736.04 um, core 3450.00 x 1713.60 um, 46.39% at the floorplan | release 1.0 run |
-| starting utilization, present RTL | 46%, outline fixed at RTL freeze | 47.20% in the same outline (listed miss, own:floorplan_utilization) | floorplan of the seventh start (0475e9b), floorplan check in CI |
+| starting utilization, present RTL | 46%, outline fixed at RTL freeze | 47.24% in the same outline (listed miss, own:floorplan_utilization) | floorplan of the eighth start (dafa941), floorplan check in CI |
 | clock insertion, skew | 3.5 ns, 0.6 ns | clk 3.211 and 0.483 ns at ss, 1.846 and 0.250 at tt, 1.261 and 0.172 at ff (pass); pclk 0.885 ns at most | `make clock_report`, release 1.0 run |
 | clock-pin slew, port skew | 150 ps at tt, 0.5 ns | clock-pin slew 130 ps, port skew 0.205 ns (sign-off clocks, 16 of 16) | release 1.0 run |
 | slew, capacitance | Liberty and 0.75 ns | no miss at any corner (sign-off electrical, 19 of 19) | release 1.0 run |
@@ -95,7 +105,7 @@ present RTL.
 | field sync and convergence on a VSB transmitter's signal | standard field-sync segments detected, convergence from any start phase, taps and PILOT held | VSB INPUT PASS, 40 checks at 84 and 140 feedback taps (4 of 4 field-sync segments, at most 46 of 12,000 decisions wrong from 13 start phases, main tap and PILOT within their bands over 720,000 symbols) | `make vsb_input` in CI |
 | hand-off views | each equal to its database | VIEW CHECK PASS | `make check_views`, release 1.0 run |
 | mutants | 85% of 30, 70% of 20 | 30 of 30, 17 of 20 (pass) | sign-off mutants, release 1.0 run and CI |
-| coverage | 90% lines and branches | 100% lines, 99.05% branches (pass); 100% and 99.07% on the present RTL | sign-off coverage, release 1.0 run; CI |
+| coverage | 90% lines and branches | 100% lines, 99.05% branches (pass); 100% and 99.09% on the present RTL | sign-off coverage, release 1.0 run; CI |
 
 ## Closed and open
 
@@ -119,15 +129,14 @@ with a report of its own, and a rule report that counts the SRAMs' met4 on
 reserved tracks.
 
 Open (signoff/pending lists what the project's own checks still miss):
-- The present RTL has no signed-off layout. The seventh start of `make
-  signoff SIGNOFF_ARGS=--record` (Status) must go on to sign-off, since the
-  RTL moves the recorded figures (synthesized cells, power, excepted
-  endpoints). Before that, timing needs about 1.5 ns on a few paths
-  that cross much of the die after an adder that synthesis builds as a
-  chain of maj3 cells: the merge adder into `u_equalizer.y_i` and the
-  NCO's phase adder into `u_nco.theta` (run record "Mended RTL run",
-  seventh start). A tighter synthesis delay target did not remove those
-  chains (runs/2026-12-27-abc-target-trial.rst).
+- The present RTL has no signed-off layout. The eighth start of `make
+  signoff SIGNOFF_ARGS=--record` (Status) must go on to sign-off in its
+  build folder, since the RTL moves the recorded figures (synthesized
+  cells, power, excepted endpoints). After the global route stage's
+  repair it misses setup by 0.695 ns on global-route parasitics, worst on
+  the symbol valid's enable from `u_derotator.x_valid`, which reaches the
+  feedback lanes' `current` registers through a buffer tree across the
+  die; the ECO rounds on the route's extraction have yet to run.
 - The global route stage gives every clock net that its full route takes
   onto met1 or met2 the guides of its route without overflow passes, even
   where those cross an SRAM's met4 obstruction; in the seventh start that
@@ -147,7 +156,7 @@ Open (signoff/pending lists what the project's own checks still miss):
   most of them 3 to 20 um long (make run of fcfe37d), that go beyond the
   pin-access stacks that the report allows, and the SRAMs' pin edges bring
   block met4 within spacing of some reserved tracks.
-- Starting utilization: 47.20% of the core on the present RTL, whose
+- Starting utilization: 47.24% of the core on the present RTL, whose
   outline is the one fixed at RTL freeze (46.39% on release 1.0's RTL); the
   floorplan check lists it as own:floorplan_utilization.
 - The leak that holds the feedforward taps on a VSB signal costs accuracy
@@ -181,11 +190,11 @@ Open (signoff/pending lists what the project's own checks still miss):
   did not touch; the round then goes on in a new session. A macro pin that
   breaks the antenna rule after the first antenna round is left to the next
   ECO round (EST-0104 in the same session).
-- Size: 100,070 synthesized cells (sign-off size, release 1.0) and 105,945
+- Size: 100,070 synthesized cells (sign-off size, release 1.0) and 106,070
   on the present RTL against a plan of about 40,000 (the feedforward lanes,
   the fit engine and the derotator; runs/2026-12-22-first-synthesis.rst).
 - The three mutant survivors of the seed-1 draw (numbered as in the CI of
-  220ef82; the numbers move with the RTL). Sign-off still counts them
+  dafa941; the numbers move with the RTL). Sign-off still counts them
   as survivors (17 of 20 control mutants caught), since its benches run the
   top with no path delay; `make units` catches two of them at unit level
   and `make proofs` proves the third equal.
