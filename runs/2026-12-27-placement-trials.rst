@@ -179,7 +179,14 @@ an empty build folder.
    * - global route stage (652 s)
      - no overflow, 37.95% usage; -4.215 ns WNS and -1,526.6 ns TNS before
        its repair, -0.695 ns and -4.751 ns after it, hold +0.051 ns
-   * - route stage
+   * - route stage (1,901 s)
+     - no violation after 25 passes (64,397, 30,261, 27,302, 4,882, 854,
+       307, 167, 130, 100, 71, 31, 31, 5, 5, 5, 5, 5, 7, 7, 3, 3, 3, 3, 3, 0)
+   * - route extraction (124 s), read by the first ECO round before repair
+     - -1.248 ns WNS, -29.40 ns TNS, hold +0.034 ns; worst
+       ``u_equalizer.g_dfe[5].u_lane.current[21]`` (-1.25 ns), then the
+       same register of feedback lanes 8, 4, 9 and 7
+   * - first ECO round
      - running when the session ended
 
 The worst path after the global route stage's repair starts at
@@ -196,8 +203,9 @@ along the path)::
 
 After the global route stage's repair, WNS read 0.52 ns worse than on the
 route's extraction in the release 1.0 run (-1.269 against -0.753 ns) and
-0.02 ns worse in the seventh start (-1.543 against -1.520 ns). The ECO
-rounds repair on the extraction; none had run when this record was
+0.02 ns worse in the seventh start (-1.543 against -1.520 ns); here it
+reads 0.55 ns better (-0.695 against -1.248 ns), on the same path. The ECO
+rounds repair on the extraction; the first had begun when this record was
 written.
 
 .. image:: img/mended_rtl_place8_2026-12-27.png

@@ -303,10 +303,10 @@ Runs
      - 105,931 synthesized cells, 47.27% starting utilization
    * - `eighth start <2026-12-27-placement-trials.rst>`_
      - dafa941
-     - route stage, running when the session ended
-     - -0.695 (global route after repair); -0.071 (clock tree stage); -0.408 (placement)
-     - -4.751 (global route after repair); -0.089 (clock tree stage); -60.67 (placement)
-     - +0.051 (global routes)
+     - first ECO round, running when the session ended
+     - -1.248 (route extraction); -0.695 (global route after repair); -0.071 (clock tree stage); -0.408 (placement)
+     - -29.40 (route extraction); -4.751 (global route after repair); -0.089 (clock tree stage); -60.67 (placement)
+     - +0.034 (route extraction)
      - 0 (37.95% usage)
-     - not run
+     - none after the route stage (25 passes)
      - 106,070 synthesized cells, 47.24% starting utilization

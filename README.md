@@ -55,9 +55,11 @@ path was the worst on the placement of a5000ce (-2.36 ns). The eighth start,
 from a fresh clone of dafa941 with an empty build folder, read -0.408 ns
 WNS and -60.67 ns TNS after placement, -0.071 and -0.089 ns after the clock
 tree stage (hold +0.052 ns), and -0.695 and -4.751 ns after the global
-route stage's repair (no overflow, hold +0.051 ns). It was in the route
-stage at this commit, and the session's end stops it there; a make in the
-same build folder goes on from the route stage.
+route stage's repair (no overflow, hold +0.051 ns). Its route stage ended
+with no violation after 25 passes, and the route's extraction reads
+-1.248 ns WNS, -29.40 ns TNS and hold +0.034 ns. It was in the first ECO
+round at this commit, and the session's end stops it there; a make in the
+same build folder goes on from that round.
 The layout figures below are those of release 1.0, built from the RTL
 before these changes.
 
@@ -132,11 +134,11 @@ Open (signoff/pending lists what the project's own checks still miss):
 - The present RTL has no signed-off layout. The eighth start of `make
   signoff SIGNOFF_ARGS=--record` (Status) must go on to sign-off in its
   build folder, since the RTL moves the recorded figures (synthesized
-  cells, power, excepted endpoints). After the global route stage's
-  repair it misses setup by 0.695 ns on global-route parasitics, worst on
-  the symbol valid's enable from `u_derotator.x_valid`, which reaches the
-  feedback lanes' `current` registers through a buffer tree across the
-  die; the ECO rounds on the route's extraction have yet to run.
+  cells, power, excepted endpoints). On the route's extraction it misses
+  setup by 1.248 ns (TNS -29.40 ns), worst on the symbol valid's enable
+  from `u_derotator.x_valid`, which reaches the feedback lanes' `current`
+  registers through a tree of 36 buffers across the die; its ECO rounds
+  have yet to run.
 - The global route stage gives every clock net that its full route takes
   onto met1 or met2 the guides of its route without overflow passes, even
   where those cross an SRAM's met4 obstruction; in the seventh start that
@@ -185,7 +187,10 @@ Open (signoff/pending lists what the project's own checks still miss):
   stage's repair (-1.543 ns) and the route's extraction (-1.520 ns) agree
   within 0.03 ns; its worst paths are adders that synthesis builds as
   chains of maj3 cells, followed by long wires (run record "Mended RTL
-  run").
+  run"). In the eighth start the gap turned the other way: -0.695 ns after
+  the global route stage's repair against -1.248 ns on the route's
+  extraction, on the same path (run record "Placement trials and the
+  eighth start").
 - A kept-wire ECO round can stop in pin access (DRT-1231) at a cell that it
   did not touch; the round then goes on in a new session. A macro pin that
   breaks the antenna rule after the first antenna round is left to the next
