@@ -187,7 +187,10 @@ an empty build folder.
        ``u_equalizer.g_dfe[5].u_lane.current[21]`` (-1.25 ns), then the
        same register of feedback lanes 8, 4, 9 and 7
    * - first ECO round
-     - running when the session ended
+     - setup repair from -1.307 to -0.241 ns WNS and from -39.6 to
+       -0.4 ns TNS by its own table (6 endpoints left, worst
+       ``u_fit_engine.q1_held[10]``), hold repair ending at +0.060 ns; its
+       detailed route was running when the session ended
 
 The worst path after the global route stage's repair starts at
 ``u_derotator.x_valid_reg``, the symbol valid, and runs through 36 buffers
@@ -205,8 +208,8 @@ After the global route stage's repair, WNS read 0.52 ns worse than on the
 route's extraction in the release 1.0 run (-1.269 against -0.753 ns) and
 0.02 ns worse in the seventh start (-1.543 against -1.520 ns); here it
 reads 0.55 ns better (-0.695 against -1.248 ns), on the same path. The ECO
-rounds repair on the extraction; the first had begun when this record was
-written.
+rounds repair on the extraction, and the first round's repair took that
+path off the list of failing endpoints.
 
 .. image:: img/mended_rtl_place8_2026-12-27.png
 

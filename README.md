@@ -57,9 +57,11 @@ WNS and -60.67 ns TNS after placement, -0.071 and -0.089 ns after the clock
 tree stage (hold +0.052 ns), and -0.695 and -4.751 ns after the global
 route stage's repair (no overflow, hold +0.051 ns). Its route stage ended
 with no violation after 25 passes, and the route's extraction reads
--1.248 ns WNS, -29.40 ns TNS and hold +0.034 ns. It was in the first ECO
-round at this commit, and the session's end stops it there; a make in the
-same build folder goes on from that round.
+-1.248 ns WNS, -29.40 ns TNS and hold +0.034 ns. The first ECO round's
+setup repair then reached -0.241 ns WNS and -0.4 ns TNS by its own table
+(6 endpoints left), and the round was in its detailed route at this
+commit; the session's end stops it there, and a make in the same build
+folder goes on from that round.
 The layout figures below are those of release 1.0, built from the RTL
 before these changes.
 
@@ -137,8 +139,9 @@ Open (signoff/pending lists what the project's own checks still miss):
   cells, power, excepted endpoints). On the route's extraction it misses
   setup by 1.248 ns (TNS -29.40 ns), worst on the symbol valid's enable
   from `u_derotator.x_valid`, which reaches the feedback lanes' `current`
-  registers through a tree of 36 buffers across the die; its ECO rounds
-  have yet to run.
+  registers through a tree of 36 buffers across the die. The first ECO
+  round's repair left -0.241 ns on 6 endpoints by its own table; that
+  round's route and extraction and the later rounds have yet to run.
 - The global route stage gives every clock net that its full route takes
   onto met1 or met2 the guides of its route without overflow passes, even
   where those cross an SRAM's met4 obstruction; in the seventh start that
