@@ -304,8 +304,8 @@ Runs
    * - `eighth start <2026-12-27-placement-trials.rst>`_
      - dafa941
      - first ECO round, running when the session ended
-     - -1.248 (route extraction); -0.695 (global route after repair); -0.071 (clock tree stage); -0.408 (placement)
-     - -29.40 (route extraction); -4.751 (global route after repair); -0.089 (clock tree stage); -60.67 (placement)
+     - -0.241 (first ECO round's repair, its own table); -1.248 (route extraction); -0.695 (global route after repair); -0.071 (clock tree stage); -0.408 (placement)
+     - -0.4 (first ECO round's repair, its own table); -29.40 (route extraction); -4.751 (global route after repair); -0.089 (clock tree stage); -60.67 (placement)
      - +0.034 (route extraction)
      - 0 (37.95% usage)
      - none after the route stage (25 passes)
