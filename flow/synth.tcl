@@ -35,10 +35,11 @@ hierarchy -check -top $top
 synth -top $top -flatten -run begin:coarse
 yosys proc
 flatten
-# the equalizer lanes' copies of the slot registers stay apart: merged, one flop drives the slot
-# selects of every lane across the die (the worst path on global-route parasitics, 10.5 ns of buffer tree)
-select -assert-min 3 w:*_slot_copy w:*_lms_copy %u %ci1 c:* %i
-setattr -set keep 1 w:*_slot_copy w:*_lms_copy %u %ci1 c:* %i
+# the equalizer lanes' copies of the slot registers, of x_valid and of the restart flag stay apart: merged, one
+# flop drives the slot selects of every lane across the die (the worst path on global-route parasitics, 10.5 ns
+# of buffer tree)
+select -assert-min 3 w:*_slot_copy w:*_lms_copy w:*_valid_copy w:*_clear_copy %u %u %u %ci1 c:* %i
+setattr -set keep 1 w:*_slot_copy w:*_lms_copy w:*_valid_copy w:*_clear_copy %u %u %u %ci1 c:* %i
 # undefined power-up values stay undefined (-keepdc): no register is merged into a twin or replaced by the
 # constant that it would load, so every register of the RTL keeps a flop of its own name for the rtl proof
 opt_expr
@@ -84,7 +85,7 @@ close $constraints
 # abc maps every path up to its target, or up to its worst path when it misses the target, so the logic of
 # each cycle fills the period less the target's margin, and paths that cross the die need that margin for
 # their wires. at the period less 2,500 ps the run of 0475e9b placed the merge adder into y_i and the
-# NCO's phase adder 900 and 1,350 um from their flops, each after about 9.9 ns of logic, and they missed
+# NCO's phase adder far across the die from their flops, each after about 9.9 ns of logic, and they missed
 # setup by up to 1.5 ns after the first ECO round. at the period less 4,500 ps the mapping reaches
 # 9,193 ps against 9,923, for the same cell count (run record "Synthesis delay target trial")
 set target_ps [expr {$period_ps - 4500}]

@@ -1,7 +1,7 @@
 from .equalizer import Equalizer
 from .fit import Fit
 from .frontend import NCO_KI_RESET, NCO_KP_RESET, FrontEnd
-from .slicer import Slicer
+from .slicer import PILOT_RESET, Slicer
 
 BLOCK_LENGTH = 256
 WINDOW_BLOCKS = 12
@@ -102,8 +102,10 @@ class Dubhe:
         n = self.symbols
         last = n % BLOCK_LENGTH == BLOCK_LENGTH - 1
         x_i, x_q = self.frontend.step(in_i, in_q)
-        y_i, y_q = self.equalizer.output(x_i, x_q, last)
+        y_i, y_q = self.equalizer.output(x_i, x_q, last, self.locked)
         decision = self.slicer.step(y_i, y_q)
+        if self.equalizer.slot["clear"]:
+            self.slicer.pilot = PILOT_RESET
         self.equalizer.feedback(decision['d'], decision['e_i'])
         fit = self.fit.step(decision['d'], decision['e_i'], decision['e_q'], last)
         self.symbols += 1

@@ -6,6 +6,7 @@ MAIN_TAP_RESET = 5242880
 LEAK_SHIFT = 7
 PILOT_BLOCKS = 4
 PILOT_SUM_LEAST = 1 << 14
+UNLOCKED_BLOCKS = 32
 NEWEST_TAPS = (0, 7, 14, 21)
 
 
@@ -41,6 +42,8 @@ class Equalizer:
         self.pilot_sum_q = 0
         self.pilot_run = 0
         self.pilot_seen = False
+        self.unlocked_run = 0
+        self.restart_due = False
         self.older_i = 0
         self.older_q = 0
         self.feedback_sum = 0
@@ -74,7 +77,14 @@ class Equalizer:
     def error(self, n):
         return self.e[n] if n >= 0 else 0
 
-    def output(self, x_i, x_q, last):
+    def restart_taps(self):
+        self.w_i = [0] * FFE_TAPS
+        self.w_q = [0] * FFE_TAPS
+        self.w_i[MAIN_TAP] = MAIN_TAP_RESET
+        self.v = [0] * (self.dfe_taps + 1)
+
+    # locked: the segment-sync lock of the slicer's latest record, that of symbol s-1
+    def output(self, x_i, x_q, last, locked=False):
         if self.slot is not None:
             raise RuntimeError("feedback() missing for the previous symbol")
         self.symbol += 1
@@ -84,9 +94,13 @@ class Equalizer:
 
         # slot controls, sampled as the slot starts
         held = self.drain_slots_left > 0
+        clear = self.restart_due and not held
+        if clear:
+            self.restart_due = False
         self.slot = dict(
             last=last,
             update=bool(self.regs.adapt) and (self.pilot_seen or not self.regs.nco_loop) and not held,
+            clear=clear,
             mu_ffe=self.regs.mu_ffe & 15,
             mu_dfe=self.regs.mu_dfe & 15,
             drain_lane=self.drain_lane if held else None,
@@ -95,18 +109,30 @@ class Equalizer:
             self.drain_slots_left -= 1
             self.drain_lane += 1
 
-        # carrier search: four successive blocks that disagree with the state change it
+        # carrier search: four successive blocks that disagree with the state change it; the equalizer restarts
+        # when the state clears while the taps adapt, or after UNLOCKED_BLOCKS blocks in a row that adapted
+        # without the segment-sync lock at their end
         self.pilot_sum_i += x_i
         self.pilot_sum_q += x_q
         if last:
             in_phase = self.pilot_sum_i > 2 * abs(self.pilot_sum_q) and self.pilot_sum_i >= PILOT_SUM_LEAST
-            if in_phase != self.pilot_seen:
+            searched = bool(self.regs.adapt) and bool(self.regs.nco_loop) and self.pilot_seen
+            lost = self.pilot_seen and not in_phase and self.pilot_run == PILOT_BLOCKS - 1
+            stale = not locked and self.unlocked_run == UNLOCKED_BLOCKS - 1
+            if searched and (lost or stale):
+                self.pilot_seen = False
+                self.pilot_run = 0
+                self.unlocked_run = 0
+                self.restart_due = True
+            elif in_phase != self.pilot_seen:
                 self.pilot_run += 1
                 if self.pilot_run == PILOT_BLOCKS:
                     self.pilot_seen = in_phase
                     self.pilot_run = 0
             else:
                 self.pilot_run = 0
+            if not (searched and (lost or stale)):
+                self.unlocked_run = self.unlocked_run + 1 if searched and not locked else 0
             self.pilot_sum_i = 0
             self.pilot_sum_q = 0
 
@@ -163,8 +189,10 @@ class Equalizer:
                 self.snapshots.append((self.drain_block, self.drain_words))
                 self.drain_words = {}
 
-        # delayed lms, error and data of symbol s-2
-        if slot["update"]:
+        # delayed lms, error and data of symbol s-2; a restart slot writes the reset taps instead
+        if slot["clear"]:
+            self.restart_taps()
+        elif slot["update"]:
             e = self.error(s - 2)
             mu = slot["mu_ffe"]
             leak = mu + LEAK_SHIFT

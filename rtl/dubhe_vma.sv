@@ -53,6 +53,7 @@ module dubhe_vma #(
   logic [23:0] nco_freq;
 
   logic        x_valid;
+  logic        x_valid_next;
   logic [13:0] x_i;
   logic [13:0] x_q;
   logic        x_last;
@@ -66,6 +67,7 @@ module dubhe_vma #(
   logic [31:0] snap_wdata;
   logic        snap_start;
   logic        snap_busy;
+  logic        restart;
 
   logic        dec_valid;
   logic [3:0]  dec_level;
@@ -177,6 +179,7 @@ module dubhe_vma #(
     .s1_last  (s1_last),
     .phi      (phi),
     .x_valid  (x_valid),
+    .x_valid_next (x_valid_next),
     .x_i      (x_i),
     .x_q      (x_q),
     .x_last   (x_last)
@@ -189,12 +192,14 @@ module dubhe_vma #(
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
     .x_valid    (x_valid),
+    .x_valid_next (x_valid_next),
     .x_i        (x_i),
     .x_q        (x_q),
     .x_last     (x_last),
     .dec_valid  (dec_valid),
     .dec_level  (dec_level),
     .err_i      (err_i),
+    .locked     (locked),
     .adapt      (adapt),
     .nco_loop   (nco_loop),
     .mu_ffe     (mu_ffe),
@@ -207,7 +212,8 @@ module dubhe_vma #(
     .snap_index (snap_index),
     .snap_wdata (snap_wdata),
     .snap_start (snap_start),
-    .snap_busy  (snap_busy)
+    .snap_busy  (snap_busy),
+    .restart    (restart)
   );
 
   vma_slicer u_slicer (
@@ -217,6 +223,7 @@ module dubhe_vma #(
     .y_i          (y_i),
     .y_q          (y_q),
     .y_last       (y_last),
+    .restart      (restart),
     .dec_valid    (dec_valid),
     .dec_level    (dec_level),
     .err_i        (err_i),

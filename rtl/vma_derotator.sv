@@ -7,6 +7,7 @@ module vma_derotator (
   input  logic        s1_last,
   input  logic [15:0] phi,
   output logic        x_valid,
+  output logic        x_valid_next,
   output logic [13:0] x_i,
   output logic [13:0] x_q,
   output logic        x_last
@@ -240,6 +241,9 @@ module vma_derotator (
       x_q <= saturate(y_total[20:4]);
     end
   end
+
+  // the equalizer's lanes load copies of x_valid from this
+  assign x_valid_next = valid[5];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -4,6 +4,7 @@ module vma_dfe_lane (
   input  logic              scan_en,
   input  logic [6:0]        visit,
   input  logic [6:0]        write,
+  input  logic              clear,
   input  logic              decision_valid,
   input  logic [3:0]        head,
   input  logic [3:0][22:0]  gradient,
@@ -54,6 +55,7 @@ module vma_dfe_lane (
   logic [24:0]        updated;
   logic [23:0]        updated_value;
   logic [21:0]        new_value;
+  logic [21:0]        written;
 
   // decision segment, passed on as each decision arrives
   vma_clock_gate u_segment_gate (
@@ -181,6 +183,9 @@ module vma_dfe_lane (
     end
   end
 
+  // a restart slot writes the reset value 0
+  assign written = new_value & {22{~clear}};
+
   // stationary taps, each on its own gated clock
   for (genvar t = 0; t < 7; t++) begin : g_tap
     logic tap_clk;
@@ -197,7 +202,7 @@ module vma_dfe_lane (
       if (!rst_n) begin
         value <= '0;
       end else begin
-        value <= new_value;
+        value <= written;
       end
     end
 

@@ -5,12 +5,14 @@ module vma_equalizer #(
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        x_valid,
+  input  logic        x_valid_next,
   input  logic [13:0] x_i,
   input  logic [13:0] x_q,
   input  logic        x_last,
   input  logic        dec_valid,
   input  logic [3:0]  dec_level,
   input  logic [11:0] err_i,
+  input  logic        locked,
   input  logic        adapt,
   input  logic        nco_loop,
   input  logic [3:0]  mu_ffe,
@@ -23,13 +25,15 @@ module vma_equalizer #(
   output logic [7:0]  snap_index,
   output logic [31:0] snap_wdata,
   output logic        snap_start,
-  output logic        snap_busy
+  output logic        snap_busy,
+  output logic        restart
 );
 
   localparam int FFE_LANES = 4;
   localparam int DFE_LANES = DFE_TAPS / 7;
   localparam int LANES = FFE_LANES + DFE_LANES;
   localparam int FEEDBACK_ROWS = 6;
+  localparam int UNLOCKED_BLOCKS = 32;
   localparam longint ROW_OFFSETS = (4 ** 7 - 1) / 3 * 2 ** 16;
   localparam longint TERM_OFFSETS = 7 * (2 ** 18 + 2 ** 15) * 256;
   localparam logic [35:0] OFFSET_I = 36'(-(56 * ROW_OFFSETS + DFE_LANES * TERM_OFFSETS));
@@ -41,6 +45,8 @@ module vma_equalizer #(
   logic [FFE_LANES-1:0][6:1] ffe_slot_copy;
   logic [FFE_LANES-1:0][6:0] ffe_lms_copy;
   logic [DFE_LANES-1:0][6:1] dfe_slot_copy;
+  logic [FFE_LANES-1:0] ffe_valid_copy;
+  logic [DFE_LANES-1:0] dfe_valid_copy;
   logic [6:0]  write_lms;
   logic [6:0]  write_sum;
   logic [6:0]  write_shift;
@@ -58,6 +64,15 @@ module vma_equalizer #(
   logic        block_summed;
   logic [1:0]  pilot_run;
   logic        pilot_seen;
+  logic        searched;
+  logic        pilot_lost;
+  logic        lock_stale;
+  logic [4:0]  unlocked_run;
+  logic        restart_due;
+  logic        clear;
+  logic [2:0]  clear_stage;
+  logic [FFE_LANES-1:0] ffe_clear_copy;
+  logic [DFE_LANES-1:0] dfe_clear_copy;
   logic signed [11:0] error_slot;
   logic [3:0]  ffe_step_slot;
   logic        update;
@@ -145,20 +160,25 @@ module vma_equalizer #(
     end
   end
 
-  // each lane's copy of the slot registers: the lanes' slot selects and write enables come from flops of
-  // their own, not from one flop whose buffer tree spans the die; synthesis keeps the copies apart
+  // each lane's copy of the slot registers and of x_valid, its visit 0: the lanes' slot selects and write
+  // enables come from flops of their own, not from one flop whose buffer tree spans the die; synthesis keeps
+  // the copies apart. a valid copy loads what x_valid loads, so it equals x_valid in every cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ffe_slot_copy <= '0;
       ffe_lms_copy <= '0;
       dfe_slot_copy <= '0;
+      ffe_valid_copy <= '0;
+      dfe_valid_copy <= '0;
     end else begin
       for (int l = 0; l < FFE_LANES; l++) begin
         ffe_slot_copy[l] <= visit[5:0];
         ffe_lms_copy[l] <= visit;
+        ffe_valid_copy[l] <= x_valid_next;
       end
       for (int l = 0; l < DFE_LANES; l++) begin
         dfe_slot_copy[l] <= visit[5:0];
+        dfe_valid_copy[l] <= x_valid_next;
       end
     end
   end
@@ -168,6 +188,8 @@ module vma_equalizer #(
     if (rst_n) begin
       assert (!(x_valid && |slot_cycle)) else $error("x_valid within seven cycles of the previous one");
       assert (!dec_valid || visit[5]) else $error("decision outside cycle 12 of its symbol");
+      assert (ffe_valid_copy == {FFE_LANES{x_valid}} && dfe_valid_copy == {DFE_LANES{x_valid}})
+        else $error("a lane's copy of x_valid differs from it");
     end
   end
 
@@ -216,6 +238,15 @@ module vma_equalizer #(
   assign pilot_in_phase = $signed({{2{pilot_sum_i[21]}}, pilot_sum_i}) > $signed({1'b0, pilot_magnitude_q, 1'b0})
       && !pilot_sum_i[21] && |pilot_sum_i[20:14];
 
+  // restart: the taps adapt on the turning input for the four blocks that clear the search state, and may have
+  // settled in a wrong state meanwhile or in the few blocks of a turn too short to clear it, so the equalizer
+  // starts again from its reset taps and pilot estimate, with the search state clear, when the state clears while
+  // the taps adapt, or after UNLOCKED_BLOCKS blocks in a row in which the taps adapted and the segment sync was not
+  // locked at the block's end
+  assign searched = adapt && nco_loop && pilot_seen;
+  assign pilot_lost = pilot_seen && !pilot_in_phase && pilot_run == 2'd3;
+  assign lock_stale = !locked && unlocked_run == 5'(UNLOCKED_BLOCKS - 1);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pilot_sum_i <= '0;
@@ -223,6 +254,8 @@ module vma_equalizer #(
       block_summed <= 1'b0;
       pilot_run <= '0;
       pilot_seen <= 1'b0;
+      unlocked_run <= '0;
+      restart_due <= 1'b0;
     end else begin
       block_summed <= x_valid && x_last;
       if (x_valid) begin
@@ -232,7 +265,12 @@ module vma_equalizer #(
         pilot_sum_i <= '0;
         pilot_sum_q <= '0;
       end
-      if (block_summed) begin
+      if (block_summed && searched && (pilot_lost || lock_stale)) begin
+        pilot_run <= '0;
+        pilot_seen <= 1'b0;
+        unlocked_run <= '0;
+        restart_due <= 1'b1;
+      end else if (block_summed) begin
         if (pilot_in_phase != pilot_seen) begin
           pilot_run <= pilot_run + 2'd1;
           if (pilot_run == 2'd3) begin
@@ -241,6 +279,9 @@ module vma_equalizer #(
         end else begin
           pilot_run <= '0;
         end
+        unlocked_run <= searched && !locked ? unlocked_run + 5'd1 : 5'd0;
+      end else if (x_valid && clear) begin
+        restart_due <= 1'b0;
       end
     end
   end
@@ -255,14 +296,22 @@ module vma_equalizer #(
       error_slot <= '0;
       ffe_step_slot <= '0;
       update <= 1'b0;
+      clear <= 1'b0;
+      dfe_clear_copy <= '0;
       gradient <= '0;
     end else if (between_slots) begin
       error_slot <= error_older;
       ffe_step_slot <= mu_ffe;
-      update <= adapt && (pilot_seen || !nco_loop) && !draining_next;
+      update <= (adapt && (pilot_seen || !nco_loop) || restart_due) && !draining_next;
+      clear <= restart_due && !draining_next;
+      dfe_clear_copy <= {DFE_LANES{restart_due && !draining_next}};
       gradient <= gradient_next;
     end
   end
+
+  // the restart slot writes every tap with its reset value, and the slicer takes its reset pilot estimate
+  // with the decision of the same slot
+  assign restart = clear;
 
   // the feedback lanes form each update a cycle ahead, from the slot constants as they will stand
   assign gradient_ahead = between_slots ? gradient_next : gradient;
@@ -280,6 +329,8 @@ module vma_equalizer #(
       write_sum <= '0;
       write_shift <= '0;
       ffe_write <= '0;
+      clear_stage <= '0;
+      ffe_clear_copy <= '0;
     end else begin
       if (x_valid) begin
         for (int l = 0; l < FFE_LANES; l++) begin
@@ -297,6 +348,8 @@ module vma_equalizer #(
       write_sum <= write_lms;
       write_shift <= write_sum;
       ffe_write <= write_shift;
+      clear_stage <= {clear_stage[1:0], clear};
+      ffe_clear_copy <= {FFE_LANES{clear_stage[2]}};
     end
   end
 
@@ -310,11 +363,12 @@ module vma_equalizer #(
       .clk         (clk),
       .rst_n       (rst_n),
       .scan_en     (scan_en),
-      .visit       ({ffe_slot_copy[l], x_valid}),
+      .visit       ({ffe_slot_copy[l], ffe_valid_copy[l]}),
       .visit_lms   (ffe_lms_copy[l]),
       .fetch_i     (ffe_fetch_copy[l][0]),
       .fetch_q     (ffe_fetch_copy[l][1]),
       .write       (ffe_write),
+      .clear       (ffe_clear_copy[l]),
       .head_i      (ffe_head_i[l]),
       .head_q      (ffe_head_q[l]),
       .error_i     (ffe_error_copy[l][0]),
@@ -341,8 +395,9 @@ module vma_equalizer #(
       .clk            (clk),
       .rst_n          (rst_n),
       .scan_en        (scan_en),
-      .visit          ({dfe_slot_copy[l], x_valid}),
-      .write          ({dfe_slot_copy[l], x_valid} & {7{update}}),
+      .visit          ({dfe_slot_copy[l], dfe_valid_copy[l]}),
+      .write          ({dfe_slot_copy[l], dfe_valid_copy[l]} & {7{update}}),
+      .clear          (dfe_clear_copy[l]),
       .decision_valid (dec_valid),
       .head           (dfe_head[l]),
       .gradient       (gradient_ahead),

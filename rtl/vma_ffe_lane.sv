@@ -9,6 +9,7 @@ module vma_ffe_lane #(
   input  logic [6:0]        fetch_i,
   input  logic [6:0]        fetch_q,
   input  logic [6:0]        write,
+  input  logic              clear,
   input  logic [13:0]       head_i,
   input  logic [13:0]       head_q,
   input  logic [11:0]       error_i,
@@ -90,6 +91,8 @@ module vma_ffe_lane #(
   logic [26:0]        updated_q;
   logic [23:0]        new_i;
   logic [23:0]        new_q;
+  logic [23:0]        written_i;
+  logic [23:0]        written_q;
 
   // sample segment, passed on once per slot
   vma_clock_gate u_segment_gate (
@@ -363,6 +366,10 @@ module vma_ffe_lane #(
     end
   end
 
+  // a restart slot writes the reset values: the main tap's in tap 4 of lane 0, 0 elsewhere
+  assign written_i = clear ? (LANE == 0 && write[4] ? MAIN_TAP_RESET : 24'sd0) : new_i;
+  assign written_q = clear ? 24'sd0 : new_q;
+
   // stationary taps, each on its own gated clock
   for (genvar t = 0; t < 7; t++) begin : g_tap
     localparam logic signed [23:0] RESET_I = (LANE == 0 && t == 4) ? MAIN_TAP_RESET : 24'sd0;
@@ -382,8 +389,8 @@ module vma_ffe_lane #(
         value_i <= RESET_I;
         value_q <= '0;
       end else begin
-        value_i <= new_i;
-        value_q <= new_q;
+        value_i <= written_i;
+        value_q <= written_q;
       end
     end
 

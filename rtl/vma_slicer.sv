@@ -5,6 +5,7 @@ module vma_slicer (
   input  logic [13:0] y_i,
   input  logic [13:0] y_q,
   input  logic y_last,
+  input  logic restart,
   output logic dec_valid,
   output logic [3:0] dec_level,
   output logic [11:0] err_i,
@@ -177,7 +178,7 @@ module vma_slicer (
     end
   end
 
-  // pilot follows the in-phase error one cycle later
+  // pilot follows the in-phase error one cycle later, and restarts from its reset value with the equalizer
   assign pilot_sum = {pilot[19], pilot} + {{9{err_i[11]}}, err_i};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -187,7 +188,9 @@ module vma_slicer (
     end else begin
       dec_valid <= y_valid;
       if (dec_valid) begin
-        if (pilot_sum[20] != pilot_sum[19]) begin
+        if (restart) begin
+          pilot <= PILOT_RESET;
+        end else if (pilot_sum[20] != pilot_sum[19]) begin
           pilot <= {pilot_sum[20], {19{~pilot_sum[20]}}};
         end else begin
           pilot <= pilot_sum[19:0];
