@@ -54,6 +54,7 @@
       "+case=reset +pclk_phase_ns=11.1",
       "+case=reset_other +pclk_phase_ns=7.7",
       "+case=saturation",
+   "+case=restart",
       "+case=bus_reset +pclk_phase_ns=6.35"
     ]
   },

@@ -420,6 +420,18 @@ symbol 1,028 + ``DFE_TAPS``/7 at the earliest (1,040 at 84 feedback taps),
 since the snapshot drain of the fourth block holds adaptation too. With
 ``CONTROL.NCO_LOOP`` clear the taps adapt whenever ``CONTROL.ADAPT`` is set.
 
+Restart. With ``CONTROL.ADAPT`` and ``CONTROL.NCO_LOOP`` set, the equalizer
+starts again as after a reset when the four blocks without the pilot end
+while the taps adapt, or after 32 blocks in a row in which the taps adapted
+and ``sym_locked`` was low at the block's end (Dubhe-VMA specification, LMS,
+Restart): every tap returns to its reset value, PILOT to 81,920, and the
+taps hold until the pilot has been back for four blocks. The snapshots of
+the blocks after the restart show the reset taps until the taps adapt again. The equalizer thus recovers from a
+step of the carrier phase or a loss of the signal as it converges from reset;
+an input on which the segment sync does not lock within 32 blocks of
+adaptation, such as data without segment sync, restarts it every 36 blocks
+and is not equalized.
+
 Transfers
 ---------
 
@@ -447,9 +459,23 @@ two-cycle SRAM read:
    * - any access that starts while the core is in reset
      - 3 cycles
      - 3 cycles
+   * - register access whose setup phase is in the first ``pclk`` cycle
+       after ``presetn`` ends
+     - 10 to 11 cycles
+     - 9 to 11 cycles
+   * - read of a soft, residual or snapshot word whose setup phase is in
+       that cycle
+     - 14 to 15 cycles
+     - 11 to 15 cycles
 
 The longer figures in each range occur when a transfer starts before the
-bridge has seen the acknowledge of the one before it fall.
+bridge has seen the acknowledge of the one before it fall. An access in the
+first ``pclk`` cycle after ``presetn`` ends is held until the bridge has seen
+the acknowledge low (Requests that meet), which gives the last two rows; from
+the second cycle on, the first two rows hold. The figures of the last two rows
+come from an RTL simulation of such reads at ``pclk`` periods of 20, 20.2,
+21, 25 and 40 ns, each at 42 phases against ``clk`` (run record "The
+equalizer restart and the ninth start").
 
 Capture arming. The arm takes effect in the cycle after the core accepts the
 write of ``CAPTURE.START`` (strobe 0 set). ``CAPTURE_BLOCK`` then loads with

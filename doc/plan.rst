@@ -165,15 +165,18 @@ cycles apart and the copy at least four, and they are at least seven apart. With
 the loop disabled (``CONTROL.NCO_LOOP`` = 0), ``u`` is taken as 0, so the
 phase advances by the held frequency. ``NCO_KP`` and ``NCO_KI`` are 4-bit
 shifts from the NCO_GAIN register, reset to 2 and 3.
-With these gains the model locks to a carrier offset of 2 kHz within 1,280
-symbols for 90% of 1,000 random start phases. The lock symbol is the first
-from which every 64-symbol window has a mean phase error within 10 degrees,
-over the first 30,000 symbols of the stimulus of Loop jitter and static phase
-error (below) with the start phase drawn at random. After lock the 64-symbol
-mean has a standard deviation of about 2 degrees and can leave the band for a
-few windows. This puts the lock symbol of 21 phases at 13,024 to 13,044 (the
-latest of the others is 2,118), and other data and noise seeds give later
-figures. Software can narrow the loop after lock with KP 4 and KI 5
+With these gains the model locks to a carrier offset of 2 kHz within 1,534
+symbols in 90% of 2,000 starts (996 in half of them, 2,746 in 99%). Each start
+draws its start phase, data and noise from a seed of its own, on the kind of
+input of Loop jitter and static phase error (below): an SNR of 35 dB and the
+windowed odd-tap Hilbert quadrature. The lock symbol is the first from which
+every 64-symbol window up to symbol 3,000 has a mean phase error within 10
+degrees; 4 of the 2,000 starts have a window outside the band at symbols
+2,936 to 2,999, and so no lock symbol by this criterion. After lock the
+64-symbol mean has a standard deviation of about 2 degrees and leaves the
+band now and then: between symbols 2,937 and 29,999 it does so in 121 of 200
+starts run that long (``scripts/nco_loop.py --lock-starts 2000``, run record
+"The equalizer restart and the ninth start"). Software can narrow the loop after lock with KP 4 and KI 5
 (NCO_GAIN = 0x0504).
 
 Loop jitter and static phase error
@@ -467,13 +470,57 @@ cycle 6 of symbol s. The state is first set at the end of symbol 1,023 at the
 earliest, and the drain of that block's snapshot then holds the first update
 to the slot of symbol 1,028 + ``DFE_TAPS``/7.
 
+Restart. The search does not keep the taps off every turning input: after a
+change of the carrier phase the loop can pull in again before four blocks
+have failed, so the search state never clears while the taps adapt on the
+turning input, and they can settle in the same wrong state. The equalizer
+therefore starts again from its reset state. At the end of a block in which
+``CONTROL.ADAPT``, ``CONTROL.NCO_LOOP`` and the search state are set, a
+restart is due when that block clears the search state (its fourth failing
+block in a row), or when it is the 32nd block in a row of this kind at whose
+end the segment sync is not locked (the lock flag of the latest symbol record,
+that of the block's second-last symbol). The count of such blocks returns to 0
+at any block that ends locked or in which the three are not all set. A due
+restart clears the search state and the count; the first slot that no
+snapshot drain holds, normally the one after the drain of that block's
+snapshot, writes every tap with its reset value instead of its update, and
+the slicer loads ``p`` with its reset value at that slot's decision instead of
+``p + e_i``. The taps then hold until the search state is set again, as after
+a reset, so the equalizer converges from its reset state on the input as it
+is now.
+
+The equalizer thus recovers from any change of the input after which the
+input is one that it converges on from reset: a step of the carrier phase, a
+loss of the signal of any length with the carrier back at any phase, or a
+wrong state for any other reason. A change that clears the search state
+restarts it at once; one whose turn is too short for that, and that leaves
+the taps in a wrong state, leaves the segment sync unlocked and restarts it
+after 32 blocks (8,192 symbols). On the RTL, ``make vsb_input`` runs steps of
+120, 152, 189, 240 and 300 degrees at 2 kHz, of 180 degrees at 0 Hz and of
+152 degrees after a loss of two blocks, each at symbol 30,000 on the VSB
+transmitter's signal of Step sizes (below) from a start phase of 20 degrees,
+and a sweep (``scripts/vsb_input.py --case step_sweep``) runs steps of 0 to
+345 degrees in steps of 15 at 0 and 2 kHz and steps of 0 to 300 degrees after
+losses of 1, 2, 3 and 5 blocks. The run records give the figures. An input on
+which the segment sync does not lock within 32 blocks of adaptation, such as
+data without segment sync, or a channel that the equalizer takes longer than
+that to equalize well enough for the sync to lock, is not equalized: it
+restarts the equalizer every 36 blocks (the 32 blocks and the four of the
+search). With ``CONTROL.ADAPT`` or ``CONTROL.NCO_LOOP`` clear there is no
+restart.
+
 Step sizes. The figures below come from a transcription of the reference model
 in C, equal to it bit for bit over 20,000 to 30,000 symbols of each kind of
 input and not kept in the repository, which makes runs of millions of symbols
-practical. ``make vsb_input`` repeats shorter versions of the first two on the
-RTL. The input is a clean channel at an SNR of 35 dB, as in the loop
-measurement (Loop jitter and static phase error), but with the quadrature that
-a VSB transmitter gives, the Hilbert transform shaped by a raised-cosine
+practical. The transcription has the arithmetic as it stood before the
+restart (above), and its runs were not repeated with the restart. By the rule
+of the restart, a run whose segment sync locks within 32 blocks of adaptation
+and stays locked is the same with it, and a setting that collapses or never
+converges now restarts the equalizer every 36 blocks or more instead, which
+the table does not show. ``make vsb_input`` repeats shorter versions of the
+first two on the RTL with the restart. The input is a clean channel at an SNR
+of 35 dB, as in the loop measurement (Loop jitter and static phase error),
+but with the quadrature that a VSB transmitter gives, the Hilbert transform shaped by a raised-cosine
 Nyquist slope of 310 kHz at the pilot. From start phases of 0 to 359 degrees
 at carrier offsets of 0, 1 and 2 kHz (1,296 starts, three seeds), every start
 converges at the reset step sizes, with at most 61 of 12,000 decisions wrong
@@ -581,7 +628,9 @@ The slicer works on ``y_i`` and ``y_q`` in cycle 11.
 Pilot removal. The pilot estimate ``p`` is 20 bits signed, LSB 2^-8 of a y
 LSB, reset to 81,920 (1.25 levels). The soft symbol is
 ``r = sat_14(y_i - (p >>> 8))``. After each symbol,
-``p = sat_20(p + e_i)``, using the symbol's saturated in-phase error.
+``p = sat_20(p + e_i)``, using the symbol's saturated in-phase error, except
+at the decision of an equalizer restart's slot (LMS, Restart), after which
+``p`` is 81,920 again.
 
 Decision. The 8-level decision is
 ``d = min(7, max(-7, 2 * (r >>> 9) + 1))``. The 2-level decision is +5 if
@@ -880,7 +929,8 @@ Snapshot slots. The snapshot SRAM holds two slots of 256 words. Without a
 hold, the boundary snapshots alternate between the slots, starting with slot
 0 after reset. Setting ``CONTROL.SNAP_HOLD`` locks the slot whose drain
 completed last (shown in ``STATUS.SNAP_HELD_SLOT``); while the hold is set,
-every snapshot goes to the other slot. A slot's complete bit
+every snapshot goes to the other slot. A hold set before the first drain
+after reset completes holds slot 0, and every snapshot goes to slot 1. A slot's complete bit
 (``STATUS.SNAP0_COMPLETE``, ``SNAP1_COMPLETE``) clears when a drain into it
 starts and sets when the drain ends, and ``SNAP_BLOCK0`` and ``SNAP_BLOCK1``
 give the block number of each slot. The fit record of block k names the slot
@@ -1146,8 +1196,8 @@ figures); it has not yet been placed and routed. The outline above is the
 one that this netlist gives. A later RTL change needs a reason from a
 report, a review or a failing test, and is recorded with it.
 
-Two later changes, each for a failing test, touch the slicer and the
-equalizer:
+Later changes, each for a failing test or for the worst path of a layout,
+touch the slicer, the equalizer and the NCO:
 
 * Field sync. A field-sync segment built from the sequences of ATSC A/53
   Part 2, section 5.3.2, typed in from the standard, was never detected,
@@ -1159,6 +1209,14 @@ equalizer:
   and the main tap drifted away from their solution. The carrier search, the
   rounding of the feedforward update, the sign of the feedback update taken
   after its shift and the feedforward leakage (LMS above) mend this.
+* Restart. After a step of the carrier phase of 120 to 240 degrees once the
+  equalizer had converged (VSB transmitter's signal, 2 kHz offset, 35 dB),
+  the loop pulled in again before four blocks had failed, the search state
+  never cleared, and the taps, having adapted on the turning input, stayed in
+  a wrong state: after a step of 152 degrees at symbol 30,000, 7,932 of the
+  12,000 decisions of symbols 60,000 to 71,999 were wrong and the segment
+  sync never locked. The equalizer now restarts from its reset taps and
+  ``p`` (LMS, Restart).
 * Timing of the feedforward update. With the leak and the rounding, the update
   of commit 1c4a312 had five terms in its write cycle, and its placement left
   1,519 feedforward flops failing setup (worst -1.690 ns). The update now
@@ -1193,6 +1251,14 @@ equalizer:
   ``snap_wdata`` was the worst path (-2.36 ns on placement parasitics). Each
   lane's select is now a register of its own, which loads with
   ``drain_lane`` and holds the same value as the decode did.
+* Timing of the symbol valid. ``x_valid``, visit 0 of every lane, reached
+  the tap selects of all feedback lanes from one flop. On the route of
+  commit dafa941 the worst path ran from it through 36 buffers into a
+  feedback lane's ``current`` register (-1.248 ns on route parasitics). Each
+  lane now takes visit 0 from a copy of its own, which loads from the
+  derotator's input to ``x_valid`` and so equals it in every cycle; an
+  assertion of the equalizer checks this in simulation, and the synthesis
+  script keeps the copies apart.
 
 The outline does not change. The proof of the netlist against the RTL
 (sign-off rtl) found 122 registers of the RTL without a partner in the

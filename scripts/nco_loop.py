@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
-"""Carrier loop jitter and static phase error of the NCO, in RTL simulation and in the reference model."""
+"""Carrier loop jitter and static phase error of the NCO, in RTL simulation and in the reference model; with
+--lock-starts, the lock time of the reference model over random start phases, data and noise."""
 
 import argparse
+import concurrent.futures
 import math
 import pathlib
 import random
@@ -117,12 +119,60 @@ def statistics(errors, window):
     return mean, rms
 
 
+# lock time: the lock symbol is the first from which every 64-symbol window up to LOCK_END has a mean phase error
+# within LOCK_BAND degrees, at the reset gains, on the kind of input that make_stimulus gives but with the start phase,
+# the data and the noise drawn from a seed of their own; a longer run shows how often the mean leaves the band later
+LOCK_WINDOW = 64
+LOCK_BAND = 10.0
+LOCK_END = 3000
+LATER_END = 30000
+
+
+def lock_run(seed, symbols):
+    rng = random.Random(seed)
+    phase = rng.uniform(0.0, 2 * math.pi)
+    segments = -(-symbols // stimulus.SEGMENT_LENGTH)
+    levels = stimulus.transmission(["data"] * segments, rng).levels[:symbols]
+    noise = math.sqrt(DATA_POWER / 10 ** (SNR_DB / 10))
+    channel = stimulus.Channel(carrier=OFFSET_HZ / SYMBOL_RATE_HZ, phase=phase, noise=noise)
+    samples = stimulus.samples(levels, channel, rng.getrandbits(32))
+    errors = phase_errors(run_model(samples, NCO_KP_RESET, NCO_KI_RESET), channel)
+    means = [sum(errors[k:k + LOCK_WINDOW]) / LOCK_WINDOW for k in range(symbols - LOCK_WINDOW + 1)]
+    outside = [k for k in range(LOCK_END - LOCK_WINDOW + 1) if abs(means[k]) > LOCK_BAND]
+    lock = outside[-1] + 1 if outside else 0
+    later = [k for k in range(LOCK_END - LOCK_WINDOW + 1, len(means)) if abs(means[k]) > LOCK_BAND]
+    return lock, later
+
+
+def lock_time(starts, later_starts, jobs):
+    with concurrent.futures.ProcessPoolExecutor(max_workers=jobs) as pool:
+        locks = [lock for lock, _ in pool.map(lock_run, range(1000, 1000 + starts), [LOCK_END] * starts)]
+        later = list(pool.map(lock_run, range(1000, 1000 + later_starts), [LATER_END] * later_starts))
+    locks.sort()
+    print(f"lock time at {OFFSET_HZ:.0f} Hz, SNR {SNR_DB:.0f} dB, reset gains, {starts} starts (seeds 1000 on): "
+          f"every {LOCK_WINDOW}-symbol mean within {LOCK_BAND:.0f} degrees up to symbol {LOCK_END}")
+    for share in (0.5, 0.9, 0.99):
+        print(f"  {share:.0%} of starts lock by symbol {locks[math.ceil(share * starts) - 1]}")
+    unlocked = sum(1 for lock in locks if lock > LOCK_END - LOCK_WINDOW)
+    print(f"  {unlocked} starts have a window outside the band at the end, symbols {LOCK_END - LOCK_WINDOW} to "
+          f"{LOCK_END - 1}, and so no lock symbol")
+    leaving = [seed for seed, (_, outside) in enumerate(later) if outside]
+    print(f"over symbols {LOCK_END - LOCK_WINDOW + 1} to {LATER_END - 1} of {later_starts} starts, the "
+          f"{LOCK_WINDOW}-symbol mean leaves the band in {len(leaving)}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--lock-starts", type=int, default=0, help="measure the model's lock time over so many starts")
+    parser.add_argument("--later-starts", type=int, default=200, help="starts run to symbol 30,000 for the later band")
+    parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--work", default="build/nco_loop", help="folder for the stimulus, the bench and its log")
     parser.add_argument("--kp-narrow", type=int, default=KP_NARROW)
     parser.add_argument("--ki-narrow", type=int, default=KI_NARROW)
     arguments = parser.parse_args()
+    if arguments.lock_starts:
+        return lock_time(arguments.lock_starts, arguments.later_starts, arguments.jobs)
 
     samples, channel = make_stimulus()
     work = pathlib.Path(arguments.work)

@@ -168,7 +168,9 @@ def quantize(values):
     return np.clip(np.floor(values * LSB_PER_LEVEL + 0.5), SAMPLE_LOW, SAMPLE_HIGH).astype(np.int64)
 
 
-def vsb_samples(count, carrier, phase_degrees, with_quadrature, seed):
+# step: from symbol step[0] on, the carrier phase is step[1] degrees larger; loss: the signal is absent (noise
+# alone) over symbols loss[0] to loss[1] - 1
+def vsb_samples(count, carrier, phase_degrees, with_quadrature, seed, step=None, loss=None):
     rng = np.random.default_rng(seed)
 
     # whole segments from before symbol 0, so that the quadrature of the first symbols is that of a running
@@ -181,7 +183,11 @@ def vsb_samples(count, carrier, phase_degrees, with_quadrature, seed):
 
     n = np.arange(count)
     angle = math.radians(phase_degrees) + 2 * math.pi * carrier * n
+    if step is not None:
+        angle = angle + np.where(n >= step[0], math.radians(step[1]), 0.0)
     signal = (stream + PILOT_LEVEL + 1j * q) * np.exp(1j * angle)
+    if loss is not None:
+        signal[loss[0]:loss[1]] = 0.0
     noise = rng.normal(0.0, NOISE_LEVELS, (2, count))
     return quantize(signal.real + noise[0]), quantize(signal.imag + noise[1]), stream
 
@@ -380,6 +386,67 @@ def check_start_phase(taps, bench, work, phase):
                     f"FIGURE start_phase_wrong_{taps}_{phase} {wrong}"]
 
 
+# a change of the carrier phase once the equalizer has converged, as at a switch of the transmitter's exciter, alone
+# or after a loss of the signal; the equalizer must be converged and locked before it and again from
+# STEP_CONVERGED_FROM on, as from reset
+STEP_SYMBOLS = 72000
+STEP_AT = 30000
+STEP_BEFORE = 18000
+STEP_CONVERGED_FROM = 60000
+STEP_PHASE = 20.0
+LOSS_BLOCKS = 2
+STEPS = ((FAST_OFFSET, 120, False), (FAST_OFFSET, 152, False), (FAST_OFFSET, 189, False), (FAST_OFFSET, 240, False),
+         (FAST_OFFSET, 300, False), (0.0, 180, False), (FAST_OFFSET, 152, True))
+
+
+def check_phase_step(taps, bench, work, offset, step, with_loss):
+    loss = (STEP_AT - 256 * LOSS_BLOCKS, STEP_AT) if with_loss else None
+    offset_hz = offset * SYMBOL_RATE_HZ
+    name = f"phase step {step} degrees at {offset_hz:.0f} Hz"
+    if with_loss:
+        name += f" after a loss of {LOSS_BLOCKS} blocks"
+    in_i, in_q, stream = vsb_samples(STEP_SYMBOLS, offset, STEP_PHASE, True, VSB_SEED, (STEP_AT, step), loss)
+    label = f"phase_step_{taps}_{offset_hz:.0f}_{step}" + ("_loss" if with_loss else "")
+    result, problem = simulate(bench, taps, work / label, in_i, in_q)
+    if problem:
+        return False, [f"FAIL {name}, {taps} taps: {problem}"]
+    records = result["records"]
+    before_end = loss[0] if with_loss else STEP_AT
+    before, before_unlocked = decisions(records, stream, STEP_BEFORE, before_end)
+    after, after_unlocked = decisions(records, stream, STEP_CONVERGED_FROM, STEP_SYMBOLS)
+    span_before = before_end - STEP_BEFORE
+    span_after = STEP_SYMBOLS - STEP_CONVERGED_FROM
+    passed = (before <= WRONG_WITH_QUADRATURE * span_before and before_unlocked == 0
+              and after <= WRONG_WITH_QUADRATURE * span_after and after_unlocked == 0)
+    verdict = "pass" if passed else "FAIL"
+    allowed = WRONG_WITH_QUADRATURE * span_after
+    error = rms(records["error"][STEP_CONVERGED_FROM:])
+    return passed, [f"{verdict} {name}, {taps} taps: symbols {STEP_BEFORE} to {before_end - 1} {before} of "
+                    f"{span_before} wrong, {before_unlocked} unlocked; symbols {STEP_CONVERGED_FROM} to "
+                    f"{STEP_SYMBOLS - 1} {after} of {span_after} wrong, {after_unlocked} unlocked (at most "
+                    f"{allowed:.0f} wrong and none unlocked in each), error {error:.1f} LSB rms",
+                    f"FIGURE {label}_wrong {after}"]
+
+
+# the sweep, run only when named: steps of 0 to 345 degrees at 0 and 2 kHz, and steps after losses of 1 to 5 blocks
+SWEEP_STEPS = [(offset, step, 0) for offset in (0.0, FAST_OFFSET) for step in range(0, 360, 15)]
+SWEEP_STEPS += [(FAST_OFFSET, step, blocks) for blocks in (1, 2, 3, 5) for step in (0, 60, 120, 152, 180, 240, 300)]
+
+
+def check_sweep_step(taps, bench, work, offset, step, blocks):
+    loss = (STEP_AT - 256 * blocks, STEP_AT) if blocks else None
+    in_i, in_q, stream = vsb_samples(STEP_SYMBOLS, offset, STEP_PHASE, True, VSB_SEED, (STEP_AT, step), loss)
+    label = f"sweep_{taps}_{offset * SYMBOL_RATE_HZ:.0f}_{step}_{blocks}"
+    result, problem = simulate(bench, taps, work / label, in_i, in_q)
+    if problem:
+        return False, [f"FAIL sweep {label}: {problem}"]
+    after, unlocked = decisions(result["records"], stream, STEP_CONVERGED_FROM, STEP_SYMBOLS)
+    passed = after <= WRONG_WITH_QUADRATURE * (STEP_SYMBOLS - STEP_CONVERGED_FROM) and unlocked == 0
+    return passed, [f"{'pass' if passed else 'FAIL'} sweep, {taps} taps, {offset * SYMBOL_RATE_HZ:.0f} Hz, step {step} "
+                    f"degrees, loss of {blocks} blocks before it: symbols {STEP_CONVERGED_FROM} to {STEP_SYMBOLS - 1} "
+                    f"{after} wrong, {unlocked} unlocked"]
+
+
 def check_long_run(taps, bench, work, with_quadrature):
     name = "long run" if with_quadrature else "long run, no quadrature"
     label = "quadrature" if with_quadrature else "no_quadrature"
@@ -450,14 +517,15 @@ def check_long_run(taps, bench, work, with_quadrature):
     return passed, lines
 
 
-CASES = ("field_sync", "start_phase", "long_run", "no_quadrature")
+CASES = ("field_sync", "start_phase", "phase_step", "long_run", "no_quadrature")
+EXTRA_CASES = ("step_sweep",)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--work", default="build/vsb_input", help="folder for the builds, stimuli and logs")
     parser.add_argument("--taps", type=int, nargs="+", default=list(TAP_COUNTS))
-    parser.add_argument("--case", nargs="+", choices=CASES, default=list(CASES))
+    parser.add_argument("--case", nargs="+", choices=CASES + EXTRA_CASES, default=list(CASES))
     parser.add_argument("--jobs", type=int, default=8)
     arguments = parser.parse_args()
 
@@ -487,6 +555,10 @@ def main():
                 runs.append(pool.submit(check_field_sync, taps, bench, work))
             if "start_phase" in arguments.case:
                 runs.extend(pool.submit(check_start_phase, taps, bench, work, phase) for phase in START_PHASES)
+            if "phase_step" in arguments.case:
+                runs.extend(pool.submit(check_phase_step, taps, bench, work, *step) for step in STEPS)
+            if "step_sweep" in arguments.case:
+                runs.extend(pool.submit(check_sweep_step, taps, bench, work, *step) for step in SWEEP_STEPS)
         results = [run.result() for run in runs]
 
     status = 0

@@ -1,0 +1,161 @@
+The equalizer restart and the ninth start
+=========================================
+
+The RTL change of commit c79059e (the equalizer's restart and the lanes'
+copies of ``x_valid``), the simulations that show it, two measurements for
+the specification and the interface, and the ninth start of ``make signoff
+SIGNOFF_ARGS=--record``, from a fresh clone of c79059e with an empty build
+folder.
+
+The fault
+---------
+
+On the VSB transmitter's signal of ``make vsb_input`` (2 kHz offset, start
+phase 20 degrees, single-sideband quadrature, 35 dB), with a step of the
+carrier phase at symbol 30,000, the RTL of 41db8dd converged before the step
+and never after it. ``scripts/vsb_input.py --case phase_step`` on that RTL
+(the script of this commit, in a scratch copy whose ``rtl`` folder was
+checked out from 41db8dd)::
+
+    FAIL phase step 120 degrees at 2000 Hz, 84 taps: ... symbols 60000 to 71999 9256 of 12000 wrong, 12000 unlocked
+    FAIL phase step 152 degrees at 2000 Hz, 84 taps: ... symbols 60000 to 71999 7932 of 12000 wrong, 12000 unlocked
+    FAIL phase step 189 degrees at 2000 Hz, 84 taps: ... symbols 60000 to 71999 7595 of 12000 wrong, 12000 unlocked
+    FAIL phase step 240 degrees at 2000 Hz, 84 taps: ... symbols 60000 to 71999 6822 of 12000 wrong, 12000 unlocked
+    pass phase step 300 degrees at 2000 Hz, 84 taps: ... symbols 60000 to 71999 30 of 12000 wrong, 0 unlocked
+    FAIL phase step 180 degrees at 0 Hz, 84 taps: ... symbols 60000 to 71999 8263 of 12000 wrong, 12000 unlocked
+    FAIL phase step 152 degrees at 2000 Hz after a loss of 2 blocks, 84 taps: ... 8245 of 12000 wrong, 12000 unlocked
+
+and the same six failures at 140 taps (7,595 to 9,284 wrong). Before each
+step at most 40 of the 12,000 decisions of symbols 18,000 to 29,999 were
+wrong. The loss case failed its first window too in that run, since the
+window then ran into the loss; the script now ends that window where the
+loss begins.
+
+The restart
+-----------
+
+The search state of the carrier search clears only at the fourth failing
+block in a row. A probe on the RTL with the restart taken only at that
+point (the 32-block rule switched off in a scratch copy) recovered in 90 of
+the 152 runs of the sweep below: after most steps the loop pulled in again
+before four blocks had failed, the state never cleared, and the taps kept
+the state they took on the turning input. With the 32-block rule alone
+(the search-state rule switched off), 152 of 152 recovered. Commit c79059e
+has both rules (specification, LMS, Restart).
+
+The count of 32 blocks was chosen against the time the segment sync takes
+to lock from reset. In the reference model, from reset, the sync locked at
+symbol 972 on the channel of bench ``case=workload`` and at 2,636 on the
+echo channel of ``case=echo`` at 84 and 140 taps, whatever the step sizes
+(MU 0x0E06, 0x0F09, 0x0C09, 0x0D05 and 0x0F0A, 60,000 symbols); the taps
+adapt from symbol 1,040. A probe of a harsher channel (echoes of 0.15 at 2
+symbols, 0.11j at 9 and 0.075 at 30) locked first at symbol 7,628 without
+the restart and lost the lock again for most of the 40,000 symbols; with a
+count of 16 blocks it restarted every 20 blocks and never locked. A count of
+32 blocks (8,192 symbols) leaves that first lock room, and all 152 sweep
+runs recover with it.
+
+Simulations of c79059e
+----------------------
+
+``make vsb_input`` (54 checks at 84 and 140 feedback taps, 108 s on 6 jobs
+while the ninth start ran): VSB INPUT PASS. The phase-step cases::
+
+    phase step 120 degrees at 2000 Hz, 84 taps: ... symbols 60000 to 71999 29 of 12000 wrong, 0 unlocked
+    phase step 152 degrees at 2000 Hz, 84 taps: ... symbols 60000 to 71999 32 of 12000 wrong, 0 unlocked
+    phase step 189 degrees at 2000 Hz, 84 taps: ... symbols 60000 to 71999 28 of 12000 wrong, 0 unlocked
+    phase step 240 degrees at 2000 Hz, 84 taps: ... symbols 60000 to 71999 29 of 12000 wrong, 0 unlocked
+    phase step 300 degrees at 2000 Hz, 84 taps: ... symbols 60000 to 71999 30 of 12000 wrong, 0 unlocked
+    phase step 180 degrees at 0 Hz, 84 taps: ... symbols 60000 to 71999 28 of 12000 wrong, 0 unlocked
+    phase step 152 degrees at 2000 Hz after a loss of 2 blocks, 84 taps: ... 32 of 12000 wrong, 0 unlocked
+
+and at 140 taps 27 to 31 wrong, locked. The other cases: 4 of 4
+field-sync segments at each tap count, at most 46 of 12,000 decisions wrong
+from the 13 start phases, the main tap from symbol 20,000 on between 19,641
+and 19,886, PILOT within its band every 30,000 symbols over 720,000, and
+without quadrature no wrong decision.
+
+The sweep (``scripts/vsb_input.py --case step_sweep``, 152 runs: steps of 0
+to 345 degrees in steps of 15 at 0 and 2 kHz, and steps of 0, 60, 120, 152,
+180, 240 and 300 degrees after losses of 1, 2, 3 and 5 blocks, at 84 and 140
+taps, 279 s on 4 jobs): 152 of 152 pass, at most 36 of the 12,000 decisions
+of symbols 60,000 to 71,999 wrong, none unlocked.
+
+Bench (sign-off bench, 16 of 16): the new ``case=restart`` sends 36 blocks
+of data without segment sync, whose 32nd adapting block without lock
+restarts the equalizer at the end of block 35, then data with segment sync
+until the sync locks and the taps adapt, five blocks of noise alone, whose
+fourth failing block restarts it again, and the carrier back 120 degrees on
+(14,336 symbols). The RTL agrees with the model record for record. On the
+RTL of 41db8dd with this commit's bench, the case stops at record 9,233,
+the first after the first restart, with 20 mismatches. Sign-off coverage on
+c79059e with this bench: 3 of 3 items, 100% of lines and 99.10% of
+branches; the five points not covered are three of the derotator's
+saturation, one of the divider's quotient select and one branch of the
+register file's request handshake, none in the new code.
+
+Measurements for the documents
+------------------------------
+
+Lock time of the NCO (``scripts/nco_loop.py --lock-starts 2000
+--later-starts 200``, the reference model's front end, 2 kHz, 35 dB, start
+phase, data and noise from seeds 1000 on)::
+
+    50% of starts lock by symbol 996
+    90% of starts lock by symbol 1534
+    99% of starts lock by symbol 2746
+    4 starts have a window outside the band at the end, symbols 2936 to 2999, and so no lock symbol
+    over symbols 2937 to 29999 of 200 starts, the 64-symbol mean leaves the band in 121
+
+Transfers after ``presetn``: a scratch testbench, not kept in the
+repository, on the RTL of c79059e, read the ID register and snapshot word 0
+in the first and in the second ``pclk`` cycle after ``presetn`` ended, after
+``presetn`` pulses of 1 to 4 cycles, at ``pclk`` periods of 20, 20.2, 21, 25
+and 40 ns and at 42 phases against ``clk`` each. Counted from the setup
+phase to the cycle of ``pready`` inclusive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - read
+     - 20 ns
+     - 20.2 ns
+     - 21 ns
+     - 25 ns
+     - 40 ns
+   * - register, first cycle after ``presetn``
+     - 10 to 11
+     - 10 to 11
+     - 10 to 11
+     - 10
+     - 9 to 10
+   * - register, second cycle
+     - 9 to 10
+     - 9 to 10
+     - 9 to 10
+     - 9
+     - 8 to 9
+   * - register, no ``presetn`` before it
+     - 7 to 8
+     - 7 to 8
+     - 7 to 8
+     - 7
+     - 6 to 7
+   * - snapshot word, first cycle after ``presetn``
+     - 14 to 15
+     - 14 to 15
+     - 14
+     - 13
+     - 11 to 12
+   * - snapshot word, second cycle
+     - 13 to 14
+     - 13 to 14
+     - 13
+     - 12
+     - 10
+   * - snapshot word, no ``presetn`` before it
+     - 11 to 12
+     - 11 to 12
+     - 11
+     - 10
+     - 8 to 9
