@@ -1092,10 +1092,10 @@ full pass, on the RTL before the last change, had a die of 3466.56 x
 1733.28 um. The floorplan script sets this die directly. The synthesis
 that keeps every register of the RTL (RTL freeze, below) gives 897,816 um2
 of cells after scan replacement, 46.39% of the same core, and the RTL after
-the later changes for field sync, adaptation and the timing of the
-feedforward update, the NCO's phase and the snapshot drain gives
-948,199 um2, 47.24% (the floorplan of the eighth start, at dafa941, in the
-run record "Placement trials and the eighth start").
+the later changes for field sync, adaptation, the restart and the timing of
+the feedforward update, the NCO's phase, the snapshot drain and the symbol
+valid gives 950,459 um2, 47.28% (the floorplan of the ninth start, at
+c79059e, in the run record "The equalizer restart and the ninth start").
 The outline stays, and the floorplan check lists that figure as a miss
 against its bound of 46% with 0.5 points either way.
 

@@ -30,38 +30,27 @@ which now follow ATSC A/53 Part 2, section 5.3.2, in the equalizer's
 adaptation (a carrier search holds the taps until the pilot sits on the
 in-phase axis, the feedforward gradient is rounded, the feedback update
 takes the decision's sign after its shift and the feedforward taps but the
-main one leak) and in timing changes with the same function: the
-feedforward update takes three cycles, and each lane's halves take the
-error, the fetch selects and the shift amounts from registers of their own;
-the derotator takes its phase from a register of its own; the snapshot
-drain's lane selects are registers. Specification, LMS and RTL freeze. Each
-change answers a failing test, a review finding or a timing or congestion
-report. The bench, coverage, mutants and the VSB input simulations pass on
-it (CI of dafa941).
+main one leak), in the equalizer's restart (it starts again from its reset
+taps and pilot estimate when the carrier search loses the pilot while the
+taps adapt, or after 32 adapting blocks without segment lock, so that it
+recovers from a step of the carrier phase or a loss of the signal) and in
+timing changes with the same function: the feedforward update takes three
+cycles, and each lane's halves take the error, the fetch selects and the
+shift amounts from registers of their own; the derotator takes its phase
+from a register of its own; the snapshot drain's lane selects are
+registers; each lane takes the symbol valid from a copy of its own.
+Specification, LMS and RTL freeze. Each change answers a failing test, a
+review finding or a timing or congestion report. The bench, coverage and
+the VSB input simulations pass on it (run record "The equalizer restart and
+the ninth start"); CI of 0625108 is running at this commit.
 
-This RTL has no signed-off layout yet. The seventh start of `make signoff
-SIGNOFF_ARGS=--record` (0475e9b, run record "Mended RTL run") ended its
-first ECO round at -1.449 ns WNS and -13.20 ns TNS on that round's
-extraction, with 15 endpoints failing on two paths that cross the die
-after deep logic: the merge adder into `u_equalizer.y_i` and the NCO's
-phase adder into `u_nco.theta`. Trials of timing-driven global placement,
-a placement region and net weights did not move those registers (run record
-"Placement trials and the eighth start",
-runs/2026-12-27-placement-trials.rst). Three commits then changed the
-design: 0881de2 gives the derotator a phase register of its own, a5000ce
-sets the synthesis delay target to the period less 4,500 ps, and dafa941
-makes the snapshot drain's lane selects registers, since the drain's select
-path was the worst on the placement of a5000ce (-2.36 ns). The eighth start,
-from a fresh clone of dafa941 with an empty build folder, read -0.408 ns
-WNS and -60.67 ns TNS after placement, -0.071 and -0.089 ns after the clock
-tree stage (hold +0.052 ns), and -0.695 and -4.751 ns after the global
-route stage's repair (no overflow, hold +0.051 ns). Its route stage ended
-with no violation after 25 passes, and the route's extraction reads
--1.248 ns WNS, -29.40 ns TNS and hold +0.034 ns. The first ECO round's
-setup repair then reached -0.241 ns WNS and -0.4 ns TNS by its own table
-(6 endpoints left), and the round was in its detailed route at this
-commit; the session's end stops it there, and a make in the same build
-folder goes on from that round.
+This RTL has no signed-off layout yet. The eighth start of `make signoff
+SIGNOFF_ARGS=--record` (dafa941, run record "Placement trials and the
+eighth start") was stopped in its first ECO round when the restart changed
+the RTL; its route's extraction read -1.248 ns WNS, worst on the symbol
+valid's fan-out into the feedback lanes, which the lanes' copies of the
+symbol valid now take off. The ninth start, from a fresh clone of c79059e
+with an empty build folder, is running.
 The layout figures below are those of release 1.0, built from the RTL
 before these changes.
 
@@ -88,9 +77,9 @@ present RTL.
 | fit latency | at most 25 cycles, fixed | 23, constant in every run | sign-off bench, release 1.0 run and CI |
 | core clock at ss with OCV | 12.5 ns | setup +0.063 ns (ss), hold +0.051 ns (ff), met in both modes at every corner (sign-off slack, 45 of 45) | release 1.0 run |
 | size | about 40,000 placed cells | 100,070 synthesized cells, 93,732 of them logic (sign-off size); 128,509 placed cells besides fill, taps and decap, 1.327 mm2 of cells | release 1.0 run |
-| size, present RTL | about 40,000 placed cells | 106,070 synthesized cells | synthesis of the eighth start (dafa941) |
+| size, present RTL | about 40,000 placed cells | 106,369 synthesized cells | synthesis of the ninth start (c79059e) |
 | outline | 2:1, 46% starting utilization | die 3472.08 x 1736.04 um, core 3450.00 x 1713.60 um, 46.39% at the floorplan | release 1.0 run |
-| starting utilization, present RTL | 46%, outline fixed at RTL freeze | 47.24% in the same outline (listed miss, own:floorplan_utilization) | floorplan of the eighth start (dafa941), floorplan check in CI |
+| starting utilization, present RTL | 46%, outline fixed at RTL freeze | 47.28% in the same outline (listed miss, own:floorplan_utilization) | floorplan of the ninth start (c79059e), floorplan check in CI |
 | clock insertion, skew | 3.5 ns, 0.6 ns | clk 3.211 and 0.483 ns at ss, 1.846 and 0.250 at tt, 1.261 and 0.172 at ff (pass); pclk 0.885 ns at most | `make clock_report`, release 1.0 run |
 | clock-pin slew, port skew | 150 ps at tt, 0.5 ns | clock-pin slew 130 ps, port skew 0.205 ns (sign-off clocks, 16 of 16) | release 1.0 run |
 | slew, capacitance | Liberty and 0.75 ns | no miss at any corner (sign-off electrical, 19 of 19) | release 1.0 run |
@@ -106,7 +95,7 @@ present RTL.
 | scan chains | 16 on clk, 1 on pclk | SCAN SHIFT PASS, 17 chains, 12,665 flops | `make scan_shift`, release 1.0 run |
 | four-state simulation | no control output unknown after reset | XCHECK PASS | `make xcheck`, release 1.0 run |
 | carrier loop | jitter and static phase error within bounds | NCO LOOP PASS | `make nco_loop`, release 1.0 run |
-| field sync and convergence on a VSB transmitter's signal | standard field-sync segments detected, convergence from any start phase, taps and PILOT held | VSB INPUT PASS, 40 checks at 84 and 140 feedback taps (4 of 4 field-sync segments, at most 46 of 12,000 decisions wrong from 13 start phases, main tap and PILOT within their bands over 720,000 symbols) | `make vsb_input` in CI |
+| field sync and convergence on a VSB transmitter's signal | standard field-sync segments detected, convergence from any start phase and again after a step of the carrier phase, taps and PILOT held | VSB INPUT PASS, 54 checks at 84 and 140 feedback taps (4 of 4 field-sync segments, at most 46 of 12,000 decisions wrong from 13 start phases and at most 32 after 7 phase steps, main tap and PILOT within their bands over 720,000 symbols); the step sweep, 152 of 152 | `make vsb_input` at c79059e (run record "The equalizer restart and the ninth start"); CI |
 | hand-off views | each equal to its database | VIEW CHECK PASS | `make check_views`, release 1.0 run |
 | mutants | 85% of 30, 70% of 20 | 30 of 30, 17 of 20 (pass) | sign-off mutants, release 1.0 run and CI |
 | coverage | 90% lines and branches | 100% lines, 99.05% branches (pass); 100% and 99.09% on the present RTL | sign-off coverage, release 1.0 run; CI |
@@ -127,21 +116,17 @@ stage stamps on the content of each stage's inputs, the bench at 84, 126
 and 140 feedback taps, one power-up reset in the bench, release 1.0
 (one clean make of 7ce66c6 ending in SIGNOFF PASS with --release), the
 field-sync sequences of the standard, convergence from any start phase and
-taps and PILOT that hold on a VSB transmitter's signal (VSB input
-simulations), a congestion trial on the flow's own routing-layer settings
-with a report of its own, and a rule report that counts the SRAMs' met4 on
-reserved tracks.
+taps and PILOT that hold on a VSB transmitter's signal, and the
+equalizer's restart after a step of the carrier phase or a loss of the
+signal (VSB input simulations and bench `case=restart`), a congestion
+trial on the flow's own routing-layer settings with a report of its own,
+and a rule report that counts the SRAMs' met4 on reserved tracks.
 
 Open (signoff/pending lists what the project's own checks still miss):
-- The present RTL has no signed-off layout. The eighth start of `make
+- The present RTL has no signed-off layout. The ninth start of `make
   signoff SIGNOFF_ARGS=--record` (Status) must go on to sign-off in its
   build folder, since the RTL moves the recorded figures (synthesized
-  cells, power, excepted endpoints). On the route's extraction it misses
-  setup by 1.248 ns (TNS -29.40 ns), worst on the symbol valid's enable
-  from `u_derotator.x_valid`, which reaches the feedback lanes' `current`
-  registers through a tree of 36 buffers across the die. The first ECO
-  round's repair left -0.241 ns on 6 endpoints by its own table; that
-  round's route and extraction and the later rounds have yet to run.
+  cells, power, excepted endpoints).
 - The global route stage gives every clock net that its full route takes
   onto met1 or met2 the guides of its route without overflow passes, even
   where those cross an SRAM's met4 obstruction; in the seventh start that
@@ -161,7 +146,7 @@ Open (signoff/pending lists what the project's own checks still miss):
   most of them 3 to 20 um long (make run of fcfe37d), that go beyond the
   pin-access stacks that the report allows, and the SRAMs' pin edges bring
   block met4 within spacing of some reserved tracks.
-- Starting utilization: 47.24% of the core on the present RTL, whose
+- Starting utilization: 47.28% of the core on the present RTL, whose
   outline is the one fixed at RTL freeze (46.39% on release 1.0's RTL); the
   floorplan check lists it as own:floorplan_utilization.
 - The leak that holds the feedforward taps on a VSB signal costs accuracy
@@ -198,7 +183,7 @@ Open (signoff/pending lists what the project's own checks still miss):
   did not touch; the round then goes on in a new session. A macro pin that
   breaks the antenna rule after the first antenna round is left to the next
   ECO round (EST-0104 in the same session).
-- Size: 100,070 synthesized cells (sign-off size, release 1.0) and 106,070
+- Size: 100,070 synthesized cells (sign-off size, release 1.0) and 106,369
   on the present RTL against a plan of about 40,000 (the feedforward lanes,
   the fit engine and the derotator; runs/2026-12-22-first-synthesis.rst).
 - The three mutant survivors of the seed-1 draw (numbered as in the CI of
@@ -290,7 +275,7 @@ sky130 SRAM macros under `$PDK_ROOT`. `build/` holds everything that is made.
 | `make clock_report` | insertion delay and skew over every sink at each corner, on the extracted design |
 | `make rules` / `make scan_shift` / `make xcheck` | the rule report on the routed design; the scan shift simulation; the four-state simulation |
 | `make nco_loop` | the carrier loop's jitter and static phase error in RTL simulation and in the model, against their bounds |
-| `make vsb_input` | the block in RTL simulation at 84 and 140 feedback taps on inputs that the script makes itself: field-sync segments as the ATSC Digital Television Standard (Part 2, RF/Transmission System Characteristics, section 5.3.2) gives them, and a VSB transmitter's signal with its single-sideband quadrature, for convergence from start phases around the circle and for the taps and PILOT over 720,000 symbols (about two minutes on 8 cores) |
+| `make vsb_input` | the block in RTL simulation at 84 and 140 feedback taps on inputs that the script makes itself: field-sync segments as the ATSC Digital Television Standard (Part 2, RF/Transmission System Characteristics, section 5.3.2) gives them, and a VSB transmitter's signal with its single-sideband quadrature, for convergence from start phases around the circle and again after a step of the carrier phase, alone or after a loss of the signal, and for the taps and PILOT over 720,000 symbols (about two minutes on 8 cores); `python3 scripts/vsb_input.py --case step_sweep` runs 152 more steps and losses |
 | `make signoff` | everything to GDS and the hand-off views, then `signoff run` in full (8 jobs, output in `build/dubhe_vma/logs/signoff.log`, printed at the end) while the clock report, rule report, scan shift, four-state, carrier loop and VSB input simulations and the view check run one after another |
 | `make check` | the floorplan and scan check on the placed database |
 | `make adopt_stamps` | takes on a build folder made before the stage stamps, for use only when it was built from exactly the present inputs and settings |
