@@ -87,8 +87,22 @@ restarts the equalizer at the end of block 35, then data with segment sync
 until the sync locks and the taps adapt, five blocks of noise alone, whose
 fourth failing block restarts it again, and the carrier back 120 degrees on
 (14,336 symbols). The RTL agrees with the model record for record. On the
-RTL of 41db8dd with this commit's bench, the case stops at record 9,233,
-the first after the first restart, with 20 mismatches. Sign-off coverage on
+RTL of 41db8dd with this bench, the case stops at record 9,233, the first
+after the first restart, with 20 mismatches.
+
+CI of 0625108 passed 10 of 10 (30 minutes, while the ninth start ran).
+Its sign-off mutants passed with 29 of 30 mutants of the full draw caught
+and 17 of 20 control mutants; the new survivor, 10, held the search-state
+rule's ``!pilot_in_phase`` at 1, so that a passing block after three
+failing ones would restart the equalizer. The case had no such block. It
+now sends, after the lock, three blocks of noise alone and then the signal
+again, whose block passes with no restart, before the five blocks of noise
+(15,616 symbols; the script asserts in the model that the three blocks
+failed and that the search state is still set after the fourth). The
+mutant, written by hand into a scratch copy, fails the case at record
+12,817 with 20 mismatches. Sign-off mutants on the extended case: 30 of 30
+and 17 of 20 (survivors 105, 108 and 110, the three known before under
+other numbers); coverage 100% of lines and 99.10% of branches. Sign-off coverage on
 c79059e with this bench: 3 of 3 items, 100% of lines and 99.10% of
 branches; the five points not covered are three of the derotator's
 saturation, one of the divider's quotient select and one branch of the

@@ -854,6 +854,7 @@ def restart(case):
     synced, _ = stream(rng, ["data"] * 8, 300, transmitter_channel())
     turned, _ = stream(rng, ["data"] * 2, 300, transmitter_channel(phase=0.4 + 2 * math.pi / 3))
     noise = [(round(rng.gauss(0.0, 6.0)), round(rng.gauss(0.0, 6.0))) for _ in range(5 * BLOCK)]
+
     initial_reset(case)
     case.send(unsynced[:35 * BLOCK + 200])
     case.quiet()
@@ -864,13 +865,23 @@ def restart(case):
     case.read_snapshots()
     restarted(case.model.equalizer)
 
-    # segment sync: lock and adaptation again, then noise alone for five blocks, whose fourth failing block clears
-    # the search state while the taps adapt, so the equalizer restarts; the carrier comes back 120 degrees on
+    # segment sync: lock and adaptation again; noise alone for three blocks, after which the pilot is back, so the
+    # fourth block passes and there is no restart; then noise alone for five blocks, whose fourth failing block
+    # clears the search state while the taps adapt, so the equalizer restarts; the carrier comes back 120 degrees on
     case.send(synced[100:10 * BLOCK])
     case.quiet()
     case.read_registers()
     equalizer = case.model.equalizer
     assert case.model.locked and equalizer.pilot_seen and any(equalizer.v), "no segment lock or no adaptation"
+    assert case.model.symbols % BLOCK == 0
+    case.send(noise[:3 * BLOCK])
+    assert case.model.equalizer.pilot_run == 3, "the three blocks of noise did not fail"
+    case.send(synced[10 * BLOCK:12 * BLOCK])
+    case.quiet()
+    case.read_registers()
+    case.read_snapshots()
+    equalizer = case.model.equalizer
+    assert equalizer.pilot_seen and equalizer.pilot_run == 0 and any(equalizer.v), "a restart after three blocks"
     case.send(noise)
     case.quiet()
     case.read_registers()

@@ -40,9 +40,10 @@ shift amounts from registers of their own; the derotator takes its phase
 from a register of its own; the snapshot drain's lane selects are
 registers; each lane takes the symbol valid from a copy of its own.
 Specification, LMS and RTL freeze. Each change answers a failing test, a
-review finding or a timing or congestion report. The bench, coverage and
-the VSB input simulations pass on it (run record "The equalizer restart and
-the ninth start"); CI of 0625108 is running at this commit.
+review finding or a timing or congestion report. The bench, coverage,
+mutants and the VSB input simulations pass on it: CI of 0625108 passed 10
+of 10 in 30 minutes, and the bench case of the restart was extended after
+it (run record "The equalizer restart and the ninth start").
 
 This RTL has no signed-off layout yet. The eighth start of `make signoff
 SIGNOFF_ARGS=--record` (dafa941, run record "Placement trials and the
@@ -67,7 +68,7 @@ error.
 
 Figures of the release 1.0 run at 7ce66c6 (its final database and the
 make that built it, on the RTL before the field-sync and LMS changes)
-unless a row names another. "CI" is the CI run of dafa941 on the
+unless a row names another. "CI" is the CI run of 0625108 on the
 present RTL.
 
 | target | limit | measured | from |
@@ -97,8 +98,8 @@ present RTL.
 | carrier loop | jitter and static phase error within bounds | NCO LOOP PASS | `make nco_loop`, release 1.0 run |
 | field sync and convergence on a VSB transmitter's signal | standard field-sync segments detected, convergence from any start phase and again after a step of the carrier phase, taps and PILOT held | VSB INPUT PASS, 54 checks at 84 and 140 feedback taps (4 of 4 field-sync segments, at most 46 of 12,000 decisions wrong from 13 start phases and at most 32 after 7 phase steps, main tap and PILOT within their bands over 720,000 symbols); the step sweep, 152 of 152 | `make vsb_input` at c79059e (run record "The equalizer restart and the ninth start"); CI |
 | hand-off views | each equal to its database | VIEW CHECK PASS | `make check_views`, release 1.0 run |
-| mutants | 85% of 30, 70% of 20 | 30 of 30, 17 of 20 (pass) | sign-off mutants, release 1.0 run and CI |
-| coverage | 90% lines and branches | 100% lines, 99.05% branches (pass); 100% and 99.09% on the present RTL | sign-off coverage, release 1.0 run; CI |
+| mutants | 85% of 30, 70% of 20 | 30 of 30, 17 of 20 (pass); on the present RTL 29 of 30 in CI (the restart's search-state rule survived) and 30 of 30, 17 of 20 with the extended `case=restart` | sign-off mutants, release 1.0 run, CI and the sign-off run with the extended case |
+| coverage | 90% lines and branches | 100% lines, 99.05% branches (pass); 100% and 99.10% on the present RTL | sign-off coverage, release 1.0 run; CI and the sign-off run with the extended `case=restart` |
 
 ## Closed and open
 
@@ -186,16 +187,16 @@ Open (signoff/pending lists what the project's own checks still miss):
 - Size: 100,070 synthesized cells (sign-off size, release 1.0) and 106,369
   on the present RTL against a plan of about 40,000 (the feedforward lanes,
   the fit engine and the derotator; runs/2026-12-22-first-synthesis.rst).
-- The three mutant survivors of the seed-1 draw (numbered as in the CI of
-  dafa941; the numbers move with the RTL). Sign-off still counts them
+- The three mutant survivors of the seed-1 draw (numbered as in sign-off
+  mutants on the present RTL; the numbers move with the RTL). Sign-off still counts them
   as survivors (17 of 20 control mutants caught), since its benches run the
   top with no path delay; `make units` catches two of them at unit level
   and `make proofs` proves the third equal.
-  - Capture read address (107): no output and no enabled memory port
+  - Capture read address (108): no output and no enabled memory port
     differs, proved with no bound (abc pdr, about 10 s) from reset with the
     bridge's requests free. The same proof finds a copy whose address loads
     with the read enables, a cycle late, and reaches a read of each memory.
-  - Bridge write data (109): the mutant reloads the held word from the pins
+  - Bridge write data (110): the mutant reloads the held word from the pins
     in every `pclk` cycle. A master changes them during a transfer only when
     `presetn` cuts it, and new pins reach the word two `pclk` edges (40 ns)
     after `req` rises. With no path delay the core takes the word within
