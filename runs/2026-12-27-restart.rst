@@ -173,3 +173,94 @@ phase to the cycle of ``pready`` inclusive:
      - 11
      - 10
      - 8 to 9
+
+Ninth start
+-----------
+
+``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of c79059e with
+an empty build folder under /var/cache, started at 10:50. The eighth start
+(dafa941) was in the detailed route of its first ECO round, begun again
+from the route stage in this session; it shared the cores with the ninth
+start until 11:09 and was then stopped, since its RTL is no longer the
+design's. Until 11:45 the CI of 0625108, the VSB input simulations and the
+lock-time runs shared the cores too, so the times below are longer than a
+run alone would take.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (s)
+     - WNS (ns)
+     - TNS (ns)
+     - worst hold (ns)
+     - other
+   * - synthesis
+     - 112
+     - 
+     - 
+     - 
+     - 106,369 cells; abc reaches 8,851 ps against its target of 8,000
+   * - floorplan
+     - 96
+     - 
+     - 
+     - 
+     - 950,459 um2 of cells, 47.28%
+   * - placement
+     - 1,358
+     - -0.851
+     - -10.106
+     - 
+     - worst ``u_fit_engine.u_gain_divider.residual_sum[43]``
+   * - clock tree stage
+     - 650
+     - -0.345
+     - -0.376
+     - +0.048
+     - 
+   * - global route stage, before its repair
+     - 531 (whole stage)
+     - -0.756
+     - -147.1
+     - +0.031
+     - overflow 0, usage 38.06%
+   * - global route stage, after its repair
+     - 
+     - -0.299
+     - -0.855
+     - +0.055
+     - 
+   * - route
+     - 2,039
+     - 
+     - 
+     - 
+     - no violation after 13 passes
+   * - route extraction
+     - 89
+     - -0.399
+     - -1.953
+     - +0.037
+     - worst the gain divider's ``residual_sum[43]`` (-0.40), then ``g_dfe[10].u_lane.addend[17]`` (-0.26)
+
+Against the eighth start, the route's extraction moved from -1.248 to
+-0.399 ns WNS and from -29.40 to -1.953 ns TNS: the symbol valid's fan-out
+into the feedback lanes, the eighth start's worst path, is gone, and no
+path through ``x_valid`` is among the failing ones. The placement of the
+ninth start read worse (-0.851 ns against -0.408), on the gain divider's
+residual, a path of about 12.5 ns of cells within 150 um, with the digit
+select's buffer tree in it.
+
+A probe of the placement (the placement parasitics, paths grouped by start
+and end register) put 149 failing endpoints on the feedback lanes' tap
+update, ``carry_in`` into ``g_tap[*].value``, worst -0.129 ns, which now
+passes through the restart's AND gate after the saturation. The route
+extraction's report lists none of them among its five worst endpoints,
+which are the gain divider's residual, three ``addend`` registers of
+feedback lane 10, loaded through the slot registers, and the register
+file's read data.
+
+The first ECO round's setup repair (its own table) went from -0.455 ns WNS
+and -2.0 ns TNS on 50 endpoints to -0.081 ns and -0.2 ns on 3, all on the
+gain divider's residual; hold repair ended at +0.054 ns.

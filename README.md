@@ -51,7 +51,15 @@ eighth start") was stopped in its first ECO round when the restart changed
 the RTL; its route's extraction read -1.248 ns WNS, worst on the symbol
 valid's fan-out into the feedback lanes, which the lanes' copies of the
 symbol valid now take off. The ninth start, from a fresh clone of c79059e
-with an empty build folder, is running.
+with an empty build folder, read -0.851 ns WNS and -10.11 ns TNS after
+placement, -0.345 and -0.376 ns after the clock tree stage (hold
++0.048 ns), and -0.299 and -0.855 ns after the global route stage's repair
+(no overflow, 38.06% usage, hold +0.055 ns). Its route ended with no
+violation after 13 passes, and the route's extraction reads -0.399 ns WNS,
+-1.953 ns TNS and hold +0.037 ns, worst on a path of the fit engine's gain
+divider. The first ECO round's setup repair reached -0.081 ns WNS on 3
+endpoints by its own table, and the round's detailed route was running at
+this commit (run record "The equalizer restart and the ninth start").
 The layout figures below are those of release 1.0, built from the RTL
 before these changes.
 
