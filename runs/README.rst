@@ -303,10 +303,19 @@ Runs
      - 105,931 synthesized cells, 47.27% starting utilization
    * - `eighth start <2026-12-27-placement-trials.rst>`_
      - dafa941
-     - first ECO round, running when the session ended
+     - first ECO round, stopped in its detailed route when the restart changed the RTL
      - -0.241 (first ECO round's repair, its own table); -1.248 (route extraction); -0.695 (global route after repair); -0.071 (clock tree stage); -0.408 (placement)
      - -0.4 (first ECO round's repair, its own table); -29.40 (route extraction); -4.751 (global route after repair); -0.089 (clock tree stage); -60.67 (placement)
      - +0.034 (route extraction)
      - 0 (37.95% usage)
      - none after the route stage (25 passes)
      - 106,070 synthesized cells, 47.24% starting utilization
+   * - `ninth start <2026-12-27-restart.rst>`_
+     - c79059e
+     - first ECO round, running
+     - -0.081 (first ECO round's repair, its own table); -0.399 (route extraction); -0.299 (global route after repair); -0.345 (clock tree stage); -0.851 (placement)
+     - -0.2 (first ECO round's repair, its own table); -1.953 (route extraction); -0.855 (global route after repair); -0.376 (clock tree stage); -10.106 (placement)
+     - +0.037 (route extraction)
+     - 0 (38.06% usage)
+     - none after the route stage (13 passes)
+     - 106,369 synthesized cells, 47.28% starting utilization
