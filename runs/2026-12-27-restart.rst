@@ -264,3 +264,19 @@ file's read data.
 The first ECO round's setup repair (its own table) went from -0.455 ns WNS
 and -2.0 ns TNS on 50 endpoints to -0.081 ns and -0.2 ns on 3, all on the
 gain divider's residual; hold repair ended at +0.054 ns.
+
+The first ECO round took 4,817 s. Its detailed route reroutes the whole
+design on the route stage's guides (188 changed nets with new guides) and
+ended with no violation after 13 passes; the antenna check then found 72
+nets over the rule, one SRAM input got a buffer, and two antenna rounds
+(120 and 12 diodes, each with its reroute) left none. Its extraction
+(125 s) reads, in the second round's report before repair::
+
+    tns max -0.059
+    wns max -0.059
+    worst slack min 0.051
+    u_fit_engine.u_gain_divider.residual_sum[43]_reg/D  required 14.84  arrival 14.90  slack -0.06
+
+The next worst clk endpoints have +0.04 and +0.05 ns (the compression
+divider's residual and two feedback lanes' ``addend``).
+

@@ -57,9 +57,11 @@ placement, -0.345 and -0.376 ns after the clock tree stage (hold
 (no overflow, 38.06% usage, hold +0.055 ns). Its route ended with no
 violation after 13 passes, and the route's extraction reads -0.399 ns WNS,
 -1.953 ns TNS and hold +0.037 ns, worst on a path of the fit engine's gain
-divider. The first ECO round's setup repair reached -0.081 ns WNS on 3
-endpoints by its own table, and the round's detailed route was running at
-this commit (run record "The equalizer restart and the ninth start").
+divider. The first ECO round (4,817 s: detailed route with no violation
+after 13 passes and two antenna rounds) leaves -0.059 ns on one endpoint of
+that divider on its extraction, hold +0.051 ns, and the second round was
+running at this commit (run record "The equalizer restart and the ninth
+start").
 The layout figures below are those of release 1.0, built from the RTL
 before these changes.
 
