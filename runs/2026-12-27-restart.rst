@@ -280,3 +280,94 @@ nets over the rule, one SRAM input got a buffer, and two antenna rounds
 The next worst clk endpoints have +0.04 and +0.05 ns (the compression
 divider's residual and two feedback lanes' ``addend``).
 
+
+Later ECO rounds, finish and sign-off
+-------------------------------------
+
+* Second round: setup repair from -0.059 to +0.040 ns by its own table,
+  66 changed nets routed with every other wire kept; pin access stopped
+  at ``u_equalizer.g_dfe[6].u_lane.g_tap[6].value[14]_reg`` RESET_B
+  (DRT-1231), and the round went on in a new session (586 + 447 s), 6
+  passes to no violation, antennas clean. Its extraction: setup -0.037 ns
+  on the gain divider's ``residual_sum[43]`` alone, hold +0.051 ns.
+* Third round (746 s): 4 passes to no violation. Its extraction: setup
+  +0.006 ns, TNS 0, hold +0.051 ns.
+* Fourth round (636 s): its repair ends at +0.050 ns with no endpoint
+  under its margin by its own table; 4 passes to no violation.
+* Fill, extraction, GDS, abstract, the timing models of three corners and
+  the two mode SDCs followed; the view check passed.
+
+The project's own checks in the same make (on the final database):
+
+* ``make clock_report``: clk insertion 3.324 ns and skew 0.569 ns at ss,
+  1.931 and 0.325 ns at tt, 1.324 and 0.228 ns at ff (pass); pclk insertion
+  0.856 ns at most.
+* ``make rules``: RULE REPORT FAIL. Clock trunks: 22,286 met1/met2 shapes
+  (31,588.96 um) beyond pin access on 2,176 trunk nets of 4,840 clock nets;
+  padding: pass (2,949 cells); reserved tracks: 944, of which 671 are closed
+  by the SRAMs' own met4, 0 by block met4 alone, 273 cross the block free,
+  and 30 block met4 shapes lie closer than 0.30 um to a track.
+* ``make scan_shift``: SCAN SHIFT PASS, 17 chains, 13,358 flops.
+* ``make xcheck``: XCHECK PASS. ``make nco_loop``: NCO LOOP PASS.
+  ``make vsb_input``: VSB INPUT PASS. ``make check_views``: VIEW CHECK PASS.
+
+Make ended with an error for the rule report alone. The make took from
+10:50 to 15:26 on 15 cores, shared until 11:45 (above).
+
+``signoff run --record`` under make, on the tree of 947db61 (RTL and flow
+of c79059e; later commits change documents, tests and scripts that no
+layout stage reads), its verdicts without the notes::
+
+    signoff 1.6d: dubhe_vma (block, sky130hd); logs in /var/cache/dubhe_rel19/signoff/dubhe_vma
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 24 s
+    PASS  bench        16 of 16 items passed, 26 s
+    PASS  coverage     3 of 3 items passed, 32 s
+    PASS  structure    7 of 7 items passed, 87 s
+    PASS  antenna      1 of 1 items passed, 234 s
+    PASS  equiv        6 of 6 items passed, 271 s
+    PASS  crossings    8 of 8 items passed, 381 s
+    PASS  placement    4 of 4 items passed, 478 s
+    PASS  grid         7 of 7 items passed, 619 s
+    PASS  electrical   19 of 19 items passed, 788 s
+    PASS  parasitics   3 of 3 items passed, 789 s
+    PASS  slack        45 of 45 items passed, 792 s
+    PASS  corners      12 of 12 items passed, 798 s
+    PASS  power        4 of 4 items passed, 889 s
+    PASS  exceptions   3 of 3 items passed, 1146 s
+    PASS  constrained  19 of 19 items passed, 1146 s
+    PASS  clocks       16 of 16 items passed, 1146 s
+    PASS  sdc          23 of 23 items passed, 1147 s
+    PASS  gatesim      24 of 24 items passed, 1159 s
+    PASS  macros       15 of 15 items passed, 1273 s
+    PASS  ir           2 of 2 items passed, 1425 s
+    PASS  routing      6 of 6 items passed, 1460 s
+    PASS  rtl          7 of 7 items passed, 1546 s
+    PASS  mutants      2 of 2 items passed, 1571 s
+    PASS  lvs          12 of 12 items passed, 1832 s
+    PASS  drc          3 of 3 items passed, 3515 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    figures: bench_traffic_start_ns=681 bench_traffic_end_ns=4.7948e+05 bench_cycles_per_symbol=7 bench_symbol_latency_cycle
+    SIGNOFF PASS dubhe_vma: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its notes include: the rtl check's proof is not full, since 263 of 41,249
+compare points rest on 20,000 random cycles (``u_fit_engine.u_residual``'s
+``model_table`` among them); the SRAM paths are estimates on typical views
+only; LVS treats the SRAMs as the kit's black boxes.
+
+Figures of the record (runs/signoff.csv): setup slack +0.050 ns (func, ss),
+hold slack +0.051 ns (ff), 106,361 synthesized cells (99,741 logic, 13,358
+registers), 134,142 placed cells and 1.367 mm2 of cells, 6.20 m of wire,
+148.4 mW, static IR drop 0.320% (5.76 mV), no DRC marker, no router
+violation, 70,848 timed endpoints and 14,846 excepted ones, clock-pin slew
+129 ps, port skew 0.183 ns.
+
+.. image:: img/ninth_start_2026-12-27.png
+
+Final layout of the ninth start (scripts/layout_picture.py on final.def).

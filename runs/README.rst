@@ -312,10 +312,10 @@ Runs
      - 106,070 synthesized cells, 47.24% starting utilization
    * - `ninth start <2026-12-27-restart.rst>`_
      - c79059e
-     - second ECO round, running
-     - -0.059 (first ECO round's extraction); -0.399 (route extraction); -0.299 (global route after repair); -0.345 (clock tree stage); -0.851 (placement)
-     - -0.059 (first ECO round's extraction); -1.953 (route extraction); -0.855 (global route after repair); -0.376 (clock tree stage); -10.106 (placement)
-     - +0.051 (first ECO round's extraction); +0.037 (route extraction)
+     - sign-off (SIGNOFF PASS with --record)
+     - +0.050 (sign-off, ss); +0.006 (third ECO round's extraction); -0.059 (first ECO round's extraction); -0.399 (route extraction); -0.299 (global route after repair); -0.345 (clock tree stage); -0.851 (placement)
+     - 0 (third ECO round's extraction); -0.059 (first ECO round's extraction); -1.953 (route extraction); -0.855 (global route after repair); -0.376 (clock tree stage); -10.106 (placement)
+     - +0.051 (sign-off, ff); +0.037 (route extraction)
      - 0 (38.06% usage)
-     - none after the route stage (13 passes)
-     - 106,369 synthesized cells, 47.28% starting utilization
+     - none (sign-off drc, 3,515 s)
+     - 106,361 synthesized cells (sign-off size), 134,142 placed cells, 47.28% starting utilization

@@ -10,10 +10,10 @@ phase. Symbol and fit records leave on the east edge; soft symbols,
 residuals and tap snapshots are captured in eight OpenRAM SRAMs and read over
 APB4. It is one level, `dubhe_vma`, on sky130hd at 80 MHz.
 
-![routed layout](runs/img/release_1.0_2026-12-26.png)
+![routed layout](runs/img/ninth_start_2026-12-27.png)
 
-Routed layout of release 1.0 (scripts/layout_picture.py on the final DEF
-of its run). Blue: feedforward lanes, green: feedback lanes, light
+Routed layout of the ninth start at c79059e (scripts/layout_picture.py on
+the final DEF of its run). Blue: feedforward lanes, green: feedback lanes, light
 blue: the rest of the equalizer, orange: input stage, NCO and derotator,
 red: slicer and fit engine, purple: capture, registers, APB bridge and
 output stage. Grey cells carry synthesized names that name no unit. The
@@ -45,29 +45,26 @@ mutants and the VSB input simulations pass on it: CI of 0625108 passed 10
 of 10 in 30 minutes, and the bench case of the restart was extended after
 it (run record "The equalizer restart and the ninth start").
 
-This RTL has no signed-off layout yet. The eighth start of `make signoff
-SIGNOFF_ARGS=--record` (dafa941, run record "Placement trials and the
-eighth start") was stopped in its first ECO round when the restart changed
-the RTL; its route's extraction read -1.248 ns WNS, worst on the symbol
+The layout of this RTL is signed off. The ninth start of `make signoff
+SIGNOFF_ARGS=--record`, from a fresh clone of c79059e with an empty build
+folder, built every stage from synthesis through four ECO rounds, fill and
+the hand-off views in one make (4 h 36 min on 15 cores, shared with other
+runs for the first hour), and its `signoff run --record`, on the tree of
+947db61 (the same RTL and flow), ends in SIGNOFF PASS: 29 checks passed
+and 5 had nothing to judge. Setup slack is +0.050 ns at ss and hold slack
++0.051 ns at ff. The project's own checks in the same make pass but for the
+rule report, so make ends with an error (run record "The equalizer restart
+and the ninth start", runs/2026-12-27-restart.rst). The eighth start
+(dafa941) was stopped in its first ECO round when the restart changed the
+RTL; its route's extraction had read -1.248 ns WNS, worst on the symbol
 valid's fan-out into the feedback lanes, which the lanes' copies of the
-symbol valid now take off. The ninth start, from a fresh clone of c79059e
-with an empty build folder, read -0.851 ns WNS and -10.11 ns TNS after
-placement, -0.345 and -0.376 ns after the clock tree stage (hold
-+0.048 ns), and -0.299 and -0.855 ns after the global route stage's repair
-(no overflow, 38.06% usage, hold +0.055 ns). Its route ended with no
-violation after 13 passes, and the route's extraction reads -0.399 ns WNS,
--1.953 ns TNS and hold +0.037 ns, worst on a path of the fit engine's gain
-divider. The first ECO round (4,817 s: detailed route with no violation
-after 13 passes and two antenna rounds) leaves -0.059 ns on one endpoint of
-that divider on its extraction, hold +0.051 ns, and the second round was
-running at this commit (run record "The equalizer restart and the ninth
-start").
-The layout figures below are those of release 1.0, built from the RTL
-before these changes.
+symbol valid now take off (the ninth start's route extraction: -0.399 ns).
+The layout figures below are those of the ninth start.
 
-Release 1.0 is commit 7ce66c6. `make signoff SIGNOFF_ARGS=--release` at
-that commit, from a fresh clone with an empty build folder, built every
-stage from synthesis to the fourth ECO round, fill and the hand-off views
+Release 1.0 is commit 7ce66c6, on the RTL before the field-sync, LMS and
+restart changes. `make signoff SIGNOFF_ARGS=--release` at that commit,
+from a fresh clone with an empty build folder, built every stage from
+synthesis to the fourth ECO round, fill and the hand-off views
 in one make (4 h 11 min on 15 cores), and its `signoff run --release` ends
 in SIGNOFF PASS: 30 checks passed and 4 had nothing to judge (run record
 "Release 1.0 run", runs/2026-12-26-release-1.0.rst). The project's own
@@ -76,40 +73,40 @@ error.
 
 ## Results
 
-Figures of the release 1.0 run at 7ce66c6 (its final database and the
-make that built it, on the RTL before the field-sync and LMS changes)
-unless a row names another. "CI" is the CI run of 0625108 on the
-present RTL.
+Figures of the ninth start at c79059e (its final database, the make that
+built it and its `signoff run --record` on the tree of 947db61) unless a
+row names another. "CI" is the CI run of 0625108 on the same RTL.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| throughput | 7 cycles per symbol | 7 | bench `case=workload`, sign-off bench, release 1.0 run and CI |
-| symbol latency | at most 25 cycles, fixed | 13, constant in every run | sign-off bench, release 1.0 run and CI |
-| fit latency | at most 25 cycles, fixed | 23, constant in every run | sign-off bench, release 1.0 run and CI |
-| core clock at ss with OCV | 12.5 ns | setup +0.063 ns (ss), hold +0.051 ns (ff), met in both modes at every corner (sign-off slack, 45 of 45) | release 1.0 run |
-| size | about 40,000 placed cells | 100,070 synthesized cells, 93,732 of them logic (sign-off size); 128,509 placed cells besides fill, taps and decap, 1.327 mm2 of cells | release 1.0 run |
-| size, present RTL | about 40,000 placed cells | 106,369 synthesized cells | synthesis of the ninth start (c79059e) |
-| outline | 2:1, 46% starting utilization | die 3472.08 x 1736.04 um, core 3450.00 x 1713.60 um, 46.39% at the floorplan | release 1.0 run |
-| starting utilization, present RTL | 46%, outline fixed at RTL freeze | 47.28% in the same outline (listed miss, own:floorplan_utilization) | floorplan of the ninth start (c79059e), floorplan check in CI |
-| clock insertion, skew | 3.5 ns, 0.6 ns | clk 3.211 and 0.483 ns at ss, 1.846 and 0.250 at tt, 1.261 and 0.172 at ff (pass); pclk 0.885 ns at most | `make clock_report`, release 1.0 run |
-| clock-pin slew, port skew | 150 ps at tt, 0.5 ns | clock-pin slew 130 ps, port skew 0.205 ns (sign-off clocks, 16 of 16) | release 1.0 run |
-| slew, capacitance | Liberty and 0.75 ns | no miss at any corner (sign-off electrical, 19 of 19) | release 1.0 run |
-| global route | no overflow | none in the global route stage | release 1.0 run |
-| detailed route | no violation | none: route stage 22 passes, ECO rounds 22, 6 (after a new session), 4 and 1; routing check passes (no open, no short) | release 1.0 run |
-| DRC | no violation | no marker in the kit's KLayout deck, SRAMs as black boxes, density not checked (pass, 2,871 s) | sign-off drc, release 1.0 run |
-| LVS | clean | 12 of 12 items (pass) | sign-off lvs, release 1.0 run |
-| rtl proof | netlist equal to the RTL | 7 of 7 items (pass) | sign-off rtl, release 1.0 run |
-| antennas | none | none (pass) | sign-off antenna, release 1.0 run |
-| static IR drop | 3% per rail | 0.320% (5.76 mV) at 147.8 mW (pass) | sign-off ir and power, release 1.0 run |
-| rule report (clock trunks, padding, reserved tracks) | zero | 21,889 trunk shapes on met1/met2 beyond pin access on 2,085 nets, no padding miss, 37 block met4 shapes on reserved tracks at SRAM pin edges (fail) | `make rules`, release 1.0 run |
-| reserved met4 tracks across the block | one in four reserved for chip routes | 944 reserved tracks, 671 closed by the SRAMs' own met4 over the two macro rows, 273 cross the block free (fail) | the rule report on the floorplan of the run of 16300bf, whose macro placement is release 1.0's |
-| scan chains | 16 on clk, 1 on pclk | SCAN SHIFT PASS, 17 chains, 12,665 flops | `make scan_shift`, release 1.0 run |
-| four-state simulation | no control output unknown after reset | XCHECK PASS | `make xcheck`, release 1.0 run |
-| carrier loop | jitter and static phase error within bounds | NCO LOOP PASS | `make nco_loop`, release 1.0 run |
-| field sync and convergence on a VSB transmitter's signal | standard field-sync segments detected, convergence from any start phase and again after a step of the carrier phase, taps and PILOT held | VSB INPUT PASS, 54 checks at 84 and 140 feedback taps (4 of 4 field-sync segments, at most 46 of 12,000 decisions wrong from 13 start phases and at most 32 after 7 phase steps, main tap and PILOT within their bands over 720,000 symbols); the step sweep, 152 of 152 | `make vsb_input` at c79059e (run record "The equalizer restart and the ninth start"); CI |
-| hand-off views | each equal to its database | VIEW CHECK PASS | `make check_views`, release 1.0 run |
-| mutants | 85% of 30, 70% of 20 | 30 of 30, 17 of 20 (pass); on the present RTL 29 of 30 in CI (the restart's search-state rule survived) and 30 of 30, 17 of 20 with the extended `case=restart` | sign-off mutants, release 1.0 run, CI and the sign-off run with the extended case |
-| coverage | 90% lines and branches | 100% lines, 99.05% branches (pass); 100% and 99.10% on the present RTL | sign-off coverage, release 1.0 run; CI and the sign-off run with the extended `case=restart` |
+| throughput | 7 cycles per symbol | 7 | bench `case=workload`, sign-off bench and CI |
+| symbol latency | at most 25 cycles, fixed | 13, constant in every run | sign-off bench and CI |
+| fit latency | at most 25 cycles, fixed | 23, constant in every run | sign-off bench and CI |
+| core clock at ss with OCV | 12.5 ns | setup +0.050 ns (ss), hold +0.051 ns (ff), met in both modes at every corner (sign-off slack, 45 of 45) | ninth start |
+| size | about 40,000 placed cells | 106,361 synthesized cells, 99,741 of them logic, 13,358 registers (sign-off size); 134,142 placed cells, 1.367 mm2 of cells | ninth start |
+| outline | 2:1, 46% starting utilization | die 3472.08 x 1736.04 um, core 3450.00 x 1713.60 um; 47.28% at the floorplan (listed miss, own:floorplan_utilization) | ninth start, floorplan check in CI |
+| clock insertion, skew | 3.5 ns, 0.6 ns | clk 3.324 and 0.569 ns at ss, 1.931 and 0.325 at tt, 1.324 and 0.228 at ff (pass); pclk 0.856 ns at most | `make clock_report`, ninth start |
+| clock-pin slew, port skew | 150 ps at tt, 0.5 ns | clock-pin slew 129 ps, port skew 0.183 ns (sign-off clocks, 16 of 16) | ninth start |
+| slew, capacitance | Liberty and 0.75 ns | no miss at any corner (sign-off electrical, 19 of 19) | ninth start |
+| global route | no overflow | none in the global route stage (38.06% usage) | ninth start |
+| detailed route | no violation | none: route stage 13 passes, ECO rounds 13 (with two antenna rounds), 6 (after a new session), 4 and 4; routing check passes (6 of 6) | ninth start |
+| DRC | no violation | no marker in the kit's KLayout deck, SRAMs as black boxes, density not checked (pass, 3,515 s) | sign-off drc, ninth start |
+| LVS | clean | 12 of 12 items (pass), SRAMs as the kit's black boxes | sign-off lvs, ninth start |
+| rtl proof | netlist equal to the RTL | 7 of 7 items (pass); 263 of 41,249 compare points rest on 20,000 random cycles, not on the proof | sign-off rtl, ninth start |
+| antennas | none | none (pass) | sign-off antenna, ninth start |
+| static IR drop | 3% per rail | 0.320% (5.76 mV) at 148.4 mW (pass) | sign-off ir and power, ninth start |
+| rule report (clock trunks, padding, reserved tracks) | zero | 22,286 trunk shapes on met1/met2 beyond pin access on 2,176 nets, no padding miss, 30 block met4 shapes closer than 0.30 um to reserved tracks at SRAM pin edges (fail) | `make rules`, ninth start |
+| reserved met4 tracks across the block | one in four reserved for chip routes | 944 reserved tracks, 671 closed by the SRAMs' own met4 over the two macro rows, 273 cross the block free (fail) | `make rules`, ninth start |
+| scan chains | 16 on clk, 1 on pclk | SCAN SHIFT PASS, 17 chains, 13,358 flops | `make scan_shift`, ninth start |
+| four-state simulation | no control output unknown after reset | XCHECK PASS | `make xcheck`, ninth start |
+| carrier loop | jitter and static phase error within bounds | NCO LOOP PASS | `make nco_loop`, ninth start |
+| field sync and convergence on a VSB transmitter's signal | standard field-sync segments detected, convergence from any start phase and again after a step of the carrier phase, taps and PILOT held | VSB INPUT PASS, 54 checks at 84 and 140 feedback taps (4 of 4 field-sync segments, at most 46 of 12,000 decisions wrong from 13 start phases and at most 32 after 7 phase steps, main tap and PILOT within their bands over 720,000 symbols); the step sweep, 152 of 152 | `make vsb_input`, ninth start and CI; the sweep at c79059e (run record "The equalizer restart and the ninth start") |
+| hand-off views | each equal to its database | VIEW CHECK PASS | `make check_views`, ninth start |
+| mutants | 85% of 30, 70% of 20 | 30 of 30, 17 of 20 (pass); 29 of 30 in CI, before the restart case was extended | sign-off mutants, ninth start; CI |
+| coverage | 90% lines and branches | 100% lines, 99.10% branches (pass) | sign-off coverage, ninth start and CI |
+
+Release 1.0's figures (setup +0.063 ns and 100,070 synthesized cells
+among them) are in its run record.
 
 ## Closed and open
 
@@ -126,7 +123,8 @@ project's clock report, four-state simulation and carrier-loop check,
 stage stamps on the content of each stage's inputs, the bench at 84, 126
 and 140 feedback taps, one power-up reset in the bench, release 1.0
 (one clean make of 7ce66c6 ending in SIGNOFF PASS with --release), the
-field-sync sequences of the standard, convergence from any start phase and
+signed-off layout of the present RTL (the ninth start: one clean make of
+c79059e ending in SIGNOFF PASS with --record), the field-sync sequences of the standard, convergence from any start phase and
 taps and PILOT that hold on a VSB transmitter's signal, and the
 equalizer's restart after a step of the carrier phase or a loss of the
 signal (VSB input simulations and bench `case=restart`), a congestion
@@ -134,10 +132,8 @@ trial on the flow's own routing-layer settings with a report of its own,
 and a rule report that counts the SRAMs' met4 on reserved tracks.
 
 Open (signoff/pending lists what the project's own checks still miss):
-- The present RTL has no signed-off layout. The ninth start of `make
-  signoff SIGNOFF_ARGS=--record` (Status) must go on to sign-off in its
-  build folder, since the RTL moves the recorded figures (synthesized
-  cells, power, excepted endpoints).
+- No release has been cut from the present RTL: the ninth start's sign-off
+  ran with --record, not --release.
 - The global route stage gives every clock net that its full route takes
   onto met1 or met2 the guides of its route without overflow passes, even
   where those cross an SRAM's met4 obstruction; in the seventh start that
@@ -150,9 +146,10 @@ Open (signoff/pending lists what the project's own checks still miss):
   eight macros closes the tracks over their width; the present floorplan,
   which the data flow sets, closes 71% of them. A chip route planned on the
   reserved tracks must avoid a band about 2.5 mm wide.
-- Rule report: 21,889 clock trunk shapes on met1 and met2 beyond pin
-  access on 2,085 nets and 37 block met4 shapes on reserved tracks (release
-  1.0 run), besides the 671 closed tracks. The detailed router takes no
+- Rule report: 22,286 clock trunk shapes on met1 and met2 beyond pin
+  access on 2,176 nets and 30 block met4 shapes closer than 0.30 um to
+  reserved tracks (ninth start; 21,889, 2,085 and 37 in the release 1.0
+  run), besides the 671 closed tracks. The detailed router takes no
   layer range by net, so it reaches clock pins over met1 and met2 runs,
   most of them 3 to 20 um long (make run of fcfe37d), that go beyond the
   pin-access stacks that the report allows, and the SRAMs' pin edges bring
@@ -189,12 +186,12 @@ Open (signoff/pending lists what the project's own checks still miss):
   run"). In the eighth start the gap turned the other way: -0.695 ns after
   the global route stage's repair against -1.248 ns on the route's
   extraction, on the same path (run record "Placement trials and the
-  eighth start").
+  eighth start"); in the ninth start -0.299 ns against -0.399 ns.
 - A kept-wire ECO round can stop in pin access (DRT-1231) at a cell that it
   did not touch; the round then goes on in a new session. A macro pin that
   breaks the antenna rule after the first antenna round is left to the next
   ECO round (EST-0104 in the same session).
-- Size: 100,070 synthesized cells (sign-off size, release 1.0) and 106,369
+- Size: 100,070 synthesized cells (sign-off size, release 1.0) and 106,361
   on the present RTL against a plan of about 40,000 (the feedforward lanes,
   the fit engine and the derotator; runs/2026-12-22-first-synthesis.rst).
 - The three mutant survivors of the seed-1 draw (numbered as in sign-off
