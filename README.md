@@ -133,7 +133,8 @@ and a rule report that counts the SRAMs' met4 on reserved tracks.
 
 Open (signoff/pending lists what the project's own checks still miss):
 - No release has been cut from the present RTL: the ninth start's sign-off
-  ran with --record, not --release.
+  ran with --record, not --release. The integration manual still gives the
+  figures of release 1.0's layout, the one handed over.
 - The global route stage gives every clock net that its full route takes
   onto met1 or met2 the guides of its route without overflow passes, even
   where those cross an SRAM's met4 obstruction; in the seventh start that
@@ -249,8 +250,9 @@ Open (signoff/pending lists what the project's own checks still miss):
 
 `make views` builds them from a clean checkout (every stage from synthesis),
 and `make check_views` compares each with the database it came from. None is
-committed. The views of release 1.0 are of the RTL before the field-sync and
-LMS changes; the present RTL has no signed-off routed database and no views yet. All are in `build/dubhe_vma`:
+committed. The ninth start's make built them from the present RTL, and its
+view check passed (VIEW CHECK PASS); the views of release 1.0 are of the RTL
+before the field-sync, LMS and restart changes. All are in `build/dubhe_vma`:
 
 | view | file |
 |---|---|
