@@ -75,7 +75,8 @@ error.
 
 Figures of the ninth start at c79059e (its final database, the make that
 built it and its `signoff run --record` on the tree of 947db61) unless a
-row names another. "CI" is the CI run of 0625108 on the same RTL.
+row names another. "CI" is the CI run of 26b2c13 on the same RTL (10 of 10
+in 33 minutes).
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -102,7 +103,7 @@ row names another. "CI" is the CI run of 0625108 on the same RTL.
 | carrier loop | jitter and static phase error within bounds | NCO LOOP PASS | `make nco_loop`, ninth start |
 | field sync and convergence on a VSB transmitter's signal | standard field-sync segments detected, convergence from any start phase and again after a step of the carrier phase, taps and PILOT held | VSB INPUT PASS, 54 checks at 84 and 140 feedback taps (4 of 4 field-sync segments, at most 46 of 12,000 decisions wrong from 13 start phases and at most 32 after 7 phase steps, main tap and PILOT within their bands over 720,000 symbols); the step sweep, 152 of 152 | `make vsb_input`, ninth start and CI; the sweep at c79059e (run record "The equalizer restart and the ninth start") |
 | hand-off views | each equal to its database | VIEW CHECK PASS | `make check_views`, ninth start |
-| mutants | 85% of 30, 70% of 20 | 30 of 30, 17 of 20 (pass); 29 of 30 in CI, before the restart case was extended | sign-off mutants, ninth start; CI |
+| mutants | 85% of 30, 70% of 20 | 30 of 30, 17 of 20 (pass); 29 of 30 in the CI of 0625108, before the restart case was extended | sign-off mutants, ninth start and CI |
 | coverage | 90% lines and branches | 100% lines, 99.10% branches (pass) | sign-off coverage, ninth start and CI |
 
 Release 1.0's figures (setup +0.063 ns and 100,070 synthesized cells
